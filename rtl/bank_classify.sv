@@ -266,6 +266,13 @@ module bank_classify #(
   logic [8:0]  stage2_bound;    // cells of each half the segment may need
   logic        stage2_clk;
   logic [9:0]  stage2_walk_limit;  // links the walk may take before the first overlapped cell
+  logic [PB-1:0] stage1_seq_last;
+  logic        stage2_seq_same_cell;  // first and last byte in one cell
+  logic        stage1_pending;
+  logic        stage2_pending;
+  logic        flag_write_valid;
+  logic        flag_write_consume;
+  logic [7:0]  flag_write_slot;
 
   // stage 3 registers used for the bypass
   logic        rebuild_valid;
@@ -278,7 +285,9 @@ module bank_classify #(
     stage2_kind <= stage1_kind;
     stage2_desc <= stage1_desc;
     stage2_seq_end <= stage1_seq_end;
-    stage2_seq_last <= stage1_seq[PB-1:0] + PB'(stage1_desc[DESC_LENGTH_LSB +: 14]) - PB'(1);
+    stage2_seq_last <= stage1_seq_last;
+    stage2_seq_same_cell <= (stage1_seq[PB-1:5] == stage1_seq_last[PB-1:5]);
+    stage2_pending <= stage1_pending;
     stage2_recent <= stage1_recent;
     // The flags are read a cycle early. Only the rebuild of the operation just before could
     // write them in between, and that one is bypassed.
@@ -287,6 +296,14 @@ module bank_classify #(
     stage2_bound <= 9'(({1'b0, stage1_cells} + 11'd1) >> 1);
     stage2_walk_limit <= 10'(WALK_LIMIT) + 10'((15'(stage1_desc[DESC_LENGTH_LSB +: 14]) + 15'd31) >> 5);
   end
+
+  assign stage1_seq_last = stage1_seq[PB-1:0] + PB'(stage1_desc[DESC_LENGTH_LSB +: 14]) - PB'(1);
+
+  // The pending return is read a cycle early like the flags. A return that arrives, or one that a
+  // flag write consumes, in that cycle is applied on the way, so stage 2 sees the bit as it is then.
+  assign stage1_pending = (done_in_valid && (done_in_slot == stage1_desc[7:0]) && slot_busy[stage1_desc[7:0]])
+                          || (done_pending[stage1_desc[7:0]]
+                              && !(flag_write_valid && flag_write_consume && (flag_write_slot == stage1_desc[7:0])));
 
   // The entry of the operation just before on the same slot is not yet in the RAM, so the
   // rebuilt entry is taken in place of the RAM word, and stage 2 starts from one register.
@@ -299,8 +316,6 @@ module bank_classify #(
   // The flags of the operation just before on the same slot are not yet in the flag arrays, so
   // they come from the result register.
   logic [3:0]  result_flags;
-  logic        flag_write_valid;
-  logic        flag_write_consume;
   entry_t      old_entry;
   logic [3:0]  old_flags;
   logic        old_returned;
@@ -311,17 +326,76 @@ module bank_classify #(
   assign unused_stage2 = ^{stage2_desc[58:56], stage2_desc[9:8], stage2_read[255:ENTRY_BITS]};
   assign old_entry = entry_t'(stage2_read[ENTRY_BITS-1:0]);
   assign old_flags = stage2_recent ? result_flags : stage2_flags;
-  assign old_returned = done_pending[stage2_slot] && !(stage2_recent && flag_write_valid && flag_write_consume);
+  assign old_returned = stage2_pending && !(stage2_recent && flag_write_valid && flag_write_consume);
+
+  // COMPARE HELPERS
+  // A difference is compared against an offset in one carry chain. The borrow of the difference
+  // is found beside it and picks the result for the wrapped difference.
+
+  // (a - b) mod 2^OB against c, as {below, equal}
+  function automatic logic [1:0] offset_compare(input logic [OB-1:0] a, input logic [OB-1:0] b, input logic [OB:0] c);
+    logic [OB+2:0] raw;
+    logic          borrow;
+    raw = {3'b000, a} - {3'b000, b} - {2'b00, c};
+    borrow = (a < b);
+    offset_compare[1] = borrow ? (raw[OB+2] && (raw[OB+1:OB] != 2'b11)) : raw[OB+2];
+    offset_compare[0] = !c[OB] && (raw[OB-1:0] == '0);
+  endfunction
+
+  // (a - b) mod 2^(OB+1) against c, as {below, equal}
+  function automatic logic [1:0] end_compare(input logic [OB:0] a, input logic [OB:0] b, input logic [OB:0] c);
+    logic [OB+2:0] raw;
+    logic          borrow;
+    raw = {2'b00, a} - {2'b00, b} - {2'b00, c};
+    borrow = (a < b);
+    end_compare[1] = borrow ? (raw[OB+2:OB+1] == 2'b10) : raw[OB+2];
+    end_compare[0] = (raw[OB:0] == '0);
+  endfunction
+
+  // ((a - b) mod 2^PB) + c against 2^PB, as {at least, above}
+  function automatic logic [1:0] low_reach(input logic [PB-1:0] a, input logic [PB-1:0] b, input logic [PB-1:0] c);
+    logic [PB+1:0] raw;
+    logic          borrow;
+    raw = {2'b00, a} - {2'b00, b} + {2'b00, c};
+    borrow = (a < b);
+    low_reach[1] = !raw[PB+1] && (borrow || raw[PB]);
+    low_reach[0] = !raw[PB+1] && (borrow ? (raw != '0) : (raw[PB] && (raw[PB-1:0] != '0)));
+  endfunction
+
+  // base + x - 1 lies in the cell of base, from the low five bits of base
+  function automatic logic before_in_cell(input logic [4:0] base_low, input logic [OB:0] x);
+    logic [6:0] sum;
+    sum = {2'b00, base_low} + {1'b0, x[5:0]};
+    before_in_cell = (x[OB:6] == '0) && (sum != 7'd0) && (sum <= 7'd32);
+  endfunction
+
+  // base + x lies in the cell of base
+  function automatic logic after_in_cell(input logic [4:0] base_low, input logic [OB:0] x);
+    logic [5:0] sum;
+    sum = {1'b0, base_low} + {1'b0, x[4:0]};
+    after_in_cell = (x[OB:5] == '0) && !sum[5];
+  endfunction
+
+  // The upper half of a 32-bit difference is formed for both borrows of the lower half.
+  function automatic logic [31:0] split_difference(input logic [31:0] a, input logic [31:0] b);
+    logic [16:0] low;
+    logic [15:0] high_borrow;
+    logic [15:0] high_plain;
+    low = {1'b0, a[15:0]} - {1'b0, b[15:0]};
+    high_borrow = a[31:16] + ~b[31:16];
+    high_plain = a[31:16] + ~b[31:16] + 16'd1;
+    split_difference = {low[16] ? high_borrow : high_plain, low[15:0]};
+  endfunction
 
   // A return taken with nothing unsent frees the partly filled last cell, unless island 0 starts in it.
-  logic tail_drop;
-  logic tail_shared;
-  logic [PB-1:0] tail_position;
-  logic [PB-1:0] island_first_position;
+  // Byte expected - 1 shares a cell with island 0 only when expected is inside a cell and island 0
+  // starts before that cell ends.
+  logic       tail_drop;
+  logic       tail_shared;
 
-  assign tail_position = old_entry.expected[PB-1:0] - PB'(1);
-  assign island_first_position = old_entry.expected[PB-1:0] + PB'(old_entry.island[0].start_offset);
-  assign tail_shared = (old_entry.island[0].end_offset != '0) && (tail_position[PB-1:5] == island_first_position[PB-1:5]);
+  assign tail_shared = (old_entry.island[0].end_offset != '0)
+                       && after_in_cell(old_entry.expected[4:0], {1'b0, old_entry.island[0].start_offset})
+                       && (old_entry.expected[4:0] != 5'd0);
   assign tail_drop = old_returned && old_entry.tail_valid && (old_entry.unsent == '0) && !tail_shared;
 
   // segment against the expected sequence number
@@ -335,7 +409,7 @@ module bank_classify #(
   logic [OB-1:0] store_from;
   logic [OB:0]   store_to;
   logic [31:0]   stale_trim;
-  logic [PB-1:0] first_position;
+  logic [PB-1:0] seq_low;
   logic [PB-1:0] last_position;
   logic [PB-1:0] expected_low;
 
@@ -353,6 +427,12 @@ module bank_classify #(
   end
 
   // segment against every island, for every gap the segment may fall into
+  logic [1:0]       from_end [HOLES];      // untrimmed first offset against each island end
+  logic [1:0]       from_start [HOLES];
+  logic [1:0]       to_end [HOLES];        // end offset against each island end
+  logic [1:0]       to_start [HOLES];
+  logic [HOLES-1:0] from_below_end;
+  logic [HOLES-1:0] from_at_end;
   logic [HOLES-1:0] island_used;
   logic [HOLES-1:0] island_overlap;
   logic [HOLES-1:0] island_before;
@@ -378,6 +458,9 @@ module bank_classify #(
   logic [OB+1:0] unsent_store;
   logic [OB+1:0] unsent_next;
   logic [OB:0]   cut_unsent_next;
+  logic [OB+1:0] unsent_store_raw;
+  logic          store_to_borrow;
+  logic [OB+1:0] expected_next_low;
 
   // neighbours of the gap the segment falls into, worked out here so that the rebuild starts from them
   logic          gap_left_valid;
@@ -392,12 +475,14 @@ module bank_classify #(
   logic          gap_first_right;
   logic          gap_last_right;
 
+  // The compares against the islands are formed from the untrimmed offset and from offset zero,
+  // and the sign of the 32-bit offset picks one of them last.
   always_comb begin
     seg_seq = stage2_desc[DESC_SEQ_LSB +: 32];
     seg_length = stage2_desc[DESC_LENGTH_LSB +: 14];
-    seg_offset = seg_seq - old_entry.expected;
-    end_delta = stage2_seq_end - old_entry.expected;
-    stale_trim = old_entry.expected - seg_seq;
+    seg_offset = split_difference(seg_seq, old_entry.expected);
+    end_delta = split_difference(stage2_seq_end, old_entry.expected);
+    stale_trim = split_difference(old_entry.expected, seg_seq);
     seg_stale_all = end_delta[31] || (end_delta == 32'd0);
     seg_trimmed = seg_offset[31];
     // the last byte may lie at offset 2^OB - 1 at most
@@ -406,17 +491,22 @@ module bank_classify #(
     store_to = end_delta[OB:0];
 
     expected_low = old_entry.expected[PB-1:0];
-    first_position = seg_trimmed ? expected_low : seg_seq[PB-1:0];
+    seq_low = seg_seq[PB-1:0];
     last_position = stage2_seq_last;
-    same_cell = (first_position[PB-1:5] == last_position[PB-1:5]);
-    first_half = first_position[5];
+    same_cell = seg_trimmed ? (expected_low[PB-1:5] == last_position[PB-1:5]) : stage2_seq_same_cell;
+    first_half = seg_trimmed ? expected_low[5] : seq_low[5];
     last_half = last_position[5];
 
     for (int j = 0; j < HOLES; j++) begin
+      from_end[j] = offset_compare(seq_low[OB-1:0], expected_low[OB-1:0], island_end[j]);
+      from_start[j] = offset_compare(seq_low[OB-1:0], expected_low[OB-1:0], {1'b0, island_start[j]});
+      to_end[j] = end_compare(stage2_seq_end[OB:0], expected_low[OB:0], island_end[j]);
+      to_start[j] = end_compare(stage2_seq_end[OB:0], expected_low[OB:0], {1'b0, island_start[j]});
       island_used[j] = (island_end[j] != '0);
-      island_overlap[j] = island_used[j] && !seg_stale_all && ((OB+1)'(store_from) < island_end[j])
-                          && (store_to > (OB+1)'(island_start[j]));
-      island_before[j] = island_used[j] && (island_end[j] <= (OB+1)'(store_from));
+      from_below_end[j] = seg_trimmed ? island_used[j] : from_end[j][1];
+      from_at_end[j] = seg_trimmed ? !island_used[j] : from_end[j][0];
+      island_overlap[j] = island_used[j] && !seg_stale_all && from_below_end[j] && !to_start[j][1] && !to_start[j][0];
+      island_before[j] = island_used[j] && !from_below_end[j];
     end
 
     // Islands are kept in order, so the islands before the segment form a prefix.
@@ -426,32 +516,38 @@ module bank_classify #(
 
     left_position[0] = expected_low - PB'(1);
     left_valid_at[0] = old_entry.tail_valid && !tail_drop;
-    touch_left_at[0] = (store_from == '0);
+    touch_left_at[0] = seg_trimmed || (seq_low[OB-1:0] == expected_low[OB-1:0]);
+    first_left_at[0] = left_valid_at[0] && (seg_trimmed ? (expected_low[4:0] != 5'd0)
+                                            : (seq_low[PB-1:5] == left_position[0][PB-1:5]));
     for (int k = 1; k <= HOLES; k++) begin
       left_position[k] = expected_low + PB'(island_end[k-1]) - PB'(1);
       left_valid_at[k] = 1'b1;
-      touch_left_at[k] = ((OB+1)'(store_from) == island_end[k-1]);
+      touch_left_at[k] = from_at_end[k-1];
+      first_left_at[k] = seg_trimmed ? before_in_cell(expected_low[4:0], island_end[k-1])
+                         : (seq_low[PB-1:5] == left_position[k][PB-1:5]);
     end
     for (int k = 0; k <= HOLES; k++) begin
       left_half_at[k] = left_position[k][5];
-      first_left_at[k] = left_valid_at[k] && (first_position[PB-1:5] == left_position[k][PB-1:5]);
       last_left_at[k] = left_valid_at[k] && (last_position[PB-1:5] == left_position[k][PB-1:5]);
     end
     for (int k = 0; k < HOLES; k++) begin
       right_position[k] = expected_low + PB'(island_start[k]);
-      touch_right_at[k] = island_used[k] && (store_to == (OB+1)'(island_start[k]));
-      first_right_at[k] = island_used[k] && (first_position[PB-1:5] == right_position[k][PB-1:5]);
+      touch_right_at[k] = island_used[k] && to_start[k][0];
+      first_right_at[k] = island_used[k] && (seg_trimmed ? after_in_cell(expected_low[4:0], {1'b0, island_start[k]})
+                                             : (seq_low[PB-1:5] == right_position[k][PB-1:5]));
       last_right_at[k] = island_used[k] && (last_position[PB-1:5] == right_position[k][PB-1:5]);
     end
     touch_right_at[HOLES] = 1'b0;
     first_right_at[HOLES] = 1'b0;
     last_right_at[HOLES] = 1'b0;
 
+    // Shifts take the expected sequence number in place of the end offset, exact in their own widths.
     for (int j = 0; j < HOLES; j++) begin
       shift_store[j] = {island_start[j], island_end[j], island_first[j], island_last[j]};
       shift_next[j] = '0;
       if (island_used[j]) begin
-        shift_store[j] = {island_start[j] - store_to[OB-1:0], island_end[j] - store_to, island_first[j], island_last[j]};
+        shift_store[j] = {island_start[j] + expected_low[OB-1:0] - stage2_seq_end[OB-1:0],
+                          island_end[j] + expected_low[OB:0] - stage2_seq_end[OB:0], island_first[j], island_last[j]};
       end
       if (j < HOLES - 1) begin
         shift_next[j] = {island_start[j+1], island_end[j+1], island_first[j+1], island_last[j+1]};
@@ -461,8 +557,13 @@ module bank_classify #(
         end
       end
     end
-    expected_next = old_entry.expected + 32'(old_entry.island[0].end_offset);
-    unsent_store = (OB+2)'(old_entry.unsent) + (OB+2)'(store_to);
+    expected_next_low = {1'b0, old_entry.expected[OB:0]} + {1'b0, old_entry.island[0].end_offset};
+    expected_next = {expected_next_low[OB+1] ? old_entry.expected[31:OB+1] + (31-OB)'(1) : old_entry.expected[31:OB+1],
+                     expected_next_low[OB:0]};
+    // The end offset wraps at 2^(OB+1), so a borrow of its low difference adds that back.
+    unsent_store_raw = (OB+2)'(old_entry.unsent) + (OB+2)'(stage2_seq_end[OB:0]) - (OB+2)'(expected_low[OB:0]);
+    store_to_borrow = (stage2_seq_end[OB:0] < expected_low[OB:0]);
+    unsent_store = unsent_store_raw ^ {store_to_borrow, (OB+1)'(0)};
     unsent_next = (OB+2)'(old_entry.unsent) + (OB+2)'(old_entry.island[0].end_offset);
     cut_unsent_next = old_entry.island[0].end_offset - (OB+1)'(seg_length);
   end
@@ -471,41 +572,56 @@ module bank_classify #(
   // the bytes a straight-through run out has sent, whose cells stay until its return
   logic          held_here;             // a run of this chain is out and keeps its cells
   logic          run_out;
+  logic [OB+1:0] held_add;
   logic [OB+1:0] region_bytes;
-  logic [31:0]   unsent_reach;
+  logic          region_filled;
   logic [31:0]   unsent_stale;          // bytes before the held region
-  logic [31:0]   release_stale;         // bytes before the release point
   logic          unsent_overlap;
   logic          unsent_walk;
   logic          held_cross;
-  logic [PB-1:0] release_position;
   logic [PB-1:0] region_position;
-  logic [PB-1:0] unsent_first;
-  logic [9:0]    unsent_depth;
+  logic [9:0]    held_depth;            // links of a stored run's sent cells
+  logic [9:0]    inside_depth;
+  logic          seg_near;              // first byte less than 2^PB before expected
+  logic          end_near;
+  logic [1:0]    seg_region_reach;
+  logic [1:0]    seg_release_reach;
+  logic [1:0]    end_region_reach;
+  logic          seg_in_region;         // first byte at or past the region's first
+  logic          seg_before_release;
 
   // A run still out from before a re-open holds no cell of this chain.
   assign run_out = old_flags[2] && !old_returned && !old_flags[0];
   assign held_here = run_out && old_entry.held_kept;
-  assign region_bytes = (OB+2)'(old_entry.unsent) + (held_here ? (OB+2)'(old_entry.held_bytes) : '0);
-  assign unsent_reach = end_delta + 32'(region_bytes);
+  assign held_add = held_here ? (OB+2)'(old_entry.held_bytes) : '0;
+  assign region_bytes = (OB+2)'(old_entry.unsent) + held_add;
+  assign region_filled = (old_entry.unsent != '0) || (held_here && (old_entry.held_bytes != '0));
   assign unsent_stale = stale_trim - 32'(region_bytes);
-  assign release_stale = stale_trim - 32'(old_entry.unsent);
-  assign unsent_overlap = seg_offset[31] && (region_bytes != '0) && !unsent_reach[31] && (unsent_reach != 32'd0);
-  assign release_position = expected_low - PB'(old_entry.unsent);
-  assign region_position = expected_low - PB'(region_bytes);
-  assign unsent_first = unsent_stale[31] ? seg_seq[PB-1:0] : region_position;
+  assign region_position = expected_low - PB'(old_entry.unsent) - held_add;
+
+  // A trimmed segment starts less than 2^31 before expected, so its offsets plus a region of
+  // under 2^PB bytes never wrap, and only the low PB bits need a sum.
+  assign seg_near = (seg_offset[31:PB] == '1);
+  assign end_near = (end_delta[31:PB] == '1);
+  assign seg_region_reach = low_reach(seq_low, expected_low, region_bytes);
+  assign seg_release_reach = low_reach(seq_low, expected_low, PB'(old_entry.unsent));
+  assign end_region_reach = low_reach(stage2_seq_end[PB-1:0], expected_low, region_bytes);
+  assign seg_in_region = seg_near && seg_region_reach[1];
+  assign seg_before_release = !(seg_near && seg_release_reach[1]);
+  assign unsent_overlap = seg_trimmed && region_filled && (!end_delta[31] || (end_near && end_region_reach[0]));
 
   // A straight-through run that ended on a cell boundary left no link to the unsent bytes after
   // it, so a segment over both is punted WALK.
-  assign held_cross = held_here && (old_entry.unsent != '0) && (release_position[4:0] == 5'd0)
-                      && !release_stale[31] && (release_stale != 32'd0) && !seg_stale_all;
+  assign held_cross = held_here && (old_entry.unsent != '0) && ((expected_low[4:0] - old_entry.unsent[4:0]) == 5'd0)
+                      && seg_before_release && !seg_stale_all;
 
   // The walk limit counts the links from the oldest cell the flow holds, which is the first cell a
   // run out has sent, to the first overlapped cell. Past that the walk keeps step with the beats.
   // A stored run's sent cells are not kept, so the compare walks from the release point then.
-  assign unsent_depth = 10'(unsent_first[PB-1:5]) - 10'(region_position[PB-1:5])
-                        + ((run_out && !old_entry.held_kept) ? old_entry.held_cells : 10'd0);
-  assign unsent_walk = (unsent_depth > stage2_walk_limit) || held_cross;
+  assign held_depth = (run_out && !old_entry.held_kept) ? old_entry.held_cells : 10'd0;
+  assign inside_depth = 10'(seq_low[PB-1:5]) - 10'(region_position[PB-1:5]) + held_depth;
+  assign unsent_walk = (seg_in_region ? (inside_depth > stage2_walk_limit) : (held_depth > stage2_walk_limit))
+                       || held_cross;
 
   // segment against the one island it overlaps, with its new bytes on one side at most
   logic [HOLES-1:0] extend_left;
@@ -514,7 +630,6 @@ module bank_classify #(
   logic [HOLES-1:0] split_same_cell;
   logic [PB-1:0]    after_position [HOLES];
   logic [PB-1:0]    before_position [HOLES];
-  logic [PB-1:0]    overlap_first [HOLES];
   logic             overlap_any;
   logic             overlap_many;
   logic             overlap_walk;
@@ -535,15 +650,17 @@ module bank_classify #(
 
   always_comb begin
     for (int j = 0; j < HOLES; j++) begin
-      extend_left[j] = ((OB+1)'(store_from) < (OB+1)'(island_start[j]));
-      extend_right[j] = (store_to > island_end[j]);
+      extend_left[j] = seg_trimmed ? (island_start[j] != '0) : from_start[j][1];
+      extend_right[j] = !to_end[j][1] && !to_end[j][0];
       after_position[j] = expected_low + PB'(island_end[j]);
       before_position[j] = expected_low + PB'(island_start[j]) - PB'(1);
-      // counted from the cell before the hole, one link before the island's first cell
-      overlap_first[j] = extend_left[j] ? right_position[j] : first_position;
-      walk_deep[j] = ((PB-5)'(overlap_first[j][PB-1:5] - right_position[j][PB-1:5]) >= (PB-5)'(stage2_walk_limit));
+      // Counted from the cell before the hole, one link before the island's first cell. A trimmed
+      // segment that does not extend left starts in the island's first cell.
+      walk_deep[j] = !extend_left[j] && !seg_trimmed
+                     && ((PB-5)'(seq_low[PB-1:5] - right_position[j][PB-1:5]) >= (PB-5)'(stage2_walk_limit));
       split_same_cell[j] = extend_right[j] ? (after_position[j][PB-1:5] == last_position[PB-1:5])
-                           : (!extend_left[j] || (first_position[PB-1:5] == before_position[j][PB-1:5]));
+                           : (!extend_left[j] || (seg_trimmed ? before_in_cell(expected_low[4:0], {1'b0, island_start[j]})
+                                                  : (seq_low[PB-1:5] == before_position[j][PB-1:5])));
     end
     overlap_any = |island_overlap;
     overlap_many = |(island_overlap & (island_overlap - HOLES'(1)));
@@ -1379,7 +1496,6 @@ module bank_classify #(
 
   // STAGE 4: FLAGS, CELLS AND COUNTERS
   // These take the rebuild results a cycle later; stage 2 reads the newest flags from result_flags.
-  logic [7:0]  flag_write_slot;
   logic [3:0]  flag_write_value;
   logic [1:0]  take_late [2];
   logic [8:0]  returned_late [2];
