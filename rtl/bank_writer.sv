@@ -369,21 +369,57 @@ module bank_writer #(
   logic         cell_a_half;
   logic         cell_a_middle;
 
+  // BEAT FLAGS
+  // The beat number's compares against the head job's bounds are kept in registers, formed for
+  // the next beat and for beat 0 of a new head job, so that the beat decisions start from flops.
+  // A head job is replaced only at beat 0, as a job with beats leaves when it finishes.
+  typedef struct packed {
+    logic at_zero;
+    logic from_first;               // beat at or past first_beat
+    logic to_last;                  // beat at or before last_beat
+    logic at_first;
+    logic at_last;
+    logic before_last;              // next beat is last_beat
+    logic from_compare;
+    logic to_compare;
+    logic next_to_compare;
+    logic at_compare_first;
+    logic at_compare_last;
+    logic next_at_compare_first;
+    logic next_at_compare_last;
+  } beat_flags_t;
+
+  function automatic beat_flags_t beat_compare(input logic [8:0] count, input shape_t bounds);
+    logic [8:0] next;
+    next = count + 9'd1;
+    beat_compare.at_zero = (count == 9'd0);
+    beat_compare.from_first = (count >= bounds.first_beat);
+    beat_compare.to_last = (count <= bounds.last_beat);
+    beat_compare.at_first = (count == bounds.first_beat);
+    beat_compare.at_last = (count == bounds.last_beat);
+    beat_compare.before_last = (next == bounds.last_beat);
+    beat_compare.from_compare = (count >= bounds.compare_first_beat);
+    beat_compare.to_compare = (count <= bounds.compare_last_beat);
+    beat_compare.next_to_compare = (next <= bounds.compare_last_beat);
+    beat_compare.at_compare_first = (count == bounds.compare_first_beat);
+    beat_compare.at_compare_last = (count == bounds.compare_last_beat);
+    beat_compare.next_at_compare_first = (next == bounds.compare_first_beat);
+    beat_compare.next_at_compare_last = (next == bounds.compare_last_beat);
+  endfunction
+
+  beat_flags_t beat_flags;
+
   assign rotated = (held_data << (8 * shift)) | (held_data >> (256 - 8 * 32'(shift)));
   assign cell_a_half = job.seq[5] ^ beat_count[0];
   assign beat_last = held_eop;
 
-  // beat numbers of the first and last stored cells
+  // first and last stored cells
   logic         cell_a_first;
   logic         cell_a_last;
-  logic [8:0]  first_beat;
-  logic [8:0]  last_beat;
   logic [31:0] low_mask;
   logic [31:0] high_mask;
   logic [31:0] end_mask;
 
-  assign first_beat = shape.first_beat;
-  assign last_beat = shape.last_beat;
   assign low_mask = ~((32'd1 << job.store_start[4:0]) - 32'd1);
   assign end_mask = (job.store_end[4:0] == 5'd0) ? '1 : ((32'd1 << job.store_end[4:0]) - 32'd1);
 
@@ -393,11 +429,11 @@ module bank_writer #(
       high_mask = end_mask;
     end
     cell_a_mask = '0;
-    if (beat_count >= first_beat && beat_count <= last_beat && !(compare_mode && job.store_none)) begin
+    if (beat_flags.from_first && beat_flags.to_last && !(compare_mode && job.store_none)) begin
       cell_a_mask = (cell_a_first ? low_mask : '1) & high_mask;
     end
     cell_b_mask = '0;
-    if (beat_last && last_beat == beat_count + 9'd1 && !(compare_mode && job.store_none)) begin
+    if (beat_last && beat_flags.before_last && !(compare_mode && job.store_none)) begin
       cell_b_mask = (shape.one_beat ? low_mask : '1) & end_mask;
     end
   end
@@ -410,8 +446,6 @@ module bank_writer #(
   // Cells that overlap the stored bytes are read one beat at a time, compared, and rewritten where
   // the policy takes the new bytes. Their indices come from the walk along the region's chain.
   logic [7:0]  walk_table [8];
-  logic [8:0]  compare_first_beat;
-  logic [8:0]  compare_last_beat;
   logic        cell_a_compare;
   logic        cell_b_compare;
   logic [31:0] compare_a_mask;
@@ -426,10 +460,8 @@ module bank_writer #(
   logic [31:0] compare_low;
   logic [31:0] compare_high;
 
-  assign compare_first_beat = shape.compare_first_beat;
-  assign compare_last_beat = shape.compare_last_beat;
-  assign cell_a_compare = compare_mode && (beat_count >= compare_first_beat) && (beat_count <= compare_last_beat);
-  assign cell_b_compare = compare_mode && beat_last && (beat_count + 9'd1 <= compare_last_beat);
+  assign cell_a_compare = compare_mode && beat_flags.from_compare && beat_flags.to_compare;
+  assign cell_b_compare = compare_mode && beat_last && beat_flags.next_to_compare;
   assign compare_low = ~((32'd1 << job.compare_start[4:0]) - 32'd1);
   assign compare_high = (job.compare_end[4:0] == 5'd0) ? '1 : ((32'd1 << job.compare_end[4:0]) - 32'd1);
   assign table_a = shape.walk_offset + beat_count[2:0];
@@ -439,12 +471,12 @@ module bank_writer #(
     compare_a_mask = '0;
     compare_b_mask = '0;
     if (cell_a_compare) begin
-      compare_a_mask = ((beat_count == compare_first_beat) ? compare_low : '1)
-                       & ((beat_count == compare_last_beat) ? compare_high : '1);
+      compare_a_mask = (beat_flags.at_compare_first ? compare_low : '1)
+                       & (beat_flags.at_compare_last ? compare_high : '1);
     end
     if (cell_b_compare) begin
-      compare_b_mask = ((beat_count + 9'd1 == compare_first_beat) ? compare_low : '1)
-                       & ((beat_count + 9'd1 == compare_last_beat) ? compare_high : '1);
+      compare_b_mask = (beat_flags.next_at_compare_first ? compare_low : '1)
+                       & (beat_flags.next_at_compare_last ? compare_high : '1);
     end
   end
 
@@ -452,8 +484,8 @@ module bank_writer #(
   logic [255:0] cell_a_old;
   logic [255:0] cell_b_old;
 
-  assign cell_a_first = (beat_count == first_beat);
-  assign cell_a_last = (beat_count == last_beat);
+  assign cell_a_first = beat_flags.at_first;
+  assign cell_a_last = beat_flags.at_last;
   assign cell_a_old = compare_mode ? merge_data : (cell_a_first ? first_old : last_cell_old);
   assign cell_b_old = compare_mode ? last_old : (same_cell ? first_old : last_cell_old);
 
@@ -532,9 +564,9 @@ module bank_writer #(
   assign beats_active = (step == STEP_BEATS) || direct;
   // The masks are never empty on their own, so whether a cell is written follows from the beat numbers.
   // Only a compare job has beats after its last stored cell.
-  assign cell_a_any = (beat_count >= first_beat) && !(cell_a_first && cell_a_last && !shape.masks_meet)
-                      && !(compare_mode && (job.store_none || beat_count > last_beat));
-  assign cell_b_any = beat_last && (last_beat == beat_count + 9'd1) && (!shape.one_beat || shape.masks_meet)
+  assign cell_a_any = beat_flags.from_first && !(cell_a_first && cell_a_last && !shape.masks_meet)
+                      && !(compare_mode && (job.store_none || !beat_flags.to_last));
+  assign cell_b_any = beat_last && beat_flags.before_last && (!shape.one_beat || shape.masks_meet)
                       && !(compare_mode && job.store_none);
   assign cell_a_write = ((store_mode || cut_mode) && cell_a_any)
                         || (compare_mode && last_wins && (differ_a != '0));
@@ -666,6 +698,16 @@ module bank_writer #(
   assign finish_done = !task_wanted || (task_space && !slot_dirty_after && (!pending_valid || pending_write));
   assign finish_inline = !defer_b && !(right_link && right_clash) && finish_done && !(task_wanted && slot_dirty);
   assign finishing = (beat_done && held_eop && finish_inline) || ((step == STEP_FINISH) && finish_done);
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      beat_flags <= beat_compare(9'd0, wait_pop ? wait_shape[wait_read] : shape_arriving);
+    end else if (!reset_n || finishing) begin
+      beat_flags <= beat_compare(9'd0, shape);
+    end else if (beat_done) begin
+      beat_flags <= beat_compare(beat_count + 9'd1, shape);
+    end
+  end
 
   // RAM PORTS
   // Boundary reads start in the cycle the job reaches the head.
@@ -921,7 +963,7 @@ module bank_writer #(
     // The class follows from the job alone, so that the arbiter's credit check does not wait for the sequencer.
     out_valid = 1'b0;
     out_class = cut_mode ? OB_CLASS_RUN : OB_CLASS_PUNT;
-    out_sop = (beat_count == 9'd0);
+    out_sop = beat_flags.at_zero;
     out_eop = held_eop;
     out_data = held_data;
     out_keep = held_eop ? last_keep : '1;
