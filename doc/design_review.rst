@@ -97,10 +97,11 @@ R15 to R19 come from a second pass over the plan, made the same way.
      - Sent cells stay in the chain until the run's state returns and a retransmission in
        that time is compared. A difference raises an alert, and on a last-wins port the
        flow turns slow. Older bytes are dropped and counted, listed as a limitation. As
-       built, only straight-through runs keep their cells, and the flow does not yet turn
-       slow (CONFLICT is not built).
-     - ``overlap``, a changed retransmission while the run is out (alert) and after it has
-       returned (``STALE_BYTES``); fails on the CONFLICT case
+       built, only straight-through runs keep their cells. A segment without new bytes is
+       decided by the writer from a copy of its beats and punted CONFLICT. One that also
+       brings new bytes is punted WALK.
+     - ``overlap``, a changed retransmission while the run is out (alerts, CONFLICT, FLUSH
+       and SLOW records) and after it has returned (``STALE_BYTES``)
    * - R10
      - A punt port held off for long stops the whole block's ingress through the shared
        buffer and the credits.

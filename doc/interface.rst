@@ -438,8 +438,11 @@ segment's ``port`` selects the policy from bit ``port`` of the bank's ``POLICY``
 Every arriving cell with a differing byte makes one alert record (reason ALERT) and counts
 in ``ALERTS``. On a last-wins port, a differing byte that was already sent turns the flow
 slow, because the scanner has the first copy. The segment is then punted with reason
-CONFLICT and the buffered bytes are flushed. Identical bytes are dropped silently. The new
-bytes of a partly overlapping segment are buffered as usual.
+CONFLICT and the buffered bytes are flushed. A CONFLICT segment changes nothing that is
+buffered. None of its bytes is stored and no buffered byte is replaced, so the FLUSH packet
+carries the buffered bytes as they were before it, and its own bytes leave only in its punt
+record. Identical bytes are dropped silently. The new bytes of a partly overlapping segment
+are buffered as usual.
 
 Overlapped cells are found by following the flow's chain, which links its buffered cells
 in sequence order with the holes skipped. The walk starts at the cell before the nearest

@@ -124,15 +124,18 @@ unit        instance           contents
 input       ``u_input``        input register, 8-beat buffer with a header pointer that
                                runs ahead of the data pointer, ``ig_credit``
 classify    ``u_classify``     hole-list pipeline, per-slot flags, return queue,
-                               counters, cell accounting, flush snapshots
+                               counters, cell accounting, flush snapshots,
+                               conflict hold and retry register
 free cells  ``u_free_even``,   free bitmap of one half and two free indices fetched
             ``u_free_odd``     ahead
 writer      ``u_writer``       job queue, beat register, aligner, cell and link writes,
                                merge entries, pending link, overlap walk and
-                               compare, alerts, punts, straight-through runs, config
+                               compare, alerts, beat copies and verdict of conflict
+                               candidates, punts, straight-through runs, config
                                answers, ``POLICY``, ``ALERTS``
-reader      ``u_reader``       stored runs along the chain, flushes, cell frees,
-                               frees of kept cells at a return
+reader      ``u_reader``       stored runs along the chain, flushes, CONFLICT records
+                               sent from their copies, cell frees, frees of kept
+                               cells at a return
 outbound    ``u_outbound``     writer and reader onto ``ob_*``, credits and packet lock
                                per class
 ==========  =================  =========================================================
@@ -327,7 +330,8 @@ refused for two cycles makes the writer stall one beat.
 
 A data punt for WINDOW, HOLES, NO_CELL or WALK clears the entry, turns the flow slow and
 flushes what is buffered after the punted segment. Flushes work from a snapshot of the old
-entry (two snapshot registers), and issue waits while a snapshot is held.
+entry (two snapshot registers), and issue waits while a snapshot is held. CONFLICT does the
+same through an operation of its own (see "Conflicts").
 
 Overlaps
 ~~~~~~~~
@@ -367,6 +371,63 @@ New bytes always go in, overlapped bytes only on a last-wins port. A compare bea
 five cycles. The writer counts ``ALERTS`` and answers that register itself, in order with
 the data.
 
+Conflicts
+~~~~~~~~~
+
+A changed sent byte is found by the writer's compare, after classify has rebuilt the entry
+and after the segment's first beats have been taken. The punt record must still carry the
+whole segment as received, and the flush must find the buffered bytes as they were. We
+therefore keep such a segment from changing anything until the writer has decided, keep a
+copy of its beats in cells, and let a separate operation turn the flow slow.
+
+Classify marks a conflict candidate when a segment overlaps the bytes held before the
+expected sequence number, starts before the release point while a straight-through run is
+out, and brings no new bytes. Its port must be last-wins, or a ``POLICY`` write must still
+be on its way to the writer (classify counts these until the writer takes them), because
+the writer decides with its own copy of ``POLICY``. The flag is formed in stage 2 from terms
+that are there already and is registered, so the rebuild only selects it. A candidate is an
+ordinary compare job that leaves the entry as it was. A segment over sent bytes that also
+brings new bytes is punted WALK, because its entry update could not be taken back.
+
+Issue stops behind a candidate until the writer's verdict. The one operation issued two
+cycles after the candidate is in stage 2 when the stop begins. It is dropped there, kept in a
+retry register and issued again after the verdict, ahead of any header, so nothing behind
+the candidate is classified against an entry that may yet be cleared.
+
+The writer compares a candidate as any compare job and sends its alerts. Each beat then has
+a copy phase, in which the beat is written as received into a free cell of the half of its
+first byte and linked from the copy before it, so the copies alternate halves like the cells
+of a run. The phase uses no RAM that the compare needs, and the walk skips that cycle. The
+cells come from the job's promise, which counts every cell the segment spans, so a candidate
+is punted NO_CELL when fewer than its promise are free in a half. While the alerts of a beat
+are sent, its differing bytes before the release point (the job's run start) are tested. On
+a last-wins port one such byte sets the verdict, and from that beat on the writer writes no
+cell, so the unsent bytes keep their old values.
+
+=======================  ===================  ==============================================
+signal                   from, to             meaning
+=======================  ===================  ==============================================
+``verdict_valid``        writer, classify     a candidate's compare has ended
+``verdict_conflict``     writer, classify     a sent byte changed on a last-wins port
+``policy_applied``       writer, classify     the writer has taken a ``POLICY`` write
+=======================  ===================  ==============================================
+
+The candidate's reader task depends on the verdict:
+
+- no conflict: the copies are freed like the kept cells of a returned run, and issue goes on
+- conflict: the reader sends the copies as the CONFLICT record (class 1, the segment's port,
+  sequence numbers and last keep), frees each copy as it reads it, and classify issues a
+  resolving operation for the slot
+
+The resolving operation acts as a data punt does. It sets slow, clears the entry, takes the
+flush snapshot and counts ``PUNTS``, and its job hands the reader the FLUSH task behind the
+record. The record counts as a flush task for the writer's order rule (see "Outbound"), so
+no later record of the bank overtakes it or its flush.
+
+A candidate beat takes six cycles instead of five, and issue stays stopped for the whole
+compare. Candidates are retransmissions of bytes whose run has not yet returned, so the copy
+writes are left out of the SRAM access budget.
+
 Outbound
 ~~~~~~~~
 
@@ -375,8 +436,8 @@ records (1), each with its own credits on ``rb_credit``. A stalled punt port the
 never holds up scanner runs. A source keeps the port from its first beat to its last.
 Records of one bank must leave in the order classify made them, and a flush is made before
 the jobs behind it on the link, though the reader sends it after the writer has moved on. The
-writer therefore starts no punt, compare or answer job while the reader holds a flush task or
-a flushed beat not yet sent.
+writer therefore starts no punt, compare or answer job while the reader holds a flush task, a
+CONFLICT record or a beat of either not yet sent.
 ``rb_credit`` feeds the credit counters through one level of logic. A config answer leaves
 as a class 1 record with reason 0. ``POLICY`` lives in the writer, so a ``POLICY`` read or
 write is answered with the writer's value, in order with the data.
@@ -864,24 +925,28 @@ Status of the RTL
 -----------------
 
 The bank RTL does not yet do everything the Interface document asks. In ``make sim`` every
-run passes except ``overlap``, which misses only the CONFLICT case (``workload`` reaches
-0.8175 beats a cycle and its interleaved phase 0.8269, ``latency`` 16 cycles).
+run passes (``workload`` reaches 0.8184 beats a cycle and its interleaved phase 0.8290,
+``latency`` 17 cycles, the same figures as before CONFLICT was built).
 
-- CONFLICT is not built. A retransmission on a last-wins port whose bytes differ from bytes
-  that a straight-through run out has sent raises its alerts, but the segment is then
-  stored as on any last-wins overlap instead of being punted CONFLICT, and the flow does not
-  turn slow. The punt record must carry the whole segment as received, and the decision
-  falls only after its first beats have been compared and consumed, while the bank holds 8
-  beats of input. Building it needs a copy of the candidate segment's beats (for example in
-  spare cells, replayed by the reader) and a resolving operation through the hole-list
-  pipeline that holds issue until the writer has decided.
+- CONFLICT is decided only for a segment without new bytes (see "Conflicts"). A segment on
+  a last-wins port over bytes that a straight-through run out has sent which also brings new
+  bytes is punted WALK, without a compare.
+- A conflict candidate is punted NO_CELL when fewer cells than its promise are free in a
+  half, because its beats are copied into cells. The rule lets a segment without new bytes
+  pass whatever the pool holds.
+- A candidate stops issue in its bank until its compare ends, which takes six cycles a beat.
+  A candidate on a first-wins port behind a ``POLICY`` write that has not reached the writer
+  is held and copied too, although the writer's verdict is exact.
 - Only a straight-through run keeps its sent cells until its return. A stored run's cells
   are freed by the reader as it reads them (see "SRAM access budget"), so bytes sent by a
   stored run that is still out are counted in ``STALE_BYTES`` without a comparison.
 - A segment that overlaps two regions (two islands, or bytes before the expected sequence
   number and an island), or that has new bytes on both sides of the one it overlaps, is
   punted WALK instead of compared. So is a segment over both the bytes of a
-  straight-through run that ended on a cell boundary and the unsent bytes after them.
+  straight-through run that ended on a cell boundary and the unsent bytes after them, but
+  only if it also brings new bytes. Without new bytes such a segment is compared along the
+  missing link, raises alerts for the wrong cells and, on a last-wins port, writes them
+  (found with a scratch trace outside the bench, on the RTL before CONFLICT as well).
 - A segment that starts before the release point counts its walk from the release point
   plus the run's held cells, so it may be punted WALK a little earlier than the rule states.
 - The NO_CELL test of an overlapping segment counts every cell it spans, not only the new

@@ -5,7 +5,7 @@ module bank_classify #(
   localparam int ENTRY_BITS = 34 + 32 + (OB + 1) + 8 + 1 + 8 + HOLES * (2 * OB + 1 + 16),
   localparam int CB = OB - 2,
   localparam int FLUSH_BITS = 35 + (HOLES + 1) * (2 * CB + 11),
-  localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1
+  localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1 + 1
 ) (
   input  logic         clk,
   input  logic         reset_n,
@@ -46,7 +46,12 @@ module bank_classify #(
   output logic [FLUSH_BITS-1:0] flush_snapshot,
   input  logic         flush_finish,
 
-  input  logic [3:0]   policy
+  // the writer's verdict on a compare over sent bytes
+  input  logic         verdict_valid,
+  input  logic         verdict_conflict,
+
+  input  logic [3:0]   policy,
+  input  logic         policy_applied          // the writer has taken a POLICY write
 );
 
   import reasm_pkg::*;
@@ -111,6 +116,7 @@ module bank_classify #(
     logic [9:0]    free_count;      // kept cells of the returned run, freed by the reader
     logic [7:0]    free_head;
     logic          free_half;
+    logic          conflict;        // a last-wins compare over sent bytes, decided by the writer
   } job_t;
 
   localparam logic [2:0] ACTION_DISCARD = 3'd0;
@@ -120,8 +126,10 @@ module bank_classify #(
   localparam logic [2:0] ACTION_ANSWER = 3'd4;
   localparam logic [2:0] ACTION_CONTROL = 3'd5;
   localparam logic [2:0] ACTION_DONE = 3'd6;
+  localparam logic [2:0] ACTION_RESOLVE = 3'd7;
 
   localparam logic [2:0] OP_RESERVED = 3'd5;
+  localparam logic [2:0] OP_RESOLVE = 3'd6;
   localparam logic [2:0] OP_DONE = 3'd7;
 
   // per-slot flags
@@ -198,11 +206,65 @@ module bank_classify #(
   assign done_drop = (done_fill != 5'd0) && !done_pending[done_head];
   assign done_urgent = (done_age == 4'd8) || done_fill[4] || done_fill[3];
 
+  // CONFLICT HOLD
+  // Issue stops behind a conflict candidate until the writer's verdict. The one operation issued
+  // after it is still in stage 2 when the hold starts. It is dropped there and issued again after
+  // the verdict, so nothing behind the candidate is classified against an entry that may yet be
+  // flushed.
+  logic        hold;
+  logic        hold_set;
+  logic        hold_start;
+  logic [7:0]  hold_slot;
+  logic        resolve_pending;
+  logic        resolve_issue;
+  logic        retry_valid;
+  logic        retry_issue;
+  logic [2:0]  retry_kind;
+  logic [60:0] retry_desc;
+  logic        retry_take;
+  logic        stage2_valid;
+  logic [2:0]  stage2_kind;
+  logic [60:0] stage2_desc;
+
+  assign retry_take = hold_start && stage2_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold <= 1'b0;
+      hold_start <= 1'b0;
+      resolve_pending <= 1'b0;
+      retry_valid <= 1'b0;
+    end else begin
+      hold_start <= hold_set;
+      if (hold_set) begin
+        hold <= 1'b1;
+      end else if (verdict_valid) begin
+        hold <= 1'b0;
+      end
+      if (verdict_valid) begin
+        resolve_pending <= verdict_conflict;
+      end else if (resolve_issue) begin
+        resolve_pending <= 1'b0;
+      end
+      if (retry_take) begin
+        retry_valid <= 1'b1;
+      end else if (retry_issue) begin
+        retry_valid <= 1'b0;
+      end
+    end
+    if (retry_take) begin
+      retry_kind <= stage2_kind;
+      retry_desc <= stage2_desc;
+    end
+  end
+
   // Two operations may be between issue and the writer's queue, and each may need a flush snapshot.
-  assign issue = reset_n && !phase && (job_space > 3'(in_flight)) && (flush_count == 2'd0)
-                 && (done_ready || header_valid);
-  assign done_issue = issue && done_ready && (!header_valid || done_urgent);
-  assign header_take = issue && !done_issue;
+  assign issue = reset_n && !phase && (job_space > 3'(in_flight)) && (flush_count == 2'd0) && !hold
+                 && (resolve_pending || retry_valid || done_ready || header_valid);
+  assign resolve_issue = issue && resolve_pending;
+  assign retry_issue = issue && !resolve_pending && retry_valid;
+  assign done_issue = issue && !resolve_pending && !retry_valid && done_ready && (!header_valid || done_urgent);
+  assign header_take = issue && !resolve_pending && !retry_valid && !done_issue;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -210,7 +272,7 @@ module bank_classify #(
       in_flight <= 2'd0;
     end else begin
       phase <= !phase;
-      in_flight <= in_flight + 2'(issue) - 2'(job_valid);
+      in_flight <= in_flight + 2'(issue) - 2'(job_valid) - 2'(retry_take);
     end
   end
 
@@ -225,6 +287,15 @@ module bank_classify #(
       issue_desc = '0;
       issue_desc[7:0] = done_head;
       issue_kind = OP_DONE;
+    end
+    if (retry_issue) begin
+      issue_desc = retry_desc;
+      issue_kind = retry_kind;
+    end
+    if (resolve_issue) begin
+      issue_desc = '0;
+      issue_desc[7:0] = hold_slot;
+      issue_kind = OP_RESOLVE;
     end
   end
 
@@ -254,9 +325,6 @@ module bank_classify #(
   assign stage1_seq_end = {stage1_low_end[14] ? stage1_high_next : stage1_seq[31:14], stage1_low_end[13:0]};
 
   // STAGE 2: COMPARE
-  logic        stage2_valid;
-  logic [2:0]  stage2_kind;
-  logic [60:0] stage2_desc;
   logic [31:0] stage2_seq_end;
   logic [PB-1:0] stage2_seq_last;
   logic [255:0] stage2_read;
@@ -507,6 +575,18 @@ module bank_classify #(
                         + ((run_out && !old_entry.held_kept) ? old_entry.held_cells : 10'd0);
   assign unsent_walk = (unsent_depth > stage2_walk_limit) || held_cross;
 
+  // A segment that starts before the release point while a straight-through run is out compares
+  // bytes already sent. On a last-wins port the writer decides whether it is punted CONFLICT. A
+  // POLICY write not yet taken by the writer counts as last-wins, as the writer decides with its
+  // own copy. Such a segment with new bytes is punted WALK, because its entry update could not be
+  // taken back.
+  logic [2:0] policy_writes;            // POLICY writes classified and not yet taken by the writer
+  logic       held_reach;
+  logic       last_wins_here;
+
+  assign held_reach = held_here && !release_stale[31] && (release_stale != 32'd0);
+  assign last_wins_here = policy[stage2_desc[DESC_PORT_LSB +: 2]] || (policy_writes != 3'd0);
+
   // segment against the one island it overlaps, with its new bytes on one side at most
   logic [HOLES-1:0] extend_left;
   logic [HOLES-1:0] extend_right;
@@ -734,11 +814,13 @@ module bank_classify #(
   logic [31:0] r_unsent_stale;
   logic        r_held_here;
   logic        r_tail_drop;
+  logic        r_candidate;
+  logic        r_candidate_new;
 
   reasm_clock_gate u_gate_rebuild (.clk(clk), .enable(stage2_valid), .test_enable(scan_en), .gated_clk(rebuild_clk));
 
   always_ff @(posedge clk) begin
-    rebuild_valid <= stage2_valid && reset_n;
+    rebuild_valid <= stage2_valid && reset_n && !retry_take;
   end
 
   always_ff @(posedge rebuild_clk) begin
@@ -765,6 +847,8 @@ module bank_classify #(
     r_unsent_overlap <= unsent_overlap;
     r_unsent_stale <= unsent_stale;
     r_held_here <= held_here;
+    r_candidate <= unsent_overlap && held_reach && seg_stale_all && last_wins_here;
+    r_candidate_new <= unsent_overlap && held_reach && !seg_stale_all && last_wins_here;
     r_overlap_island <= island_overlap;
     r_extend_left <= |(island_overlap & extend_left);
     r_extend_right <= |(island_overlap & extend_right);
@@ -855,7 +939,9 @@ module bank_classify #(
     cells_short = (need_early[0] > early_count[0]) || (need_early[1] > early_count[1]);
 
     in_order = r_gap[0] && touch_left;
-    reserve_short = !r_store_none && (in_order ? |r_short_in_order : |r_short_out_of_order);
+    // A conflict candidate copies its beats into cells of its promise.
+    reserve_short = r_candidate ? |r_short_in_order
+                    : (!r_store_none && (in_order ? |r_short_in_order : |r_short_out_of_order));
     islands_full = r_used[HOLES-1];
     // in-order bytes not yet released must fit O bits, like the island offsets
     unsent_full = in_order && ((touch_right ? r_unsent_next[OB+1:OB] : r_unsent_store[OB+1:OB]) != 2'd0);
@@ -1109,11 +1195,12 @@ module bank_classify #(
           end else if (reserve_short || cells_short) begin
             punt_slow = 1'b1;
             new_job.reason = REASON_NO_CELL;
-          end else if (r_walk) begin
+          end else if (r_walk || r_candidate_new) begin
             punt_slow = 1'b1;
             new_job.reason = REASON_WALK;
           end else if (r_store_none) begin
             // bytes only compared, the entry stays
+            new_job.conflict = r_candidate;
           end else if (in_order) begin
             if (touch_right) begin
               unsent_sum = r_unsent_next;
@@ -1220,6 +1307,18 @@ module bank_classify #(
         new_job.run = (rebuild_kind == KIND_CONFIG_WRITE);
       end
 
+      // The writer found a sent byte changed. The segment has left as its punt record, and the
+      // flow turns slow as on any other data punt.
+      OP_RESOLVE: begin
+        new_job.action = ACTION_RESOLVE;
+        count_punt = 1'b1;
+        set_slow = 1'b1;
+        new_job.flush = (base_entry.unsent != '0) || base_entry.tail_valid || r_used[0];
+        new_entry.unsent = '0;
+        new_entry.tail_valid = 1'b0;
+        new_entry.island = '0;
+      end
+
       OP_DONE: begin
         new_job.action = ACTION_DONE;
         if (base_returned) begin
@@ -1272,6 +1371,24 @@ module bank_classify #(
       job_valid <= 1'b0;
     end else begin
       job_valid <= rebuild_valid;
+    end
+  end
+
+  assign hold_set = rebuild_valid && new_job.conflict;
+
+  logic policy_classified;
+
+  assign policy_classified = rebuild_valid && (rebuild_kind == KIND_CONFIG_WRITE)
+                             && (rebuild_desc[CONFIG_ADDRESS_LSB +: 8] == BANK_POLICY);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      policy_writes <= 3'd0;
+    end else begin
+      policy_writes <= policy_writes + 3'(policy_classified) - 3'(policy_applied);
+    end
+    if (hold_set) begin
+      hold_slot <= rebuild_slot;
     end
   end
 

@@ -4,7 +4,7 @@ module bank_reader #(
   localparam int OB = reasm_pkg::offset_bits(HOLES),
   localparam int CB = OB - 2,
   localparam int FLUSH_BITS = 35 + (HOLES + 1) * (2 * CB + 11),
-  localparam int TASK_BITS = 2 + 8 + 8 + 32 + (OB + 1) + 1 + 10 + 8 + 1
+  localparam int TASK_BITS = 2 + 8 + 8 + 32 + (OB + 1) + 1 + 10 + 8 + 1 + 13
 ) (
   input  logic         clk,
   input  logic         reset_n,
@@ -59,6 +59,10 @@ module bank_reader #(
     logic [9:0]    free_count;
     logic [7:0]    free_head;
     logic          free_half;
+    logic          replay;          // a CONFLICT punt record kept in cells
+    logic [1:0]    port;
+    logic [4:0]    seq_low;
+    logic [4:0]    last_low;
   } task_t;
 
   // TASK QUEUE
@@ -386,8 +390,10 @@ module bank_reader #(
       end
       if (started) begin
         data_read[!half] = 1'b1;
-        // The trailing partial cell of a run stays as the chain head.
-        free[!half] = !run_last_cell || (run_end_low == 5'd0);
+        // The trailing partial cell of a run stays as the chain head. A replayed record's cells are
+        // free at once.
+        free[!half] = !run_last_cell || (run_end_low == 5'd0) || current.replay;
+        free_counted[!half] = current.replay;
       end
     end
     if (flush_data_issue) begin
@@ -440,7 +446,8 @@ module bank_reader #(
       flush_tasks <= 3'd0;
       flush_beats <= 2'd0;
     end else begin
-      flush_tasks <= flush_tasks + 3'(task_push && task_in[TASK_BITS-1]) - 3'(flush_finish);
+      flush_tasks <= flush_tasks + 3'(task_push && (task_arriving.flush || task_arriving.replay))
+                     - 3'(flush_finish || (run_done && current.replay));
       flush_beats <= flush_beats + 2'(landing && !landing_label.run) - 2'(queue_take && !label_head.run);
     end
   end
@@ -451,6 +458,11 @@ module bank_reader #(
   // label of the cell read this cycle, used when its data lands
   label_t issue_label;
 
+  // A replayed record has the segment's own beats, so its sequence numbers keep the low bits.
+  logic [31:0] replay_keep;
+
+  assign replay_keep = (run_last_cell && current.last_low != 5'd0) ? ((32'd1 << current.last_low) - 32'd1) : '1;
+
   always_comb begin
     issue_label.run = (walk == WALK_RUN);
     issue_label.sop = run_first_cell;
@@ -459,6 +471,12 @@ module bank_reader #(
     issue_label.seq = data_position;
     issue_label.slot = current.slot;
     issue_label.info = {7'd0, current.first};
+    if (current.replay) begin
+      issue_label.run = 1'b0;
+      issue_label.keep = replay_keep;
+      issue_label.seq = {data_position[31:5], current.seq_low};
+      issue_label.info = {2'b00, current.port, REASON_CONFLICT};
+    end
     if (walk != WALK_RUN) begin
       issue_label.sop = !emitted;
       issue_label.eop = !next_found;

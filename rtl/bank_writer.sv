@@ -2,8 +2,8 @@
 module bank_writer #(
   parameter int HOLES = 4,
   localparam int OB = reasm_pkg::offset_bits(HOLES),
-  localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1,
-  localparam int TASK_BITS = 2 + 8 + 8 + 32 + (OB + 1) + 1 + 10 + 8 + 1
+  localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1 + 1,
+  localparam int TASK_BITS = 2 + 8 + 8 + 32 + (OB + 1) + 1 + 10 + 8 + 1 + 13
 ) (
   input  logic         clk,
   input  logic         reset_n,
@@ -57,7 +57,11 @@ module bank_writer #(
   output logic [TASK_BITS-1:0] task_out,
   input  logic         task_space,
 
-  output logic [3:0]   policy
+  output logic         verdict_valid,    // a conflict candidate has been compared
+  output logic         verdict_conflict,
+
+  output logic [3:0]   policy,
+  output logic         policy_applied
 );
 
   import reasm_pkg::*;
@@ -97,6 +101,7 @@ module bank_writer #(
     logic [9:0]    free_count;      // kept cells of the returned run, freed by the reader
     logic [7:0]    free_head;
     logic          free_half;
+    logic          conflict;
   } job_t;
 
   typedef struct packed {
@@ -110,6 +115,10 @@ module bank_writer #(
     logic [9:0]    free_count;
     logic [7:0]    free_head;
     logic          free_half;
+    logic          replay;          // the cells hold a punted segment's beats
+    logic [1:0]    port;
+    logic [4:0]    seq_low;
+    logic [4:0]    last_low;
   } task_t;
 
   localparam logic [2:0] ACTION_DISCARD = 3'd0;
@@ -119,6 +128,7 @@ module bank_writer #(
   localparam logic [2:0] ACTION_ANSWER = 3'd4;
   localparam logic [2:0] ACTION_CONTROL = 3'd5;
   localparam logic [2:0] ACTION_DONE = 3'd6;
+  localparam logic [2:0] ACTION_RESOLVE = 3'd7;
 
   // JOB QUEUE
   // The head job sits in its own register, with its cell geometry worked out on the way in, so
@@ -139,6 +149,7 @@ module bank_writer #(
     logic [9:0]    walk_needed;     // region cells the walk reads
     logic [10:0]   walk_beat_base;  // region cell of beat 0, negative before the region
     logic [31:0]   run_start;
+    logic [9:0]    release_beat;    // cell of the release point, counted from the segment's first
   } shape_t;
 
   job_t       job_arriving;
@@ -177,6 +188,7 @@ module bank_writer #(
     shape_arriving.walk_needed = 10'(arriving_compare_last - job_arriving.walk_base[31:5]) + 10'd1;
     shape_arriving.walk_beat_base = 11'(job_arriving.seq[31:5] - job_arriving.walk_base[31:5]);
     shape_arriving.run_start = job_arriving.run_end - 32'(job_arriving.run_length);
+    shape_arriving.release_beat = 10'(shape_arriving.run_start[31:5] - job_arriving.seq[31:5]);
   end
 
   assign head_free = (job_fill == 3'd0) || job_pop;
@@ -293,6 +305,7 @@ module bank_writer #(
   logic        keep_last;
   logic        compare_mode;
   logic        last_wins;
+  logic        candidate;
 
   assign shift = job.seq[4:0];
   assign first_new = job.first_cell[8];
@@ -308,6 +321,7 @@ module bank_writer #(
   assign keep_last = store_mode || cut_mode;
   assign compare_mode = store_mode && job.compare;
   assign last_wins = policy[job.port];
+  assign candidate = compare_mode && job.conflict;
 
   // old contents needed for boundary cells that already hold bytes
   logic need_first_old;
@@ -473,6 +487,44 @@ module bank_writer #(
     end
   end
 
+  // CONFLICT
+  // A candidate's bytes before the release point were sent by the run out. One of them changed on
+  // a last-wins port makes the segment a CONFLICT punt. From that beat on nothing is written, so the
+  // flush that follows finds the buffered bytes as they were. The beats are gone by the time this
+  // is known, so each is first copied as received into a cell of the job's promise, and the reader
+  // later sends the copies as the punt record or frees them.
+  logic [31:0] sent_low;
+  logic [31:0] sent_a;              // bytes of cell a and cell b that the run out has sent
+  logic [31:0] sent_b;
+  logic [9:0]  beat_cell;
+  logic        conflict_seen;
+
+  assign sent_low = (32'd1 << shape.run_start[4:0]) - 32'd1;
+  assign beat_cell = 10'(beat_count);
+
+  always_comb begin
+    sent_a = '0;
+    sent_b = '0;
+    if (beat_cell < shape.release_beat) begin
+      sent_a = '1;
+    end else if (beat_cell == shape.release_beat) begin
+      sent_a = sent_low;
+    end
+    if (beat_cell + 10'd1 < shape.release_beat) begin
+      sent_b = '1;
+    end else if (beat_cell + 10'd1 == shape.release_beat) begin
+      sent_b = sent_low;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || (starting && compare_mode)) begin
+      conflict_seen <= 1'b0;
+    end else if (candidate && last_wins && (compare_phase == 3'd2) && (((differ_a & sent_a) | (differ_b & sent_b)) != '0)) begin
+      conflict_seen <= 1'b1;
+    end
+  end
+
   for (genvar j = 0; j < 32; j++) begin : g_merge
     assign differ_a_landing[j] = compare_a_mask[j] && (cell_a_new[8*j +: 8] != data_read_cell[read_first_half][8*j +: 8]);
     assign differ_b_landing[j] = compare_b_mask[j] && (rotated[8*j +: 8] != data_read_cell[read_last_half][8*j +: 8]);
@@ -537,8 +589,9 @@ module bank_writer #(
   assign cell_b_any = beat_last && (last_beat == beat_count + 9'd1) && (!shape.one_beat || shape.masks_meet)
                       && !(compare_mode && job.store_none);
   assign cell_a_write = ((store_mode || cut_mode) && cell_a_any)
-                        || (compare_mode && last_wins && (differ_a != '0));
-  assign cell_b_write = (keep_last && cell_b_any && (store_mode || cut_mode)) || (compare_mode && last_wins && (differ_b != '0));
+                        || (compare_mode && last_wins && (differ_a != '0) && !conflict_seen);
+  assign cell_b_write = (keep_last && cell_b_any && (store_mode || cut_mode))
+                        || (compare_mode && last_wins && (differ_b != '0) && !conflict_seen);
   assign cell_a_store = cell_a_write && cell_a_any;
   assign out_needed = (job.action == ACTION_PUNT) || cut_mode;
   // A beat is offered to the outbound port only when nothing else holds it, as a granted beat must go.
@@ -662,7 +715,8 @@ module bank_writer #(
                       && (last_written || (beat_done && ((cell_a_write && cell_a_last) || cell_b_write)));
   assign right_clash = (link_a && link_a_half == last_half) || (link_b && !defer_b && link_b_half == last_half);
 
-  assign task_wanted = job.flush || (job.run && (store_mode || job.action == ACTION_DONE)) || (job.free_count != 10'd0);
+  assign task_wanted = job.flush || (job.run && (store_mode || job.action == ACTION_DONE)) || (job.free_count != 10'd0)
+                       || candidate;
   assign finish_done = !task_wanted || (task_space && !slot_dirty_after && (!pending_valid || pending_write));
   assign finish_inline = !defer_b && !(right_link && right_clash) && finish_done && !(task_wanted && slot_dirty);
   assign finishing = (beat_done && held_eop && finish_inline) || ((step == STEP_FINISH) && finish_done);
@@ -678,6 +732,20 @@ module bank_writer #(
   assign first_pending = (step == STEP_IDLE) ? need_first_old : read_first_pending;
   assign last_pending = (step == STEP_IDLE) ? need_last_old : read_last_pending;
 
+
+  // BEAT COPIES
+  // A candidate's beat is copied in a phase of its own after the alerts, into a cell of the half
+  // its first byte falls in, so the copies alternate halves like the cells of a run.
+  logic       copy_now;
+  logic       copy_half;
+  logic [7:0] copy_head;
+  logic       copy_head_half;
+  logic [7:0] copy_previous;
+  logic [9:0] copy_count;
+
+  assign copy_half = cell_a_half;
+  assign copy_now = (step == STEP_BEATS) && candidate && (compare_phase == 3'd5) && late_valid[copy_half]
+                    && !(yield && (yield_data[copy_half] || yield_link[!copy_half]));
 
   // WALK
   // The walk follows the overlapped region one link a cycle into a ring of eight cells. It runs
@@ -701,7 +769,7 @@ module bank_writer #(
   assign walk_read_half = job.walk_base[5] ^ walk_position[0];
   // The link read data drives the next address directly, as in the reader.
   assign walk_address = walk_reading ? link_read_next[walk_fresh_half] : walk_table[3'(walk_known - 10'd1)];
-  assign walk_issue = ((step == STEP_WALK) || (step == STEP_BEATS && compare_mode)) && !beat_done && !pending_valid
+  assign walk_issue = ((step == STEP_WALK) || (step == STEP_BEATS && compare_mode)) && !beat_done && !copy_now && !pending_valid
                       && (walk_position + 10'd1 < walk_needed) && (walk_position + 10'd1 <= ring_low + 10'd7);
   assign compare_known = (!cell_a_compare || walk_known > beat_position[9:0])
                          && (!cell_b_compare || walk_known > beat_position[9:0] + 10'd1);
@@ -724,6 +792,9 @@ module bank_writer #(
     end
     if (walk_issue) begin
       other_link[walk_read_half] = 1'b1;
+    end
+    if (copy_now && copy_count != 10'd0) begin
+      other_link[!copy_half] = 1'b1;
     end
   end
 
@@ -785,6 +856,18 @@ module bank_writer #(
     if (walk_issue) begin
       link_read[walk_read_half] = 1'b1;
       link_index[walk_read_half] = walk_address;
+    end
+
+    if (copy_now) begin
+      data_write[copy_half] = 1'b1;
+      data_index[copy_half] = late_index[copy_half];
+      data_write_cell[copy_half] = held_data;
+      late_take[copy_half] = 1'b1;
+      if (copy_count != 10'd0) begin
+        link_write[!copy_half] = 1'b1;
+        link_index[!copy_half] = copy_previous;
+        link_next[!copy_half] = late_index[copy_half];
+      end
     end
 
     if (beat_done) begin
@@ -870,7 +953,8 @@ module bank_writer #(
   task_t task_next;
 
   always_comb begin
-    task_next.flush = job.flush && ((job.action == ACTION_PUNT) || (job.action == ACTION_CONTROL));
+    task_next.flush = job.flush && ((job.action == ACTION_PUNT) || (job.action == ACTION_CONTROL)
+                                    || (job.action == ACTION_RESOLVE));
     task_next.first = job.run_first;
     task_next.slot = job.slot;
     task_next.head = job.run_head;
@@ -880,7 +964,27 @@ module bank_writer #(
     task_next.free_count = job.free_count;
     task_next.free_head = job.free_head;
     task_next.free_half = job.free_half;
+    task_next.replay = candidate && conflict_seen;
+    task_next.port = job.port;
+    task_next.seq_low = job.seq[4:0];
+    task_next.last_low = job.length[4:0];
+    // A candidate's copies are sent as its punt record, or freed like the kept cells of a run.
+    if (candidate) begin
+      if (conflict_seen) begin
+        task_next.first = 1'b0;
+        task_next.head = copy_head;
+        task_next.start = {job.seq[31:5], 5'd0};
+        task_next.length = (OB+1)'({copy_count, 5'd0});
+      end else begin
+        task_next.free_count = copy_count;
+        task_next.free_head = copy_head;
+        task_next.free_half = copy_head_half;
+      end
+    end
   end
+
+  assign verdict_valid = finishing && candidate;
+  assign verdict_conflict = conflict_seen;
 
   assign task_out = TASK_BITS'(task_next);
   assign task_push = finishing && task_wanted;
@@ -962,6 +1066,7 @@ module bank_writer #(
 
   // A config job carries the write flag in its run bit.
   assign policy_write = job.run && (job.address == BANK_POLICY);
+  assign policy_applied = starting && (job.action == ACTION_ANSWER) && idle_beat && policy_write;
 
   always_comb begin
     answer_value = job.read_data;
@@ -1014,6 +1119,7 @@ module bank_writer #(
       compare_phase <= 3'd0;
       walk_reading <= 1'b0;
       walk_known <= 10'd0;
+      copy_count <= 10'd0;
     end else begin
       walk_reading <= walk_issue;
       if (walk_reading) begin
@@ -1023,16 +1129,20 @@ module bank_writer #(
         walk_known <= 10'd1;
         walk_reading <= 1'b0;
         compare_phase <= 3'd0;
+        copy_count <= 10'd0;
+      end
+      if (copy_now) begin
+        copy_count <= copy_count + 10'd1;
       end
 
-      // compare beats: read, land, alert for cell a, alert for cell b, write
+      // compare beats: read, land, alert for cell a, alert for cell b, copy, write
       if (step == STEP_BEATS && compare_mode) begin
         case (compare_phase)
           3'd0: begin
             if (compare_reading) begin
               compare_phase <= 3'd1;
             end else if (held_valid && compare_known) begin
-              compare_phase <= 3'd4;
+              compare_phase <= candidate ? 3'd5 : 3'd4;
             end
           end
           3'd1: compare_phase <= 3'd2;
@@ -1043,6 +1153,11 @@ module bank_writer #(
           end
           3'd3: begin
             if (differ_b == '0 || out_ready) begin
+              compare_phase <= candidate ? 3'd5 : 3'd4;
+            end
+          end
+          3'd5: begin
+            if (copy_now) begin
               compare_phase <= 3'd4;
             end
           end
@@ -1054,13 +1169,15 @@ module bank_writer #(
         endcase
       end
 
+      // copies take their cells from the promise like middle cells
+      for (int h = 0; h < 2; h++) begin
+        middle_taken[h] <= middle_taken[h] + 9'(late_take[h]);
+      end
+
       if (beat_done) begin
         beat_count <= beat_count + 9'd1;
         if (cell_a_store) begin
           previous_index <= cell_a_index;
-        end
-        for (int h = 0; h < 2; h++) begin
-          middle_taken[h] <= middle_taken[h] + 9'(late_take[h]);
         end
         if (defer_b) begin
           deferred_link <= 1'b1;
@@ -1106,7 +1223,7 @@ module bank_writer #(
                   step <= STEP_BEATS;
                 end
               end
-              ACTION_DONE: step <= STEP_FINISH;
+              ACTION_DONE, ACTION_RESOLVE: step <= STEP_FINISH;
               ACTION_DISCARD, ACTION_CONTROL: begin
                 if (held_valid && held_eop && job.flush) begin
                   step <= STEP_FINISH;
@@ -1277,6 +1394,16 @@ module bank_writer #(
       entry_next[1] <= 1'b0;
     end else if (entry_take && load_evict) begin
       entry_next[load_half] <= !load_way;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_now) begin
+      if (copy_count == 10'd0) begin
+        copy_head <= late_index[copy_half];
+        copy_head_half <= copy_half;
+      end
+      copy_previous <= late_index[copy_half];
     end
   end
 

@@ -32,9 +32,9 @@ module reasm_bank #(
 
   localparam int OB = reasm_pkg::offset_bits(HOLES);
   localparam int ENTRY_BITS = 34 + 32 + (OB + 1) + 8 + 1 + 8 + HOLES * (2 * OB + 1 + 16);
-  localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1;
+  localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1 + 1;
   localparam int FLUSH_BITS = 35 + (HOLES + 1) * (2 * (OB - 2) + 11);
-  localparam int TASK_BITS = 2 + 8 + 8 + 32 + (OB + 1) + 1 + 10 + 8 + 1;
+  localparam int TASK_BITS = 2 + 8 + 8 + 32 + (OB + 1) + 1 + 10 + 8 + 1 + 13;
 
   if (ENTRY_BITS > 256) begin : g_entry_check
     $error("hole-list entry does not fit in 256 bits");
@@ -146,6 +146,9 @@ module reasm_bank #(
   logic [FLUSH_BITS-1:0] flush_snapshot;
   logic         flush_finish;
   logic [3:0]   policy;
+  logic         policy_applied;
+  logic         verdict_valid;
+  logic         verdict_conflict;
 
   bank_classify #(.HOLES(HOLES)) u_classify (
     .clk(clk),
@@ -174,7 +177,10 @@ module reasm_bank #(
     .job_space(job_space),
     .flush_snapshot(flush_snapshot),
     .flush_finish(flush_finish),
-    .policy(policy)
+    .verdict_valid(verdict_valid),
+    .verdict_conflict(verdict_conflict),
+    .policy(policy),
+    .policy_applied(policy_applied)
   );
 
   reasm_sram_256x128 u_hole_low (
@@ -273,7 +279,10 @@ module reasm_bank #(
     .task_push(task_push),
     .task_out(task_word),
     .task_space(task_space),
-    .policy(policy)
+    .verdict_valid(verdict_valid),
+    .verdict_conflict(verdict_conflict),
+    .policy(policy),
+    .policy_applied(policy_applied)
   );
 
   // CELL READER
