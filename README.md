@@ -26,8 +26,8 @@ Closed:
 - Specification, interface notes, review table R1 to R19, two Murphi models (both pass) and
   the reference model.
 - Full RTL at every level, with ``HOLES`` = 3 after the first synthesis.
-- Eleven of twelve bench runs pass. The workload reaches 0.818 payload beats a cycle and
-  the idle latency is 17 cycles.
+- All twelve bench runs pass (commit c998119, with CONFLICT built). The workload reaches
+  0.818 payload beats a cycle and the idle latency is 17 cycles.
 - Placement at 1.0 GHz of the top (-1.7 ps) and the release (+0.7 ps), with scan flops and
   clock gates in the netlist.
 - Scan flush through all eight partition chains, the four-state reset check, and CI (the
@@ -36,9 +36,9 @@ Closed:
 
 Open:
 
-- The bench's ``overlap`` run fails on its CONFLICT case. CONFLICT is not built, so a
-  changed retransmission of sent bytes on a last-wins port is compared and alerted but does
-  not turn the flow slow. Mutants wait for a passing bench.
+- The bench's mutant runs have not started. CONFLICT is built only for a retransmission
+  without new bytes, and one over sent bytes that also brings new bytes is punted WALK (see
+  Plan, Status of the RTL).
 - Bank placement is not yet within -50 ps. The timing work alone reached -134.5 ps legal
   (bank-p4) and -29 ps before legalization (bank-p6), and with the function merged beside
   it the bank stands at -302.8 ps (bank-p8), led by classify's stage 2.
