@@ -34,6 +34,7 @@ commit   change                                          mapping       cells
 465075c  overlap compare, held-cell count                hierarchical  78,864
 1f06390  merge entries (1,096 flops), walk ring, R17     hierarchical  89,419
 2302e49  timing restructure merged                       flat          80,021
+c998119  CONFLICT: beat copies, issue hold, retry         flat          83,299
 =======  ==============================================  ============  ======
 
 The bank is still more than three times the estimate and above the 1.5 times of the size
