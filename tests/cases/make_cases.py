@@ -136,6 +136,16 @@ def workload():
             t.data(g, next_seq[g], 64)
             next_seq[g] += 64
     t.add("rate_end", "interleaved", 781)
+
+    # the same in banks 1 to 3, each bank alone
+    for bank in (1, 2, 3):
+        first = flow(bank, 96 + bank)
+        t.add("rate_begin")
+        for _ in range(320):
+            for g in (first, partner[first]):
+                t.data(g, next_seq[g], 64)
+                next_seq[g] += 64
+        t.add("rate_end", f"bank{bank}", 781)
     t.add("tready 1")
     t.add("sync")
     for f in sorted(kinds):
@@ -316,6 +326,46 @@ def overlap():
     t.add("sync")
     t.data(g, 1000, 1460, 0)
     t.add("sync")
+
+    # equal bytes over unsent bytes and over an island, off the cell grid, in banks 1 to 3
+    for bank in (1, 2, 3):
+        m = flow(bank, 5)
+        t.open(m, 0)
+        t.add("sync")
+        t.add("returns hold")
+        t.data(m, 0, 100, 2)
+        t.add("sync")
+        t.data(m, 100, 400, 2)
+        t.data(m, 700, 300, 2)
+        t.add("sync")
+        t.data(m, 124, 360, 2)
+        t.data(m, 732, 250, 2)
+        # two cells a beat, the last one spilling up to 31 bytes into the next cell
+        for start in list(range(123, 260, 33)) + list(range(731, 870, 33)):
+            t.data(m, start, 64, 2)
+        t.add("returns", 10, 0)
+        t.add("sync")
+        t.data(m, 500, 200, 2)
+        t.add("sync")
+        t.close(m)
+
+    # the second island overlapped on both policies, then bytes already returned while islands wait
+    for n, port in ((flow(0, 8), 0), (flow(0, 9), 1)):
+        t.open(n, 0)
+        t.add("sync")
+        t.data(n, 0, 64, port)
+        t.add("sync")
+        for start, length in ((200, 100), (400, 100), (600, 50)):
+            t.data(n, start, length, port)
+        t.add("sync")
+        t.data(n, 420, 40, port, 0x5A, 10, 3)
+        t.data(n, 0, 64, port)
+        t.data(n, 10, 40, port)
+        t.add("sync")
+        for start, length in ((64, 136), (300, 100), (500, 100)):
+            t.data(n, start, length, port)
+        t.add("sync")
+        t.close(n)
 
     # walk deeper than the limit, while three other banks run at full rate
     t.data(d, 0, 100, 0)
@@ -593,6 +643,37 @@ def pool():
     t.close(outside)
     t.add("sync")
     t.read_bank(3, 30)
+
+    # Flow low holds the lowest cells with unsent bytes, flow freed the next few in an island and
+    # flow middle the ones above. Freed's stored run then gives its cells back, and flow late takes
+    # new cells, which must come from those freed and never from the middle flow's.
+    t.add("returns hold")
+    low, freed, middle, late = (flow(3, 50 + i) for i in range(4))
+    for f in (low, freed, middle, late):
+        t.open(f, 0)
+    t.add("sync")
+    t.data(low, 0, 1)
+    t.add("sync")
+    t.data(low, 1, 5823)
+    t.data(freed, 32, 320)
+    t.add("sync")
+    t.data(middle, 0, 1)
+    t.add("sync")
+    t.data(middle, 1, 895)
+    t.add("sync")
+    t.data(freed, 0, 40)
+    t.add("sync")
+    t.data(late, 0, 1)
+    t.add("sync")
+    t.data(late, 1, 1500)
+    t.add("sync")
+    t.add("returns", 10, 0)
+    t.add("sync")
+    for f in (low, freed, middle, late):
+        t.close(f)
+    t.add("sync")
+    t.read(3, 6, 40)
+    t.read(3, 7, 41)
     return t
 
 
@@ -639,6 +720,24 @@ def reopen():
     t.read(4, 0, 1)
     t.read(4, 1, 2)
     t.read(4, 2, 3)
+
+    # every slot of every bank opened, half of them closed again by bit 4 of the slot, then one
+    # segment each, so neighbouring slots of the flag decoder disagree
+    t.add("sync")
+    sweep = [flow(bank, slot) for slot in range(256) for bank in range(4)]
+    for f in sweep:
+        t.open(f, 64 * (f & 255))
+    for f in sweep:
+        if f & 16:
+            t.close(f)
+    for f in sweep:
+        t.data(f, 64 * (f & 255), 20)
+    t.add("sync")
+    for f in sweep:
+        t.close(f)
+    t.add("sync")
+    for bank in range(4):
+        t.read(bank, 2, 120 + bank)
     return t
 
 
