@@ -2,7 +2,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 
-.PHONY: all sim bench early ci signoff views clean-build
+.PHONY: all sim bench early ci signoff clean-build
 all: ci
 
 include flow/partitions.mk
@@ -65,11 +65,47 @@ ci-release: release-synth
 ci-top: top-netlist
 	signoff run signoff/reasm_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci-early-top
 
-# FULL SIGN-OFF
-signoff:
-	signoff run signoff/reasm_bank.toml --out build/signoff/reasm_bank
-	signoff run signoff/reasm_release.toml --out build/signoff/reasm_release
-	signoff run signoff/reasm_top.toml --out build/signoff/reasm_top
+# FULL BUILD AND SIGN-OFF
+# Every level from a clean checkout to GDS, the partitions' views one corner a session, then the
+# sign-off command on each level and the project's own checks. A failing step stops nothing
+# after it, so that one run gives every figure, and the target fails at the end.
+BANK_FINAL = $(BANK_RESULTS)/6_final.odb
+RELEASE_FINAL = $(RELEASE_RESULTS)/6_final.odb
+TOP_FINAL = $(TOP_RESULTS)/6_final.odb
+
+.PHONY: build-levels signoff-runs own-checks
+build-levels:
+	$(MAKE) -f flow/partitions.mk bank-place release-place THREADS=$(THREADS)
+	$(MAKE) -f flow/partitions.mk bank-final release-final THREADS=$(THREADS)
+	$(MAKE) -f flow/top.mk bank-abstract release-abstract THREADS=$(THREADS)
+	$(MAKE) -f flow/top.mk top-place THREADS=$(THREADS)
+	$(MAKE) -f flow/top.mk top-final THREADS=$(THREADS)
+
+signoff-runs:
+	@fail=0; for level in reasm_bank reasm_release reasm_top; do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || fail=1; \
+	done; exit $$fail
+
+own-checks:
+	@fail=0; \
+	for db in $(BANK_FINAL) $(RELEASE_FINAL) $(TOP_FINAL); do \
+	  $(MAKE) --no-print-directory scan-flush DB=$$db || fail=1; \
+	  $(MAKE) --no-print-directory vt-mix DB=$$db || fail=1; \
+	  $(MAKE) --no-print-directory hold-buffers DB=$$db || fail=1; \
+	done; \
+	$(MAKE) --no-print-directory clock-tree DB=$(BANK_FINAL) SDC=constraints/reasm_bank_func.sdc \
+	  SPEF=$(BANK_RESULTS)/6_final.spef INSERTION_LIMIT=320 || fail=1; \
+	$(MAKE) --no-print-directory clock-tree DB=$(RELEASE_FINAL) SDC=constraints/reasm_release_func.sdc \
+	  SPEF=$(RELEASE_RESULTS)/6_final.spef INSERTION_LIMIT=320 || fail=1; \
+	$(MAKE) --no-print-directory reset-xcheck || fail=1; \
+	$(MAKE) --no-print-directory flat-timing || fail=1; \
+	$(MAKE) --no-print-directory -f flow/top.mk top-check TOP_CHECK_DB=$(TOP_FINAL) BANK_CHECK_DB=$(BANK_FINAL) \
+	  RELEASE_CHECK_DB=$(RELEASE_FINAL) || fail=1; \
+	exit $$fail
+
+signoff: build-levels
+	@fail=0; $(MAKE) --no-print-directory signoff-runs || fail=1; \
+	$(MAKE) --no-print-directory own-checks || fail=1; exit $$fail
 
 clean-build:
 	rm -rf build/*

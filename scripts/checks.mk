@@ -32,3 +32,23 @@ clock-tree:
 .PHONY: scan-flush
 scan-flush:
 	CHECKS_DIR=$(CHECKS_DIR) FLOW_HOME=$(FLOW_HOME) scripts/scan_flush.sh $(DB)
+
+# FLAT TIMING
+# The top's final netlist with both partitions' final netlists below it, each instance with its
+# own partition's extraction, in both modes at both corners.
+FLAT_BANK_RESULTS ?= build/bank/results/asap7/reasm_bank/base
+FLAT_RELEASE_RESULTS ?= build/release/results/asap7/reasm_release/base
+FLAT_TOP_RESULTS ?= build/top/results/asap7/reasm_top/base
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)
+	@fail=0; for mode in func shift; do for corner in slow fast; do \
+	  CORNER=$$corner MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
+	  TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
+	  BANK_NETLIST=$(FLAT_BANK_RESULTS)/6_final.v BANK_SPEF=$(FLAT_BANK_RESULTS)/6_final.spef \
+	  RELEASE_NETLIST=$(FLAT_RELEASE_RESULTS)/6_final.v RELEASE_SPEF=$(FLAT_RELEASE_RESULTS)/6_final.spef \
+	  sta -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_$${mode}_$$corner.log 2>&1; \
+	  status=$$?; grep -E "^$$mode $$corner|^missing|^no |^cannot|drivers have|^expected|^PASS|^FAIL" \
+	    $(CHECKS_DIR)/flat_timing_$${mode}_$$corner.log; \
+	  [ $$status -eq 0 ] || fail=1; \
+	done; done; exit $$fail

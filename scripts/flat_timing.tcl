@@ -1,0 +1,125 @@
+proc finish {passed} {
+  puts [expr {$passed ? "PASS" : "FAIL"}]
+  exit [expr {$passed ? 0 : 1}]
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "missing setting $name"
+    finish 0
+  }
+  return $::env($name)
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    puts "missing file $path"
+    finish 0
+  }
+  return $path
+}
+
+# LIBRARIES
+# Every flavour the flow may pick, in the releases that the platform reads, at the corner asked
+# for, and the SRAMs' typical views. The partitions' own views are left out, so that the
+# netlists below link as hierarchy.
+set corner [setting CORNER]
+set mode [setting MODE]
+set corner_tag [dict get {slow SS fast FF} $corner]
+set nldm [setting FLOW_HOME]/platforms/asap7/lib/NLDM
+set groups {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+foreach vt {RVT LVT SLVT} {
+  dict for {group release} $groups {
+    read_liberty [need_file $nldm/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_$release]
+  }
+}
+foreach ram {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+  read_liberty [need_file $nldm/$ram.lib]
+}
+
+# NETLISTS
+read_verilog [need_file [setting BANK_NETLIST]]
+read_verilog [need_file [setting RELEASE_NETLIST]]
+read_verilog [need_file [setting TOP_NETLIST]]
+link_design reasm_top
+foreach cell {reasm_bank reasm_release} {
+  if {[get_cells -quiet -hierarchical -filter "ref_name == $cell"] eq ""} {
+    puts "no instance of $cell in the top netlist"
+    finish 0
+  }
+}
+
+# PARASITICS
+# Each partition's extraction goes on each of its instances, and the top's on its own nets.
+read_spef [need_file [setting TOP_SPEF]]
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  read_spef -path $bank [need_file [setting BANK_SPEF]]
+}
+read_spef -path u_release [need_file [setting RELEASE_SPEF]]
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc [need_file constraints/reasm_top_${mode}.sdc]
+set_propagated_clock [all_clocks]
+
+# Every loaded net must carry extracted parasitics, or the figures below mean nothing.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "cannot read the parasitic annotation report"
+  finish 0
+}
+if {$unannotated > 0} {
+  puts "$unannotated drivers have no parasitics"
+  finish 0
+}
+
+# SLACK
+set passed 1
+foreach {check side} {setup max hold min} {
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  puts [format "%s %s %s: worst %.1f ps, total %.1f ps" $mode $corner $check $worst $total]
+  if {$worst < 0} {
+    set passed 0
+  }
+  report_checks -path_delay $side -group_path_count 5 -format end
+}
+report_checks -path_delay max -fields {slew cap fanout}
+report_checks -path_delay min -fields {slew cap fanout}
+
+# INSERTION AND SKEW
+# Flat, from the clock pin to every flop and SRAM in every level. The latest arrival comes from the
+# late analysis and the earliest from the early one. The limits are the slow corner's.
+set clock [get_clocks clk]
+set late {}
+set early {}
+set sinks [all_registers -clock $clock -edge_triggered -clock_pins]
+foreach ram [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+  lappend sinks [get_pins [get_full_name $ram]/clk]
+}
+set unclocked 0
+foreach pin $sinks {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    incr unclocked
+    continue
+  }
+  lappend late [sta::time_sta_ui [$path arrival]]
+  lappend early [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]]
+}
+if {$late eq ""} {
+  puts "no clocked flop or SRAM"
+  finish 0
+}
+set latest [tcl::mathfunc::max {*}$late]
+set skew [expr {$latest - [tcl::mathfunc::min {*}$early]}]
+puts [format "%s %s clock: sinks %d, unclocked %d, insertion max %.1f ps, skew %.1f ps" $mode $corner \
+  [llength $late] $unclocked $latest $skew]
+if {$unclocked > 0 || ($corner eq "slow" && ($latest > 590 || $skew > 100))} {
+  set passed 0
+}
+finish $passed
