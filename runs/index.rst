@@ -35,6 +35,11 @@ release-r1      release    ff31c3d     GRT      n/a       n/a      n/a       57,
                                                                                                         crossing (R14)
 bank-p8         bank       0232863     place    -302.8    -467.8   +6.1      n/a       91,428  58.2%  8.7%    stage 2 after the merged
                                                                                                         function
+bank-p9         bank       7e79f9e     place    -176.9    -330.4   -7.4      n/a       90,973  57.2%  10.4%   writer beat compares
+bank-p10        bank       12a8d21     place    -124.1    -155.8   -7.3      n/a       89,316  57.2%  8.8%    writer half of the beat's
+                                                                                                        cell
+bank-p11        bank       37d80b9     place    -150.7    -252.8   -6.7      n/a       94,960  57.5%  12.1%   with CONFLICT, writer half
+                                                                                                        of the beat's cell
 ==============  =========  ==========  =======  ========  =======  ========  ========  ======  =====  ======  ==========================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
