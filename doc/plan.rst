@@ -343,11 +343,12 @@ overlaps exactly one of these regions goes to the writer as a compare job. It ca
 compare range, the region's first cell (``held_head`` while a straight-through run is out,
 else the head cell for bytes before the expected sequence number, the island's first cell
 otherwise) and that cell's position. A straight-through run that ended on a cell boundary
-left no link from its last cell to the unsent bytes after it, so a segment over both is
-punted WALK. The entry takes
-only the new bytes, and these must lie on one side of the region, so the usual append,
-prepend, fill and join apply to them. A segment with no new bytes leaves the entry as it
-was. Bytes before the release point are counted in ``STALE_BYTES``.
+leaves no tail cell, but its last cell stays in the chain until the return. While such a run
+is out, the flow's next new cell is linked from that last cell, so a compare walks from the
+sent bytes on into the unsent ones. The entry takes only the new bytes, and these must lie
+on one side of the region, so the usual append, prepend, fill and join apply to them. A
+segment with no new bytes leaves the entry as it was. Bytes before the release point are
+counted in ``STALE_BYTES``.
 
 The walk limit counts links from the oldest cell the region's chain holds to the first
 overlapped cell. For an island the count starts at the cell before its hole, one link before
@@ -942,11 +943,7 @@ run passes (``workload`` reaches 0.8184 beats a cycle and its interleaved phase 
   stored run that is still out are counted in ``STALE_BYTES`` without a comparison.
 - A segment that overlaps two regions (two islands, or bytes before the expected sequence
   number and an island), or that has new bytes on both sides of the one it overlaps, is
-  punted WALK instead of compared. So is a segment over both the bytes of a
-  straight-through run that ended on a cell boundary and the unsent bytes after them, but
-  only if it also brings new bytes. Without new bytes such a segment is compared along the
-  missing link, raises alerts for the wrong cells and, on a last-wins port, writes them
-  (found with a scratch trace outside the bench, on the RTL before CONFLICT as well).
+  punted WALK instead of compared.
 - A segment that starts before the release point counts its walk from the release point
   plus the run's held cells, so it may be punted WALK a little earlier than the rule states.
 - The NO_CELL test of an overlapping segment counts every cell it spans, not only the new

@@ -545,8 +545,6 @@ module bank_classify #(
   logic [31:0]   release_stale;         // bytes before the release point
   logic          unsent_overlap;
   logic          unsent_walk;
-  logic          held_cross;
-  logic [PB-1:0] release_position;
   logic [PB-1:0] region_position;
   logic [PB-1:0] unsent_first;
   logic [9:0]    unsent_depth;
@@ -559,21 +557,15 @@ module bank_classify #(
   assign unsent_stale = stale_trim - 32'(region_bytes);
   assign release_stale = stale_trim - 32'(old_entry.unsent);
   assign unsent_overlap = seg_offset[31] && (region_bytes != '0) && !unsent_reach[31] && (unsent_reach != 32'd0);
-  assign release_position = expected_low - PB'(old_entry.unsent);
   assign region_position = expected_low - PB'(region_bytes);
   assign unsent_first = unsent_stale[31] ? seg_seq[PB-1:0] : region_position;
-
-  // A straight-through run that ended on a cell boundary left no link to the unsent bytes after
-  // it, so a segment over both is punted WALK.
-  assign held_cross = held_here && (old_entry.unsent != '0) && (release_position[4:0] == 5'd0)
-                      && !release_stale[31] && (release_stale != 32'd0) && !seg_stale_all;
 
   // The walk limit counts the links from the oldest cell the flow holds, which is the first cell a
   // run out has sent, to the first overlapped cell. Past that the walk keeps step with the beats.
   // A stored run's sent cells are not kept, so the compare walks from the release point then.
   assign unsent_depth = 10'(unsent_first[PB-1:5]) - 10'(region_position[PB-1:5])
                         + ((run_out && !old_entry.held_kept) ? old_entry.held_cells : 10'd0);
-  assign unsent_walk = (unsent_depth > stage2_walk_limit) || held_cross;
+  assign unsent_walk = (unsent_depth > stage2_walk_limit);
 
   // A segment that starts before the release point while a straight-through run is out compares
   // bytes already sent. On a last-wins port the writer decides whether it is punted CONFLICT. A
@@ -899,9 +891,15 @@ module bank_classify #(
   logic          reserve_short;
   logic          islands_full;
   logic          unsent_full;
+  logic          kept_tail;
+
+  // A straight-through run out that ended on a cell boundary leaves no tail cell, but its last cell
+  // stays in the chain until the return. The next cell is linked from it, so that a compare from the
+  // sent bytes walks on into the bytes after them.
+  assign kept_tail = r_held_here && (base_entry.unsent == '0) && (base_entry.expected[4:0] == 5'd0);
 
   always_comb begin
-    left_valid = r_left_valid;
+    left_valid = r_left_valid || (r_gap[0] && kept_tail);
     left_cell = r_left_cell;
     right_valid = r_right_valid;
     right_cell = r_right_cell;
