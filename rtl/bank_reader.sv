@@ -239,6 +239,7 @@ module bank_reader #(
   logic [7:0]  cell_now;
   logic [9:0]  free_left;          // kept cells of a returned run still to free
   logic        freed;              // the current task's kept cells are free
+  logic        sent;               // the current task's run or flush is done
 
   // The link read data drives the next read address directly, so runs follow one link a cycle.
   assign cell_now = link_fresh ? link_read_next[link_fresh_half] : link_held;
@@ -347,7 +348,8 @@ module bank_reader #(
   assign flush_data_issue = (walk == WALK_FLUSH_DATA) && data_free[half] && (room != 2'd0);
   assign flush_link_issue = (walk == WALK_FLUSH_LINK) && link_free[half];
 
-  // The cells a straight-through run sent are freed when its state returns, one link a cycle.
+  // The cells a straight-through run sent are freed when its state returns, one link a cycle, after
+  // the task's run or flush. Freed first, they would hold the flow's next run back a cycle per cell.
   logic free_issue;
   logic free_link;
 
@@ -427,12 +429,13 @@ module bank_reader #(
 
   assign run_done = run_issue && started && run_last_cell;
   assign flush_last = !next_found_held;
-  // A task with nothing to send ends once its kept cells are free.
+  // A task ends once its run or flush is sent and its kept cells are free.
   logic idle_done;
+  logic send_wanted;
 
-  assign idle_done = (walk == WALK_IDLE) && (task_fill != 3'd0) && (current.free_count == 10'd0 || freed)
-                     && !current.flush && (current.length == '0);
-  assign task_pop = run_done || ((walk == WALK_FLUSH_NEXT) && flush_last) || idle_done;
+  assign send_wanted = !sent && (current.flush || (current.length != '0));
+  assign idle_done = (walk == WALK_IDLE) && (task_fill != 3'd0) && (current.free_count == 10'd0 || freed) && !send_wanted;
+  assign task_pop = ((run_done || ((walk == WALK_FLUSH_NEXT) && flush_last)) && (current.free_count == 10'd0)) || idle_done;
   assign flush_finish = (walk == WALK_FLUSH_NEXT) && flush_last;
 
   // FLUSHES IN HAND
@@ -498,6 +501,7 @@ module bank_reader #(
     if (!reset_n) begin
       walk <= WALK_IDLE;
       freed <= 1'b0;
+      sent <= 1'b0;
       landing <= 1'b0;
       link_fresh <= 1'b0;
     end else begin
@@ -505,17 +509,20 @@ module bank_reader #(
       link_fresh <= (run_issue && link_needed) || flush_link_issue || (free_issue && free_link);
       if (task_pop) begin
         freed <= 1'b0;
+        sent <= 1'b0;
+      end else if (run_done || flush_finish) begin
+        sent <= 1'b1;
       end
       case (walk)
         WALK_IDLE: begin
           emitted <= 1'b0;
           started <= 1'b0;
-          if (task_fill != 3'd0 && current.free_count != 10'd0 && !freed) begin
+          if (task_fill != 3'd0 && !send_wanted && current.free_count != 10'd0 && !freed) begin
             walk <= WALK_FREE;
             link_held <= current.free_head;
             free_left <= current.free_count;
             position <= {26'd0, current.free_half, 5'd0};
-          end else if (task_fill != 3'd0 && !idle_done) begin
+          end else if (task_fill != 3'd0 && send_wanted) begin
             if (current.flush) begin
               walk <= WALK_FLUSH_DATA;
               link_held <= snapshot.start_link;
