@@ -383,28 +383,33 @@ therefore keep such a segment from changing anything until the writer has decide
 copy of its beats in cells, and let a separate operation turn the flow slow.
 
 Classify marks a conflict candidate when a segment overlaps the bytes held before the
-expected sequence number, starts before the release point while a straight-through run is
-out, and brings no new bytes. Its port must be last-wins, or a ``POLICY`` write must still
-be on its way to the writer (classify counts these until the writer takes them), because
-the writer decides with its own copy of ``POLICY``. The flag is formed in stage 2 from terms
-that are there already and is registered, so the rebuild only selects it. A candidate is an
-ordinary compare job that leaves the entry as it was. A segment over sent bytes that also
-brings new bytes is punted WALK, because its entry update could not be taken back.
+expected sequence number and starts before the release point while a straight-through run is
+out. Its port must be last-wins, or a ``POLICY`` write must still be on its way to the writer
+(classify counts these until the writer takes them), because the writer decides with its own
+copy of ``POLICY``. The flags (with and without new bytes) are formed in stage 2 from terms
+that are there already and are registered, so the rebuild only selects them. A candidate
+without new bytes is an ordinary compare job that leaves the entry as it was. A candidate
+with new bytes is an ordinary compare job that stores them, so the entry and the cells take
+them before the verdict. A conflict can't take that update back, so its flush leaves the new
+bytes out instead (see below).
 
-Issue stops behind a candidate until the writer's verdict. The one operation issued two
-cycles after the candidate is in stage 2 when the stop begins. It is dropped there, kept in a
-retry register and issued again after the verdict, ahead of any header, so nothing behind
-the candidate is classified against an entry that may yet be cleared.
+Issue stops behind a candidate until the writer's verdict, or after a conflict until the
+resolving operation has taken its flush snapshot. The one operation issued two cycles after
+the candidate is in stage 2 when the stop begins. It is dropped there, kept in a retry
+register and issued again after the verdict, ahead of any header, so nothing behind the
+candidate is classified against an entry that may yet be cleared.
 
 The writer compares a candidate as any compare job and sends its alerts. Each beat then has
 a copy phase, in which the beat is written as received into a free cell of the half of its
 first byte and linked from the copy before it, so the copies alternate halves like the cells
 of a run. The phase uses no RAM that the compare needs, and the walk skips that cycle. The
 cells come from the job's promise, which counts every cell the segment spans, so a candidate
-is punted NO_CELL when fewer than its promise are free in a half. While the alerts of a beat
-are sent, its differing bytes before the release point (the job's run start) are tested. On
-a last-wins port one such byte sets the verdict, and from that beat on the writer writes no
-cell, so the unsent bytes keep their old values.
+is punted NO_CELL when fewer than its promise are free in a half. A candidate with new bytes
+needs cells for them as well, so its promise is doubled. While the alerts of a beat are sent,
+its differing bytes before the release point (the job's run start) are tested. On a last-wins
+port one such byte sets the verdict, and from that beat on the writer replaces no stored
+byte, so the unsent bytes keep their old values. New bytes are still written, because the
+entry already holds them.
 
 =======================  ===================  ==============================================
 signal                   from, to             meaning
@@ -412,6 +417,8 @@ signal                   from, to             meaning
 ``verdict_valid``        writer, classify     a candidate's compare has ended
 ``verdict_conflict``     writer, classify     a sent byte changed on a last-wins port
 ``policy_applied``       writer, classify     the writer has taken a ``POLICY`` write
+``flush_exclude``        classify, reader     the new bytes of a candidate, left out of the
+                                              FLUSH that follows its conflict
 =======================  ===================  ==============================================
 
 The candidate's reader task depends on the verdict:
@@ -425,6 +432,13 @@ The resolving operation acts as a data punt does. It sets slow, clears the entry
 flush snapshot and counts ``PUNTS``, and its job hands the reader the FLUSH task behind the
 record. The record counts as a flush task for the writer's order rule (see "Outbound"), so
 no later record of the bank overtakes it or its flush.
+
+For a candidate with new bytes, classify keeps their range (first byte, last cell and end)
+from the candidate's rebuild, and the resolving snapshot is marked to leave it out. The
+reader walks and frees the new bytes' cells with the rest of the chain, so none is lost, but
+sends none of their bytes. When no island follows them, it ends the FLUSH packet on the cell
+of the last byte buffered before them. The range stays valid because no other operation is
+issued before that flush ends.
 
 A candidate beat takes six cycles instead of five, and issue stays stopped for the whole
 compare. Candidates are retransmissions of bytes whose run has not yet returned, so the copy
@@ -927,15 +941,14 @@ Status of the RTL
 -----------------
 
 The bank RTL does not yet do everything the Interface document asks. In ``make sim`` every
-run passes (``workload`` reaches 0.8184 beats a cycle and its interleaved phase 0.8290,
-``latency`` 17 cycles, the same figures as before CONFLICT was built).
+run passes (``workload`` reaches 0.8190 beats a cycle and its interleaved phase 0.8226,
+``latency`` 17 cycles). The three scratch traces kept out of the bench (``sent_new``,
+``boundary`` and ``free_idle``) pass as well.
 
-- CONFLICT is decided only for a segment without new bytes (see "Conflicts"). A segment on
-  a last-wins port over bytes that a straight-through run out has sent which also brings new
-  bytes is punted WALK, without a compare.
 - A conflict candidate is punted NO_CELL when fewer cells than its promise are free in a
   half, because its beats are copied into cells. The rule lets a segment without new bytes
-  pass whatever the pool holds.
+  pass whatever the pool holds, and a candidate with new bytes promises twice the cells it
+  spans, so it is punted while the new bytes alone would still fit.
 - A candidate stops issue in its bank until its compare ends, which takes six cycles a beat.
   A candidate on a first-wins port behind a ``POLICY`` write that has not reached the writer
   is held and copied too, although the writer's verdict is exact.

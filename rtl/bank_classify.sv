@@ -4,7 +4,7 @@ module bank_classify #(
   localparam int OB = reasm_pkg::offset_bits(HOLES),
   localparam int ENTRY_BITS = 34 + 32 + (OB + 1) + 8 + 1 + 8 + HOLES * (2 * OB + 1 + 16),
   localparam int CB = OB - 2,
-  localparam int FLUSH_BITS = 35 + (HOLES + 1) * (2 * CB + 11),
+  localparam int FLUSH_BITS = 36 + (HOLES + 1) * (2 * CB + 11),
   localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1 + 1
 ) (
   input  logic         clk,
@@ -44,6 +44,7 @@ module bank_classify #(
 
   // flush snapshots for the reader
   output logic [FLUSH_BITS-1:0] flush_snapshot,
+  output logic [3*CB+11:0] flush_exclude,      // new bytes of a conflict candidate, left out of its flush
   input  logic         flush_finish,
 
   // the writer's verdict on a compare over sent bytes
@@ -210,9 +211,11 @@ module bank_classify #(
   // Issue stops behind a conflict candidate until the writer's verdict. The one operation issued
   // after it is still in stage 2 when the hold starts. It is dropped there and issued again after
   // the verdict, so nothing behind the candidate is classified against an entry that may yet be
-  // flushed.
+  // flushed. After a conflict the hold lasts until the resolving operation has taken its flush
+  // snapshot, so no other operation is issued before that flush ends.
   logic        hold;
   logic        hold_set;
+  logic        resolve_taken;
   logic        hold_start;
   logic [7:0]  hold_slot;
   logic        resolve_pending;
@@ -238,7 +241,7 @@ module bank_classify #(
       hold_start <= hold_set;
       if (hold_set) begin
         hold <= 1'b1;
-      end else if (verdict_valid) begin
+      end else if ((verdict_valid && !verdict_conflict) || resolve_taken) begin
         hold <= 1'b0;
       end
       if (verdict_valid) begin
@@ -259,8 +262,8 @@ module bank_classify #(
   end
 
   // Two operations may be between issue and the writer's queue, and each may need a flush snapshot.
-  assign issue = reset_n && !phase && (job_space > 3'(in_flight)) && (flush_count == 2'd0) && !hold
-                 && (resolve_pending || retry_valid || done_ready || header_valid);
+  assign issue = reset_n && !phase && (job_space > 3'(in_flight)) && (flush_count == 2'd0)
+                 && (!hold || resolve_pending) && (resolve_pending || retry_valid || done_ready || header_valid);
   assign resolve_issue = issue && resolve_pending;
   assign retry_issue = issue && !resolve_pending && retry_valid;
   assign done_issue = issue && !resolve_pending && !retry_valid && done_ready && (!header_valid || done_urgent);
@@ -570,8 +573,7 @@ module bank_classify #(
   // A segment that starts before the release point while a straight-through run is out compares
   // bytes already sent. On a last-wins port the writer decides whether it is punted CONFLICT. A
   // POLICY write not yet taken by the writer counts as last-wins, as the writer decides with its
-  // own copy. Such a segment with new bytes is punted WALK, because its entry update could not be
-  // taken back.
+  // own copy. Such a segment with new bytes stores them at once, and a CONFLICT flush leaves them out.
   logic [2:0] policy_writes;            // POLICY writes classified and not yet taken by the writer
   logic       held_reach;
   logic       last_wins_here;
@@ -714,6 +716,7 @@ module bank_classify #(
   logic [8:0] available_now [2];
   logic [1:0] short_in_order;
   logic [1:0] short_out_of_order;
+  logic [1:0] short_double;         // a candidate with new bytes also copies its beats
 
   // Out-of-order data leaves a reserve of cells in each half for in-order data.
   localparam logic [8:0] RESERVE = 9'd16;
@@ -722,6 +725,7 @@ module bank_classify #(
     assign available_now[h] = available[h] - promise_late[h];
     assign short_in_order[h] = (available_now[h] < stage2_bound);
     assign short_out_of_order[h] = ({1'b0, available_now[h]} < {1'b0, stage2_bound} + 10'(RESERVE));
+    assign short_double[h] = ({1'b0, available_now[h]} < {stage2_bound, 1'b0});
   end
 
   // register access
@@ -794,6 +798,7 @@ module bank_classify #(
   logic [OB+1:0] r_unsent_next;
   logic [OB:0] r_cut_unsent_next;
   logic [1:0]  r_short_in_order;
+  logic [1:0]  r_short_double;
   logic [1:0]  r_short_out_of_order;
   logic [31:0] r_register_value;
   logic [1:0]  r_register_status;
@@ -866,6 +871,7 @@ module bank_classify #(
     r_unsent_next <= unsent_next;
     r_cut_unsent_next <= cut_unsent_next;
     r_short_in_order <= short_in_order;
+    r_short_double <= short_double;
     r_short_out_of_order <= short_out_of_order;
     r_register_value <= register_value;
     r_register_status <= register_status;
@@ -937,9 +943,11 @@ module bank_classify #(
     cells_short = (need_early[0] > early_count[0]) || (need_early[1] > early_count[1]);
 
     in_order = r_gap[0] && touch_left;
-    // A conflict candidate copies its beats into cells of its promise.
+    // A conflict candidate copies its beats into cells of its promise, twice the usual one when it
+    // also stores new bytes.
     reserve_short = r_candidate ? |r_short_in_order
-                    : (!r_store_none && (in_order ? |r_short_in_order : |r_short_out_of_order));
+                    : (r_candidate_new ? |r_short_double
+                       : (!r_store_none && (in_order ? |r_short_in_order : |r_short_out_of_order)));
     islands_full = r_used[HOLES-1];
     // in-order bytes not yet released must fit O bits, like the island offsets
     unsent_full = in_order && ((touch_right ? r_unsent_next[OB+1:OB] : r_unsent_store[OB+1:OB]) != 2'd0);
@@ -1071,6 +1079,12 @@ module bank_classify #(
   assign held_to_store = rebuild_seq_end[14:5] - release_low[14:5];
   assign held_to_base = base_entry.expected[14:5] - release_low[14:5];
 
+  // cells promised to a stored segment
+  // A candidate with new bytes that passed the cell check promises at most 128 cells a half.
+  logic [8:0] store_promise;
+
+  assign store_promise = r_candidate_new ? {rebuild_bound[7:0], 1'b0} : rebuild_bound;
+
   assign rebuild_seq = rebuild_desc[DESC_SEQ_LSB +: 32];
   assign rebuild_length = rebuild_desc[DESC_LENGTH_LSB +: 14];
   assign seg_end_partial = (rebuild_seq_end[4:0] != 5'd0);
@@ -1159,8 +1173,8 @@ module bank_classify #(
           new_job.left_cell = {left_valid, left_cell};
           new_job.left_half = left_half;
           new_job.right_cell = {right_valid, right_cell};
-          new_job.promise_even = rebuild_bound;
-          new_job.promise_odd = rebuild_bound;
+          new_job.promise_even = store_promise;
+          new_job.promise_odd = store_promise;
           new_job.action = ACTION_STORE;
 
           // An overlap of one region is compared by the writer, which walks to its cells.
@@ -1193,13 +1207,14 @@ module bank_classify #(
           end else if (reserve_short || cells_short) begin
             punt_slow = 1'b1;
             new_job.reason = REASON_NO_CELL;
-          end else if (r_walk || r_candidate_new) begin
+          end else if (r_walk) begin
             punt_slow = 1'b1;
             new_job.reason = REASON_WALK;
           end else if (r_store_none) begin
             // bytes only compared, the entry stays
             new_job.conflict = r_candidate;
           end else if (in_order) begin
+            new_job.conflict = r_candidate_new;
             if (touch_right) begin
               unsent_sum = r_unsent_next;
               new_entry.expected = r_expected_next;
@@ -1242,8 +1257,8 @@ module bank_classify #(
           end else begin
             take_even = need_early[0];
             take_odd = need_early[1];
-            promise[0] = rebuild_bound;
-            promise[1] = rebuild_bound;
+            promise[0] = store_promise;
+            promise[1] = store_promise;
             if (cut_through) begin
               // Sent bytes are not kept, so only a trailing partial cell is stored.
               new_job.action = ACTION_CUT;
@@ -1373,6 +1388,7 @@ module bank_classify #(
   end
 
   assign hold_set = rebuild_valid && new_job.conflict;
+  assign resolve_taken = rebuild_valid && (rebuild_kind == OP_RESOLVE);
 
   logic policy_classified;
 
@@ -1412,10 +1428,35 @@ module bank_classify #(
   localparam int RB = $bits(region_t);
 
   typedef struct packed {
+    logic                    exclude;     // the candidate's new bytes are left out
     logic [7:0]              start_link;  // cell the flush starts from
     logic [26:0]             start_cell;  // and its cell number
     logic [(HOLES+1)*RB-1:0] regions;
   } flush_t;
+
+  // NEW BYTES OF A CANDIDATE
+  // A candidate's new bytes are in the entry and in cells before the verdict. After a conflict the
+  // resolving flush walks and frees their cells but leaves their bytes out, and when no island
+  // follows, it ends its packet on the cell of the last byte buffered before them. Only the
+  // resolving flush uses these registers, and no candidate can load them again before it ends.
+  region_t       exclude_region;
+  logic          exclude_stop;
+  logic [CB-1:0] exclude_stop_cell;
+  logic [CB+4:0] exclude_last;
+  logic          exclude_clk;
+
+  assign exclude_last = rebuild_seq_end[CB+4:0] - (CB+5)'(1);
+
+  reasm_clock_gate u_gate_exclude (.clk(clk), .enable(hold_set), .test_enable(scan_en), .gated_clk(exclude_clk));
+
+  always_ff @(posedge exclude_clk) begin
+    exclude_region <= {r_candidate_new, base_entry.expected[CB+4:5], base_entry.expected[4:0],
+                       exclude_last[CB+4:5], rebuild_seq_end[4:0]};
+    exclude_stop <= !r_used[0];
+    exclude_stop_cell <= tail_position_base[CB+4:5];
+  end
+
+  assign flush_exclude = {exclude_region, exclude_stop, exclude_stop_cell};
 
   flush_t      flush_taken;
   logic [(HOLES+1)*RB-1:0] regions_taken;
@@ -1441,6 +1482,7 @@ module bank_classify #(
   end
 
   always_comb begin
+    flush_taken.exclude = (rebuild_kind == OP_RESOLVE) && exclude_region.used;
     flush_taken.regions = regions_taken;
     flush_taken.start_link = base_entry.island[0].first_cell;
     flush_taken.start_cell = region_from[1][31:5];

@@ -3,7 +3,7 @@ module bank_reader #(
   parameter int HOLES = 4,
   localparam int OB = reasm_pkg::offset_bits(HOLES),
   localparam int CB = OB - 2,
-  localparam int FLUSH_BITS = 35 + (HOLES + 1) * (2 * CB + 11),
+  localparam int FLUSH_BITS = 36 + (HOLES + 1) * (2 * CB + 11),
   localparam int TASK_BITS = 2 + 8 + 8 + 32 + (OB + 1) + 1 + 10 + 8 + 1 + 13
 ) (
   input  logic         clk,
@@ -15,6 +15,7 @@ module bank_reader #(
   output logic         task_space,
 
   input  logic [FLUSH_BITS-1:0] flush_snapshot,
+  input  logic [3*CB+11:0] flush_exclude,    // new bytes of a conflict candidate, left out of its flush
   output logic         flush_finish,
   output logic         flush_busy,       // a flush is queued, under way, or has beats to send
 
@@ -289,6 +290,7 @@ module bank_reader #(
   localparam int RB = $bits(region_t);
 
   typedef struct packed {
+    logic                    exclude;
     logic [7:0]              start_link;
     logic [26:0]             start_cell;
     logic [(HOLES+1)*RB-1:0] regions;
@@ -329,6 +331,26 @@ module bank_reader #(
     assign region_keep[r] = (region_used[r] && !after_from[r][CB-1] && !after_to[r][CB-1]) ? (low & high) : '0;
   end
 
+  // The new bytes of a conflict candidate are walked and freed but not sent. With no island after
+  // them, the packet ends on the cell of the last byte before them.
+  region_t       exclude_region;
+  logic          exclude_stop;
+  logic [CB-1:0] exclude_stop_cell;
+  logic [CB-1:0] exclude_from;
+  logic [CB-1:0] exclude_to;
+  logic [31:0]   exclude_low;
+  logic [31:0]   exclude_high;
+  logic [31:0]   exclude_keep;
+  logic          flush_end;
+
+  assign {exclude_region, exclude_stop, exclude_stop_cell} = flush_exclude;
+  assign exclude_from = cell_number - exclude_region.first_cell;
+  assign exclude_to = exclude_region.last_cell - cell_number;
+  assign exclude_low = (exclude_from == '0) ? ~((32'd1 << exclude_region.first_low) - 32'd1) : '1;
+  assign exclude_high = (exclude_to == '0 && exclude_region.end_low != 5'd0) ? ((32'd1 << exclude_region.end_low) - 32'd1) : '1;
+  assign exclude_keep = (snapshot.exclude && exclude_region.used && !exclude_from[CB-1] && !exclude_to[CB-1])
+                        ? (exclude_low & exclude_high) : '0;
+
   always_comb begin
     flush_keep = '0;
     next_found = 1'b0;
@@ -340,7 +362,10 @@ module bank_reader #(
         next_position = position + (after_from[r][CB-1] ? {(27-CB)'(0), ahead[r], 5'd0} : 32'd32);
       end
     end
+    flush_keep = flush_keep & ~exclude_keep;
   end
+
+  assign flush_end = !next_found || (snapshot.exclude && exclude_stop && (cell_number == exclude_stop_cell));
 
   logic flush_data_issue;
   logic flush_link_issue;
@@ -482,7 +507,7 @@ module bank_reader #(
     end
     if (walk != WALK_RUN) begin
       issue_label.sop = !emitted;
-      issue_label.eop = !next_found;
+      issue_label.eop = flush_end;
       issue_label.keep = flush_keep;
       issue_label.seq = position;
       issue_label.info = {4'd0, current.closed ? REASON_CLOSED : REASON_FLUSH};

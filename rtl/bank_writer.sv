@@ -489,8 +489,8 @@ module bank_writer #(
 
   // CONFLICT
   // A candidate's bytes before the release point were sent by the run out. One of them changed on
-  // a last-wins port makes the segment a CONFLICT punt. From that beat on nothing is written, so the
-  // flush that follows finds the buffered bytes as they were. The beats are gone by the time this
+  // a last-wins port makes the segment a CONFLICT punt. From that beat on no stored byte is replaced,
+  // so the flush that follows finds the buffered bytes as they were. The beats are gone by the time this
   // is known, so each is first copied as received into a cell of the job's promise, and the reader
   // later sends the copies as the punt record or frees them.
   logic [31:0] sent_low;
@@ -525,11 +525,17 @@ module bank_writer #(
     end
   end
 
+  // A candidate's new bytes are still written after a conflict, so that its cells match the entry
+  // that its flush walks.
+  logic replace_old;
+
+  assign replace_old = last_wins && !conflict_seen;
+
   for (genvar j = 0; j < 32; j++) begin : g_merge
     assign differ_a_landing[j] = compare_a_mask[j] && (cell_a_new[8*j +: 8] != data_read_cell[read_first_half][8*j +: 8]);
     assign differ_b_landing[j] = compare_b_mask[j] && (rotated[8*j +: 8] != data_read_cell[read_last_half][8*j +: 8]);
-    assign cell_a_data[8*j +: 8] = (cell_a_mask[j] || (last_wins && compare_a_mask[j])) ? cell_a_new[8*j +: 8] : cell_a_old[8*j +: 8];
-    assign cell_b_data[8*j +: 8] = (cell_b_mask[j] || (last_wins && compare_b_mask[j])) ? rotated[8*j +: 8] : cell_b_old[8*j +: 8];
+    assign cell_a_data[8*j +: 8] = (cell_a_mask[j] || (replace_old && compare_a_mask[j])) ? cell_a_new[8*j +: 8] : cell_a_old[8*j +: 8];
+    assign cell_b_data[8*j +: 8] = (cell_b_mask[j] || (replace_old && compare_b_mask[j])) ? rotated[8*j +: 8] : cell_b_old[8*j +: 8];
   end
 
   assign cell_a_middle = !cell_a_first && !cell_a_last && !cell_a_compare;

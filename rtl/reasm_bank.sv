@@ -33,7 +33,7 @@ module reasm_bank #(
   localparam int OB = reasm_pkg::offset_bits(HOLES);
   localparam int ENTRY_BITS = 34 + 32 + (OB + 1) + 8 + 1 + 8 + HOLES * (2 * OB + 1 + 16);
   localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1 + 1;
-  localparam int FLUSH_BITS = 35 + (HOLES + 1) * (2 * (OB - 2) + 11);
+  localparam int FLUSH_BITS = 36 + (HOLES + 1) * (2 * (OB - 2) + 11);
   localparam int TASK_BITS = 2 + 8 + 8 + 32 + (OB + 1) + 1 + 10 + 8 + 1 + 13;
 
   if (ENTRY_BITS > 256) begin : g_entry_check
@@ -144,6 +144,7 @@ module reasm_bank #(
   logic [JOB_BITS-1:0] job;
   logic [2:0]   job_space;
   logic [FLUSH_BITS-1:0] flush_snapshot;
+  logic [3*(OB-2)+11:0] flush_exclude;
   logic         flush_finish;
   logic [3:0]   policy;
   logic         policy_applied;
@@ -176,6 +177,7 @@ module reasm_bank #(
     .job(job),
     .job_space(job_space),
     .flush_snapshot(flush_snapshot),
+    .flush_exclude(flush_exclude),
     .flush_finish(flush_finish),
     .verdict_valid(verdict_valid),
     .verdict_conflict(verdict_conflict),
@@ -301,6 +303,7 @@ module reasm_bank #(
     .task_in(task_word),
     .task_space(task_space),
     .flush_snapshot(flush_snapshot),
+    .flush_exclude(flush_exclude),
     .flush_finish(flush_finish),
     .flush_busy(flush_busy),
     .data_free(data_free),

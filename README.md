@@ -39,11 +39,10 @@ Closed:
 
 Open:
 
-- CONFLICT is built only for a retransmission without new bytes, and one over sent bytes
-  that also brings new bytes is punted WALK (see Plan, Status of the RTL). An open flow that
-  has sent everything after a straight-through and a stored run reads 254 in FREE_EVEN and
-  FREE_ODD instead of 256. The three traces of tests/cases/misses.txt show these and fail,
-  so they stay out of the twelve bench runs.
+- The three traces of tests/cases/misses.txt pass with `make sim`, now that the bank
+  compares a retransmission over sent bytes that brings new bytes, links across the end of a
+  straight-through run on a cell boundary and frees kept cells after the run. They are not
+  yet among the twelve bench runs.
 - Bank placement is not yet within -50 ps. The timing work alone reached -134.5 ps legal
   (bank-p4) and -29 ps before legalization (bank-p6), and with the function merged beside
   it the bank stands at -302.8 ps (bank-p8), led by classify's stage 2.
