@@ -952,6 +952,12 @@ run passes (``workload`` reaches 0.8190 beats a cycle and its interleaved phase 
 - A candidate stops issue in its bank until its compare ends, which takes six cycles a beat.
   A candidate on a first-wins port behind a ``POLICY`` write that has not reached the writer
   is held and copied too, although the writer's verdict is exact.
+- The kept cells of a returned straight-through run count as free only as the reader frees
+  them, one a cycle after the flow's next run or flush. The bank is busy for that long with
+  no activity at its pins, so ``FREE_EVEN`` and ``FREE_ODD`` read low when they are read
+  soon after the return of a long straight-through run. In scratch traces shaped like
+  ``free_idle``, a read 64 quiet cycles after the return gave 256 after a 1,460-byte segment
+  but 253 after 3,000 bytes and 50 after 16,000.
 - Only a straight-through run keeps its sent cells until its return. A stored run's cells
   are freed by the reader as it reads them (see "SRAM access budget"), so bytes sent by a
   stored run that is still out are counted in ``STALE_BYTES`` without a comparison.
