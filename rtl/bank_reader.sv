@@ -3,7 +3,7 @@ module bank_reader #(
   parameter int HOLES = 4,
   localparam int OB = reasm_pkg::offset_bits(HOLES),
   localparam int CB = OB - 2,
-  localparam int FLUSH_BITS = 35 + (HOLES + 1) * (2 * CB + 11),
+  localparam int FLUSH_BITS = 36 + (HOLES + 1) * (2 * CB + 11),
   localparam int TASK_BITS = 2 + 8 + 8 + 32 + (OB + 1) + 1 + 10 + 8 + 1 + 13
 ) (
   input  logic         clk,
@@ -15,6 +15,7 @@ module bank_reader #(
   output logic         task_space,
 
   input  logic [FLUSH_BITS-1:0] flush_snapshot,
+  input  logic [3*CB+11:0] flush_exclude,    // new bytes of a conflict candidate, left out of its flush
   output logic         flush_finish,
   output logic         flush_busy,       // a flush is queued, under way, or has beats to send
 
@@ -239,6 +240,7 @@ module bank_reader #(
   logic [7:0]  cell_now;
   logic [9:0]  free_left;          // kept cells of a returned run still to free
   logic        freed;              // the current task's kept cells are free
+  logic        sent;               // the current task's run or flush is done
 
   // The link read data drives the next read address directly, so runs follow one link a cycle.
   assign cell_now = link_fresh ? link_read_next[link_fresh_half] : link_held;
@@ -288,6 +290,7 @@ module bank_reader #(
   localparam int RB = $bits(region_t);
 
   typedef struct packed {
+    logic                    exclude;
     logic [7:0]              start_link;
     logic [26:0]             start_cell;
     logic [(HOLES+1)*RB-1:0] regions;
@@ -328,6 +331,26 @@ module bank_reader #(
     assign region_keep[r] = (region_used[r] && !after_from[r][CB-1] && !after_to[r][CB-1]) ? (low & high) : '0;
   end
 
+  // The new bytes of a conflict candidate are walked and freed but not sent. With no island after
+  // them, the packet ends on the cell of the last byte before them.
+  region_t       exclude_region;
+  logic          exclude_stop;
+  logic [CB-1:0] exclude_stop_cell;
+  logic [CB-1:0] exclude_from;
+  logic [CB-1:0] exclude_to;
+  logic [31:0]   exclude_low;
+  logic [31:0]   exclude_high;
+  logic [31:0]   exclude_keep;
+  logic          flush_end;
+
+  assign {exclude_region, exclude_stop, exclude_stop_cell} = flush_exclude;
+  assign exclude_from = cell_number - exclude_region.first_cell;
+  assign exclude_to = exclude_region.last_cell - cell_number;
+  assign exclude_low = (exclude_from == '0) ? ~((32'd1 << exclude_region.first_low) - 32'd1) : '1;
+  assign exclude_high = (exclude_to == '0 && exclude_region.end_low != 5'd0) ? ((32'd1 << exclude_region.end_low) - 32'd1) : '1;
+  assign exclude_keep = (snapshot.exclude && exclude_region.used && !exclude_from[CB-1] && !exclude_to[CB-1])
+                        ? (exclude_low & exclude_high) : '0;
+
   always_comb begin
     flush_keep = '0;
     next_found = 1'b0;
@@ -339,7 +362,10 @@ module bank_reader #(
         next_position = position + (after_from[r][CB-1] ? {(27-CB)'(0), ahead[r], 5'd0} : 32'd32);
       end
     end
+    flush_keep = flush_keep & ~exclude_keep;
   end
+
+  assign flush_end = !next_found || (snapshot.exclude && exclude_stop && (cell_number == exclude_stop_cell));
 
   logic flush_data_issue;
   logic flush_link_issue;
@@ -347,7 +373,8 @@ module bank_reader #(
   assign flush_data_issue = (walk == WALK_FLUSH_DATA) && data_free[half] && (room != 2'd0);
   assign flush_link_issue = (walk == WALK_FLUSH_LINK) && link_free[half];
 
-  // The cells a straight-through run sent are freed when its state returns, one link a cycle.
+  // The cells a straight-through run sent are freed when its state returns, one link a cycle, after
+  // the task's run or flush. Freed first, they would hold the flow's next run back a cycle per cell.
   logic free_issue;
   logic free_link;
 
@@ -427,12 +454,13 @@ module bank_reader #(
 
   assign run_done = run_issue && started && run_last_cell;
   assign flush_last = !next_found_held;
-  // A task with nothing to send ends once its kept cells are free.
+  // A task ends once its run or flush is sent and its kept cells are free.
   logic idle_done;
+  logic send_wanted;
 
-  assign idle_done = (walk == WALK_IDLE) && (task_fill != 3'd0) && (current.free_count == 10'd0 || freed)
-                     && !current.flush && (current.length == '0);
-  assign task_pop = run_done || ((walk == WALK_FLUSH_NEXT) && flush_last) || idle_done;
+  assign send_wanted = !sent && (current.flush || (current.length != '0));
+  assign idle_done = (walk == WALK_IDLE) && (task_fill != 3'd0) && (current.free_count == 10'd0 || freed) && !send_wanted;
+  assign task_pop = ((run_done || ((walk == WALK_FLUSH_NEXT) && flush_last)) && (current.free_count == 10'd0)) || idle_done;
   assign flush_finish = (walk == WALK_FLUSH_NEXT) && flush_last;
 
   // FLUSHES IN HAND
@@ -479,7 +507,7 @@ module bank_reader #(
     end
     if (walk != WALK_RUN) begin
       issue_label.sop = !emitted;
-      issue_label.eop = !next_found;
+      issue_label.eop = flush_end;
       issue_label.keep = flush_keep;
       issue_label.seq = position;
       issue_label.info = {4'd0, current.closed ? REASON_CLOSED : REASON_FLUSH};
@@ -498,6 +526,7 @@ module bank_reader #(
     if (!reset_n) begin
       walk <= WALK_IDLE;
       freed <= 1'b0;
+      sent <= 1'b0;
       landing <= 1'b0;
       link_fresh <= 1'b0;
     end else begin
@@ -505,17 +534,20 @@ module bank_reader #(
       link_fresh <= (run_issue && link_needed) || flush_link_issue || (free_issue && free_link);
       if (task_pop) begin
         freed <= 1'b0;
+        sent <= 1'b0;
+      end else if (run_done || flush_finish) begin
+        sent <= 1'b1;
       end
       case (walk)
         WALK_IDLE: begin
           emitted <= 1'b0;
           started <= 1'b0;
-          if (task_fill != 3'd0 && current.free_count != 10'd0 && !freed) begin
+          if (task_fill != 3'd0 && !send_wanted && current.free_count != 10'd0 && !freed) begin
             walk <= WALK_FREE;
             link_held <= current.free_head;
             free_left <= current.free_count;
             position <= {26'd0, current.free_half, 5'd0};
-          end else if (task_fill != 3'd0 && !idle_done) begin
+          end else if (task_fill != 3'd0 && send_wanted) begin
             if (current.flush) begin
               walk <= WALK_FLUSH_DATA;
               link_held <= snapshot.start_link;
