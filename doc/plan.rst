@@ -942,8 +942,10 @@ Status of the RTL
 
 The bank RTL does not yet do everything the Interface document asks. In ``make sim`` every
 run passes (``workload`` reaches 0.8190 beats a cycle and its interleaved phase 0.8226,
-``latency`` 17 cycles). The three scratch traces kept out of the bench (``sent_new``,
-``boundary`` and ``free_idle``) pass as well.
+``latency`` 17 cycles). The ``overlap`` run also covers a last-wins retransmission over sent
+bytes that brings new bytes and a retransmission over a straight-through run that ended on a
+cell boundary, and the ``pool`` run reads the free counts of an open flow that has sent
+everything.
 
 - A conflict candidate is punted NO_CELL when fewer cells than its promise are free in a
   half, because its beats are copied into cells. The rule lets a segment without new bytes
@@ -955,9 +957,10 @@ run passes (``workload`` reaches 0.8190 beats a cycle and its interleaved phase 
 - The kept cells of a returned straight-through run count as free only as the reader frees
   them, one a cycle after the flow's next run or flush. The bank is busy for that long with
   no activity at its pins, so ``FREE_EVEN`` and ``FREE_ODD`` read low when they are read
-  soon after the return of a long straight-through run. In scratch traces shaped like
-  ``free_idle``, a read 64 quiet cycles after the return gave 256 after a 1,460-byte segment
-  but 253 after 3,000 bytes and 50 after 16,000.
+  soon after the return of a long straight-through run. In scratch traces, a read 64 quiet
+  cycles after the return gave 256 after a 1,460-byte segment but 253 after 3,000 bytes and
+  50 after 16,000. The ``pool`` run therefore waits one more cycle for each kept cell before
+  it reads them. Without that wait its 16,000-byte case reads 50.
 - Only a straight-through run keeps its sent cells until its return. A stored run's cells
   are freed by the reader as it reads them (see "SRAM access budget"), so bytes sent by a
   stored run that is still out are counted in ``STALE_BYTES`` without a comparison.

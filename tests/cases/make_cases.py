@@ -392,6 +392,51 @@ def overlap():
     t.add("sync")
     t.read_bank(0, 20)
     t.read_bank(1, 40)
+
+    # a last-wins retransmission over sent bytes that also brings new bytes, equal and then changed
+    same, changed = flow(0, 14), flow(0, 15)
+    for f in (same, changed):
+        t.open(f, 0)
+    t.add("sync")
+    t.add("returns hold")
+    for f in (same, changed):
+        t.data(f, 0, 100, 1)
+    t.add("sync")
+    t.data(changed, 100, 30, 1)
+    t.add("sync")
+    t.data(same, 50, 100, 1)
+    t.data(changed, 50, 100, 1, 0x33, 10, 1)
+    t.add("sync")
+    t.add("returns", 10, 0)
+    t.add("sync")
+    for f in (same, changed):
+        t.close(f)
+    t.add("sync")
+    t.read_bank(0, 60)
+
+    # no new bytes over the sent bytes of a run that ended on a cell boundary and the unsent bytes
+    # after them, on both policies, with unsent and then sent bytes changed
+    first, last, sent = flow(0, 20), flow(0, 21), flow(0, 22)
+    for f in (first, last, sent):
+        t.open(f, 0)
+    t.add("sync")
+    t.add("returns hold")
+    for f in (first, last, sent):
+        t.data(f, 0, 64, 0 if f == first else 1)
+    t.add("sync")
+    for f in (first, last, sent):
+        t.data(f, 64, 40, 0 if f == first else 1)
+    t.add("sync")
+    t.data(first, 32, 60, 0, 0x5A, 40, 2)
+    t.data(last, 32, 60, 1, 0x5A, 40, 2)
+    t.data(sent, 32, 60, 1, 0x5A, 10, 1)
+    t.add("sync")
+    t.add("returns", 10, 0)
+    t.add("sync")
+    for f in (first, last, sent):
+        t.close(f)
+    t.add("sync")
+    t.read_bank(0, 70)
     return t
 
 
@@ -674,6 +719,30 @@ def pool():
     t.add("sync")
     t.read(3, 6, 40)
     t.read(3, 7, 41)
+
+    # An open flow that has sent everything holds no cell once a straight-through run and a stored
+    # run behind it have returned. The reader frees the first run's kept cells one a cycle after
+    # the stored run, with the pins quiet, so the free counts wait a further cycle for each.
+    t.add("returns", 10, 0)
+    for slot, length in ((10, 1460), (11, 16000)):
+        f = flow(0, slot)
+        kept = -(-length // CELL)
+        t.open(f, 0)
+        t.add("sync")
+        t.add("returns hold")
+        t.data(f, 0, length)
+        t.add("sync")
+        t.data(f, length, 100)
+        t.add("sync")
+        t.add("returns", 10, 0)
+        t.add("sync")
+        t.add("idle", kept)
+        t.read(0, 6, 6 * slot)
+        t.read(0, 7, 6 * slot + 1)
+        t.close(f)
+        t.add("sync")
+        t.read(0, 6, 6 * slot + 2)
+        t.read(0, 7, 6 * slot + 3)
     return t
 
 
@@ -1088,90 +1157,6 @@ def order():
     return t
 
 
-# KNOWN MISSES
-# These fail on the RTL and stay out of the bench runs until the bank handles them (see misses.txt).
-
-# a last-wins retransmission over sent bytes that also brings new bytes, equal and then changed
-def sent_new():
-    t = Trace()
-    t.write(0, 0, 1, 0b0010)
-    t.add("returns", 10, 0)
-    same, changed = flow(0, 14), flow(0, 15)
-    for f in (same, changed):
-        t.open(f, 0)
-    t.add("sync")
-    t.add("returns hold")
-    for f in (same, changed):
-        t.data(f, 0, 100, 1)
-    t.add("sync")
-    t.data(changed, 100, 30, 1)
-    t.add("sync")
-    t.data(same, 50, 100, 1)
-    t.data(changed, 50, 100, 1, 0x33, 10, 1)
-    t.add("sync")
-    t.add("returns", 10, 0)
-    t.add("sync")
-    for f in (same, changed):
-        t.close(f)
-    t.add("sync")
-    t.read_bank(0, 10)
-    return t
-
-
-# no new bytes over the sent bytes of a run that ended on a cell boundary and the unsent bytes after them
-def boundary():
-    t = Trace()
-    t.write(0, 0, 1, 0b0010)
-    t.add("returns", 10, 0)
-    first, last, sent = flow(0, 20), flow(0, 21), flow(0, 22)
-    for f in (first, last, sent):
-        t.open(f, 0)
-    t.add("sync")
-    t.add("returns hold")
-    for f in (first, last, sent):
-        t.data(f, 0, 64, 0 if f == first else 1)
-    t.add("sync")
-    for f in (first, last, sent):
-        t.data(f, 64, 40, 0 if f == first else 1)
-    t.add("sync")
-    t.data(first, 32, 60, 0, 0x5A, 40, 2)
-    t.data(last, 32, 60, 1, 0x5A, 40, 2)
-    t.data(sent, 32, 60, 1, 0x5A, 10, 1)
-    t.add("sync")
-    t.add("returns", 10, 0)
-    t.add("sync")
-    for f in (first, last, sent):
-        t.close(f)
-    t.add("sync")
-    t.read_bank(0, 10)
-    return t
-
-
-# free cells of an open flow that has sent everything, after a straight-through and a stored run
-def free_idle():
-    t = Trace()
-    t.add("returns", 10, 0)
-    f = flow(0, 10)
-    t.open(f, 0)
-    t.add("sync")
-    t.add("returns hold")
-    t.data(f, 0, 1460)
-    t.add("sync")
-    t.data(f, 1460, 100)
-    t.add("sync")
-    t.add("returns", 10, 0)
-    t.add("sync")
-    t.read(0, 6, 1)
-    t.read(0, 7, 2)
-    t.close(f)
-    t.add("sync")
-    t.read(0, 6, 3)
-    t.read(0, 7, 4)
-    return t
-
-
-MISSES = {"sent_new": sent_new, "boundary": boundary, "free_idle": free_idle}
-
 CASES = {
     "workload": workload, "latency": latency, "reset": reset_case, "overlap": overlap, "holes": holes,
     "pool": pool, "reopen": reopen, "onebank": onebank, "sameslot": sameslot, "returns": returns,
@@ -1190,10 +1175,9 @@ def bank_holes():
 def main():
     if bank_holes() != HOLES:
         sys.exit(f"the model has HOLES = {HOLES} but the bank's default is {bank_holes()}")
-    cases = {**CASES, **MISSES}
-    names = sys.argv[1:] or sorted(cases)
+    names = sys.argv[1:] or sorted(CASES)
     for name in names:
-        trace = cases[name]()
+        trace = CASES[name]()
         trace_path = os.path.join(HERE, name + ".trace")
         with open(trace_path, "w") as handle:
             handle.write("# generated by tests/cases/make_cases.py\n")

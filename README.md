@@ -28,6 +28,10 @@ Closed:
 - Full RTL at every level, with ``HOLES`` = 3 after the first synthesis.
 - All twelve bench runs pass (commit c998119, with CONFLICT built). The workload reaches
   0.818 payload beats a cycle and the idle latency is 17 cycles.
+- The three former misses of the bank are part of the bench. The ``overlap`` run covers a
+  last-wins retransmission over sent bytes that brings new bytes and one over a
+  straight-through run that ended on a cell boundary, and the ``pool`` run reads the free
+  counts of an open flow that has sent everything, after 1,460 and 16,000 bytes.
 - Placement at 1.0 GHz of the top (-1.7 ps) and the release (+0.7 ps), with scan flops and
   clock gates in the netlist.
 - Scan flush through all eight partition chains, the four-state reset check, and CI (the
@@ -39,10 +43,6 @@ Closed:
 
 Open:
 
-- The three traces of tests/cases/misses.txt pass with `make sim`, now that the bank
-  compares a retransmission over sent bytes that brings new bytes, links across the end of a
-  straight-through run on a cell boundary and frees kept cells after the run. They are not
-  yet among the twelve bench runs.
 - Bank placement is not yet within -50 ps. The timing work alone reached -134.5 ps legal
   (bank-p4) and -29 ps before legalization (bank-p6), and with the function merged beside
   it the bank stands at -302.8 ps (bank-p8), led by classify's stage 2.
