@@ -38,8 +38,9 @@ Closed:
   bench, the bank through global placement, early sign-off on every level, the floorplan
   check).
 - The bench catches 28 of 30 mutants over all modules and 19 of 20 in control logic
-  (`signoff run --only lock,design,bench,mutants` on commit a24395b). Survivors 5 and 28
-  only delay a reader access by a cycle, and 109 can't change an output.
+  (`signoff run --only lock,design,bench,mutants` on commit a24395b, and again on 11b6895
+  with the former misses in the bench). Survivors 5 and 28 only delay a reader access by a
+  cycle, and 109 can't change an output.
 
 Open:
 
