@@ -30,7 +30,7 @@ sim: $(SIM_DIR)/Vreasm_tb
 
 # SIGN-OFF GROUPS USED ON EVERY LANDING
 bench:
-	signoff run signoff/reasm_top.toml --only lock,design,bench,mutants --out build/signoff/ci-top
+	signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top
 
 # Constraints and taps of every level, on the placed partitions and the top's netlist.
 early:
