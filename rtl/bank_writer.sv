@@ -156,6 +156,8 @@ module bank_writer #(
   shape_t     shape_arriving;
   job_t       wait_job [WAIT_DEPTH];
   shape_t     wait_shape [WAIT_DEPTH];
+  logic       starting;
+  logic       idle_beat;
   logic [1:0] wait_write;
   logic [1:0] wait_read;
   logic [1:0] wait_fill;
@@ -576,7 +578,6 @@ module bank_writer #(
   assign cell_b_index = cell_b_compare ? walk_table[table_b] : last_index;
 
   // STEP CONTROL
-  logic starting;
   logic direct;
   logic beat_clash;
   logic beats_active;
@@ -1130,7 +1131,6 @@ module bank_writer #(
   logic [1:0] read_landing;
   logic [7:0] read_first_index;
   logic       idle_pop;
-  logic       idle_beat;
 
   always_comb begin
     idle_pop = 1'b0;
