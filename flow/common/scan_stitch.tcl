@@ -1,19 +1,47 @@
 # SCAN STITCH
-# Four chains from scan_in[i] to scan_out[i], stitched by location once the cells are
-# globally placed. The flops are ordered along a serpentine over bands of rows and cut
-# into four runs of equal length. SDFH has only QN, so every stage inverts.
+# Four chains from scan_in[i] to scan_out[i], stitched once the cells are globally placed.
+# Flops are grouped by the clock net that drives them, so that a chain hops between branches
+# of the tree only where one group ends. Branches arrive apart after the tree, and each such
+# hop needs hold buffers. The groups follow a serpentine of their centres over bands of rows,
+# the flops of each group a serpentine of their own, and the whole order is cut into four
+# runs of equal length. SDFH has only QN, so every stage inverts.
 set block [ord::get_db_block]
-set band [ord::microns_to_dbu 10.0]
-set flops {}
+set group_band [ord::microns_to_dbu 20.0]
+set flop_band [ord::microns_to_dbu 10.0]
+set groups {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key [$inst getName]]
+    set clock [[$inst findITerm CLK] getNet]
+    set clock_name [expr {$clock eq "NULL" ? "" : [$clock getName]}]
+    dict lappend groups $clock_name $inst
   }
 }
-set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+
+set centres {}
+dict for {clock_name members} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set row [expr {$sum_y / [llength $members] / $group_band}]
+  lappend centres [list $row [expr {$row % 2 ? -$x : $x}] $clock_name]
+}
+set centres [lsort -integer -index 0 [lsort -integer -index 1 $centres]]
+
+set flops {}
+foreach centre $centres {
+  set keyed {}
+  foreach inst [dict get $groups [lindex $centre 2]] {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $flop_band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [$inst getName]]
+  }
+  lappend flops {*}[lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+}
 set count [llength $flops]
 if {$count < 4} {
   utl::error FLW 951 "scan stitch: only $count scan flops"
@@ -144,7 +172,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   }
 }
 close $order
-utl::info FLW 952 "scan stitch: $count flops in four chains, order in $::env(RESULTS_DIR)/scan_chains.txt"
+utl::info FLW 952 "scan stitch: $count flops of [dict size $groups] clock nets in four chains, order in $::env(RESULTS_DIR)/scan_chains.txt"
 
 # SUPPLY
 # Cells that placement inserted (port buffers, timing-driven buffers) join the supply nets
