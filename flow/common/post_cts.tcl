@@ -1,37 +1,40 @@
 # SRAM CLOCK PINS
-# Each SRAM joins the leaf net of its own clock's tree whose driver stands nearest its
-# clock pin, so that it is clocked with the registers around it.
-proc tree_leaves {root} {
-  set leaves {}
-  set nets [list $root]
-  set seen {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
+# Each SRAM gets a BUFx12 of its own at its clock pin, fed from the tree net nearest it that
+# feeds the register clusters, so that it sits at the registers' depth. Its clock pin takes
+# 25 fF, as much as a whole cluster, and on a cluster's own net it made that cluster 75 ps
+# late.
+set block [ord::get_db_block]
+set feeds {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set net [[$inst findITerm CLK] getNet]
+  } elseif {[string match BUF* $master]} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
       continue
     }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[string match SDFH* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend leaves $net
-      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
-        set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-        if {$output ne "" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
+    set drives_registers 0
+    foreach iterm [$output getITerms] {
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set drives_registers 1
+        break
       }
     }
+    if {!$drives_registers} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+  } else {
+    continue
   }
-  return [lsort -unique $leaves]
+  if {$net ne "NULL"} {
+    dict set feeds [$net getName] $net
+  }
 }
 
-set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set index 0
 foreach {name net_name} $::sram_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -39,24 +42,55 @@ foreach {name net_name} $::sram_clocks {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  foreach leaf [tree_leaves [$block findNet $net_name]] {
-    foreach iterm [$leaf getITerms] {
+  dict for {feed_name feed} $feeds {
+    foreach iterm [$feed getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [[$iterm getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-          set best $leaf
+          set best $feed
           set best_distance $distance
         }
       }
     }
   }
   if {$best eq ""} {
-    utl::error FLW 1003 "SRAM clock: no register leaf of $net_name for $name"
+    utl::error FLW 1003 "SRAM clock: no register cluster feed for $name"
   }
-  $pin connect $best
-  utl::info FLW 1004 [format "SRAM clock: %s on %s, driver %.1f um away" $name [$best getName] \
+  set buffer [odb::dbInst_create $block $buffer_master "clock_macro_$index"]
+  [$buffer findITerm A] connect $best
+  set net [odb::dbNet_create $block "clock_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set macro_box [$inst getBBox]
+  set gap [ord::microns_to_dbu 0.3]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - [$buffer_master getWidth] - $gap}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 1004 [format "SRAM clock: %s on %s, feed driver %.1f um away" $name [$best getName] \
     [ord::dbu_to_microns $best_distance]]
+  incr index
+}
+
+# CLOCK ROOT
+# The tree builder puts the root buffer at the centre of the tree, 25 um from the clock pin,
+# where the port's edge behind the BUFx2 that drives it came to 58 ps against the 60 ps
+# limit. The buffer moves to the pin.
+set clock_port [$block findBTerm clk]
+set loads [lmap iterm [[$clock_port getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $loads] == 1} {
+  set root_buffer [[lindex $loads 0] getInst]
+  set port_box [$clock_port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$root_buffer getMaster] getWidth], [$port_box xCenter]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$root_buffer getMaster] getHeight], [$port_box yCenter]))}]
+  $root_buffer setLocation $x $y
+  $root_buffer setPlacementStatus PLACED
 }
 
 # PORT BUDGETS
@@ -66,16 +100,82 @@ set ::clock_tree_built 1
 read_sdc $::env(REASM_SDC)
 estimate_parasitics -placement
 
+# CLOCK BUFFERS
+# The tree's buffers are kept out of repair. In the first run with this tree, repair swapped
+# the flavour of 64 of them to speed single paths and spread the registers' arrivals from 73
+# to 174 ps. The gates need no such mark, since no other gate is allowed in their place.
+set clock_buffers 0
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    incr clock_buffers
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+utl::info FLW 1007 "clock buffers: $clock_buffers kept out of repair"
+
 # REPAIR
-repair_timing_helper
+# The gate clones share their gate's enable and test enable, which then drive up to 28 pins
+# that placement never buffered. Setup repair is bounded, because in the second run it held
+# at -140 ps for 1,000 moves without gain, and the hold repair after it matters more.
+repair_design_helper
+repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 
 # CLOCK NETS
-# Clock nets are routed at double width and spacing on M5 and M6. The rule goes on after
-# repair, which can stop on nets that carry one (ODB-0445).
+# The tree's own nets, those that drive only clock buffers, are routed at double width and
+# spacing on M5 and M6. Leaf nets keep the default rule. They are hundreds of short nets that
+# each took three M5 tracks, and over the RAM column, where M3 is blocked, the router had to
+# take the rule off them again to reduce congestion. The rule goes on after repair, which can
+# stop on nets that carry one (ODB-0445).
 create_ndr -name clock_double -spacing {M5:M6 *2} -width {M5:M6 *2}
-assign_ndr -ndr clock_double -all_clocks
+set rule [$block findNonDefaultRule clock_double]
+if {$rule eq "NULL"} {
+  set rule [[ord::get_db_tech] findNonDefaultRule clock_double]
+}
+set trunks 0
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set buffers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    } else {
+      incr others
+    }
+  }
+  if {$others == 0} {
+    $net setNonDefaultRule $rule
+    incr trunks
+  }
+  foreach buffer $buffers {
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+}
+utl::info FLW 1006 "clock nets: $trunks trunk nets at double width and spacing"
 
 # SUPPLY
 global_connect

@@ -20,3 +20,123 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 utl::info FLW 1002 "SRAM clock: [expr {[llength $::sram_clocks] / 2}] macro clock pins held off the tree"
+
+# CLOCK GATE SPLIT
+# Every register hangs one stage below the tree's leaves. Each clock gate is split into
+# clones of ICGx5, one for every cluster of at most 13 of its registers, placed at the
+# cluster's centre, and the free registers get a BUFx12 for each cluster of at most 24. The
+# tree is then built over these drivers alone. At the slow corner either driver takes its
+# cluster in about 45 to 50 ps with an edge under 50 ps, inside the 60 ps clock limit. With a
+# tree of its own under each gate (the tree builder's default), the gates were clocked
+# 220 ps ahead of their registers, and the builder put 230 ps of delay buffers in front of
+# the free registers. ICGx8DC would drive twice the cluster, but its enable setup is 110 ps
+# at the slow corner against 60 ps for ICGx5. Clusters come from halving a register set at
+# the median of its longer side.
+set gate_most 13
+set free_most 24
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+
+proc split_cluster {pins most} {
+  if {[llength $pins] <= $most} {
+    return [list $pins]
+  }
+  set keyed {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend keyed [list $x $y $pin]
+  }
+  set xs [lmap entry $keyed {lindex $entry 0}]
+  set ys [lmap entry $keyed {lindex $entry 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $keyed]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 2}]
+  set high [lmap entry [lrange $sorted $half end] {lindex $entry 2}]
+  return [concat [split_cluster $low $most] [split_cluster $high $most]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set ::gate_nets {}
+set clones 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set pins [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set inputs {}
+  foreach pin {CLK ENA SE} {
+    lappend inputs $pin [[$gate findITerm $pin] getNet]
+  }
+  set index 0
+  foreach cluster [split_cluster $pins $gate_most] {
+    if {$index == 0} {
+      set clone $gate
+      $gate swapMaster $gate_master
+      set net $output
+    } else {
+      set clone [odb::dbInst_create $block $gate_master "[$gate getName]_split$index"]
+      foreach {pin input} $inputs {
+        [$clone findITerm $pin] connect $input
+      }
+      set net [odb::dbNet_create $block "[$output getName]_split$index"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach pin $cluster {
+        $pin disconnect
+        $pin connect $net
+      }
+      incr clones
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach pin $cluster {
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $clone setPlacementStatus PLACED
+    lappend ::gate_nets $net
+    incr index
+  }
+}
+
+# FREE REGISTERS
+set root [[$block findBTerm clk] getNet]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set pins {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend pins $iterm
+  }
+}
+set buffers 0
+foreach cluster [split_cluster $pins $free_most] {
+  set buffer [odb::dbInst_create $block $buffer_master "clock_leaf_$buffers"]
+  [$buffer findITerm A] connect $root
+  set net [odb::dbNet_create $block "clock_leaf_$buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach pin $cluster {
+    $pin disconnect
+    $pin connect $net
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+  $buffer setPlacementStatus PLACED
+  lappend ::gate_nets $net
+  incr buffers
+}
+
+foreach net $::gate_nets {
+  cts::set_skip_clock_nets $net
+}
+utl::info FLW 1005 "clock gates: [llength $gates] split into [expr {[llength $gates] + $clones}], free registers under $buffers buffers"

@@ -63,11 +63,17 @@ export POST_RESIZE_TCL = flow/common/repair_place.tcl
 
 # CLOCK TREE
 # Timing repair waits for the SDC to be read again with the built tree (post_cts.tcl), so
-# that the port budgets count from the mean clock arrival. The levels on both sides of the
-# clock gates are evened out, and the tree's own rule stays off because post_cts.tcl gives
-# every clock net double width and spacing after repair.
+# that the port budgets count from the mean clock arrival. Clock gates are split into clones
+# that drive their registers directly (pre_cts.tcl), and the register tree takes the clones
+# as sinks. The tree builder's own handling of gates (a tree of the gates, delay buffers in
+# front of the registers) stays off, and so does its rule on the clock nets, which
+# post_cts.tcl sets after repair.
 export PRE_CTS_TCL = flow/common/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none
+# Leaf buffers take up to 16 drivers within 40 um, which left four buffer levels below the
+# root, and the small root buffer keeps the clock port's edge under 60 ps behind the BUFx2 that
+# drives it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none \
+  -root_buf BUFx12_ASAP7_75t_R -sink_clustering_size 16 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export REASM_SDC ?= constraints/$(DESIGN_NAME)_func.sdc
 export POST_CTS_TCL = flow/common/post_cts.tcl
