@@ -20,3 +20,7 @@ export PDN_TCL = flow/common/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = flow/release/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
