@@ -2,9 +2,9 @@ include = "signoff/reasm_release.limits.toml"
 design = "designs/reasm_release.json"
 
 [files]
-synth = "build/release-r1/results/asap7/reasm_release/base/1_2_yosys.v"
-odb = "build/release-r1/results/asap7/reasm_release/base/6_final.odb"
-gds = "build/release-r1/results/asap7/reasm_release/base/6_final.gds"
+synth = "build/release/results/asap7/reasm_release/base/1_2_yosys.v"
+odb = "build/release/results/asap7/reasm_release/base/6_final.odb"
+gds = "build/release/results/asap7/reasm_release/base/6_final.gds"
 
 [[mode]]
 name = "func"
