@@ -25,13 +25,13 @@ utl::info FLW 1002 "SRAM clock: [expr {[llength $::sram_clocks] / 2}] macro cloc
 # Every register hangs one stage below the tree's leaves. Each clock gate is split into
 # clones of ICGx5, one for every cluster of at most 13 of its registers, placed at the
 # cluster's centre, and the free registers get a BUFx12 for each cluster of at most 24. The
-# tree is then built over these drivers alone. At the slow corner either driver takes its
-# cluster in about 45 to 50 ps with an edge under 50 ps, inside the 60 ps clock limit. With a
-# tree of its own under each gate (the tree builder's default), the gates were clocked
-# 220 ps ahead of their registers, and the builder put 230 ps of delay buffers in front of
-# the free registers. ICGx8DC would drive twice the cluster, but its enable setup is 110 ps
-# at the slow corner against 60 ps for ICGx5. Clusters come from halving a register set at
-# the median of its longer side.
+# tree is then built over these drivers alone. At the slow corner a gate clone takes its
+# cluster in about 50 ps with an edge near 45 ps, inside the 60 ps clock limit. With a tree
+# of its own under each gate (the tree builder's default), the gates were clocked 220 ps
+# ahead of their registers, and the builder put 230 ps of delay buffers in front of the free
+# registers. ICGx8DC would drive twice the cluster, but its enable setup is 110 ps at the
+# slow corner against 60 ps for ICGx5. Clusters come from halving a register set at the
+# median of its longer side.
 set gate_most 13
 set free_most 24
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
