@@ -57,7 +57,7 @@ foreach {name net_name} $::sram_clocks {
   if {$best eq ""} {
     utl::error FLW 1003 "SRAM clock: no register cluster feed for $name"
   }
-  set buffer [odb::dbInst_create $block $buffer_master "clock_macro_$index"]
+  set buffer [odb::dbInst_create $block $buffer_master "clock_macro_buffer_$index"]
   [$buffer findITerm A] connect $best
   set net [odb::dbNet_create $block "clock_macro_$index"]
   $net setSigType CLOCK

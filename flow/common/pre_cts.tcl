@@ -116,7 +116,7 @@ foreach iterm [$root getITerms] {
 }
 set buffers 0
 foreach cluster [split_cluster $pins $free_most] {
-  set buffer [odb::dbInst_create $block $buffer_master "clock_leaf_$buffers"]
+  set buffer [odb::dbInst_create $block $buffer_master "clock_leaf_buffer_$buffers"]
   [$buffer findITerm A] connect $root
   set net [odb::dbNet_create $block "clock_leaf_$buffers"]
   $net setSigType CLOCK
