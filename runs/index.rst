@@ -35,10 +35,18 @@ release-r1      release    ff31c3d     GRT      n/a       n/a      n/a       57,
                                                                                                         crossing (R14)
 bank-p8         bank       0232863     place    -302.8    -467.8   +6.1      n/a       91,428  58.2%  8.7%    stage 2 after the merged
                                                                                                         function
+release-r2      release    41f96c2     place    -34.3     -0.49    -7.8      n/a       52,804  59.3%  22.2%   chains by clock net
+release-r2      release    41f96c2     CTS      -138.5    -16.8    -72.4     n/a       57,383  63.8%  20.7%   gates split, skew 71 ps,
+                                                                                                        2,614 hold buffers
+release-r2      release    41f96c2     GRT      -114.3    -15.1    -81.7     0         57,383  63.8%  20.7%   vertical reserves M3 0.05,
+                                                                                                        M5 0
+release-r2      release    41f96c2     route    n/a       n/a      n/a       n/a       57,383  63.8%  20.7%   52,595 violations after the
+                                                                                                        first iteration, stopped
 ==============  =========  ==========  =======  ========  =======  ========  ========  ======  =====  ======  ==========================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
-release-r1 is the global router's at its fifth congestion iteration. bank-p5 to bank-p7 were
-read after timing repair and before legalization, so they are estimates of an unlegal
-placement. The RTL column of top-p10 and release-r1 names the commit that holds the flow
-and RTL the run used. No run has reached detailed routing or DRC yet.
+release-r1 is the global router's at its fifth congestion iteration, that of release-r2
+its final count. bank-p5 to bank-p7 were read after timing repair and before legalization,
+so they are estimates of an unlegal placement. The RTL column of top-p10 and release-r1
+names the commit that holds the flow and RTL the run used. Only release-r2 has reached
+detailed routing, and it was stopped there.
