@@ -6,9 +6,9 @@ views derated by 10%, and is an estimate. WNS and TNS are setup at the slow corn
 is the worst at the fast corner. Utilization is standard-cell area over the core less the
 macros, as placed. Records of the runs that decided something are beside this table.
 
-============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ===============================================
+============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ====================================================
 run           level    RTL                stage    WNS ps  TNS ns   hold ps  overflow  DRC  cells   util   SLVT   note
-============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ===============================================
+============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ====================================================
 bank-p1       bank     90d134a            place    -886    n/a      n/a      n/a       n/a  77,535  59.3%  n/a    classify loop
 release-p3    release  before a6c12b1     place    -91.3   -84      n/a      n/a       n/a  43,994  57.2%  28.4%  input fan-out
 bank-p2       bank     ff31c3d            place    -662.5  -1222.3  +2.7     n/a       n/a  81,513  58.3%  15.9%  writer release decision, core 301.54 x 92.61 um
@@ -30,10 +30,15 @@ bank-p8       bank     0232863            place    -302.8  -467.8   +6.1     n/a
 bank-p9       bank     7e79f9e            place    -176.9  -330.4   -7.4     n/a       n/a  90,973  57.2%  10.4%  writer beat compares
 bank-p10      bank     12a8d21            place    -124.1  -155.8   -7.3     n/a       n/a  89,316  57.2%  8.8%   writer half of the beat's cell
 bank-p11      bank     37d80b9            place    -150.7  -252.8   -6.7     n/a       n/a  94,960  57.5%  12.1%  with CONFLICT, writer half of the beat's cell
-============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ===============================================
+release-r2    release  41f96c2            place    -34.3   -0.49    -7.8     n/a       n/a  52,804  59.3%  22.2%  chains by clock net
+release-r2    release  41f96c2            CTS      -138.5  -16.8    -72.4    n/a       n/a  57,383  63.8%  20.7%  gates split, skew 71 ps, 2,614 hold buffers
+release-r2    release  41f96c2            GRT      -114.3  -15.1    -81.7    0         n/a  57,383  63.8%  20.7%  vertical reserves M3 0.05, M5 0
+release-r2    release  41f96c2            route    n/a     n/a      n/a      n/a       n/a  57,383  63.8%  20.7%  52,595 violations after the first iteration, stopped
+============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ====================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
-release-r1 is the global router's at its fifth congestion iteration. bank-p5 to bank-p7 were
-read after timing repair and before legalization, so they are estimates of an unlegal
-placement. The RTL column of top-p10 and release-r1 names the commit that holds the flow
-and RTL the run used. No run has reached detailed routing or DRC yet.
+release-r1 is the global router's at its fifth congestion iteration, that of release-r2
+its final count. bank-p5 to bank-p7 were read after timing repair and before legalization,
+so they are estimates of an unlegal placement. The RTL column of top-p10 and release-r1
+names the commit that holds the flow and RTL the run used. Only release-r2 has reached
+detailed routing, and it was stopped there.
