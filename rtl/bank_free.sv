@@ -27,30 +27,46 @@ module bank_free (
   logic         late_fill;
 
   // FIND FIRST FREE
-  // Two levels: the first group of 16 with a free cell, then the first free cell in it.
-  logic [15:0] group_free;
-  logic [3:0]  group;
-  logic [15:0] group_bits;
-  logic [3:0]  member;
-  logic        found;
-  logic [7:0]  found_index;
+  // Two levels: the first group of 16 with a free cell, then the first free cell in it. Both are
+  // kept one-hot, so the bit taken from the bitmap needs no encoder and decoder in its loop.
+  logic [15:0]  group_free;
+  logic [15:0]  group_below;         // a free group below this one
+  logic [15:0]  group_first;
+  logic [15:0]  group_bits;
+  logic [15:0]  member_below;
+  logic [15:0]  member_first;
+  logic [3:0]   group;
+  logic [3:0]   member;
+  logic         found;
+  logic [7:0]   found_index;
+  logic [255:0] found_bit;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       group_free[g] = |bitmap[16*g +: 16];
     end
-    group = 4'd0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_free[g]) begin
-        group = 4'(g);
-      end
+    group_below[0] = 1'b0;
+    for (int g = 1; g < 16; g++) begin
+      group_below[g] = group_below[g - 1] || group_free[g - 1];
     end
-    group_bits = bitmap[16*group +: 16];
+    group_first = group_free & ~group_below;
+    group_bits = '0;
+    for (int g = 0; g < 16; g++) begin
+      group_bits = group_bits | (group_first[g] ? bitmap[16*g +: 16] : 16'd0);
+    end
+    member_below[0] = 1'b0;
+    for (int m = 1; m < 16; m++) begin
+      member_below[m] = member_below[m - 1] || group_bits[m - 1];
+    end
+    member_first = group_bits & ~member_below;
+    group = 4'd0;
     member = 4'd0;
-    for (int m = 15; m >= 0; m--) begin
-      if (group_bits[m]) begin
-        member = 4'(m);
-      end
+    for (int i = 0; i < 16; i++) begin
+      group = group | (group_first[i] ? 4'(i) : 4'd0);
+      member = member | (member_first[i] ? 4'(i) : 4'd0);
+    end
+    for (int i = 0; i < 256; i++) begin
+      found_bit[i] = group_first[i / 16] & member_first[i % 16];
     end
     found = |group_free;
     found_index = {group, member};
@@ -110,7 +126,7 @@ module bank_free (
     release_b_index_late <= release_b_index;
   end
 
-  assign taken_bit = (to_early || to_late) ? one_hot(found_index) : '0;
+  assign taken_bit = (to_early || to_late) ? found_bit : '0;
   assign released_bits = (release_a_late ? one_hot(release_a_index_late) : '0)
                          | (release_b_late ? one_hot(release_b_index_late) : '0);
 

@@ -217,14 +217,15 @@ module bank_writer #(
 
   reasm_clock_gate u_gate_head (.clk(clk), .enable(head_load), .test_enable(scan_en), .gated_clk(head_clk));
 
+  job_t   job_loading;
+  shape_t shape_loading;
+
+  assign job_loading = wait_pop ? wait_job[wait_read] : job_arriving;
+  assign shape_loading = wait_pop ? wait_shape[wait_read] : shape_arriving;
+
   always_ff @(posedge head_clk) begin
-    if (wait_pop) begin
-      job <= wait_job[wait_read];
-      shape <= wait_shape[wait_read];
-    end else begin
-      job <= job_arriving;
-      shape <= shape_arriving;
-    end
+    job <= job_loading;
+    shape <= shape_loading;
   end
 
   always_ff @(posedge clk) begin
@@ -344,13 +345,15 @@ module bank_writer #(
   logic [7:0]   entry_index [4];
   logic [255:0] entry_data [4];
   logic         entry_next [2];     // way to reuse next when both are dirty
+  logic [3:0]   holds_first;        // entry holds the head job's first or last cell, valid or not
+  logic [3:0]   holds_last;
   logic [1:0]   first_hit;
   logic [1:0]   last_hit;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      first_hit[w] = entry_valid[2 * first_half + w] && (entry_index[2 * first_half + w] == first_index);
-      last_hit[w] = entry_valid[2 * last_half + w] && (entry_index[2 * last_half + w] == last_index);
+      first_hit[w] = (entry_valid[w] && holds_first[w]) || (entry_valid[2 + w] && holds_first[2 + w]);
+      last_hit[w] = (entry_valid[w] && holds_last[w]) || (entry_valid[2 + w] && holds_last[2 + w]);
     end
     first_old = merge_data;
     if (first_hit[0]) begin
@@ -382,13 +385,13 @@ module bank_writer #(
   logic [255:0] cell_b_data;
   logic [7:0]   cell_a_index;
   logic [7:0]   cell_b_index;
-  logic         cell_a_half;
   logic         cell_a_middle;
 
   // BEAT FLAGS
   // The beat number's compares against the head job's bounds are kept in registers, formed for
   // the next beat and for beat 0 of a new head job, so that the beat decisions start from flops.
-  // A head job is replaced only at beat 0, as a job with beats leaves when it finishes.
+  // So are the half of the beat's cell, its walk ring entries and its region cell. A head job is
+  // replaced only at beat 0, as a job with beats leaves when it finishes.
   typedef struct packed {
     logic at_zero;
     logic from_first;               // beat at or past first_beat
@@ -424,9 +427,12 @@ module bank_writer #(
   endfunction
 
   beat_flags_t beat_flags;
+  logic        cell_a_half;
+  logic [2:0]  table_a;             // walk ring entries of cells a and b
+  logic [2:0]  table_b;
+  logic [10:0] beat_position;       // region cell of cell a, negative before the region
 
   assign rotated = (held_data << (8 * shift)) | (held_data >> (256 - 8 * 32'(shift)));
-  assign cell_a_half = job.seq[5] ^ beat_count[0];
   assign beat_last = held_eop;
 
   // first and last stored cells
@@ -471,8 +477,6 @@ module bank_writer #(
   logic [2:0]  compare_phase;
   logic        read_first_half;     // halves of the cells landing
   logic        read_last_half;
-  logic [2:0]  table_a;
-  logic [2:0]  table_b;
   logic [31:0] compare_low;
   logic [31:0] compare_high;
 
@@ -480,8 +484,6 @@ module bank_writer #(
   assign cell_b_compare = compare_mode && beat_last && beat_flags.next_to_compare;
   assign compare_low = ~((32'd1 << job.compare_start[4:0]) - 32'd1);
   assign compare_high = (job.compare_end[4:0] == 5'd0) ? '1 : ((32'd1 << job.compare_end[4:0]) - 32'd1);
-  assign table_a = shape.walk_offset + beat_count[2:0];
-  assign table_b = table_a + 3'd1;
 
   always_comb begin
     compare_a_mask = '0;
@@ -681,14 +683,14 @@ module bank_writer #(
 
   assign trailing_a = cell_a_write && cell_a_last && !compare_mode;
   assign trailing_b = cell_b_write && !compare_mode;
-  assign load_half = trailing_b ? !cell_a_half : cell_a_half;
-  assign load_index = trailing_b ? cell_b_index : cell_a_index;
+  // The trailing cell is the job's last cell, so its half and entry hit are known from the head
+  // job. Cell a is also the first cell only when the segment sits in one cell.
+  assign load_half = last_half;
+  assign load_index = (trailing_b || !cell_a_first) ? last_index : first_index;
   assign load_data = trailing_b ? cell_b_data : cell_a_data;
 
   always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      load_match[w] = entry_valid[2 * load_half + w] && (entry_index[2 * load_half + w] == load_index);
-    end
+    load_match = (trailing_b || !cell_a_first) ? last_hit : first_hit;
     // the way that holds the cell, else a free or clean way, else the next way in turn
     load_way_at = 2'b00;
     if (load_match != 2'b00) begin
@@ -762,11 +764,23 @@ module bank_writer #(
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      beat_flags <= beat_compare(9'd0, wait_pop ? wait_shape[wait_read] : shape_arriving);
+      beat_flags <= beat_compare(9'd0, shape_loading);
+      cell_a_half <= job_loading.seq[5];
+      table_a <= shape_loading.walk_offset;
+      table_b <= shape_loading.walk_offset + 3'd1;
+      beat_position <= shape_loading.walk_beat_base;
     end else if (!reset_n || finishing) begin
       beat_flags <= beat_compare(9'd0, shape);
+      cell_a_half <= job.seq[5];
+      table_a <= shape.walk_offset;
+      table_b <= shape.walk_offset + 3'd1;
+      beat_position <= shape.walk_beat_base;
     end else if (beat_done) begin
       beat_flags <= beat_compare(beat_count + 9'd1, shape);
+      cell_a_half <= !cell_a_half;
+      table_a <= table_b;
+      table_b <= table_b + 3'd1;
+      beat_position <= beat_position + 11'd1;
     end
   end
 
@@ -785,6 +799,7 @@ module bank_writer #(
   // BEAT COPIES
   // A candidate's beat is copied in a phase of its own after the alerts, into a cell of the half
   // its first byte falls in, so the copies alternate halves like the cells of a run.
+  logic       copy_phase;
   logic       copy_now;
   logic       copy_half;
   logic [7:0] copy_head;
@@ -793,7 +808,8 @@ module bank_writer #(
   logic [9:0] copy_count;
 
   assign copy_half = cell_a_half;
-  assign copy_now = (step == STEP_BEATS) && candidate && (compare_phase == 3'd5) && late_valid[copy_half]
+  assign copy_phase = (step == STEP_BEATS) && candidate && (compare_phase == 3'd5);
+  assign copy_now = copy_phase && late_valid[copy_half]
                     && !(yield && (yield_data[copy_half] || yield_link[!copy_half]));
 
   // WALK
@@ -807,12 +823,10 @@ module bank_writer #(
   logic        walk_read_half;
   logic        walk_issue;
   logic [7:0]  walk_address;
-  logic [10:0] beat_position;       // region cell of this beat's cell a, negative before the region
   logic [9:0]  ring_low;
   logic        compare_known;
 
   assign walk_needed = shape.walk_needed;
-  assign beat_position = shape.walk_beat_base + 11'(beat_count);
   assign ring_low = beat_position[10] ? 10'd0 : beat_position[9:0];
   assign walk_position = walk_reading ? walk_known : walk_known - 10'd1;
   assign walk_read_half = job.walk_base[5] ^ walk_position[0];
@@ -866,8 +880,6 @@ module bank_writer #(
     for (int h = 0; h < 2; h++) begin
       data_write[h] = 1'b0;
       data_read[h] = 1'b0;
-      data_index[h] = 8'd0;
-      data_write_cell[h] = cell_a_data;
       link_write[h] = 1'b0;
       link_read[h] = 1'b0;
       link_index[h] = 8'd0;
@@ -879,12 +891,10 @@ module bank_writer #(
     if (preparing) begin
       if (first_pending) begin
         data_read[first_half] = 1'b1;
-        data_index[first_half] = first_index;
         read_issue[0] = 1'b1;
       end
       if (last_pending && !(first_pending && first_half == last_half)) begin
         data_read[last_half] = 1'b1;
-        data_index[last_half] = last_index;
         read_issue[1] = 1'b1;
       end
     end
@@ -892,12 +902,10 @@ module bank_writer #(
     if (compare_reading) begin
       if (compare_read_a) begin
         data_read[cell_a_half] = 1'b1;
-        data_index[cell_a_half] = cell_a_index;
         read_issue[0] = 1'b1;
       end
       if (compare_read_b) begin
         data_read[!cell_a_half] = 1'b1;
-        data_index[!cell_a_half] = cell_b_index;
         read_issue[1] = 1'b1;
       end
     end
@@ -909,8 +917,6 @@ module bank_writer #(
 
     if (copy_now) begin
       data_write[copy_half] = 1'b1;
-      data_index[copy_half] = late_index[copy_half];
-      data_write_cell[copy_half] = held_data;
       late_take[copy_half] = 1'b1;
       if (copy_count != 10'd0) begin
         link_write[!copy_half] = 1'b1;
@@ -925,19 +931,13 @@ module bank_writer #(
       end
       if (write_a_ram) begin
         data_write[cell_a_half] = 1'b1;
-        data_index[cell_a_half] = cell_a_index;
-        data_write_cell[cell_a_half] = cell_a_data;
       end
       if (write_b_ram) begin
         data_write[!cell_a_half] = 1'b1;
-        data_index[!cell_a_half] = cell_b_index;
-        data_write_cell[!cell_a_half] = cell_b_data;
       end
       // the trailing cell's RAM slot is free, so an evicted dirty cell goes there
       if (entry_keep && load_evict) begin
         data_write[load_half] = 1'b1;
-        data_index[load_half] = entry_index[2 * load_half + 32'(load_way)];
-        data_write_cell[load_half] = entry_data[2 * load_half + 32'(load_way)];
       end
       if (link_a) begin
         link_write[link_a_half] = 1'b1;
@@ -954,8 +954,6 @@ module bank_writer #(
     for (int h = 0; h < 2; h++) begin
       if (writeback[h]) begin
         data_write[h] = 1'b1;
-        data_index[h] = entry_index[2 * h + 32'(writeback_way[h])];
-        data_write_cell[h] = entry_data[2 * h + 32'(writeback_way[h])];
       end
     end
 
@@ -976,6 +974,27 @@ module bank_writer #(
         link_write[last_half] = 1'b1;
         link_index[last_half] = last_index;
         link_next[last_half] = job.right_cell[7:0];
+      end
+    end
+  end
+
+  // The data RAMs' address and write data are chosen by step and phase alone, as only one access
+  // can use a half in a cycle. The late beat decision then only gates the enables.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      data_index[h] = (1'(h) == cell_a_half) ? cell_a_index : cell_b_index;
+      data_write_cell[h] = (1'(h) == cell_a_half) ? cell_a_data : cell_b_data;
+      if (writeback[h]) begin
+        data_index[h] = entry_index[2 * h + 32'(writeback_way[h])];
+        data_write_cell[h] = entry_data[2 * h + 32'(writeback_way[h])];
+      end else if (preparing) begin
+        data_index[h] = (first_pending && first_half == 1'(h)) ? first_index : last_index;
+      end else if (copy_phase && copy_half == 1'(h)) begin
+        data_index[h] = late_index[h];
+        data_write_cell[h] = held_data;
+      end else if (entry_keep && load_evict && load_half == 1'(h)) begin
+        data_index[h] = entry_index[2 * h + 32'(load_way)];
+        data_write_cell[h] = entry_data[2 * h + 32'(load_way)];
       end
     end
   end
@@ -1387,6 +1406,21 @@ module bank_writer #(
       data_word <= load_data;
       slot_word <= job.slot;
       index_word <= load_index;
+    end
+
+    // head job's boundary cells against the entry's index
+    logic [7:0] index_after;
+
+    assign index_after = entry_loads ? load_index : index_word;
+
+    always_ff @(posedge clk) begin
+      if (head_load) begin
+        holds_first[i] <= (index_after == job_loading.first_cell[7:0]) && (job_loading.store_start[5] == 1'(i / 2));
+        holds_last[i] <= (index_after == job_loading.last_cell[7:0]) && (shape_loading.last_half == 1'(i / 2));
+      end else if (entry_loads) begin
+        holds_first[i] <= (load_index == first_index) && (first_half == 1'(i / 2));
+        holds_last[i] <= (load_index == last_index) && (last_half == 1'(i / 2));
+      end
     end
 
     always_ff @(posedge clk) begin
