@@ -154,8 +154,6 @@ module bank_classify #(
   logic [255:0] done_pending;       // a state return not yet acted on
   logic       done_queue_push;
   logic [7:0] done_head;            // the entry at done_read, kept in a register
-  logic       head_pending;         // done_pending of done_head, kept in a register
-  logic       after_pending;
   logic [7:0] done_after;           // the entry behind it
   logic [3:0] done_read_next;
   logic       done_pop;
@@ -205,8 +203,8 @@ module bank_classify #(
 
   // A return is usually taken up by the slot's next segment. Its own operation waits for a free
   // issue slot, but not longer than a few cycles, so a flow without new segments still resumes.
-  assign done_ready = (done_fill != 5'd0) && head_pending;
-  assign done_drop = (done_fill != 5'd0) && !head_pending;
+  assign done_ready = (done_fill != 5'd0) && done_pending[done_head];
+  assign done_drop = (done_fill != 5'd0) && !done_pending[done_head];
   assign done_urgent = (done_age == 4'd8) || done_fill[4] || done_fill[3];
 
   // CONFLICT HOLD
@@ -377,24 +375,6 @@ module bank_classify #(
   assign stage1_pending = (done_in_valid && (done_in_slot == stage1_desc[7:0]) && slot_busy[stage1_desc[7:0]])
                           || (done_pending[stage1_desc[7:0]]
                               && !(flag_write_valid && flag_write_consume && (flag_write_slot == stage1_desc[7:0])));
-
-  // The done queue head's pending bit is formed for the next head with this cycle's return and
-  // consume applied, so the issue decision does not wait for a select from 256 flops.
-  assign after_pending = (done_queue_push && done_in_slot == done_after)
-                         || (done_pending[done_after] && !(flag_write_valid && flag_write_consume && flag_write_slot == done_after));
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      head_pending <= 1'b0;
-    end else if (done_pop) begin
-      head_pending <= (done_queue_push && done_write == done_read_next) || after_pending;
-    end else if (done_queue_push && done_write == done_read) begin
-      head_pending <= 1'b1;
-    end else begin
-      head_pending <= (done_queue_push && done_in_slot == done_head)
-                      || (head_pending && !(flag_write_valid && flag_write_consume && flag_write_slot == done_head));
-    end
-  end
 
   // The entry of the operation just before on the same slot is not yet in the RAM, so the
   // rebuilt entry is taken in place of the RAM word, and stage 2 starts from one register.

@@ -39,6 +39,7 @@ module bank_free (
   logic [3:0]   member;
   logic         found;
   logic [7:0]   found_index;
+  logic [255:0] found_bit;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
@@ -63,6 +64,9 @@ module bank_free (
     for (int i = 0; i < 16; i++) begin
       group = group | (group_first[i] ? 4'(i) : 4'd0);
       member = member | (member_first[i] ? 4'(i) : 4'd0);
+    end
+    for (int i = 0; i < 256; i++) begin
+      found_bit[i] = group_first[i / 16] & member_first[i % 16];
     end
     found = |group_free;
     found_index = {group, member};
@@ -122,16 +126,7 @@ module bank_free (
     release_b_index_late <= release_b_index;
   end
 
-  // The writer's take arrives late, so it gates the sixteen groups rather than every bit.
-  logic        take_before;          // taken whatever the writer does
-  logic [15:0] group_taken;
-
-  assign take_before = (early_after != 3'(EARLY_DEPTH)) || !late_fill;
-  assign group_taken = (take_before || late_take) ? group_first : '0;
-
-  for (genvar i = 0; i < 256; i++) begin : g_taken
-    assign taken_bit[i] = group_taken[i / 16] && member_first[i % 16];
-  end
+  assign taken_bit = (to_early || to_late) ? found_bit : '0;
   assign released_bits = (release_a_late ? one_hot(release_a_index_late) : '0)
                          | (release_b_late ? one_hot(release_b_index_late) : '0);
 
