@@ -40,6 +40,9 @@ bank-p10        bank       12a8d21     place    -124.1    -155.8   -7.3      n/a
                                                                                                         cell
 bank-p11        bank       37d80b9     place    -150.7    -252.8   -6.7      n/a       94,960  57.5%  12.1%   with CONFLICT, writer half
                                                                                                         of the beat's cell
+bank-p12        bank       f2fcbc2     place    -35.6     -4.1     -7.4      n/a       92,966  57.0%  7.6%    output ports, classify
+                                                                                                        stage 2
+bank-p13        bank       6a2bf5a     place    -101.5    -22.2    -8.0      n/a       92,127  57.8%  9.0%    output ports, reverted
 ==============  =========  ==========  =======  ========  =======  ========  ========  ======  =====  ======  ==========================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
