@@ -34,6 +34,8 @@ release-r2    release  41f96c2            place    -34.3   -0.49    -7.8     n/a
 release-r2    release  41f96c2            CTS      -138.5  -16.8    -72.4    n/a       n/a  57,383  63.8%  20.7%  gates split, skew 71 ps, 2,614 hold buffers
 release-r2    release  41f96c2            GRT      -114.3  -15.1    -81.7    0         n/a  57,383  63.8%  20.7%  vertical reserves M3 0.05, M5 0
 release-r2    release  41f96c2            route    n/a     n/a      n/a      n/a       n/a  57,383  63.8%  20.7%  52,595 violations after the first iteration, stopped
+bank-p12      bank     f2fcbc2            place    -35.6   -4.1     -7.4     n/a       n/a  92,966  57.0%  7.6%   output ports, classify stage 2
+bank-p13      bank     6a2bf5a            place    -101.5  -22.2    -8.0     n/a       n/a  92,127  57.8%  9.0%   output ports, reverted
 ============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ====================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
