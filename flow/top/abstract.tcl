@@ -30,10 +30,20 @@ if {$stage eq "6_final" && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
 } else {
   estimate_parasitics -placement
 }
+set_clock_latency -source 0 [all_clocks]
 if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
-set_clock_latency -source 0 [all_clocks]
+
+# PLANNED INSERTION
+# A placed partition has no tree yet. Its view takes the plan's insertion inside a partition
+# (320 ps at the slow corner), as an ideal latency, so that its arcs and the insertion that the
+# top's tree builder balances against agree. The other corners scale it by the kit's buffer
+# delay (a BUFx4 chain: 0.65 typical, 0.46 fast).
+set planned_insertion [dict get {slow 320 typ 208 fast 147} $corner]
+if {$stage eq "3_place"} {
+  set_clock_latency $planned_insertion [all_clocks]
+}
 
 # VIEWS
 file mkdir $folder
@@ -41,13 +51,29 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${
 
 # Before the tree is built the clock is one unbuffered net to every flop. Its wire delay went
 # into the model as a clock insertion of 2.2 ns (bank), which the top then took off every
-# output, so at placement the insertion is written as zero, as for an ideal clock.
+# output, so at placement the insertion is written as the planned one. The clock pin took the
+# whole net's capacitance too (1.5 pF), and the top's tree drove it with a 4 ns edge, so it is
+# written as the input of the root buffer that the partition's own tree will have.
 if {$stage eq "3_place"} {
   set model [open $folder/${design}_$corner.lib]
   set text [read $model]
   close $model
-  regsub -all {(timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")} \
-    $text {\10.00000\20.00000\3} text
+  set root_capacitance [format %.4f [get_property [lindex [get_lib_pins */BUFx24_ASAP7_75t_R/A] 0] capacitance]]
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set name [get_full_name $port]
+      set pattern {(pin\("NAME"\) \{\s*direction : input;\s*clock : true;\s*capacitance : )[0-9.]+}
+      if {![regsub [string map [list NAME $name] $pattern] $text "\\1$root_capacitance" text]} {
+        utl::error FLW 1022 "abstract: no clock pin $name in $folder/${design}_$corner.lib"
+      }
+    }
+  }
+  if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+    utl::error FLW 1021 "abstract: no time unit in $folder/${design}_$corner.lib"
+  }
+  set value [format %.5f [expr {$unit eq "ps" ? $planned_insertion : $planned_insertion / 1000.0}]]
+  regsub -all {(timing_type : (?:max|min)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")} \
+    $text "\\1$value\\2$value\\3" text
   set model [open $folder/${design}_$corner.lib w]
   puts -nonewline $model $text
   close $model
