@@ -98,3 +98,9 @@ top-image:
 # Feed points for signoff's power.sources, printed as TOML for signoff/reasm_top.toml.
 top-feed-points:
 	@openroad -python -no_splash -exit flow/top/feed_points.py $(TOP_RESULTS)/2_floorplan.odb 2>/dev/null | sed -n '/^\[power\]/,$$p'
+
+# One flow step without its prerequisites (STEP = cts, grt, route or finish), for a change
+# that the earlier steps do not read.
+.PHONY: top-step
+top-step:
+	$(ORFS_TOP) do-$(STEP)

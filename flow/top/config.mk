@@ -11,7 +11,14 @@ RELEASE_VIEWS ?= build/release/abstract
 export ADDITIONAL_LEFS = $(wildcard $(BANK_VIEWS)/reasm_bank.lef $(RELEASE_VIEWS)/reasm_release.lef)
 export ADDITIONAL_LIBS = $(wildcard $(BANK_VIEWS)/reasm_bank_slow.lib $(RELEASE_VIEWS)/reasm_release_slow.lib) \
   $(PARTITION_MACROS_LIB)
-export ADDITIONAL_GDS =
+
+# A partition that is placed but not yet routed has no GDS. Its cell then stays empty in the
+# top's GDS, so that the top can be finished on placement-stage abstracts, and drc and lvs
+# fail on it at sign-off.
+BANK_GDS = $(wildcard $(dir $(BANK_VIEWS))results/asap7/reasm_bank/base/6_final.gds)
+RELEASE_GDS = $(wildcard $(dir $(RELEASE_VIEWS))results/asap7/reasm_release/base/6_final.gds)
+export ADDITIONAL_GDS = $(BANK_GDS) $(RELEASE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(BANK_GDS),,|reasm_bank)$(if $(RELEASE_GDS),,|reasm_release)
 
 # CORNERS
 export CORNER = WC
@@ -68,16 +75,19 @@ export PRE_GLOBAL_PLACE_TCL = flow/top/pre_global_place.tcl
 # The resizer buffers long nets along their route, over the partitions too, and a buffer in
 # the middle of a bank is 65 um (240 rows) from the nearest row. Detailed placement may move
 # cells 300 rows instead of 100.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {500 300}
+# The clock tree step erases DETAIL_PLACEMENT_ARGS, so post_cts.tcl reads the limit under a name of its own.
+export REASM_MAX_DISPLACEMENT = 500 300
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(REASM_MAX_DISPLACEMENT)}
 export POST_DETAIL_PLACE_TCL = flow/top/repair_legal.tcl
 export POST_GLOBAL_PLACE_TCL = flow/top/scan_stitch.tcl
 
 # CLOCK TREE
 # The clock gates sit on the macro tree, and the branches below them came out 240 ps later than the free
 # tree: -balance_levels evens the levels on both sides. The small root buffer keeps the port's edge under
-# 60 ps behind the BUFx2 that drives it.
+# 60 ps behind the BUFx2 that drives it. The clock rule goes on after repair (post_cts.tcl).
 export PRE_CTS_TCL = flow/top/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -root_buf BUFx4_ASAP7_75t_R
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -root_buf BUFx4_ASAP7_75t_R \
+  -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export REASM_SDC = constraints/reasm_top_func.sdc
 export POST_CTS_TCL = flow/top/post_cts.tcl

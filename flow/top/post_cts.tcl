@@ -6,5 +6,14 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper
-detailed_placement
+detailed_placement -max_displacement $::env(REASM_MAX_DISPLACEMENT)
 check_placement -verbose
+
+# CLOCK NETS
+# Double width and spacing from M5 to M7. The rule goes on after repair, which can stop on
+# nets that carry one (ODB-0445).
+create_ndr -name clock_double -spacing {M5:M7 *2} -width {M5:M7 *2}
+assign_ndr -ndr clock_double -all_clocks
+
+# SUPPLY
+global_connect

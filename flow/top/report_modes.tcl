@@ -15,6 +15,8 @@ read_sdc constraints/reasm_top_$mode.sdc
 if {[string match 5_* $stage] || [string match 6_* $stage]} {
   estimate_parasitics -global_routing
 } else {
+  # Clock wires as the tree step estimates them (pre_cts.tcl)
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

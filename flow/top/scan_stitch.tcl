@@ -47,6 +47,34 @@ proc net_of_port {block name} {
   return $net
 }
 
+# Synthesis drives a tied port through a buffer, so the tie and its buffer are removed net by
+# net back from the port. Left in, the buffer drove a dead net that kept the port's name, and
+# the netlist written from the database had two drivers on scan_out[20] to [23].
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq "" || ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+}
+
 # STITCH
 set order [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $order "# chain position instance (each stage inverts: SI to QN of SDFH)"
@@ -86,23 +114,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set tied [$output getNet]
   $output disconnect
   $output connect $previous
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    set ties {}
-    set others 0
-    foreach iterm [$tied getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
-      } else {
-        incr others
-      }
-    }
-    if {$others == 0} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $tied
-    }
-  }
+  remove_dead_driver $tied
   puts "Scan chain $bit: [llength $members] flops"
 }
 close $order
