@@ -28,7 +28,8 @@ clock-tree:
 	  $(CHECK_OPENROAD) -log $(CHECKS_DIR)/clock_tree.log scripts/check_clock_tree.tcl
 
 # SCAN FLUSH
-# DB is a placed or later database of one partition. SIMULATOR=icarus runs it in four states.
+# DB is a placed or later database of one partition, or of the top with the partitions'
+# databases in PARTITION_DBS. SIMULATOR=icarus runs it in four states.
 .PHONY: scan-flush
 scan-flush:
-	CHECKS_DIR=$(CHECKS_DIR) FLOW_HOME=$(FLOW_HOME) scripts/scan_flush.sh $(DB)
+	CHECKS_DIR=$(CHECKS_DIR) FLOW_HOME=$(FLOW_HOME) scripts/scan_flush.sh $(DB) $(PARTITION_DBS)

@@ -15,8 +15,9 @@ if [ "${1:-}" = "--break" ]; then
   shift
 fi
 db=${1:-}
-[ -n "$db" ] || fail "usage: scripts/scan_flush.sh [--break] DATABASE"
+[ -n "$db" ] || fail "usage: scripts/scan_flush.sh [--break] DATABASE [PARTITION_DATABASE ...]"
 [ -f "$db" ] || fail "database $db not found"
+shift
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells=$flow_home/platforms/asap7/verilog/stdcell
 design=$(basename "$(dirname "$(dirname "$db")")")
@@ -26,9 +27,28 @@ work=${CHECKS_DIR:-build/checks}/scan_flush/$name
 rm -rf "$work"
 mkdir -p "$work"
 
+# PARTITIONS
+# At the top, each partition's chains are traced in its own database first, and its netlist
+# joins the simulation.
+partition_chains=()
+partition_netlists=()
+for partition_db in "$@"; do
+  [ -f "$partition_db" ] || fail "partition database $partition_db not found"
+  partition=$(basename "$(dirname "$(dirname "$partition_db")")")
+  partition_work=$work/$partition
+  mkdir -p "$partition_work"
+  DB=$partition_db WORK=$partition_work BREAK=0 openroad -no_init -no_splash -threads 2 -exit \
+    scripts/scan_flush.tcl >"$partition_work/openroad.log" 2>&1
+  status=$?
+  grep -E "^(FAIL|note)" "$partition_work/openroad.log" | sed "s/^/$partition: /"
+  [ $status -eq 0 ] || fail "$partition: chain trace failed, log in $partition_work/openroad.log"
+  partition_chains+=("$partition=$partition_work/chains.txt")
+  partition_netlists+=("$partition_work/simulation.v")
+done
+
 # CHAINS AND NETLIST
-DB=$db WORK=$work BREAK=$break_chain openroad -no_init -no_splash -threads 2 -exit \
-  scripts/scan_flush.tcl >"$work/openroad.log" 2>&1
+DB=$db WORK=$work BREAK=$break_chain PARTITION_CHAINS="${partition_chains[*]}" \
+  openroad -no_init -no_splash -threads 2 -exit scripts/scan_flush.tcl >"$work/openroad.log" 2>&1
 status=$?
 grep -E "^(FAIL|note|break)" "$work/openroad.log"
 grep -E "^\[ERROR" "$work/openroad.log"
@@ -42,13 +62,15 @@ top=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$work/netlist.v" | head -n 1)
 # SIMULATION NETLIST
 # The platform ships models of the RVT cells only. The other flavours have the same function,
 # so they are simulated as their RVT twins. Scan flops go through scan_flush_flop.
-sed -E -e 's/\b(SDFHx([1-4]))_ASAP7_75t_(R|L|SL) /scan_flush_flop #(.DRIVE(\2)) /' \
-  -e 's/\b([A-Za-z0-9]+)_ASAP7_75t_(L|SL)\b/\1_ASAP7_75t_R/g' \
-  "$work/netlist.v" >"$work/simulation.v"
+for netlist in "$work/netlist.v" "${partition_netlists[@]/%simulation.v/netlist.v}"; do
+  sed -E -e 's/\b(SDFHx([1-4]))_ASAP7_75t_(R|L|SL) /scan_flush_flop #(.DRIVE(\2)) /' \
+    -e 's/\b([A-Za-z0-9]+)_ASAP7_75t_(L|SL)\b/\1_ASAP7_75t_R/g' \
+    "$netlist" >"$(dirname "$netlist")/simulation.v"
+done
 
 # BUILD AND RUN
 # Verilator is the default for speed, and Icarus (SIMULATOR=icarus) adds four-state values.
-sources=(scripts/scan_flush.sv scripts/scan_flush_flop.sv "$work/simulation.v"
+sources=(scripts/scan_flush.sv scripts/scan_flush_flop.sv "$work/simulation.v" "${partition_netlists[@]}"
   "$cells"/asap7sc7p5t_*.v "$cells/empty.v" tb/models/fakeram*.sv)
 simulator=${SIMULATOR:-verilator}
 if [ "$simulator" = verilator ]; then

@@ -12,9 +12,28 @@ proc inverts {master} {
   regexp {^(INV|CKINV)} $master
 }
 
+# PARTITION CHAINS
+# At the top a chain runs through a partition from its scan_in pin to the scan_out pin of the
+# same bit. Each partition's chains were traced in its own database, and their lengths and
+# senses are taken from that table.
+set partition_chains {}
+if {[info exists ::env(PARTITION_CHAINS)]} {
+  foreach entry $::env(PARTITION_CHAINS) {
+    lassign [split $entry =] master table
+    set stream [open $table]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^(\d+) (\d+) (\d+)$} $line -> chain length inverting]} {
+        dict set partition_chains $master $chain [list $length $inverting]
+      }
+    }
+    close $stream
+  }
+}
+
 # Follows a net through buffers and inverters to the next scan input or to the chain's own scan
 # output. Returns a list of {kind object inversions cells} for everything found on the way.
 proc next_stages {net port} {
+  global partition_chains
   set found {}
   set queue [list [list $net 0 0]]
   set seen {}
@@ -36,8 +55,11 @@ proc next_stages {net port} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend found [list flop $inst $parity $cells]
+      } elseif {[dict exists $partition_chains $master] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        lappend found [list partition [list $inst $bit] $parity $cells]
       } elseif {[passes_through $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -62,6 +84,7 @@ if {$chains == 0} {
 
 set status 0
 set members {}
+set crossed {}
 set table [open $work/chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port "scan_out\[$chain\]"
@@ -76,6 +99,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set buffers 0
   set names {}
   set visited {}
+  set through {}
   while {1} {
     if {$net eq "NULL"} {
       puts "FAIL: chain $chain is open after $length flops"
@@ -94,6 +118,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$kind eq "port"} {
       break
     }
+    if {$kind eq "partition"} {
+      lassign $object inst bit
+      set key "[$inst getName] $bit"
+      if {[dict exists $crossed $key]} {
+        puts "FAIL: chain $chain enters [$inst getName] at scan_in\[$bit\] again"
+        set status 1
+        break
+      }
+      dict set crossed $key $chain
+      set master [[$inst getMaster] getName]
+      if {![dict exists $partition_chains $master $bit]} {
+        puts "FAIL: chain $chain enters [$inst getName] at scan_in\[$bit\], which $master has no chain for"
+        set status 1
+        break
+      }
+      lassign [dict get $partition_chains $master $bit] inner_length inner_inverting
+      incr length $inner_length
+      set inversions [expr {$inversions + $inner_inverting}]
+      lappend through "[$inst getName]\[$bit\]"
+      set output [$inst findITerm "scan_out\[$bit\]"]
+      set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+      continue
+    }
     if {[dict exists $visited [$object getName]]} {
       puts "FAIL: chain $chain loops back to [$object getName]"
       set status 1
@@ -106,7 +153,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$object findITerm QN] getNet]
   }
   dict set members $chain $names
-  puts "note: chain $chain traced through $length flops and $buffers buffers or inverters"
+  set via [expr {[llength $through] ? ", via [join $through {, }]" : ""}]
+  puts "note: chain $chain traced through $length flops and $buffers buffers or inverters$via"
   puts $table "$chain $length [expr {$inversions % 2}]"
 }
 close $table
@@ -129,6 +177,26 @@ dict for {chain names} $members {
 if {$chained != $scan_flops} {
   puts "FAIL: [expr {$scan_flops - $chained}] of $scan_flops scan flops are in no chain"
   set status 1
+}
+
+# Every chain of every partition instance must be reached from a scan input of this level.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && [regexp {^reasm_(bank|release)$} $master] \
+      && ![dict exists $partition_chains $master]} {
+    puts "FAIL: no chain table for partition $master ([$inst getName])"
+    set status 1
+    continue
+  }
+  if {![dict exists $partition_chains $master]} {
+    continue
+  }
+  foreach bit [dict keys [dict get $partition_chains $master]] {
+    if {![dict exists $crossed "[$inst getName] $bit"]} {
+      puts "FAIL: chain $bit of [$inst getName] is reached from no scan input"
+      set status 1
+    }
+  }
 }
 
 # STITCH REPORT
@@ -161,9 +229,14 @@ if {[file exists $report]} {
 
 # BROKEN COPY
 # The middle flop of chain 1 loses its scan input in the netlist only, to show that the
-# simulation catches a cut chain. The database on disk is never written.
+# simulation catches a cut chain. The database on disk is never written. At the top, whose
+# first chains hold only partition flops, the first later chain with flops of its own is cut.
 if {[info exists ::env(BREAK)] && $::env(BREAK)} {
-  set names [dict get $members [expr {min(1, $chains - 1)}]]
+  set cut [expr {min(1, $chains - 1)}]
+  while {$cut < $chains - 1 && [llength [dict get $members $cut]] == 0} {
+    incr cut
+  }
+  set names [dict get $members $cut]
   set victim [$block findInst [lindex $names [expr {[llength $names] / 2}]]]
   [$victim findITerm SI] disconnect
   puts "break: scan input of [$victim getName] left open"
