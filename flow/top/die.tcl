@@ -38,6 +38,15 @@ set floors [dict create west 7.776 channel 8.64 release 7.776 east 2.16]
 set shares [dict create west 0.30 channel 0.30 release 0.25 east 0.15]
 set least [tcl::mathop::+ {*}[dict values $floors]]
 set width [snap_up [expr {1.8 * $height}] $column]
+
+# SPINE EXPERIMENT
+# REASM_SPINE (um) makes the spine that tall and the die taller by the difference, at the width
+# above. It breaks the 12 um gap rule and serves only to measure the spine that routing needs.
+set spine $margin
+if {[info exists ::env(REASM_SPINE)] && $::env(REASM_SPINE) ne ""} {
+  set spine [snap_up $::env(REASM_SPINE) $row]
+  set height [expr {$height + $spine - $margin}]
+}
 set spare [expr {$width - 2 * $bank_width - $release_width}]
 # The bank height is chosen from both partitions' areas so that this holds (partition-plan).
 if {$spare < $least || $spare > 3 * 11.664 + 12.0} {
@@ -58,7 +67,7 @@ set bank_west_x $west_strip
 set bank_east_x [expr {$west_strip + $bank_width + $channel}]
 set release_x [expr {$bank_east_x + $bank_width + $release_gap}]
 set south_row_y $margin
-set north_row_y [expr {2 * $margin + $bank_height}]
+set north_row_y [expr {$margin + $spine + $bank_height}]
 set release_y [expr {floor(($height - $release_height) / 2.0 / $row) * $row}]
 
 set ::top_plan [dict create \
