@@ -35,10 +35,17 @@ release-r1      release    ff31c3d     GRT      n/a       n/a      n/a       57,
                                                                                                         crossing (R14)
 bank-p8         bank       0232863     place    -302.8    -467.8   +6.1      n/a       91,428  58.2%  8.7%    stage 2 after the merged
                                                                                                         function
+top-r1          top        12dbae5     place    +2.1      0        -128.3    n/a       24,568  16.8%  11.8%   views with planned insertion,
+                                                                                                        die 545.616 x 302.940 um
+top-r1          top        12dbae5     CTS      -44.1     -0.36    +8.4      n/a       31,002  19.9%  11.4%   clock pins 349 to 373 ps,
+                                                                                                        5,350 hold buffers
+top-r1          top        12dbae5     GRT      n/a       n/a      n/a       197,046   n/a     n/a    n/a     stopped, spine, not
+                                                                                                        converging
 ==============  =========  ==========  =======  ========  =======  ========  ========  ======  =====  ======  ==========================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
-release-r1 is the global router's at its fifth congestion iteration. bank-p5 to bank-p7 were
-read after timing repair and before legalization, so they are estimates of an unlegal
-placement. The RTL column of top-p10 and release-r1 names the commit that holds the flow
-and RTL the run used. No run has reached detailed routing or DRC yet.
+release-r1 is the global router's at its fifth congestion iteration, and that of top-r1 the
+horizontal overflow at its tenth extra iteration, where it was stopped. bank-p5 to bank-p7
+were read after timing repair and before legalization, so they are estimates of an unlegal
+placement. The RTL column of top-p10, release-r1 and top-r1 names the commit that holds the
+flow and RTL the run used. No run has reached detailed routing or DRC yet.
