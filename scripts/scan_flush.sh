@@ -68,6 +68,18 @@ for netlist in "$work/netlist.v" "${partition_netlists[@]/%simulation.v/netlist.
     "$netlist" >"$(dirname "$netlist")/simulation.v"
 done
 
+# Verilator took over an hour on the flat top, four banks included, and five minutes on one
+# bank, so each partition is verilated once, as a block of its own. The blocks are built one
+# at a time: in parallel, make started each block's verilation twice into one folder, and
+# the build failed on a half-written precompiled header. A block's outputs look to the top as
+# if they depended on all its inputs, so the loops through the partitions (UNOPTFLAT) are
+# waived there.
+hierarchical=()
+for netlist in "${partition_netlists[@]}"; do
+  sed -i '0,/^endmodule/s//\/*verilator hier_block*\/\nendmodule/' "$netlist"
+  hierarchical=(--hierarchical --build-jobs 1 -Wno-UNOPTFLAT)
+done
+
 # BUILD AND RUN
 # Verilator is the default for speed, and Icarus (SIMULATOR=icarus) adds four-state values.
 sources=(scripts/scan_flush.sv scripts/scan_flush_flop.sv "$work/simulation.v" "${partition_netlists[@]}"
@@ -76,7 +88,8 @@ simulator=${SIMULATOR:-verilator}
 if [ "$simulator" = verilator ]; then
   # Only the cell models' lint and ignored timing blocks are waived. The C++ is built without
   # optimisation, which halves the build and costs seconds in the run.
-  if ! verilator --binary -j 4 --Mdir "$work/verilator" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  if ! verilator --binary -j 4 "${hierarchical[@]}" --Mdir "$work/verilator" \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
       -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
       --top-module scan_flush_tb -DDUT="$top" -DCHAINS="$chains" "${sources[@]}" >"$work/build.log" 2>&1; then
     grep -E "^%(Error|Warning)" "$work/build.log" | head -n 20
