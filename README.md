@@ -67,20 +67,21 @@ Targets and results
 | bench runs | all pass | 11 of 12 (overlap fails) | bench, 48d1353 | open |
 | coverage, lines and branches | 90% each | 98.1% and 99.8% (own Verilator build) | cfe94d6 | estimate |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | top -1.7 ps, release +0.7 ps, bank -302.8 ps | top-p10, release-r1, bank-p8 | open for the bank |
-| setup after the clock tree | WNS 0 | release -199.4 ps | release-r1 | open |
-| hold after the clock tree | 0 | release -93.4 ps (fast) | release-r1 | open |
-| clock insertion, pin to every flop and SRAM | at most 590 ps (320 inside a partition) | release 232 to 629 ps | release-r1 | open |
-| clock skew | at most 100 ps | release 397 ps | release-r1 | open |
+| setup after the clock tree | WNS 0 | release -199.4 ps, top -44.1 ps | release-r1, top-r1 | open |
+| hold after the clock tree | 0 | release -93.4 ps (fast), top +8.4 ps (fast, 5,350 hold buffers) | release-r1, top-r1 | open |
+| clock insertion, pin to every flop and SRAM | at most 590 ps (320 inside a partition) | release 232 to 629 ps; top 349 to 373 ps to the partition pins (240 planned), 554 to 857 ps to its own flops | release-r1, top-r1 | open |
+| clock skew | at most 100 ps | release 397 ps, top's own flops 303 ps | release-r1, top-r1 | open |
 | SLVT share | at most 32% per level | bank 12.4%, release 22.1%, top 10.8% | bank-p4, release-r1, top-p6 | met at placement |
 | hold buffers | under 10% of cell area | release 5.8% (flow figure) | release-r1 | estimate |
 | utilization | bank 52%, release 54% | 58.3% and 58.5% placed (51.9% and 53.9% at the floorplan) | bank-p4, release-r1 | open |
-| outline | 1.8 times as wide as tall | 530.064 x 294.300 um (1.801) | top-p10 | met |
-| channels | at most 12 um | 2.16 to 11.70 um | top-p10 | met |
-| pin edges and layers | as specified | floorplan check 92 of 92 rules | top-p10 | met |
+| outline | 1.8 times as wide as tall | 545.616 x 302.940 um (1.801) | top-r1 | met |
+| channels | at most 12 um | 1.728 to 11.70 um | top-r1 | met |
+| pin edges and layers | as specified | floorplan check 92 of 92 rules | top-r1 | met |
+| top global route | no overflow | 197,046 horizontal at the tenth extra iteration, in the spine | top-r1 | open |
 | input and output delays, transition limits | as specified | in the SDC of each mode, early sign-off passes on every level | CI, 48d1353 | met before routing |
 | static IR drop, SRAM power | 3% per rail; 2.0, 1.4, 0.9 mW | not run | | open |
 | cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 80,021 synthesized | 2302e49 | open |
-| scan | four chains per partition, 24 in all | 8 partition chains flush | scan-flush record | top not run |
+| scan | four chains per partition, 24 in all | the top's 24 chains flush through the placed partitions (71,512 flops) | scan-flush record, top-r1 | met before routing |
 | reset | no control output unknown after reset | Icarus four-state check passes | 48d1353 | met |
 
 Test command
