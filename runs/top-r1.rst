@@ -210,20 +210,20 @@ Fix and next
 * The release's supply pins are still not reached by the top grid (``PSM-0069`` on
   ``u_release/VDD`` and ``VSS`` in the placement and tree reports), as in top-p10.
 
-=========================  ==============  =================  =========================
-item                       top-p10         this pass          note
-=========================  ==============  =================  =========================
-die                        530.064 x       545.616 x          new partition outlines
+=========================  ==============  ====================  =========================
+item                       top-p10         this pass             note
+=========================  ==============  ====================  =========================
+die                        530.064 x       545.616 x             new partition outlines
                            294.300 um      302.940 um
-WNS, placement             -1.7 ps         +2.1 ps            ideal clocks
-WNS, tree                  n/a             -44.1 ps           clock-gate enable
-hold, tree (fast)          n/a             +8.4 ps            5,350 hold buffers
+WNS, placement             -1.7 ps         +2.1 ps               ideal clocks
+WNS, tree                  n/a             -44.1 ps              clock-gate enable
+hold, tree (fast)          n/a             +8.4 ps               5,350 hold buffers
 cells                      n/a             24,568 placed,
                                            31,002 at the tree
-overflow                   n/a             197,046 H,         not converging, stopped
+overflow                   n/a             197,046 H,            not converging, stopped
                                            51,183 V
 DRC, GDS, routed sign-off  not run         not reached
-=========================  ==============  =================  =========================
+=========================  ==============  ====================  =========================
 
 Not checked: detailed routing, extraction, DRC, LVS, IR drop and every sign-off check that
 needs the routed database, flat timing with the partitions' netlists, and the partitions'
