@@ -6,9 +6,9 @@ views derated by 10%, and is an estimate. WNS and TNS are setup at the slow corn
 is the worst at the fast corner. Utilization is standard-cell area over the core less the
 macros, as placed. Records of the runs that decided something are beside this table.
 
-============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ====================================================
+============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ======================================================
 run           level    RTL                stage    WNS ps  TNS ns   hold ps  overflow  DRC  cells   util   SLVT   note
-============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ====================================================
+============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ======================================================
 bank-p1       bank     90d134a            place    -886    n/a      n/a      n/a       n/a  77,535  59.3%  n/a    classify loop
 release-p3    release  before a6c12b1     place    -91.3   -84      n/a      n/a       n/a  43,994  57.2%  28.4%  input fan-out
 bank-p2       bank     ff31c3d            place    -662.5  -1222.3  +2.7     n/a       n/a  81,513  58.3%  15.9%  writer release decision, core 301.54 x 92.61 um
@@ -36,7 +36,10 @@ release-r2    release  41f96c2            GRT      -114.3  -15.1    -81.7    0  
 release-r2    release  41f96c2            route    n/a     n/a      n/a      n/a       n/a  57,383  63.8%  20.7%  52,595 violations after the first iteration, stopped
 bank-p12      bank     f2fcbc2            place    -35.6   -4.1     -7.4     n/a       n/a  92,966  57.0%  7.6%   output ports, classify stage 2
 bank-p13      bank     6a2bf5a            place    -101.5  -22.2    -8.0     n/a       n/a  92,127  57.8%  9.0%   output ports, reverted
-============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ====================================================
+top-r1        top      12dbae5            place    +2.1    0        -128.3   n/a       n/a  24,568  16.8%  11.8%  views with planned insertion, die 545.616 x 302.940 um
+top-r1        top      12dbae5            CTS      -44.1   -0.36    +8.4     n/a       n/a  31,002  19.9%  11.4%  clock pins 349 to 373 ps, 5,350 hold buffers
+top-r1        top      12dbae5            GRT      n/a     n/a      n/a      197,046   n/a  n/a     n/a    n/a    stopped, spine, not converging
+============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
 release-r1 is the global router's at its fifth congestion iteration, that of release-r2
