@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it in
 operation, at its limits and mode changes, and against its budgets. Each finding below
 gives the failing case, its severity, the fix now in the plan (or why there is none) and
 the bench run or flow run that covers it. Bench runs are named by their ``+test=`` value.
-R15 to R19 come from a second pass over the plan, made the same way.
+R15 to R19 come from a second pass over the plan, made the same way, and R20 from the
+top's first global route.
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +143,10 @@ R15 to R19 come from a second pass over the plan, made the same way.
      - The release's north-south crossing (two 256-bit candidates and the punt stream,
        about 1,160 nets against about 1,330 vertical tracks) is tight.
      - low
-     - None yet. It is judged first at the release's global route, and widened or
-       re-pinned there if it overflows.
-     - release global route with its congestion map
+     - None needed so far. With the vertical layers' global-route reserve at 0.05 on M3
+       and 0 on M5, the release routes globally without overflow (run release-r2). Its
+       detailed route has not finished, so the crossing is not closed yet.
+     - release global route with its congestion map (release-r2)
    * - R15
      - A state return could undo a segment's hole-list update, or the reverse. A segment of
        slot S reads chain head 10, the return of S frees cells 10 to 13 and writes head 14,
@@ -195,3 +197,13 @@ R15 to R19 come from a second pass over the plan, made the same way.
        specification lists as a limitation.
      - ``workload``, such pairs in every bank's mix and a phase of bank 0's pair alone with
        its accepted rate printed
+   * - R20
+     - The spine cannot carry the top's ingress logic. In the first pass past the top's
+       tree, the 11.7 um spine holds 17,495 of the top's 31,002 cells, the 12-entry ingress
+       buffer of 330-bit beats among them, and needs 140 to 710 horizontal tracks more than
+       its about 520 along most of its length. The margins stay nearly empty.
+     - high
+     - None yet. The ingress buffer needs a home outside the spine (the west strip), or
+       the spine more than 30 um, which the 12 um channel rule does not allow. A 30 um
+       spine still left 9,567 of overflow.
+     - top global route with its congestion map (top-r1)

@@ -10,7 +10,7 @@ an AXI4-Stream punt port. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) wi
 OpenROAD-flow-scripts and the project's own floorplan, pin, macro, power-grid and scan
 scripts.
 
-![Top placement, run top-p10: four banks (blue) and the release (green), the top's own cells in the spine and margins](runs/pictures/top-place.png)
+![The top after its clock tree, run top-r1: four banks (blue), the release (green), the top's own cells in the spine and margins (orange)](runs/pictures/top-cts.png)
 
 The specification is doc/plan.rst, the ports and rules are in doc/interface.rst, the review
 table is doc/design_review.rst and the run records are in runs/.
@@ -18,76 +18,89 @@ table is doc/design_review.rst and the run records are in runs/.
 Status
 ------
 
-Figures below come from commit 48d1353 unless a run names another. The design is **not
-signed off**: no level has reached detailed routing, GDS or a full `signoff run`.
+Figures below come from commit d9ec977 unless a run names another. The design is **not
+signed off**: no level has a routed database, GDS or a full `signoff run` yet.
 
 Closed:
 
 - Specification, interface notes, review table R1 to R19, two Murphi models (both pass) and
   the reference model.
-- Full RTL at every level, with ``HOLES`` = 3 after the first synthesis.
-- All twelve bench runs pass (commit c998119, with CONFLICT built). The workload reaches
-  0.818 payload beats a cycle and the idle latency is 17 cycles.
-- The three former misses of the bank are part of the bench. The ``overlap`` run covers a
-  last-wins retransmission over sent bytes that brings new bytes and one over a
-  straight-through run that ended on a cell boundary, and the ``pool`` run reads the free
-  counts of an open flow that has sent everything, after 1,460 and 16,000 bytes.
-- Placement at 1.0 GHz of the top (-1.7 ps) and the release (+0.7 ps), with scan flops and
-  clock gates in the netlist.
-- Scan flush through all eight partition chains, the four-state reset check, and CI (the
-  bench, the bank through global placement, early sign-off on every level, the floorplan
-  check).
-- The bench catches 28 of 30 mutants over all modules and 19 of 20 in control logic
-  (`signoff run --only lock,design,bench,mutants` on commit a24395b, and again on 11b6895
-  with the former misses in the bench). Survivors 5 and 28 only delay a reader access by a
-  cycle, and 109 can't change an output.
+- Full RTL at every level, with ``HOLES`` = 3 after the first synthesis. CONFLICT is built:
+  a changed retransmission of bytes already sent on a last-wins port is punted CONFLICT, its
+  buffered bytes are flushed and the flow turns slow, with or without new bytes in it.
+- All twelve bench runs pass in about 20 s. The workload reaches 0.819 payload beats a
+  cycle and the idle latency is 17 cycles. The former bank misses (a retransmission over
+  sent bytes with new bytes, a run that ended on a cell boundary, the free counts of an
+  open flow after 1,460 and 16,000 bytes) are cases of the ``overlap`` and ``pool`` runs.
+- The bench catches 28 of 30 mutants over all modules and 19 of 20 in control logic, and
+  covers 99.7% of the RTL's lines and 98.7% of its branches (`signoff run --only
+  coverage,mutants`, both in CI). Survivors 5 and 28 only delay a reader access by a cycle,
+  and 109 can't change an output.
+- Placement at 1.0 GHz within 50 ps at every level: bank -35.6 ps (bank-p12), release
+  -34.3 ps (release-r2), top +2.1 ps (top-r1), with scan flops and clock gates in the
+  netlist.
+- Scan flush through all 24 chains of the top with the placed partitions below it, the
+  four-state reset check, and CI.
 
 Open:
 
-- Bank placement is not yet within -50 ps. The timing work alone reached -134.5 ps legal
-  (bank-p4) and -29 ps before legalization (bank-p6), and with the function merged beside
-  it the bank stands at -302.8 ps (bank-p8), led by classify's stage 2.
-- The bank synthesizes to 80,021 cells against the size setting's bar of 66,000 and the
+- No level is routed. The release routes globally without overflow, but its detailed
+  route was stopped at 38,774 violations in the router's second iteration (release-r2). The
+  top's global route does not converge, because the 11.7 um spine carries the ingress
+  buffer and its 330-bit beats and is about 2.5 times short of horizontal tracks (top-r1).
+  A 30 um spine still overflows, so the ingress needs another home or the floorplan a wider
+  spine, which the 12 um channel rule does not allow. The bank's first pass through its tree
+  and global route is in runs/ where it landed.
+- Clock trees. The release's tree over split clock gates has 71 ps of skew after repair
+  and 95 ps at global route, but a mean insertion of 329 ps against 320. The top's tree
+  reaches the partition pins at 349 to 373 ps against 240 planned and its own flops with
+  303 ps of skew (estimate, placement-stage views).
+- Setup and hold after the tree: release -114.3 ps (``punt_tready`` into a clock gate's
+  enable) and -81.7 ps hold, top -44.1 ps (a gating check in the ingress).
+- GDS, partition views from routed databases, flat timing (the script is written and has
+  not run on a routed design), IR drop and every full `signoff run`.
+- The bank synthesizes to 84,419 cells against the size setting's bar of 66,000 and the
   requirements' estimate of 22,000.
-- The release's clock tree spreads its registers over 397 ps, and its first global route
-  overflows on the north-south crossing (R14). Detailed routing, GDS, abstracts from routed
-  databases, the top's clock tree and routing, flat timing and every full `signoff run`
-  are still to come.
-- Placed utilization is 58% in both partitions against 52% and 54%, because repair adds
-  cells after the floorplan is sized.
+- Placed utilization is 57% to 59% in the partitions against 52% and 54%, because repair
+  adds cells after the floorplan is sized.
+- The die follows the partitions' synthesized areas, so the bank's growth has moved it from
+  530.064 x 294.300 um to 545.616 x 302.940 um.
 - ``signoff/pending`` lists every miss with its figure.
 
 Limitations of the design, as the specification states them: bytes that a returned run has
 already sent are dropped and counted without a comparison, three or more alternating
-misaligned flows in one bank fall to about 0.5 beats a cycle, and a punt port held off long
-enough stops ingress for the whole block through the credits.
+misaligned flows in one bank fall to about 0.5 beats a cycle, a punt port held off long
+enough stops ingress for the whole block through the credits, and ``FREE_EVEN`` and
+``FREE_ODD`` read low for one cycle per kept cell after a long straight-through run returns.
 
 Targets and results
 -------------------
 
 | target | limit | measured | run or commit | state |
 |---|---|---|---|---|
-| accepted payload beats a cycle (workload) | at least 0.781 | 0.818; 0.829 for two interleaved flows of one bank | bench, 48d1353 | met |
-| idle first-beat latency | at most 24 cycles | 17 | bench, 48d1353 | met |
-| bench runs | all pass | 11 of 12 (overlap fails) | bench, 48d1353 | open |
-| coverage, lines and branches | 90% each | 98.1% and 99.8% (own Verilator build) | cfe94d6 | estimate |
-| setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | top -1.7 ps, release +0.7 ps, bank -302.8 ps | top-p10, release-r1, bank-p8 | open for the bank |
-| setup after the clock tree | WNS 0 | release -199.4 ps, top -44.1 ps | release-r1, top-r1 | open |
-| hold after the clock tree | 0 | release -93.4 ps (fast), top +8.4 ps (fast, 5,350 hold buffers) | release-r1, top-r1 | open |
-| clock insertion, pin to every flop and SRAM | at most 590 ps (320 inside a partition) | release 232 to 629 ps; top 349 to 373 ps to the partition pins (240 planned), 554 to 857 ps to its own flops | release-r1, top-r1 | open |
-| clock skew | at most 100 ps | release 397 ps, top's own flops 303 ps | release-r1, top-r1 | open |
-| SLVT share | at most 32% per level | bank 12.4%, release 22.1%, top 10.8% | bank-p4, release-r1, top-p6 | met at placement |
-| hold buffers | under 10% of cell area | release 5.8% (flow figure) | release-r1 | estimate |
-| utilization | bank 52%, release 54% | 58.3% and 58.5% placed (51.9% and 53.9% at the floorplan) | bank-p4, release-r1 | open |
+| accepted payload beats a cycle (workload) | at least 0.781 | 0.819; 0.823 for two interleaved flows of one bank | bench, d9ec977 | met |
+| idle first-beat latency | at most 24 cycles | 17 | bench, d9ec977 | met |
+| bench runs | all pass | 12 of 12 | bench, d9ec977 | met |
+| coverage, lines and branches | 90% each | 99.7% and 98.7% | signoff coverage, cf976d1 | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, 11b6895 | met |
+| setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -35.6 ps, release -34.3 ps, top +2.1 ps | bank-p12, release-r2, top-r1 | met |
+| setup after the clock tree | WNS 0 | release -114.3 ps (global route), top -44.1 ps | release-r2, top-r1 | open |
+| hold after the clock tree | 0 | release -81.7 ps (fast, global route), top +8.4 ps (fast) | release-r2, top-r1 | open |
+| clock insertion, pin to every flop and SRAM | at most 590 ps (320 inside a partition) | release 305 to 400 ps (mean 329); top 349 to 373 ps to the partition pins (240 planned), up to 857 ps flat (estimate) | release-r2, top-r1 | open |
+| clock skew | at most 100 ps | release 95 ps; top's own flops 303 ps | release-r2, top-r1 | open |
+| SLVT share | at most 32% per level | bank 7.6%, release 20.7%, top 11.4% | bank-p12, release-r2, top-r1 | met before routing |
+| hold buffers | under 10% of cell area | release 2,614 buffers; top 5,350 | release-r2, top-r1 | estimate |
+| utilization | bank 52%, release 54% | 57.0% and 59.3% placed (52% and 54% at the floorplan) | bank-p12, release-r2 | open |
 | outline | 1.8 times as wide as tall | 545.616 x 302.940 um (1.801) | top-r1 | met |
-| channels | at most 12 um | 1.728 to 11.70 um | top-r1 | met |
+| channels | at most 12 um | 1.728 to 11.70 um | top-r1 | met, but the spine does not route |
 | pin edges and layers | as specified | floorplan check 92 of 92 rules | top-r1 | met |
-| top global route | no overflow | 197,046 horizontal at the tenth extra iteration, in the spine | top-r1 | open |
-| input and output delays, transition limits | as specified | in the SDC of each mode, early sign-off passes on every level | CI, 48d1353 | met before routing |
+| global route | no overflow | release 0; top 197,046 horizontal, in the spine | release-r2, top-r1 | open for the top |
+| detailed route | no violation | release 38,774 at 70% of the second iteration, stopped | release-r2 | open |
+| input and output delays, transition limits | as specified | in the SDC of each mode, early sign-off passes on every level | CI, d9ec977 | met before routing |
 | static IR drop, SRAM power | 3% per rail; 2.0, 1.4, 0.9 mW | not run | | open |
-| cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 80,021 synthesized | 2302e49 | open |
+| cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 84,419 synthesized | bank-p12 | open |
 | scan | four chains per partition, 24 in all | the top's 24 chains flush through the placed partitions (71,512 flops) | scan-flush record, top-r1 | met before routing |
-| reset | no control output unknown after reset | Icarus four-state check passes | 48d1353 | met |
+| reset | no control output unknown after reset | Icarus four-state check passes | 61b1915 | met |
 
 Test command
 ------------
@@ -96,11 +109,10 @@ Test command
 make ci THREADS=8
 ```
 
-It runs `signoff run signoff/reasm_top.toml --only lock,design,bench` on the top, the bank
-through global placement with its constraint, macro and supply checks, `signoff run
---early` on every level, and the floorplan check. `.ci/run` calls it after installing what
-it needs. From a clean clone of 9ba8a6a it passed in 14 minutes, with the bench OPEN on the
-rows of `signoff/pending` and every early run PARTIAL.
+It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
+the top, the bank through global placement with its constraint, macro and supply checks,
+`signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
+installing what it needs. CI_FIGURE
 
 Other targets:
 
@@ -111,7 +123,8 @@ Other targets:
 | `make -f flow/partitions.mk bank-place` | bank synthesis, floorplan and placement (likewise `release-place`) |
 | `make -f flow/top.mk bank-abstract release-abstract top-place` | partition views and the top through placement |
 | `make reset-xcheck`, `make scan-flush`, `make vt-mix`, `make hold-buffers`, `make clock-tree` | the project's own checks of what the sign-off command does not measure |
-| `make signoff` | every level through the sign-off command |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the project's own checks, flat timing included |
+| `make flat-timing` | the top's and both partitions' final netlists and extractions read flat in sta, both modes at both corners, with insertion and skew |
 
 Tools
 -----
