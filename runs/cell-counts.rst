@@ -35,6 +35,8 @@ commit   change                                          mapping       cells
 1f06390  merge entries (1,096 flops), walk ring, R17     hierarchical  89,419
 2302e49  timing restructure merged                       flat          80,021
 c998119  CONFLICT: beat copies, issue hold, retry         flat          83,299
+37d80b9  classify stage 2 in carry chains (bank-p11)     flat          85,485
+f2fcbc2  writer half and merge hits in registers (p12)   flat          84,419
 =======  ==============================================  ============  ======
 
 The bank is still more than three times the estimate and above the 1.5 times of the size
