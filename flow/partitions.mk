@@ -38,7 +38,7 @@ partition-plan: bank-synth release-synth
 	openroad -python -no_splash -exit flow/common/partition_plan.py $(BANK_RESULTS)/1_synth.odb \
 	  $(RELEASE_RESULTS)/1_synth.odb $(PARTITION_PLAN)
 
-.PHONY: bank-rtl bank-synth bank-floorplan bank-global-place bank-place bank-report bank-image bank-clean
+.PHONY: bank-rtl bank-synth bank-floorplan bank-global-place bank-place bank-report bank-report-tree bank-image bank-clean
 .PHONY: bank-check-func bank-check-shift bank-check-place
 .PHONY: release-rtl release-synth release-floorplan release-place release-report release-image release-clean
 .PHONY: release-cts release-grt release-route release-final bank-cts bank-grt bank-route bank-final
@@ -97,6 +97,11 @@ bank-final:
 
 bank-report:
 	$(BANK_ORFS) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+# Slack, clock arrivals and tree cells of one stage (REPORT_STAGE=4_cts or 5_1_grt).
+REPORT_STAGE ?= 4_cts
+bank-report-tree:
+	$(BANK_ORFS) run RUN_SCRIPT=flow/bank/report_tree.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_tree REPORT_STAGE=$(REPORT_STAGE)
 
 bank-image:
 	openroad -python -no_splash -exit flow/common/layout_image.py $(BANK_RESULTS)/3_place.odb build/reasm_bank_place.png
