@@ -28,3 +28,6 @@ export PDN_TCL = flow/common/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = flow/bank/pre_global_route.tcl
