@@ -151,9 +151,13 @@ iteration with the platform's derating, then the final one with the bank's.
 Next
 ----
 
-* The SRAM clock pins need their own drivers. Each should get a buffer beside its pin, fed
-  from the register tree one level above the leaves, rather than a stub of up to 91 um on
-  a leaf that four SRAMs share. That is the cause of about 700 hold misses on SRAM inputs.
+* The SRAM clock pins need their own branch. The register tree has no leaf in the upper
+  channels of the odd pair and the link RAMs, whose registers are all gated, so four SRAMs
+  share one leaf. One ``BUFx24`` beside each clock pin, fed from the net above its leaf,
+  was tried on ``4_cts.odb`` without repair. It brought the SRAMs to 520 to 597 ps and the
+  worst hold to -99.7 ps slow and -101.7 ps fast, but 742 SRAM inputs still failed at the
+  fast corner, because four such buffers on one net 110 um wide take 144 ps. A small tree
+  of its own for the SRAM pins, balanced to the register mean, is the next step.
 * Insertion and spread come from balancing 35 gated subtrees, each spread over much of the
   partition, against the register tree with delay buffers. Gates cloned by region, so
   that each subtree stays local, would shorten both sides.
