@@ -126,7 +126,24 @@ M3, and leaves M2 and M4 at 25%. With it the router converged in 643 s::
 The stock step then runs ``repair_design`` on global-route parasitics. It reported the
 first 1,000 of 93,509 nets within a minute and nothing more in the next 23 minutes, so it
 was stopped, and the step ran a third time with ``SKIP_INCREMENTAL_REPAIR=1``. Slew and
-capacitance were last repaired at placement.
+capacitance were last repaired at placement. It routed as before (1,211 s of pin access,
+613 s of routing, no overflow). On global-route parasitics (``REPORT_STAGE=5_1_grt``)::
+
+    slow  setup worst   -726.9 ps  total    -933454.7 ps  endpoints   4932
+    slow  hold  worst   -179.9 ps  total     -77521.3 ps  endpoints   1891
+    fast  setup worst   -199.0 ps  total      -1788.2 ps  endpoints     22
+    fast  hold  worst   -204.3 ps  total    -123971.4 ps  endpoints   4361
+    slow  registers  12542 pins  latency   435.2 to   697.5 ps, mean   504.9, spread  262.3
+    slow  srams          8 pins  latency   528.9 to   698.8 ps, mean   595.1, spread  169.9
+
+The worst setup path now runs through an ``INVx1`` that takes 644 ps on its routed load,
+which the skipped repair would have buffered. The registers spread over 262 ps on routed
+clock nets, against 103 ps estimated at the tree; which leaf nets grew was not examined.
+
+Detailed routing started at 12:10 on ``5_1_grt.odb`` (``make -f flow/partitions.mk
+bank-route THREADS=4``, ``DETAILED_ROUTE_END_ITERATION=30``), followed in the same
+background job by ``bank-final``, ``make -f flow/top.mk bank-abstract`` and the full
+sign-off. Their results are not part of this record.
 
 Results
 -------
@@ -134,11 +151,11 @@ Results
 ==========================  ==============  ==================  ==============
 item                        placement       clock tree          global route
 ==========================  ==============  ==================  ==============
-WNS, slow (ps)              -231.4          -477.4              not timed
-TNS, slow (ns)              -439.3          -627.1              not timed
-hold, slow / fast (ps)      -4.0 / -6.5     -145.4 / -173.7     not timed
-registers, slow (ps)        ideal           449 to 553          as at the tree
-SRAM clock pins, slow (ps)  ideal           525 to 682          as at the tree
+WNS, slow (ps)              -231.4          -477.4              -726.9
+TNS, slow (ns)              -439.3          -627.1              -933.5
+hold, slow / fast (ps)      -4.0 / -6.5     -145.4 / -173.7     -179.9 / -204.3
+registers, slow (ps)        ideal           449 to 553          435 to 698
+SRAM clock pins, slow (ps)  ideal           525 to 682          529 to 699
 cells                       90,440          92,277              92,277
 overflow                    n/a             n/a                 6,309, then 0
 ==========================  ==============  ==================  ==============
@@ -168,4 +185,4 @@ Next
 * Why ``repair_design`` stalls on global-route parasitics.
 
 Not checked in this pass: setup and hold repair after placement, the incremental repair
-at global route, and the clock tree's own slew limit.
+at global route, detailed routing and everything after it.

@@ -32,7 +32,7 @@ bank-p10      bank     12a8d21            place    -124.1  -155.8   -7.3     n/a
 bank-p11      bank     37d80b9            place    -150.7  -252.8   -6.7     n/a       n/a  94,960  57.5%  12.1%  with CONFLICT, writer half of the beat's cell
 bank-r1       bank     41f96c2            place    -231.4  -439.3   -6.5     n/a       n/a  90,440  58.1%  8.2%   clean build of main
 bank-r1       bank     41f96c2            CTS      -477.4  -627.1   -173.7   n/a       n/a  92,277  n/a    n/a    latency 449 to 553 ps, SRAMs to 682, no repair
-bank-r1       bank     41f96c2            GRT      n/a     n/a      n/a      0         n/a  92,277  n/a    n/a    M3 derated 15%, M5 and M6 10%
+bank-r1       bank     41f96c2            GRT      -726.9  -933.5   -204.3   0         n/a  92,277  n/a    n/a    M3 derated 15%, M5 and M6 10%, no repair
 ============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ===============================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
