@@ -39,6 +39,9 @@ bank-p13      bank     6a2bf5a            place    -101.5  -22.2    -8.0     n/a
 top-r1        top      12dbae5            place    +2.1    0        -128.3   n/a       n/a  24,568  16.8%  11.8%  views with planned insertion, die 545.616 x 302.940 um
 top-r1        top      12dbae5            CTS      -44.1   -0.36    +8.4     n/a       n/a  31,002  19.9%  11.4%  clock pins 349 to 373 ps, 5,350 hold buffers
 top-r1        top      12dbae5            GRT      n/a     n/a      n/a      197,046   n/a  n/a     n/a    n/a    stopped, spine, not converging
+bank-r1       bank     41f96c2            place    -231.4  -439.3   -6.5     n/a       n/a  90,440  58.1%  8.2%   clean build of main
+bank-r1       bank     41f96c2            CTS      -477.4  -627.1   -173.7   n/a       n/a  92,277  n/a    n/a    latency 449 to 553 ps, SRAMs to 682, no repair
+bank-r1       bank     41f96c2            GRT      -726.9  -933.5   -204.3   0         n/a  92,277  n/a    n/a    M3 derated 15%, M5 and M6 10%, no repair
 ============  =======  =================  =======  ======  =======  =======  ========  ===  ======  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
@@ -46,4 +49,6 @@ release-r1 is the global router's at its fifth congestion iteration, that of rel
 its final count. bank-p5 to bank-p7 were read after timing repair and before legalization,
 so they are estimates of an unlegal placement. The RTL column of top-p10 and release-r1
 names the commit that holds the flow and RTL the run used. Only release-r2 has reached
-detailed routing, and it was stopped there.
+detailed routing, and it was stopped there. bank-r1 had no timing repair after placement,
+and its global route overflowed (6,309 at the fifth iteration) until M3, M5 and M6 were
+derated less. Its detailed route was still running when this table was written.
