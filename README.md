@@ -49,14 +49,19 @@ Open:
   top's global route does not converge, because the 11.7 um spine carries the ingress
   buffer and its 330-bit beats and is about 2.5 times short of horizontal tracks (top-r1).
   A 30 um spine still overflows, so the ingress needs another home or the floorplan a wider
-  spine, which the 12 um channel rule does not allow. The bank's first pass through its tree
-  and global route is in runs/ where it landed.
+  spine, which the 12 um channel rule does not allow (review row R20). The bank, in a first
+  pass of commit 41f96c2's RTL without timing repair after placement, routes globally without
+  overflow once M3, M5 and M6 are derated less (bank-r1). Its detailed route had not ended
+  when this was written.
 - Clock trees. The release's tree over split clock gates has 71 ps of skew after repair
-  and 95 ps at global route, but a mean insertion of 329 ps against 320. The top's tree
+  and 95 ps at global route, but a mean insertion of 329 ps against 320. The bank's stock
+  tree, not yet built the release's way, reaches its registers at 449 to 553 ps and its
+  SRAMs at up to 682 ps. The top's tree
   reaches the partition pins at 349 to 373 ps against 240 planned and its own flops with
   303 ps of skew (estimate, placement-stage views).
 - Setup and hold after the tree: release -114.3 ps (``punt_tready`` into a clock gate's
-  enable) and -81.7 ps hold, top -44.1 ps (a gating check in the ingress).
+  enable) and -81.7 ps hold, top -44.1 ps (a gating check in the ingress), bank -477.4 ps
+  and -173.7 ps hold without repair (bank-r1, on RTL before the timing work of bank-p12).
 - GDS, partition views from routed databases, flat timing (the script is written and has
   not run on a routed design), IR drop and every full `signoff run`.
 - The bank synthesizes to 84,419 cells against the size setting's bar of 66,000 and the
@@ -84,17 +89,17 @@ Targets and results
 | coverage, lines and branches | 90% each | 99.7% and 98.7% | signoff coverage, cf976d1 | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, 11b6895 | met |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -35.6 ps, release -34.3 ps, top +2.1 ps | bank-p12, release-r2, top-r1 | met |
-| setup after the clock tree | WNS 0 | release -114.3 ps (global route), top -44.1 ps | release-r2, top-r1 | open |
-| hold after the clock tree | 0 | release -81.7 ps (fast, global route), top +8.4 ps (fast) | release-r2, top-r1 | open |
-| clock insertion, pin to every flop and SRAM | at most 590 ps (320 inside a partition) | release 305 to 400 ps (mean 329); top 349 to 373 ps to the partition pins (240 planned), up to 857 ps flat (estimate) | release-r2, top-r1 | open |
-| clock skew | at most 100 ps | release 95 ps; top's own flops 303 ps | release-r2, top-r1 | open |
+| setup after the clock tree | WNS 0 | release -114.3 ps (global route), top -44.1 ps, bank -477.4 ps (no repair) | release-r2, top-r1, bank-r1 | open |
+| hold after the clock tree | 0 | release -81.7 ps (fast, global route), top +8.4 ps (fast), bank -173.7 ps (no repair) | release-r2, top-r1, bank-r1 | open |
+| clock insertion, pin to every flop and SRAM | at most 590 ps (320 inside a partition) | release 305 to 400 ps (mean 329); bank 449 to 553 ps, SRAMs up to 682 ps; top 349 to 373 ps to the partition pins (240 planned), up to 857 ps flat (estimate) | release-r2, bank-r1, top-r1 | open |
+| clock skew | at most 100 ps | release 95 ps; bank 103 ps (233 with the SRAMs); top's own flops 303 ps | release-r2, bank-r1, top-r1 | open |
 | SLVT share | at most 32% per level | bank 7.6%, release 20.7%, top 11.4% | bank-p12, release-r2, top-r1 | met before routing |
 | hold buffers | under 10% of cell area | release 2,614 buffers; top 5,350 | release-r2, top-r1 | estimate |
 | utilization | bank 52%, release 54% | 57.0% and 59.3% placed (52% and 54% at the floorplan) | bank-p12, release-r2 | open |
 | outline | 1.8 times as wide as tall | 545.616 x 302.940 um (1.801) | top-r1 | met |
 | channels | at most 12 um | 1.728 to 11.70 um | top-r1 | met, but the spine does not route |
 | pin edges and layers | as specified | floorplan check 92 of 92 rules | top-r1 | met |
-| global route | no overflow | release 0; top 197,046 horizontal, in the spine | release-r2, top-r1 | open for the top |
+| global route | no overflow | release 0, bank 0; top 197,046 horizontal, in the spine | release-r2, bank-r1, top-r1 | open for the top |
 | detailed route | no violation | release 38,774 at 70% of the second iteration, stopped | release-r2 | open |
 | input and output delays, transition limits | as specified | in the SDC of each mode, early sign-off passes on every level | CI, d9ec977 | met before routing |
 | static IR drop, SRAM power | 3% per rail; 2.0, 1.4, 0.9 mW | not run | | open |
