@@ -788,6 +788,11 @@ bank height  die (um)          bank width  release width  four gaps together
 We take 127.44 um. All sizes in this section remain estimates until both partitions are
 placed at their final shapes.
 
+The flow derives the height again from every synthesis (``flow/common/partition_plan.py``).
+With the bank of commit 41f96c2 (about 80,000 cells) it needs 30,052 um2 of core, and the plan comes out at a
+bank of 225.504 x 133.920 um, a release of 65.232 x 300.780 um and a die of 545.616 x
+302.940 um (run top-r1).
+
 Bank pins and inside
 ~~~~~~~~~~~~~~~~~~~~
 
