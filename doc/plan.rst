@@ -945,7 +945,12 @@ run passes (``workload`` reaches 0.8190 beats a cycle and its interleaved phase 
 ``latency`` 17 cycles). The ``overlap`` run also covers a last-wins retransmission over sent
 bytes that brings new bytes and a retransmission over a straight-through run that ended on a
 cell boundary, and the ``pool`` run reads the free counts of an open flow that has sent
-everything.
+everything. At its end ``overlap`` also sends changed bytes over a straight-through run out
+with nothing unsent (CONFLICT on the last-wins port, with and without new bytes) and a
+retransmission that starts in returned bytes before the held region and ends in the unsent
+bytes, which must not be punted WALK. At the end of ``pool`` one island holds 224 cells of
+each half of bank 2, so the free search of a half reaches its upper groups with every cell
+below them taken.
 
 - A conflict candidate is punted NO_CELL when fewer cells than its promise are free in a
   half, because its beats are copied into cells. The rule lets a segment without new bytes

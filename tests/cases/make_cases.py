@@ -437,6 +437,52 @@ def overlap():
         t.close(f)
     t.add("sync")
     t.read_bank(0, 70)
+
+    # changed bytes over a straight-through run out with nothing unsent, on a last-wins port, with
+    # and without new bytes
+    reach_new, reach_stale = flow(0, 16), flow(0, 17)
+    for f in (reach_new, reach_stale):
+        t.open(f, 0)
+    t.add("sync")
+    t.add("returns hold")
+    for f in (reach_new, reach_stale):
+        t.data(f, 0, 100, 1)
+    t.add("sync")
+    t.data(reach_new, 50, 100, 1, 0x33, 10, 1)
+    t.data(reach_stale, 20, 60, 1, 0x33, 10, 1)
+    t.add("sync")
+    t.add("returns", 10, 0)
+    t.add("sync")
+    for f in (reach_new, reach_stale):
+        t.close(f)
+    t.add("sync")
+    t.read_bank(0, 80)
+
+    # a retransmission that starts in returned bytes, before the held region, and ends in the
+    # unsent bytes, on both policies
+    before = [flow(0, 24), flow(0, 25)]
+    for f in before:
+        t.open(f, 0)
+    t.add("sync")
+    for port, f in enumerate(before):
+        t.data(f, 0, 200, port)
+    t.add("sync")
+    t.add("returns hold")
+    for port, f in enumerate(before):
+        t.data(f, 200, 10, port)
+    t.add("sync")
+    for port, f in enumerate(before):
+        t.data(f, 210, 100, port)
+    t.add("sync")
+    for port, f in enumerate(before):
+        t.data(f, 100, 150, port)
+    t.add("sync")
+    t.add("returns", 10, 0)
+    t.add("sync")
+    for f in before:
+        t.close(f)
+    t.add("sync")
+    t.read_bank(0, 90)
     return t
 
 
@@ -743,6 +789,23 @@ def pool():
         t.add("sync")
         t.read(0, 6, 6 * slot + 2)
         t.read(0, 7, 6 * slot + 3)
+
+    # one island over more than 220 cells of each half in bank 2, so that the free search passes
+    # through its upper groups with the cells below taken
+    deep_pool = flow(2, 60)
+    t.open(deep_pool, 0)
+    t.add("sync")
+    for start in range(32, 32 + 14 * 1024, 1024):
+        t.data(deep_pool, start, 1024)
+    t.add("sync")
+    t.read(2, 6, 90)
+    t.read(2, 7, 91)
+    t.data(deep_pool, 0, 32)
+    t.add("sync")
+    t.close(deep_pool)
+    t.add("sync")
+    t.read(2, 6, 92)
+    t.read(2, 7, 93)
     return t
 
 
