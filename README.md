@@ -33,8 +33,7 @@ Closed:
   sent bytes with new bytes, a run that ended on a cell boundary, the free counts of an
   open flow after 1,460 and 16,000 bytes) are cases of the ``overlap`` and ``pool`` runs.
 - The bench catches 28 of 30 mutants over all modules and 20 of 20 in control logic
-  (`signoff run --only lock,design,bench,mutants` on commit 15e8325, whose bench files are
-  those of this commit) and covers 99.7% of the RTL's lines and 98.8% of its branches
+  (`signoff run --only lock,design,bench,mutants` on the files of commit 7b3634a) and covers 99.7% of the RTL's lines and 98.8% of its branches
   (CI on commit d9ec977). Survivors 5 and 28 only delay a reader access by a cycle. CI on
   d9ec977, before the last bench cases, caught 27 of 30 and 18 of 20.
 - Placement at 1.0 GHz within 50 ps at every level: bank -35.6 ps (bank-p12), release
@@ -88,7 +87,7 @@ Targets and results
 | idle first-beat latency | at most 24 cycles | 17 | bench, d9ec977 | met |
 | bench runs | all pass | 12 of 12 | bench, d9ec977 | met |
 | coverage, lines and branches | 90% each | 99.7% and 98.8% | CI, d9ec977 | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants, 15e8325 | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants, 7b3634a | met |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -35.6 ps, release -34.3 ps, top +2.1 ps | bank-p12, release-r2, top-r1 | met |
 | setup after the clock tree | WNS 0 | release -114.3 ps (global route), top -44.1 ps, bank -477.4 ps (no repair) | release-r2, top-r1, bank-r1 | open |
 | hold after the clock tree | 0 | release -81.7 ps (fast, global route), top +8.4 ps (fast), bank -173.7 ps (no repair) | release-r2, top-r1, bank-r1 | open |
