@@ -33,9 +33,10 @@ Closed:
   sent bytes with new bytes, a run that ended on a cell boundary, the free counts of an
   open flow after 1,460 and 16,000 bytes) are cases of the ``overlap`` and ``pool`` runs.
 - The bench catches 28 of 30 mutants over all modules and 20 of 20 in control logic
-  (`signoff run --only lock,design,bench,mutants` on the files of commit 7b3634a) and covers 99.7% of the RTL's lines and 98.8% of its branches
-  (CI on commit d9ec977). Survivors 5 and 28 only delay a reader access by a cycle. CI on
-  d9ec977, before the last bench cases, caught 27 of 30 and 18 of 20.
+  (`signoff run --only lock,design,bench,mutants` on the files of commit 7b3634a) and
+  covers 99.7% of the RTL's lines and 98.8% of its branches (CI on commit d9ec977).
+  Survivors 5 and 28 only delay a reader access by a cycle. CI on d9ec977, before the last
+  bench cases, caught 27 of 30 and 18 of 20.
 - Placement at 1.0 GHz within 50 ps at every level: bank -35.6 ps (bank-p12), release
   -34.3 ps (release-r2), top +2.1 ps (top-r1), with scan flops and clock gates in the
   netlist.
