@@ -32,11 +32,9 @@ Closed:
   cycle and the idle latency is 17 cycles. The former bank misses (a retransmission over
   sent bytes with new bytes, a run that ended on a cell boundary, the free counts of an
   open flow after 1,460 and 16,000 bytes) are cases of the ``overlap`` and ``pool`` runs.
-- The bench catches 28 of 30 mutants over all modules and 20 of 20 in control logic
-  (`signoff run --only lock,design,bench,mutants` on the files of commit 7b3634a) and
-  covers 99.7% of the RTL's lines and 98.8% of its branches (CI on commit d9ec977).
-  Survivors 5 and 28 only delay a reader access by a cycle. CI on d9ec977, before the last
-  bench cases, caught 27 of 30 and 18 of 20.
+- The bench catches 28 of 30 mutants over all modules and 20 of 20 in control logic, and
+  covers 99.7% of the RTL's lines and 98.8% of its branches (CI on commit 3272d5f).
+  Survivors 5 and 28 only delay a reader access by a cycle.
 - Placement at 1.0 GHz within 50 ps at every level: bank -35.6 ps (bank-p12), release
   -34.3 ps (release-r2), top +2.1 ps (top-r1), with scan flops and clock gates in the
   netlist.
@@ -87,8 +85,8 @@ Targets and results
 | accepted payload beats a cycle (workload) | at least 0.781 | 0.819; 0.823 for two interleaved flows of one bank | bench, d9ec977 | met |
 | idle first-beat latency | at most 24 cycles | 17 | bench, d9ec977 | met |
 | bench runs | all pass | 12 of 12 | bench, d9ec977 | met |
-| coverage, lines and branches | 90% each | 99.7% and 98.8% | CI, d9ec977 | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants, 7b3634a | met |
+| coverage, lines and branches | 90% each | 99.7% and 98.8% | CI, 3272d5f | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI, 3272d5f | met |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -35.6 ps, release -34.3 ps, top +2.1 ps | bank-p12, release-r2, top-r1 | met |
 | setup after the clock tree | WNS 0 | release -114.3 ps (global route), top -44.1 ps, bank -477.4 ps (no repair) | release-r2, top-r1, bank-r1 | open |
 | hold after the clock tree | 0 | release -81.7 ps (fast, global route), top +8.4 ps (fast), bank -173.7 ps (no repair) | release-r2, top-r1, bank-r1 | open |
@@ -118,7 +116,7 @@ make ci THREADS=8
 It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
 the top, the bank through global placement with its constraint, macro and supply checks,
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
-installing what it needs. From a clean clone of d9ec977 it passed in 23 minutes with one
+installing what it needs. From a clean clone of 3272d5f it passed in 22 minutes with one
 other 4-thread job on the machine: bench, coverage and mutants PASS, every early run
 PARTIAL, the floorplan check 16 of 16.
 
