@@ -82,3 +82,14 @@ export POST_CTS_TCL = flow/common/post_cts.tcl
 # The fakerams have no layout. They stay empty cells in the GDS, and sign-off reads them
 # as black boxes.
 export GDS_ALLOW_EMPTY = fakeram.*
+
+# GLOBAL ROUTE
+# Repair after global route stalled on the bank at -727 ps (bank-r1) and took an hour, so
+# the first full pass repairs after the tree only and leaves the rest to an ECO on the routed
+# database.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# DETAILED ROUTE
+# The first full pass stops the router after its second iteration, so that every level
+# reaches GDS and sign-off within one working session, however many violations remain.
+export DETAILED_ROUTE_END_ITERATION = 1

@@ -64,12 +64,14 @@ export DONT_BUFFER_PORTS = 1
 # Timing-driven global placement stopped on RSZ-2008 (wire step options empty) at an ingress input buffer.
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.55
-# Only the west port registers get a region (a rectangle). Global placement places a
-# region's group as a domain of its own over the region's bounding box, without the fixed
-# partitions: an L-shaped region for the whole ingress along the west strip and the margins
-# put 10,581 of its 13,603 cells over banks 0 and 2, and detailed placement then stopped on
-# DPL-0017. Ahead of that, the reset register that synthesis shares among all partitions is
-# cloned again for each of them (reset_split.tcl).
+# Regions are rectangles: the west port registers in the west strip, and the two halves of
+# the ingress buffer in the north and south margins west of the channel. Global placement
+# places a region's group as a domain of its own over the region's bounding box, without the
+# fixed partitions: an L-shaped region for the whole ingress along the west strip and the
+# margins put 10,581 of its 13,603 cells over banks 0 and 2, and detailed placement then
+# stopped on DPL-0017. The regions end with global placement (post_global_place.tcl). Ahead
+# of them, the reset register that synthesis shares among all partitions is cloned again for
+# each partition (reset_split.tcl).
 export PRE_GLOBAL_PLACE_TCL = flow/top/pre_global_place.tcl
 
 # The resizer buffers long nets along their route, over the partitions too, and a buffer in
@@ -79,7 +81,7 @@ export PRE_GLOBAL_PLACE_TCL = flow/top/pre_global_place.tcl
 export REASM_MAX_DISPLACEMENT = 500 300
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(REASM_MAX_DISPLACEMENT)}
 export POST_DETAIL_PLACE_TCL = flow/top/repair_legal.tcl
-export POST_GLOBAL_PLACE_TCL = flow/top/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/top/post_global_place.tcl
 
 # CLOCK TREE
 # The clock gates sit on the macro tree, and the branches below them came out 240 ps later than the free
@@ -91,6 +93,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ro
 export SKIP_CTS_REPAIR_TIMING = 1
 export REASM_SDC = constraints/reasm_top_func.sdc
 export POST_CTS_TCL = flow/top/post_cts.tcl
+
+# GLOBAL ROUTE
+# The router sees M7 over the partitions only while they pass as core-class cells
+# (pre_global_route.tcl). The first full pass takes the top to GDS with whatever overflow
+# remains, so that every check of a layout can run.
+export PRE_GLOBAL_ROUTE_TCL = flow/top/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/top/post_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,3 @@
+foreach master $::partition_masters {
+  $master setType BLOCK
+}
