@@ -203,7 +203,11 @@ top's first global route.
        buffer of 330-bit beats among them, and needs 140 to 710 horizontal tracks more than
        its about 520 along most of its length. The margins stay nearly empty.
      - high
-     - None yet. The ingress buffer needs a home outside the spine (the west strip), or
-       the spine more than 30 um, which the 12 um channel rule does not allow. A 30 um
-       spine still left 9,567 of overflow.
-     - top global route with its congestion map (top-r1)
+     - The buffer stands in the north and south margins west of the channel, split by
+       bit, each half with its bits of the spine register and a copy of the read select
+       registers (doc/plan.rst, Routing tracks). The router also had no M7 over the
+       partitions, because it blocks every layer over a block-class instance, so they pass
+       as core-class cells while it runs. Open: the top still overflows, now in the west
+       strip and over the release, where hold buffers on the ``in_*`` and ``sr*_state``
+       inputs stand.
+     - top global route with its congestion map (top-r1, top-r2)

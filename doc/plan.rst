@@ -843,6 +843,15 @@ release now takes, the same layers give about 2,900 tracks and the crossing is n
 tight. All of these are estimates, judged first at the global route of the top and of the
 release.
 
+The spine can't also hold the ingress buffer (review row R20). Its write bus, its read bus
+and the spine beat ran side by side there, about 1,000 east-west nets. The buffer therefore
+stands in the north and south margins west of the channel, which carry no outbound bus.
+It is split by bit: the low 161 bits of each entry, their read gates and their bits of the
+spine register go into the north margin over bank 0, and the high 161 into the south
+margin under bank 2. Each half has its own copy of the 12 read select registers. The spine
+register's outputs then cross the bank on M7 to the bank pins at the spine, a path with the
+top wire's 450 ps budget (flow/top/ingress_regions.tcl).
+
 Clocking
 --------
 
