@@ -85,8 +85,7 @@ export GDS_ALLOW_EMPTY = fakeram.*
 
 # GLOBAL ROUTE
 # Repair after global route stalled on the bank at -727 ps (bank-r1) and took an hour, so
-# the first full pass repairs after the tree only and leaves the rest to an ECO on the routed
-# database.
+# the first full pass repairs only after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
