@@ -15,3 +15,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $::partition_masters] != 2} {
   utl::error FLW 971 "partitions: found [llength $::partition_masters] partition masters, expected 2"
 }
+
+# CLOCK RULE
+# With the double-width rule on the clock nets, the router relaxed it net by net in rounds
+# of extra iterations. Without it on the leaf nets it still had not finished after another
+# 15 minutes, so the first full pass routes the top's clock nets at single width.
+set relaxed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+utl::info FLW 972 "clock rule: taken off $relaxed clock nets"
