@@ -77,9 +77,11 @@ TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 build-levels:
 	$(MAKE) -f flow/partitions.mk bank-place release-place THREADS=$(THREADS)
 	$(MAKE) -f flow/partitions.mk bank-final release-final THREADS=$(THREADS)
+	$(MAKE) -f flow/partitions.mk bank-supply-eco release-supply-eco
 	$(MAKE) -f flow/top.mk bank-abstract release-abstract THREADS=$(THREADS)
 	$(MAKE) -f flow/top.mk top-place THREADS=$(THREADS)
 	$(MAKE) -f flow/top.mk top-final THREADS=$(THREADS)
+	$(MAKE) -f flow/top.mk top-supply-eco
 
 signoff-runs:
 	@fail=0; for level in reasm_bank reasm_release reasm_top; do \

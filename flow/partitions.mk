@@ -42,6 +42,7 @@ partition-plan: bank-synth release-synth
 .PHONY: bank-check-func bank-check-shift bank-check-place
 .PHONY: release-rtl release-synth release-floorplan release-place release-report release-image release-clean
 .PHONY: release-cts release-grt release-route release-final bank-cts bank-grt bank-route bank-final
+.PHONY: bank-supply-eco release-supply-eco
 .PHONY: release-check-func release-check-shift
 
 # BANK
@@ -94,6 +95,10 @@ bank-route:
 
 bank-final:
 	$(BANK_ORFS) finish
+
+# The tree's do-not-touch buffers missed global_connect (flow/common/supply_eco.tcl).
+bank-supply-eco:
+	ECO_DB=$(BANK_RESULTS)/6_final.odb openroad -no_splash -exit flow/common/supply_eco.tcl
 
 bank-report:
 	$(BANK_ORFS) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report
@@ -150,6 +155,9 @@ release-route:
 
 release-final:
 	$(RELEASE_ORFS) finish
+
+release-supply-eco:
+	ECO_DB=$(RELEASE_RESULTS)/6_final.odb openroad -no_splash -exit flow/common/supply_eco.tcl
 
 release-report:
 	$(RELEASE_ORFS) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report

@@ -44,7 +44,7 @@ release-abstract:
 
 # TOP FLOW
 # The netlist alone needs no abstracts, so CI can judge the top's constraints on it.
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean top-supply-eco
 top-netlist:
 	$(ORFS_TOP) do-yosys-canonicalize do-yosys
 
@@ -68,6 +68,9 @@ top-route:
 
 top-final:
 	$(ORFS_TOP) finish
+
+top-supply-eco:
+	ECO_DB=$(TOP_RESULTS)/6_final.odb openroad -no_splash -exit flow/common/supply_eco.tcl
 
 top-clean:
 	$(ORFS_TOP) clean_all

@@ -100,6 +100,9 @@ set ::clock_tree_built 1
 read_sdc $::env(REASM_SDC)
 estimate_parasitics -placement
 
+# Supply pins of the tree's cells first, since global_connect skips cells marked do-not-touch.
+global_connect
+
 # CLOCK BUFFERS
 # The tree's buffers are kept out of repair. In the first run with this tree, repair swapped
 # the flavour of 64 of them to speed single paths and spread the registers' arrivals from 73
