@@ -39,6 +39,21 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# The bench runs the whole block, so the release's RAM needs its model too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[allow]]
+what = "constant_output"
+names = ["ob_info[6]", "ob_info[7]"]
+reason = "the two top bits of the outbound info field are reserved and sent as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ig_desc[8]", "ig_desc[9]", "ig_desc[61]", "ig_desc[62]", "ig_desc[63]"]
+reason = "descriptor bits 9:8 select the bank, which the top has already done, and bits 63:61 are zero"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -35,6 +35,15 @@ load_ff = 5
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The bench runs the whole block, so the banks' RAMs need their models too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
