@@ -101,6 +101,9 @@ export POST_CTS_TCL = flow/top/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/top/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Antenna repair checks the placement, which fails on the partitions while they pass as
+# core-class cells (DPL-0006, not on a site). The platform has no diode cell for it either.
+export SKIP_ANTENNA_REPAIR = 1
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

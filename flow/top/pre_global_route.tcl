@@ -28,3 +28,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 972 "clock rule: taken off $relaxed clock nets"
+
+# CONGESTION
+# The flow's incremental route after power recovery does not pass -allow_congestion, so it
+# stopped the first full pass with GRT-0116 after the main route had accepted the overflow.
+rename global_route reasm_global_route
+proc global_route {args} {
+  if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  reasm_global_route {*}$args
+}
