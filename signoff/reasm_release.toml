@@ -49,3 +49,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["ob0_info[6]", "ob0_info[7]", "ob1_info[6]", "ob1_info[7]", "ob2_info[6]", "ob2_info[7]", "ob3_info[6]", "ob3_info[7]"]
+reason = "the two top bits of the outbound info field are reserved and sent as zero"
