@@ -7,43 +7,52 @@ is the worst at the fast corner. Area is the standard-cell area, and utilization
 area over the core less the macros, as placed. Records of the runs that decided something
 are beside this table.
 
-============  =======  =================  =======  ======  =======  =======  ========  ===  ======  ========  =====  =====  ======================================================
-run           level    RTL                stage    WNS ps  TNS ns   hold ps  overflow  DRC  cells   area um2  util   SLVT   note
-============  =======  =================  =======  ======  =======  =======  ========  ===  ======  ========  =====  =====  ======================================================
-bank-p1       bank     90d134a            place    -886    n/a      n/a      n/a       n/a  77,535  n/a       59.3%  n/a    classify loop
-release-p3    release  before a6c12b1     place    -91.3   -84      n/a      n/a       n/a  43,994  n/a       57.2%  28.4%  input fan-out
-bank-p2       bank     ff31c3d            place    -662.5  -1222.3  +2.7     n/a       n/a  81,513  10,963    58.3%  15.9%  writer release decision, core 301.54 x 92.61 um
-bank-tall-p1  bank     ff31c3d            place    -816.9  -1219.1  +5.8     n/a       n/a  80,324  10,893    57.9%  15.8%  core 216.43 x 129.60 um
-release-p4    release  ff31c3d            place    -11.9   -1.7     +5.7     0.099     n/a  51,747  9,687     57.9%  22.3%  output ports only
-top-p6        top      ff31c3d            place    -270.7  -73.4    -3.5     n/a       n/a  28,833  n/a       n/a    10.8%  ingress buffer, die 530.064 x 294.300 um
-bank-p3       bank     efb59ae            place    -339.6  -777.8   -        n/a       n/a  83,848  11,239    59.1%  13.6%  writer rotation into compare
-bank-p4       bank     f73595c            place    -134.5  -48.3    -4.2     n/a       n/a  77,589  10,579    58.3%  12.4%  stage 2, ports
-bank-p5       bank     f7563f4            resized  -131    -90.0    n/a      n/a       n/a  n/a     n/a       n/a    n/a    port regions, DPL-0036
-bank-p6       bank     878de40            resized  -29     -5.4     n/a      n/a       n/a  n/a     n/a       n/a    n/a    port regions, DPL-0036
-bank-p7       bank     878de40            resized  -82.7   -10.4    n/a      n/a       n/a  n/a     n/a       n/a    n/a    no regions, ig_credit
-top-p7        top      290428e            place    -210.3  -1.3     -3.0     n/a       n/a  n/a     n/a       n/a    n/a    ingress write stage
-top-p9        top      290428e + ingress  place    -87.8   -4.1     -2.9     n/a       n/a  n/a     n/a       n/a    n/a    merged reset register
-top-p10       top      ed4427c            place    -1.7    -0.002   -3.7     n/a       n/a  n/a     n/a       n/a    n/a    reset clones, repair after legalization
-release-r1    release  ff31c3d            place    +0.7    0        -7.6     n/a       n/a  51,557  9,785     58.5%  22.1%  SDFHx4 port flops
-release-r1    release  ff31c3d            CTS      -199.4  -2.1     -93.4    n/a       n/a  n/a     11,536    n/a    n/a    skew 397 ps, 10,809 hold buffers
-release-r1    release  ff31c3d            GRT      n/a     n/a      n/a      57,885    n/a  n/a     n/a       n/a    n/a    stopped, north-south crossing (R14)
-bank-p8       bank     0232863            place    -302.8  -467.8   +6.1     n/a       n/a  91,428  12,198    58.2%  8.7%   stage 2 after the merged function
-bank-p9       bank     7e79f9e            place    -176.9  -330.4   -7.4     n/a       n/a  90,973  n/a       57.2%  10.4%  writer beat compares
-bank-p10      bank     12a8d21            place    -124.1  -155.8   -7.3     n/a       n/a  89,316  n/a       57.2%  8.8%   writer half of the beat's cell
-bank-p11      bank     37d80b9            place    -150.7  -252.8   -6.7     n/a       n/a  94,960  12,773    57.5%  12.1%  with CONFLICT, writer half of the beat's cell
-release-r2    release  41f96c2            place    -34.3   -0.49    -7.8     n/a       n/a  52,804  9,917     59.3%  22.2%  chains by clock net
-release-r2    release  41f96c2            CTS      -138.5  -16.8    -72.4    n/a       n/a  57,383  10,672    63.8%  20.7%  gates split, skew 71 ps, 2,614 hold buffers
-release-r2    release  41f96c2            GRT      -114.3  -15.1    -81.7    0         n/a  57,383  10,672    63.8%  20.7%  vertical reserves M3 0.05, M5 0
-release-r2    release  41f96c2            route    n/a     n/a      n/a      n/a       n/a  57,383  10,672    63.8%  20.7%  52,595 violations after the first iteration, stopped
-bank-p12      bank     f2fcbc2            place    -35.6   -4.1     -7.4     n/a       n/a  92,966  12,593    57.0%  7.6%   output ports, classify stage 2
-bank-p13      bank     6a2bf5a            place    -101.5  -22.2    -8.0     n/a       n/a  92,127  n/a       57.8%  9.0%   output ports, reverted
-top-r1        top      12dbae5            place    +2.1    0        -128.3   n/a       n/a  24,568  4,041     16.8%  11.8%  views with planned insertion, die 545.616 x 302.940 um
-top-r1        top      12dbae5            CTS      -44.1   -0.36    +8.4     n/a       n/a  31,002  n/a       19.9%  11.4%  clock pins 349 to 373 ps, 5,350 hold buffers
-top-r1        top      12dbae5            GRT      n/a     n/a      n/a      197,046   n/a  n/a     n/a       n/a    n/a    stopped, spine, not converging
-bank-r1       bank     41f96c2            place    -231.4  -439.3   -6.5     n/a       n/a  90,440  12,164    58.1%  8.2%   clean build of main
-bank-r1       bank     41f96c2            CTS      -477.4  -627.1   -173.7   n/a       n/a  92,277  n/a       n/a    n/a    latency 449 to 553 ps, SRAMs to 682, no repair
-bank-r1       bank     41f96c2            GRT      -726.9  -933.5   -204.3   0         n/a  92,277  n/a       n/a    n/a    M3 derated 15%, M5 and M6 10%, no repair
-============  =======  =================  =======  ======  =======  =======  ========  ===  ======  ========  =====  =====  ======================================================
+============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
+run           level    RTL                stage    WNS ps  TNS ns   hold ps  overflow  DRC     cells   area um2  util   SLVT   note
+============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
+bank-p1       bank     90d134a            place    -886    n/a      n/a      n/a       n/a     77,535  n/a       59.3%  n/a    classify loop
+release-p3    release  before a6c12b1     place    -91.3   -84      n/a      n/a       n/a     43,994  n/a       57.2%  28.4%  input fan-out
+bank-p2       bank     ff31c3d            place    -662.5  -1222.3  +2.7     n/a       n/a     81,513  10,963    58.3%  15.9%  writer release decision, core 301.54 x 92.61 um
+bank-tall-p1  bank     ff31c3d            place    -816.9  -1219.1  +5.8     n/a       n/a     80,324  10,893    57.9%  15.8%  core 216.43 x 129.60 um
+release-p4    release  ff31c3d            place    -11.9   -1.7     +5.7     0.099     n/a     51,747  9,687     57.9%  22.3%  output ports only
+top-p6        top      ff31c3d            place    -270.7  -73.4    -3.5     n/a       n/a     28,833  n/a       n/a    10.8%  ingress buffer, die 530.064 x 294.300 um
+bank-p3       bank     efb59ae            place    -339.6  -777.8   -        n/a       n/a     83,848  11,239    59.1%  13.6%  writer rotation into compare
+bank-p4       bank     f73595c            place    -134.5  -48.3    -4.2     n/a       n/a     77,589  10,579    58.3%  12.4%  stage 2, ports
+bank-p5       bank     f7563f4            resized  -131    -90.0    n/a      n/a       n/a     n/a     n/a       n/a    n/a    port regions, DPL-0036
+bank-p6       bank     878de40            resized  -29     -5.4     n/a      n/a       n/a     n/a     n/a       n/a    n/a    port regions, DPL-0036
+bank-p7       bank     878de40            resized  -82.7   -10.4    n/a      n/a       n/a     n/a     n/a       n/a    n/a    no regions, ig_credit
+top-p7        top      290428e            place    -210.3  -1.3     -3.0     n/a       n/a     n/a     n/a       n/a    n/a    ingress write stage
+top-p9        top      290428e + ingress  place    -87.8   -4.1     -2.9     n/a       n/a     n/a     n/a       n/a    n/a    merged reset register
+top-p10       top      ed4427c            place    -1.7    -0.002   -3.7     n/a       n/a     n/a     n/a       n/a    n/a    reset clones, repair after legalization
+release-r1    release  ff31c3d            place    +0.7    0        -7.6     n/a       n/a     51,557  9,785     58.5%  22.1%  SDFHx4 port flops
+release-r1    release  ff31c3d            CTS      -199.4  -2.1     -93.4    n/a       n/a     n/a     11,536    n/a    n/a    skew 397 ps, 10,809 hold buffers
+release-r1    release  ff31c3d            GRT      n/a     n/a      n/a      57,885    n/a     n/a     n/a       n/a    n/a    stopped, north-south crossing (R14)
+bank-p8       bank     0232863            place    -302.8  -467.8   +6.1     n/a       n/a     91,428  12,198    58.2%  8.7%   stage 2 after the merged function
+bank-p9       bank     7e79f9e            place    -176.9  -330.4   -7.4     n/a       n/a     90,973  n/a       57.2%  10.4%  writer beat compares
+bank-p10      bank     12a8d21            place    -124.1  -155.8   -7.3     n/a       n/a     89,316  n/a       57.2%  8.8%   writer half of the beat's cell
+bank-p11      bank     37d80b9            place    -150.7  -252.8   -6.7     n/a       n/a     94,960  12,773    57.5%  12.1%  with CONFLICT, writer half of the beat's cell
+release-r2    release  41f96c2            place    -34.3   -0.49    -7.8     n/a       n/a     52,804  9,917     59.3%  22.2%  chains by clock net
+release-r2    release  41f96c2            CTS      -138.5  -16.8    -72.4    n/a       n/a     57,383  10,672    63.8%  20.7%  gates split, skew 71 ps, 2,614 hold buffers
+release-r2    release  41f96c2            GRT      -114.3  -15.1    -81.7    0         n/a     57,383  10,672    63.8%  20.7%  vertical reserves M3 0.05, M5 0
+release-r2    release  41f96c2            route    n/a     n/a      n/a      n/a       n/a     57,383  10,672    63.8%  20.7%  52,595 violations after the first iteration, stopped
+bank-p12      bank     f2fcbc2            place    -35.6   -4.1     -7.4     n/a       n/a     92,966  12,593    57.0%  7.6%   output ports, classify stage 2
+bank-p13      bank     6a2bf5a            place    -101.5  -22.2    -8.0     n/a       n/a     92,127  n/a       57.8%  9.0%   output ports, reverted
+top-r1        top      12dbae5            place    +2.1    0        -128.3   n/a       n/a     24,568  4,041     16.8%  11.8%  views with planned insertion, die 545.616 x 302.940 um
+top-r1        top      12dbae5            CTS      -44.1   -0.36    +8.4     n/a       n/a     31,002  n/a       19.9%  11.4%  clock pins 349 to 373 ps, 5,350 hold buffers
+top-r1        top      12dbae5            GRT      n/a     n/a      n/a      197,046   n/a     n/a     n/a       n/a    n/a    stopped, spine, not converging
+bank-r1       bank     41f96c2            place    -231.4  -439.3   -6.5     n/a       n/a     90,440  12,164    58.1%  8.2%   clean build of main
+bank-r1       bank     41f96c2            CTS      -477.4  -627.1   -173.7   n/a       n/a     92,277  n/a       n/a    n/a    latency 449 to 553 ps, SRAMs to 682, no repair
+bank-r1       bank     41f96c2            GRT      -726.9  -933.5   -204.3   0         n/a     92,277  n/a       n/a    n/a    M3 derated 15%, M5 and M6 10%, no repair
+bank-r2       bank     c710dc7            place    -36.1   -5.7     -7.6     n/a       n/a     93,787  12,653    57.3%  7.6%   clean build of main
+bank-r2       bank     c710dc7            GRT      -121.2  -104.3   -40.4    0         n/a     n/a     n/a       n/a    n/a    gates split, registers 346 to 452 ps, no repair
+bank-r2       bank     c710dc7            route    -187.3  -110.0   n/a      n/a       6,397   n/a     n/a       n/a    8.2%   two router iterations, flow figure at finish
+release-r3    release  c710dc7            place    -8.7    -0.02    -8.0     n/a       n/a     53,135  9,952     59.3%  21.8%  clean build of main, 305.10 um tall
+release-r3    release  c710dc7            GRT      -167.2  -15.2    -107.7   0         n/a     n/a     n/a       n/a    n/a    registers 328 to 469 ps, no repair
+release-r3    release  c710dc7            route    n/a     n/a      n/a      n/a       28,240  n/a     n/a       n/a    n/a    two router iterations
+top-r2        top      c710dc7            place    +0.5    0        -46.9    n/a       n/a     29,514  4,192     17.3%  12.7%  ingress in the margins, die 553.392 x 307.260 um
+top-r2        top      c710dc7            CTS      -237.2  -25.3    -117.9   n/a       n/a     n/a     n/a       n/a    n/a    5,741 hold buffers
+top-r2        top      c710dc7            GRT      n/a     n/a      n/a      61,411    n/a     n/a     n/a       n/a    n/a    M7 over the partitions, overflow accepted
+============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
 release-r1 is the global router's at its fifth congestion iteration, that of release-r2
@@ -52,4 +61,7 @@ so they are estimates of an unlegal placement. The RTL column of top-p10 and rel
 names the commit that holds the flow and RTL the run used. Only release-r2 has reached
 detailed routing, and it was stopped there. bank-r1 had no timing repair after placement,
 and its global route overflowed (6,309 at the fifth iteration) until M3, M5 and M6 were
-derated less. Its detailed route was still running when this table was written.
+derated less. Its detailed route did not finish before that session ended. bank-r2,
+release-r3 and top-r2 are the first full pass: every level through detailed route (two
+iterations) to GDS, with overflow accepted at the top. Their route rows give the flow's
+figures at finish, and the sign-off runs are in their records.
