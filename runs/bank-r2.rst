@@ -77,8 +77,10 @@ The project's own checks on ``6_final.odb``::
     flops and SRAMs: insertion max 430.8 ps (limit 320), skew 124.3 ps (limit 100)  FAIL
     chains 0 to 3: 3,211 to 3,216 flops, 256 bits each, pass                      PASS
 
-``signoff run signoff/reasm_bank.toml --record`` (from the repository root, 4 cores, about
-an hour), the checks that did not pass::
+``signoff run signoff/reasm_bank.toml --record`` (from the repository root, 4 cores). After
+90 minutes it had reported every check but ``rtl`` (the final netlist against the RTL),
+and so had written no verdict and no record, when this was written. The checks that did
+not pass::
 
     OPEN  size         cells: 76322 cells (at most 66000), buffers and ties aside
     FAIL  lvs          shorts: 310 shorts

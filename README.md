@@ -36,9 +36,11 @@ Closed:
 - All twelve bench runs pass. The workload reaches 0.819 payload beats a cycle and the idle
   latency is 17 cycles. At the top level the bench catches 28 of 30 mutants and 20 of 20 in
   control logic (CI on 95a8f4f). Survivors 5 and 28 only delay a reader access by a cycle.
-- Both partitions are routed to GDS (bank-r2, release-r3) and have been through a whole
-  `signoff run`, recorded in runs/signoff.csv. Their views were written from the routed
-  databases, one openroad session for each corner.
+- Both partitions are routed to GDS (bank-r2, release-r3), with views written from the
+  routed databases, one openroad session for each corner. The release's whole `signoff run
+  --record` ended SIGNOFF FAIL, and its figures are in runs/signoff.csv. The bank's had
+  reported every check but ``rtl`` (the final netlist against the RTL), and so had no
+  verdict and no record yet, when this was written.
 - The ingress buffer no longer fills the spine (review row R20): it stands in the north and
   south margins west of the channel, split by bit. The global router now has M7 over the
   partitions, which it had blocked.
