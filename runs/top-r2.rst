@@ -97,8 +97,8 @@ budgets must settle that (review row R20).
 Detailed route
 --------------
 
-``make -f flow/top.mk top-route`` (8 threads) started at 18:13 and had 47,046 violations at
-half of its first iteration at 18:45, when this record was written. Its finish, GDS, own
+``make -f flow/top.mk top-route`` (8 threads) started at 18:13. Its first iteration ended
+with 172,170 violations, and the second was running when this record was written. Its finish, GDS, own
 checks, flat timing and the top's ``signoff run`` were not reached in this session.
 
 Not done in this pass
