@@ -37,7 +37,17 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=reset",
+      "+test=overlap",
+      "+test=holes",
+      "+test=pool",
+      "+test=reopen",
+      "+test=onebank",
+      "+test=sameslot",
+      "+test=returns",
+      "+test=config",
+      "+test=order"
     ]
   },
   "spec": "doc/plan.rst",
