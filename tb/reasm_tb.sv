@@ -356,6 +356,7 @@ module reasm_tb;
   logic [63:0] reset_stray_state;
   logic        reset_checks_epoch = 1'b0;
   int          low_count = 0;
+  int          shift_age = 0;         // cycles since scan_en was last high
   logic        reset_done = 1'b0;
 
   // PLAYER STATE
@@ -913,7 +914,11 @@ module reasm_tb;
     if (!rst_n) begin
       // reset in progress: outputs ignored, and low once the internal reset has caught up
       low_count++;
-      if (low_count > 4) begin
+      shift_age = scan_en ? 0 : shift_age + 1;
+
+      // A netlist shifts its chains while scan_en is high, the internal reset registers too, so
+      // the outputs are judged again only once that reset has been sampled twice more.
+      if (low_count > 4 && shift_age > 3) begin
         if (in_credit) fail("in_credit high in reset");
         if (ps0_valid || ps1_valid) fail("psN_valid high in reset");
         if (punt_tvalid) fail("punt_tvalid high in reset");
