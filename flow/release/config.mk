@@ -9,6 +9,7 @@ export VERILOG_FILES = $(PARTITION_RTL)/reasm_pkg.sv $(PARTITION_RTL)/reasm_rele
   $(sort $(wildcard $(PARTITION_RTL)/release_*.sv)) $(PARTITION_RTL)/reasm_sram_256x64.sv \
   $(PARTITION_RTL)/reasm_clock_gate.sv
 export SDC_FILE = constraints/reasm_release_func.sdc
+export SYNTH_CANONICALIZE_TCL = flow/release/synth_canonicalize.tcl
 export PARTITION_MACROS = fakeram_256x64
 
 # FLOORPLAN
