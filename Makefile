@@ -91,10 +91,12 @@ signoff-runs:
 own-checks:
 	@fail=0; \
 	for db in $(BANK_FINAL) $(RELEASE_FINAL) $(TOP_FINAL); do \
-	  $(MAKE) --no-print-directory scan-flush DB=$$db || fail=1; \
 	  $(MAKE) --no-print-directory vt-mix DB=$$db || fail=1; \
 	  $(MAKE) --no-print-directory hold-buffers DB=$$db || fail=1; \
 	done; \
+	$(MAKE) --no-print-directory scan-flush DB=$(BANK_FINAL) || fail=1; \
+	$(MAKE) --no-print-directory scan-flush DB=$(RELEASE_FINAL) || fail=1; \
+	$(MAKE) --no-print-directory scan-flush DB=$(TOP_FINAL) PARTITION_DBS="$(BANK_FINAL) $(RELEASE_FINAL)" || fail=1; \
 	$(MAKE) --no-print-directory clock-tree DB=$(BANK_FINAL) SDC=constraints/reasm_bank_func.sdc \
 	  SPEF=$(BANK_RESULTS)/6_final.spef INSERTION_LIMIT=320 || fail=1; \
 	$(MAKE) --no-print-directory clock-tree DB=$(RELEASE_FINAL) SDC=constraints/reasm_release_func.sdc \
