@@ -93,15 +93,18 @@ if {[llength $loads] == 1} {
   $root_buffer setPlacementStatus PLACED
 }
 
+# TREE SUPPLIES
+# The tree's cells are connected before they are marked do-not-touch, which global_connect
+# skips. This comes ahead of the estimate, which an edit of the netlist leaves out of step
+# (EST-0104).
+global_connect
+
 # PORT BUDGETS
 # The budgets count from the mean clock arrival, which exists only now that the tree is
 # built, so the SDC is read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(REASM_SDC)
 estimate_parasitics -placement
-
-# Supply pins of the tree's cells first, since global_connect skips cells marked do-not-touch.
-global_connect
 
 # CLOCK BUFFERS
 # The tree's buffers are kept out of repair. In the first run with this tree, repair swapped
