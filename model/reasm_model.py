@@ -483,7 +483,7 @@ class Model:
             self.lazy.returns_held = held
             self.eager.returns_held = held
             self.eager.settle()
-        elif op in ("stray", "double"):
+        elif op in ("stray", "double", "echo"):
             self.strays += 1
         elif op == "after_reset":
             self.end_epoch()

@@ -285,6 +285,7 @@ module reasm_tb;
     int flow;
     logic [63:0] state;
     longint due;
+    int port;                 // strays only
   } return_t;
 
   logic        run_out[1024];
@@ -316,6 +317,8 @@ module reasm_tb;
   int          return_delay[int];       // extra return latency of one flow
   int          return_port = 0;         // port that a single return takes first
   logic [63:0] double_state[int];       // next return of the flow also on sr1, with this state
+  logic [63:0] echo_state[int];         // next return of the flow repeated a cycle later, with this state
+  int          echo_port[int];
   return_t     taken_returns[$];     // driven in the cycle before, seen by the block now
 
   longint      runs_started = 0;
@@ -665,6 +668,8 @@ module reasm_tb;
     return_queue.delete();
     taken_returns.delete();
     double_state.delete();
+    echo_state.delete();
+    echo_port.delete();
     punt_in_packet = 1'b0;
     punt_was_stalled = 1'b0;
     for (int f = 0; f < 1024; f++) begin
@@ -846,6 +851,10 @@ module reasm_tb;
         end
         "latency": latency_mode = 1'b1;
         "double": double_state[int'(command.arg[0])] = command.arg[1];
+        "echo": begin
+          echo_state[int'(command.arg[0])] = command.arg[1];
+          echo_port[int'(command.arg[0])] = int'(command.arg[2]);
+        end
         "runs": begin
           if (runs_started != command.arg[0] || returns_given != command.arg[1]) begin
             fail($sformatf("%0d runs started and %0d returned since reset, expected %0d and %0d", runs_started, returns_given, command.arg[0], command.arg[1]));
@@ -856,6 +865,7 @@ module reasm_tb;
           entry.flow = -1 - int'(command.arg[0]);
           entry.state = command.arg[1];
           entry.due = cycle;
+          entry.port = int'(command.arg[2]);
           stray_queue.push_back(entry);
         end
         "reset": begin
@@ -1004,12 +1014,20 @@ module reasm_tb;
       end
 
       // state returns, two a cycle at most, strays first
-      if (stray_queue.size() > 0) begin
-        sr1_valid <= 1'b1;
-        sr1_flow <= 10'(-1 - stray_queue[0].flow);
-        sr1_state <= stray_queue[0].state;
-        drive[1] = 1'b1;
-        void'(stray_queue.pop_front());
+      for (int i = 0; i < stray_queue.size(); i++) begin
+        if (drive[stray_queue[i].port]) continue;
+        if (stray_queue[i].port == 0) begin
+          sr0_valid <= 1'b1;
+          sr0_flow <= 10'(-1 - stray_queue[i].flow);
+          sr0_state <= stray_queue[i].state;
+        end else begin
+          sr1_valid <= 1'b1;
+          sr1_flow <= 10'(-1 - stray_queue[i].flow);
+          sr1_state <= stray_queue[i].state;
+        end
+        drive[stray_queue[i].port] = 1'b1;
+        stray_queue.delete(i);
+        i--;
       end
       if (return_mode != "hold") begin
         for (int i = 0; i < return_queue.size() && drive != 2'b11 && return_limit != 0; i++) begin
@@ -1037,6 +1055,15 @@ module reasm_tb;
               drive[1] = 1'b1;
             end
             taken_returns.push_back(return_queue[i]);
+            if (echo_state.exists(return_queue[i].flow)) begin
+              return_t echo;
+              echo.flow = -1 - return_queue[i].flow;
+              echo.state = echo_state[return_queue[i].flow];
+              echo.due = cycle;
+              echo.port = echo_port[return_queue[i].flow];
+              stray_queue.push_back(echo);
+              echo_state.delete(return_queue[i].flow);
+            end
             return_queue.delete(i);
             i--;
             if (return_limit > 0) return_limit--;

@@ -15,9 +15,11 @@ MODEL = os.path.join(ROOT, "model", "reasm_model.py")
 BANK = os.path.join(ROOT, "rtl", "reasm_bank.sv")
 
 sys.path.insert(0, os.path.dirname(MODEL))
-from reasm_model import CELL, CELLS_PER_HALF, HOLES, UNSENT_LIMIT, WINDOW  # noqa: E402
+from reasm_model import CELL, CELLS_PER_HALF, HOLES, OFFSET_BITS, UNSENT_LIMIT, WINDOW  # noqa: E402
 
 POOL_BYTES = 2 * CELLS_PER_HALF * CELL
+RUN_CAP = 16           # runs of one bank awaiting their return
+SCANNER_DEPTH = 16     # credits each scanner gives after reset
 
 
 def flow(bank, slot):
@@ -248,6 +250,38 @@ def reset_case():
     t.add("runs", 2, 2)
     t.read(4, 1, 12)
     t.read(4, 2, 13)
+
+    # A reset at each of 24 consecutive cycles after a changed one-beat retransmission over a run
+    # out on a last-wins port, with a segment of another slot right behind it. After the last one,
+    # bank 0 starts clean.
+    compared, behind = flow(0, 30), flow(0, 31)
+    t.add("sync")
+    for delay in range(24):
+        t.write(0, 0, 14, 0b0010)
+        t.add("returns hold")
+        t.open(compared, 0)
+        t.open(behind, 0)
+        t.data(compared, 0, 32, 1)
+        t.add("sync")
+        t.data(compared, 0, 32, 1, 0x11, 3, 1)
+        t.data(behind, 0, 32, 1)
+        t.add("reset", delay, 8, compared)
+        t.add("idle", 100)
+        t.add("after_reset")
+    t.add("returns", 10, 0)
+    for f in (compared, behind):
+        t.data(f, 0, 100)
+    t.open(behind, 0)
+    t.data(behind, 0, 300)
+    t.add("sync")
+    t.data(behind, 300, 64)
+    t.add("sync")
+    t.close(behind)
+    t.add("sync")
+    t.read_bank(0, 15)
+    t.read(4, 0, 30)
+    t.read(4, 1, 31)
+    t.read(4, 2, 32)
     return t
 
 
@@ -617,7 +651,56 @@ def holes():
         for k in range(3):
             t.data(y, 32768 * i + 16384 + 64 + 32 * i + 500 * k, 300)
     t.add("sync")
-    for f in (h, h2, h3, w, r, r2, g, j, q, v) + tuple(y for x, y in pairs):
+    # Closes of flows whose island 0, 1 or 2 ends at each single-bit offset, so that every bit of
+    # the end offset is set alone once, up to the window edge.
+    offsets = [flow(2, 140 + i) for i in range(3 * (OFFSET_BITS - 4))]
+    index = 0
+    for bit in range(5, OFFSET_BITS + 1):
+        for island in range(HOLES):
+            edge = 1 << bit
+            if island == 0:
+                spans = [(edge - 8, edge), (edge + 100, edge + 102), (edge + 200, edge + 202)]
+            elif island == 1:
+                spans = [(edge // 2, edge // 2 + 2), (edge - 8, edge), (edge + 100, edge + 102)]
+            else:
+                spans = [(edge // 4, edge // 4 + 2), (edge // 2, edge // 2 + 2), (edge - 8, edge)]
+            if spans[-1][1] > WINDOW:
+                continue
+            f = offsets[index]
+            index += 1
+            t.open(f, 1000)
+            for start, end in spans:
+                t.data(f, 1000 + start, end - start)
+            t.close(f)
+    t.add("sync")
+
+    # New bytes on one side of each island, in a segment that overlaps the island's first or last
+    # cell. Islands start and end on cell boundaries, so the new bytes take cells of their own, and
+    # the segment's far end lies in the other half. Both cell parities, then the holes filled in order.
+    extended = []
+    for parity in (0, CELL):
+        for island in range(HOLES):
+            for side in ("left", "right"):
+                f = flow(1, 100 + len(extended))
+                base = 8192 * len(extended) + parity
+                extended.append(f)
+                t.open(f, base)
+                spans = [(base + 64 + 128 * k, base + 128 + 128 * k) for k in range(HOLES)]
+                for start, end in spans:
+                    t.data(f, start, end - start)
+                start, end = spans[island]
+                if side == "left":
+                    t.data(f, start - 40, 64)
+                    spans[island] = (start - 40, end)
+                else:
+                    t.data(f, end - 24, 64)
+                    spans[island] = (start, end + 40)
+                position = base
+                for start, end in spans:
+                    t.data(f, position, start - position)
+                    position = end
+    t.add("sync")
+    for f in (h, h2, h3, w, r, r2, g, j, q, v) + tuple(y for x, y in pairs) + tuple(extended):
         t.close(f)
     t.add("sync")
     t.read_bank(1, 30)
@@ -853,8 +936,9 @@ def reopen():
     t.read(4, 1, 2)
     t.read(4, 2, 3)
 
-    # every slot of every bank opened, half of them closed again by bit 4 of the slot, then one
-    # segment each, so neighbouring slots of the flag decoder disagree
+    # every slot of every bank opened, half of them closed again by bit 4 of the slot, then two
+    # segments each, so neighbouring slots of the flag decoder disagree and every open slot's second
+    # run starts from its returned state
     t.add("sync")
     sweep = [flow(bank, slot) for slot in range(256) for bank in range(4)]
     for f in sweep:
@@ -864,6 +948,9 @@ def reopen():
             t.close(f)
     for f in sweep:
         t.data(f, 64 * (f & 255), 20)
+    t.add("sync")
+    for f in sweep:
+        t.data(f, 64 * (f & 255) + 20, 20)
     t.add("sync")
     for f in sweep:
         t.close(f)
@@ -1052,7 +1139,7 @@ def returns():
             t.data(f, position[f], 100)
             position[f] += 100
         t.add("sync")
-    t.add("stray", flows[0], 12345)
+    t.add("stray", flows[0], 12345, 1)
     t.add("returns", 4, 0)
     t.add("sync")
 
@@ -1105,6 +1192,104 @@ def returns():
     t.read(4, 0, 1)
     t.read(4, 1, 2)
     t.read(4, 2, 3)
+
+    # Each bank in turn holds RUN_CAP runs out with one more run waiting, then takes all the returns
+    # two a cycle, so its returned states queue for the state RAM. The waiting flow changes every
+    # round, and the next round's runs carry the states.
+    capped = {bank: [flow(bank, 120 + i) for i in range(RUN_CAP + 1)] for bank in range(4)}
+    position = {}
+    for bank in range(4):
+        for f in capped[bank]:
+            position[f] = 3000 * (f & 255) + 7 * bank
+            t.open(f, position[f])
+    t.add("sync")
+    for round_ in range(4):
+        for bank in range(4):
+            t.add("returns hold")
+            order = capped[bank][round_:] + capped[bank][:round_]
+            for f in order:
+                length = 32 + 8 * ((f + round_) % 5)
+                t.data(f, position[f], length)
+                position[f] += length
+            t.add("sync")
+            t.add("returns burst")
+            t.add("sync")
+
+    # With RUN_CAP runs out in each of three banks, stray returns for the same slot numbers in the
+    # fourth bank, on port 0 in slot order and on port 1 in reverse, are dropped.
+    for bank in range(4):
+        t.add("returns hold")
+        for other in range(4):
+            if other != bank:
+                for f in capped[other][:RUN_CAP]:
+                    t.data(f, position[f], 32)
+                    position[f] += 32
+        t.add("sync")
+        for port in range(2):
+            for index, f in enumerate(capped[bank][:RUN_CAP]):
+                if port == 1:
+                    f = capped[bank][RUN_CAP - 1 - index]
+                t.add("stray", f, 0x5700 + 32 * bank + 16 * port + index, port)
+        t.add("idle", 2 * RUN_CAP)
+        t.add("returns burst")
+        t.add("sync")
+        t.read(4, 2, 30 + bank)
+
+    t.add("returns", 10, 0)
+    for bank in range(4):
+        for f in capped[bank]:
+            t.data(f, position[f], 20)
+            position[f] += 20
+    t.add("sync")
+    for bank in range(4):
+        for f in capped[bank]:
+            t.close(f)
+    t.add("sync")
+    t.read(4, 1, 20)
+    t.read(4, 2, 21)
+
+    # a return repeated one cycle later, for each pair of ports, is a stray
+    repeated = [flow(bank, 210) for bank in range(4)]
+    for f in repeated:
+        t.open(f, 0)
+    t.add("sync")
+    for index, f in enumerate(repeated):
+        first, second = index >> 1, index & 1
+        t.add("returns", "port", first)
+        t.add("echo", f, 0xEC00 + index, second)
+        t.data(f, 0, 100)
+        t.add("sync")
+        t.data(f, 100, 100)
+        t.add("sync")
+        t.read(4, 2, 40 + index)
+    t.add("returns", "port", 0)
+    for f in repeated:
+        t.close(f)
+    t.add("sync")
+
+    # The scanners hold back their credits, so each port waits with only the last beat of its run
+    # left. Port 0 takes the first run and port 1 the second.
+    stalled = [flow(0, 220), flow(1, 220)]
+    for f in stalled:
+        t.open(f, 0)
+    t.add("sync")
+    t.add("credits hold")
+    for f in stalled:
+        t.data(f, 0, (SCANNER_DEPTH + 1) * CELL)
+        t.add("idle", 60)
+    t.add("idle", 200)
+    t.add("beats", SCANNER_DEPTH)
+    t.add("credits free")
+    t.add("sync")
+    for f in stalled:
+        t.data(f, (SCANNER_DEPTH + 1) * CELL, 100)
+    t.add("sync")
+    for f in stalled:
+        t.close(f)
+    t.add("sync")
+    t.read(4, 0, 50)
+    t.read(4, 1, 51)
+    t.read(4, 2, 52)
     return t
 
 
