@@ -35,7 +35,13 @@ Closed:
   turns slow, with or without new bytes in it.
 - All twelve bench runs pass. The workload reaches 0.819 payload beats a cycle and the idle
   latency is 17 cycles. At the top level the bench catches 28 of 30 mutants and 20 of 20 in
-  control logic (CI on 95a8f4f). Survivors 5 and 28 only delay a reader access by a cycle.
+  control logic (CI on 95a8f4f, and the sign-off mutants check again on a4e7392). Survivors
+  5 and 28 only delay a reader access by a cycle. Drawn at a partition's level, the bank's
+  mutants are caught 30 of 30 and 18 of 20 in control logic, the release's 28 of 30 and 20
+  of 20 (a4e7392). The release's survivors change only the order in which the crossbar
+  binds banks after a grant on port 1, or hold open the clock gate of a counter that then
+  adds zero. The bank's two control survivors make the reader wait for a link cycle it does
+  not use, and guard a stored range of 513 cells, which the pool of 512 can't hold.
 - Both partitions are routed to GDS (bank-r2, release-r3), with views written from the
   routed databases, one openroad session for each corner. The release's whole `signoff run
   --record` ended SIGNOFF FAIL, and its figures are in runs/signoff.csv. The bank's had
@@ -75,8 +81,6 @@ Open:
   lines and 98.8% of branches (CI on 95a8f4f), at the bank level 87.4% and 84.9% of the
   bank's files (bank-r2), under 90%, and the release passes (release-r3). Why the top-level
   figure hides the bank's misses is not yet understood.
-- Mutants drawn at a partition's level: 18 of 30 caught in the bank (bank-r2) and 17 of 30
-  in the release (release-r3), against 85%.
 - Flat timing (the script is written and has not run on a routed top), static IR drop and
   the top's whole `signoff run`.
 - The bank has 76,322 cells at sign-off, buffers and ties aside, against the size bar of
@@ -100,7 +104,7 @@ Targets and results
 | idle first-beat latency | at most 24 cycles | 17 | bench, d9ec977 | met |
 | bench runs | all pass | 12 of 12 | bench, d9ec977 | met |
 | coverage, lines and branches | 90% each | top level 99.7% and 98.8%; bank level 87.4% and 84.9%; release level passes | CI 95a8f4f; bank-r2; release-r3 | open |
-| mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; bank 18 of 30; release 17 of 30 | CI 95a8f4f; release-r3; bank-r2 | open |
+| mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; bank 30 of 30 and 18 of 20; release 28 of 30 and 20 of 20 | CI 95a8f4f; a4e7392 | met |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -36.1 ps, release -8.7 ps, top +0.5 ps | bank-r2, release-r3, top-r2 | met |
 | setup at sign-off, slow corner | WNS 0 | bank -187.3 ps (outputs -129.6 ps); release -203.9 ps (outputs -53.1 ps); top not run | bank-r2, release-r3 | open |
 | hold at sign-off | 0 | bank -84.2 ps slow, -55.3 ps fast; release -165.8 ps slow, -113.8 ps fast (scan inputs and shift paths first) | bank-r2, release-r3 | open |
