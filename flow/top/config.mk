@@ -107,3 +107,9 @@ export SKIP_ANTENNA_REPAIR = 1
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+# The flow's own drop analysis feeds the grid at bumps of its own choosing, none of them on the
+# M7 straps over the release, which meet the top's grid nowhere else, so it finds the release
+# unconnected (PSM-0069). The straps are fed by the chip's M8 at the feed points that
+# sign-off's ir check reads from [power], so the flow leaves the drop to that check.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
