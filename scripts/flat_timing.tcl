@@ -62,17 +62,54 @@ set ::clock_tree_built 1
 read_sdc [need_file constraints/reasm_top_${mode}.sdc]
 set_propagated_clock [all_clocks]
 
-# Every loaded net must carry extracted parasitics, or the figures below mean nothing.
+# Every loaded net must carry extracted parasitics, or the figures below mean nothing. A driver
+# with no load (the tree's dummy loads, unused SRAM outputs) has no wire, so it has none.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   puts "cannot read the parasitic annotation report"
   finish 0
 }
-if {$unannotated > 0} {
-  puts "$unannotated drivers have no parasitics"
+set listed 0
+set loaded {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[string match "Found * partially unannotated*" $name]} {
+    break
+  }
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  incr listed
+  set pattern [string map {\[ \\\[ \] \\\]} $name]
+  set driver [get_pins -quiet $pattern]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $pattern]
+  }
+  if {$driver eq ""} {
+    puts "cannot find the unannotated driver $name"
+    finish 0
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] + [llength $outputs] > 0} {
+    lappend loaded $name
+  }
+}
+if {$listed != $unannotated} {
+  puts "the annotation report lists $listed of $unannotated unannotated drivers"
+  finish 0
+}
+puts [format "parasitics: %d drivers without, %d of them with loads, %d partly annotated" \
+  $unannotated [llength $loaded] $partial]
+if {[llength $loaded] > 0 || $partial > 0} {
+  puts "loaded drivers without parasitics: [lrange $loaded 0 9]"
   finish 0
 }
 
