@@ -83,10 +83,9 @@ foreach line [split $annotation "\n"] {
     continue
   }
   incr listed
-  set pattern [string map {\[ \\\[ \] \\\]} $name]
-  set driver [get_pins -quiet $pattern]
+  set driver [get_pins -quiet $name]
   if {$driver eq ""} {
-    set driver [get_ports -quiet $pattern]
+    set driver [get_ports -quiet $name]
   }
   if {$driver eq ""} {
     puts "cannot find the unannotated driver $name"
