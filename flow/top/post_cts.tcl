@@ -5,6 +5,9 @@ read_sdc $::env(REASM_SDC)
 estimate_parasitics -placement
 
 # REPAIR
+# The gate clones of an ingress entry stand in both margins, a bank apart, and their shared
+# enable net reached 140 fF and a 3.2 ns edge in top-r2, which only repair_design mends.
+repair_design_helper
 repair_timing_helper
 detailed_placement -max_displacement $::env(REASM_MAX_DISPLACEMENT)
 check_placement -verbose
