@@ -52,6 +52,11 @@ release-r3    release  c710dc7            route    n/a     n/a      n/a      n/a
 top-r2        top      c710dc7            place    +0.5    0        -46.9    n/a       n/a     29,514  4,192     17.3%  12.7%  ingress in the margins, die 553.392 x 307.260 um
 top-r2        top      c710dc7            CTS      -237.2  -25.3    -117.9   n/a       n/a     n/a     n/a       n/a    n/a    5,741 hold buffers
 top-r2        top      c710dc7            GRT      n/a     n/a      n/a      61,411    n/a     n/a     n/a       n/a    n/a    M7 over the partitions, overflow accepted
+top-r2        top      c710dc7            route    n/a     n/a      n/a      n/a       100687  36,275  n/a       n/a    12.7%  two router iterations, most violations over the release
+top-c1        top      c710dc7            CTS      -162.1  -7.9     -116.9   n/a       n/a     n/a     n/a       n/a    n/a    top-r2 placement, repair_design after the tree
+release-r4    release  c710dc7            place    -26.3   -0.11    -7.8     n/a       n/a     53,457  9,962     59.3%  21.9%  arrays mapped to registers before synthesis
+release-r4    release  c710dc7            CTS      -119.6  -12.1    n/a      n/a       n/a     n/a     n/a       n/a    n/a    3,056 hold buffers
+release-r4    release  c710dc7            route    n/a     n/a      n/a      0         30,346  58,505  n/a       n/a    20.2%  two router iterations
 ============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
@@ -64,4 +69,7 @@ and its global route overflowed (6,309 at the fifth iteration) until M3, M5 and 
 derated less. Its detailed route did not finish before that session ended. bank-r2,
 release-r3 and top-r2 are the first full pass: every level through detailed route (two
 iterations) to GDS, with overflow accepted at the top. Their route rows give the flow's
-figures at finish, and the sign-off runs are in their records.
+figures at finish, and the sign-off runs are in their records. release-r4 repeats the release on
+the same RTL and plan with its small arrays mapped to registers before synthesis. top-c1
+is a trial of the top's tree step on the placement of top-r2, not taken further. The DRC
+column of a route row is the detailed router's count after its last iteration.

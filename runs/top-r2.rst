@@ -94,17 +94,86 @@ input ports whose registers (the top's edge registers, the release's state-retur
 registers) are clocked some 300 to 600 ps after the ports launch. The tree and the port
 budgets must settle that (review row R20).
 
-Detailed route
---------------
+Detailed route and finish
+-------------------------
 
-``make -f flow/top.mk top-route`` (8 threads) started at 18:13. Its first iteration ended
-with 172,170 violations, and the second was running when this record was written. Its finish, GDS, own
-checks, flat timing and the top's ``signoff run`` were not reached in this session.
+``make -f flow/top.mk top-route`` (8 threads) started at 18:13 and was ended by the stop of
+that session after its first iteration. It was run again from the global route
+(``5_1_grt.odb``) in the next session, at 8 threads beside the release's and the bank's
+work, and took 78 minutes for its two iterations::
 
-Not done in this pass
----------------------
+    [INFO DRT-0199]   Number of violations = 172170.
+    [INFO DRT-0199]   Number of violations = 100687.
 
-- The views of the routed partitions were not read by the top's placement or tree.
-- Top setup and hold were not repaired after the tree.
-- Clock insertion and skew at the top were not measured in this pass.
-- The top's clock nets are single width in this pass (see Global route).
+Of the 43,000 violations that ``5_route_drc.rpt`` lists by place, 30,600 lie over the
+release, almost all on M6, V6 and M7: cut spacing on V6 (8,404), end-of-line keep-out and
+shorts on M6 and M7. The top's M7 straps stand over the release every 10.8 um with their
+V6 cuts down to its M6 supply pins, and the nets that cross the release to its east and
+north pins route between them. A further 8,200 lie over the banks and 2,000 in the
+margins and channels.
+
+The finish step stopped in the flow's own drop analysis (PSM-0069, ``u_release/VDD``
+unconnected). That analysis places its own sources, and none lands on the M7 straps over
+the release, which meet the rest of the top's grid nowhere, since the release spans the
+whole height of the die. The chip's M8 feeds those straps, at the points that sign-off's
+``[power]`` lists, so the top's configuration now leaves the drop to sign-off
+(``PWR_NETS_VOLTAGES`` empty) and the finish was run again. GDS, extraction and the
+supply ECO followed (36,275 cells in the top).
+
+Own checks
+----------
+
+On ``6_final.odb`` of the top, with the routed bank-r2 and release-r3 below it::
+
+    cells 36275, SLVT share 12.71% (limit 32.0%)                                    PASS
+    hold buffers 5741, 418.5 um2, 8.63% of cell area (limit below 10.0%)            PASS
+    floorplan: 92 of 92 rules (channels 1.056 to 11.736 um, pin sides, layers,
+      clk mid-south, 24 chains)                                                      PASS
+    clock tree, top level with extraction:
+      partition clock pins 374.1 to 466.3 ps, top flops 374.1 to 1197.4 ps,
+      mean 1037.5 ps (limit 240 to the partition pins), skew 823.3 ps                FAIL
+
+The tree puts the top's 5,016 flops, most of them the ingress buffer in the north and
+south margins, some 600 ps behind the partitions' clock pins. It is the reason for the
+input-port hold buffers in the west strip, and the top's next tree has to start from it.
+
+Scan flush on the routed top (``make scan-flush`` with both partitions' final databases)
+passes on all 24 chains, 1,252 to 4,088 flops long, traced through the partitions' own
+chains and the 768 to 865 buffers and inverters of the top's.
+
+Flat timing
+-----------
+
+``make flat-timing`` reads the top's final netlist with the bank's four times and the
+release's once below it, each instance with its own partition's extraction. The first run
+stopped on 679 unannotated drivers. They are the tree's dummy loads (``clkload*``) and
+unused SRAM outputs, none of which drives a load, so the check now passes over unloaded
+drivers and still fails on a loaded one or on partial annotation::
+
+    parasitics: 679 drivers without, 0 of them with loads, 0 partly annotated
+    func slow setup: worst -1353.5 ps, total -504914.6 ps
+    func slow hold: worst -249.5 ps, total -66186.0 ps
+    func slow clock: sinks 72864, unclocked 0, insertion max 1257.3 ps, skew 614.4 ps
+    func fast setup: worst -955.9 ps, total -2136.6 ps
+    func fast hold: worst -158.8 ps, total -50848.4 ps
+    func fast clock: sinks 72864, unclocked 0, insertion max 757.4 ps, skew 360.0 ps
+    shift slow hold: worst -256.7 ps, total -68248.8 ps
+    shift fast hold: worst -164.7 ps, total -48659.2 ps
+
+Every corner fails. The worst setup path runs from the top's reset register into the
+enable of an ingress entry's clock gate, whose net drives gate clones in both margins with
+140 fF and a 3.2 ns edge. The worst hold paths are the ``in_*`` ports into the top's edge
+registers, clocked 270 ps after the mean. In the shift mode the check counts 57,356
+registers unclocked: they sit behind clock gates whose test enable the mode holds at 1, and
+OpenSTA passes no edge through such a gate. Sign-off times them at each level. The flat
+check's shift mode needs the gates' enables left free to time them, which was not done.
+
+Clock-tree trial
+----------------
+
+The tree step was run again on the placement of top-r2 with ``repair_design`` added before
+timing repair (``flow/top/post_cts.tcl``, run top-c1, 4 threads, same views). It found
+839 slew misses and inserted 1,723 buffers on 836 nets, and repair then ended at -162.1 ps
+setup (``u_bank2/scan_in[2]``) against -203.0 ps without it, with 5,695 hold buffers. The
+tree itself is unchanged. It was not taken further.
+
