@@ -63,3 +63,35 @@ sign-off run. The detailed router took 78 minutes at 6 threads and 11.9 GB::
 The violations are of the same kinds and in the same place as release-r3's: the crossing
 beside the RAM column.
 
+Own checks and sign-off
+-----------------------
+
+``make release-supply-eco`` ran after the finish, as for release-r3, over the 276 tree
+cells marked do-not-touch. It does not report whether any of them was still unconnected,
+since the flow now connects them before the mark. The project's own checks on
+``6_final.odb``::
+
+    cells 58505, SLVT share 20.24% (limit 32.0%)                                  PASS
+    hold buffers 3056, 222.8 um2, 2.07% of cell area (limit below 10.0%)          PASS
+    flops and SRAMs: insertion max 431.9 ps (limit 320), skew 150.9 ps (limit 100)  FAIL
+    scan flush, chains 0 to 3                                                     PASS
+
+``signoff run signoff/reasm_release.toml --record`` on commit de680cf (the ``relsign``
+work tree, whose build folder holds this run) ended **SIGNOFF OPEN** after 52 minutes: 21
+checks passed and every miss is on the pending list. The RTL comparison (9 minutes),
+equivalence, gate-level simulation from every start state, bench, coverage (100% of lines
+and branches), mutants, structure, grid, crossings, power (31.5 mW) and IR drop pass. The
+misses::
+
+    OPEN  lvs          shorts: 955 shorts
+    OPEN  electrical   slew/func/SS: 923 pins over; worst u_punt/place29491/A 0.4588 ns (at most 0.12)
+                       port_buffers: 8 ports meet logic with no buffer or pad between (scan_in, scan_out)
+    OPEN  slack        setup/func/SS: -0.12614 ns, punt_tready to a clone of the punt output gate's ENA
+                       output_setup/func/SS: -0.11408 ns, ps0_flow[8]
+                       hold/func/SS: -0.15326 ns, scan_in[0] to a punt buffer entry's SI
+    OPEN  clocks       port_skew/func/SS/clk: 85.8 ps (at most 50); slew/func/TT: 91.2 ps (at most 60)
+    OPEN  routing      the router's violations
+    OPEN  drc          13 of 16 rule groups in the sampled windows (M4 and M5 bends and spacing first)
+
+The top of this pass still holds release-r3's layout and views. release-r4 has the same
+outline and pins, so the top can take it in its next pass.
