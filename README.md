@@ -10,7 +10,7 @@ an AXI4-Stream punt port. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) wi
 OpenROAD-flow-scripts and the project's own floorplan, pin, macro, power-grid and scan
 scripts.
 
-![The top after global route, run top-r2: four banks (blue), the release (green), the top's own cells in the margins, the spine and the channels (orange), the ingress buffer in the north and south margins on the west half](runs/pictures/top-grt.png)
+![The routed top, run top-r2: four banks (blue), the release (green), the top's own cells in the margins, the spine and the channels (orange), clock cells (red)](runs/pictures/top-final.png)
 
 The specification is doc/plan.rst, the ports and rules are in doc/interface.rst, the review
 table is doc/design_review.rst and the run records are in runs/.
@@ -18,13 +18,13 @@ table is doc/design_review.rst and the run records are in runs/.
 Status
 ------
 
-Figures below come from the first full pass (runs bank-r2, release-r3 and top-r2 on the RTL
-of commit c710dc7 and the flow of commit 14c5056, whose partitions' supply pins were
-connected by the ECO stage of d002bee) unless a row names another run. The design is
-**not signed off**.
+Figures below come from the first full pass: runs bank-r2 and release-r3 on the RTL of
+commit c710dc7, release-r4 on the same RTL with the synthesis of commit 3724e0c, and top-r2
+on bank-r2 and release-r3, routed to GDS in this pass. Sign-off runs name their commit. A
+figure that comes from another run names it. The design is **not signed off**.
 
 RTL freeze: the RTL of commit c710dc7 is frozen. From here on, every RTL change needs a
-reason from a report, a review row or a failing test.
+reason from a report, a review row or a failing test. No RTL has changed since.
 
 Closed:
 
@@ -34,59 +34,66 @@ Closed:
   sent on a last-wins port is punted CONFLICT, its buffered bytes are flushed and the flow
   turns slow, with or without new bytes in it.
 - All twelve bench runs pass. The workload reaches 0.819 payload beats a cycle and the idle
-  latency is 17 cycles. At the top level the bench catches 28 of 30 mutants and 20 of 20 in
-  control logic (CI on 95a8f4f, and the sign-off mutants check again on a4e7392). Survivors
-  5 and 28 only delay a reader access by a cycle. Drawn at a partition's level, the bank's
-  mutants are caught 30 of 30 and 18 of 20 in control logic, the release's 28 of 30 and 20
-  of 20 (a4e7392). The release's survivors change only the order in which the crossbar
-  binds banks after a grant on port 1, or hold open the clock gate of a counter that then
-  adds zero. The bank's two control survivors make the reader wait for a link cycle it does
-  not use, and guard a stored range of 513 cells, which the pool of 512 can't hold.
-- Both partitions are routed to GDS (bank-r2, release-r3), with views written from the
-  routed databases, one openroad session for each corner. The release's whole `signoff run
-  --record` ended SIGNOFF FAIL, and its figures are in runs/signoff.csv. The bank's had
-  reported every check but ``rtl`` (the final netlist against the RTL), and so had no
-  verdict and no record yet, when this was written.
-- The ingress buffer no longer fills the spine (review row R20): it stands in the north and
-  south margins west of the channel, split by bit. The global router now has M7 over the
-  partitions, which it had blocked.
-- Scan flush through the four chains of the routed bank and of the routed release, and
-  through all 24 chains of the top on placed partitions (top-r1). The four-state reset
-  check passes. SLVT share and hold-buffer area are within their limits in both routed
-  partitions.
+  latency is 17 cycles. Each level's bench now runs all twelve tests. Coverage passes at
+  every level: 99.7% of lines and 98.9% of branches at the top, 99.6% and 98.5% at the
+  bank's level, 100% and 100% at the release's.
+- Mutants pass at every level: the top catches 28 of 30 and 20 of 20 in control logic, the
+  bank's level 30 of 30 and 18 of 20, the release's 28 of 30 and 20 of 20 (commit a4e7392).
+  The top's survivors 5 and 28 only delay a reader access by a cycle. The release's change
+  only the order in which the crossbar binds banks after a grant on port 1, or hold open
+  the clock gate of a counter that then adds zero. The bank's two control survivors make
+  the reader wait for a link cycle it does not use, and guard a stored range of 513 cells,
+  which the pool of 512 can't hold.
+- Every level is routed to GDS (bank-r2, release-r3 and release-r4, top-r2). The bank and
+  the release have whole `signoff run --record` runs in runs/signoff.csv, both SIGNOFF OPEN:
+  19 and 21 checks pass and every miss is on the pending list (bank-r2 on commit da0331e,
+  release-r4 on de680cf).
+- The RTL comparison and gate-level simulation of the release pass (release-r4). Both
+  failures of release-r3 were ours: synthesis had widened small arrays and renamed their
+  registers, and the bench judged the outputs while the first reset shifted the chains.
+- Scan flush through the four chains of each routed partition and through all 24 chains
+  of the routed top with its routed partitions. The four-state reset check passes. SLVT
+  share and hold-buffer area are within their limits at every level, and the top's
+  floorplan check passes 92 of 92 rules.
 
 Open:
 
+- The top's whole sign-off run. Two runs were stopped by the machine's memory limit
+  (the sign-off process held 21.6 and 24.2 GB beside the release's route) after 27 of its
+  checks had reported: grid, macros, electrical, slack (hold and output hold), clocks and
+  routing miss, the rest pass. A third run was still going when this was written, so
+  runs/signoff.csv has no row for the top. The top's own checks, scan flush and flat
+  timing have run.
 - Detailed route. The first full pass stops the router after two iterations, which left
-  6,397 violations in the bank and 28,240 in the release, most of them end-of-line and
-  spacing rules on M2 and M3. The release's north-south crossing needs more vertical
-  tracks than M3 and M5 give at its width (release-r3).
-- The top (top-r2) is placed (+0.5 ps), through its tree (-237.2 ps setup and -117.9 ps
-  hold, placement parasitics) and globally routed with 61,411 overflowed edges accepted,
-  on the partitions' clock-tree views. Its detailed route was still running when this was
-  written, so it has no GDS and no sign-off run, and flat timing, which needs its final
-  netlist, has not run.
-- The release's final netlist no longer matches its RTL: sign-off's comparison finds 2,015
-  registers whose next states differ, and the gate-level workload sees ``psN_valid`` high
-  in reset. The synthesized netlist matches, so a layout step changed the logic. The step
-  is not found yet, and the release's power and IR drop were not measured for it.
-- Timing at sign-off. Bank: setup -187.3 ps (``u_writer`` into ``u_outbound``), output
-  ports -129.6 ps, hold -84.2 ps. Release: setup -203.9 ps (reset register into the punt
-  buffers), outputs -53.1 ps, hold -165.8 ps. Repair ran after the tree only, and hold
-  repair stopped on scan inputs and shift paths.
-- Clock trees. Insertion inside a partition reaches 431 ps in the bank and 436 ps in the
-  release against 320 planned, with 124 and 155 ps of skew against 100 (own check on the
-  routed databases). The top's tree was built on the partitions' clock-tree views.
-- Coverage. Sign-off measures it at each level. At the top level the bench covers 99.7% of
-  lines and 98.8% of branches (CI on 95a8f4f), at the bank level 87.4% and 84.9% of the
-  bank's files (bank-r2), under 90%, and the release passes (release-r3). Why the top-level
-  figure hides the bank's misses is not yet understood.
-- Flat timing (the script is written and has not run on a routed top), static IR drop and
-  the top's whole `signoff run`.
+  6,397 violations in the bank, 30,346 in the release (release-r4) and 100,687 in the top.
+  The release's north-south crossing needs more vertical tracks than M3 and M5 give at its
+  width. Most of the top's lie over the release, on M6, V6 and M7, where the top's supply
+  straps meet the release's pins and the nets to its east and north pins pass between
+  them. LVS shorts and DRC follow from them at every level.
+- The release's supply is an island at the top: the M7 straps over it meet the top's grid
+  nowhere else, since the release spans the die's height, and sign-off's grid and macro
+  checks find ``u_release/VDD`` and ``VSS`` cut off. The top needs straps above M7 or a
+  grid link north and south of the release.
+- Clock trees. Inside a partition insertion reaches 431 ps (bank) and 432 ps (release)
+  against 320, with 124 and 151 ps of skew. At the top the partitions' clock pins come at
+  374 to 466 ps against 240, and the top's flops at up to 1,197 ps, so flat insertion
+  reaches 1,257 ps and flat skew 614 ps against 590 and 100.
+- Timing. Flat, the slow corner misses setup by 1,353 ps (the top's reset register into an
+  ingress clock gate's enable, whose net drove 140 fF with a 3.2 ns edge) and hold by
+  250 ps (input ports into the top's edge registers). Inside the partitions: bank setup
+  -187.3 ps and hold -84.2 ps, release setup -126.1 ps and hold -153.3 ps (release-r4). The top's tree step now runs
+  repair_design, which took the tree step's setup from -203.0 to -162.1 ps in a trial
+  (top-c1), not yet routed.
+- Electrical: slew misses at every level, 2,394 pins at the top (the ingress gate enables).
+- The top's placement and tree read the partitions' clock-tree views; the routed views
+  differ in their LEF obstructions, which sign-off's macro check flags for the bank.
 - The bank has 76,322 cells at sign-off, buffers and ties aside, against the size bar of
   66,000 and the requirements' estimate of 22,000.
 - Placed utilization is 57% to 59% in the partitions against 52% and 54%, because repair
   adds cells after the floorplan is sized.
+- The flat check's shift mode leaves 57,356 registers untimed, those behind clock gates
+  whose test enable the mode holds at 1 (OpenSTA passes no edge through them). Sign-off
+  times them at each level.
 - ``signoff/pending`` lists every miss with its figure.
 
 Limitations of the design, as the specification states them: bytes that a returned run has
@@ -102,25 +109,25 @@ Targets and results
 |---|---|---|---|---|
 | accepted payload beats a cycle (workload) | at least 0.781 | 0.819; 0.823 for two interleaved flows of one bank | bench, d9ec977 | met |
 | idle first-beat latency | at most 24 cycles | 17 | bench, d9ec977 | met |
-| bench runs | all pass | 12 of 12 | bench, d9ec977 | met |
-| coverage, lines and branches | 90% each | top level 99.7% and 98.8%; bank level 87.4% and 84.9%; release level passes | CI 95a8f4f; bank-r2; release-r3 | open |
-| mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; bank 30 of 30 and 18 of 20; release 28 of 30 and 20 of 20 | CI 95a8f4f; a4e7392 | met |
-| setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -36.1 ps, release -8.7 ps, top +0.5 ps | bank-r2, release-r3, top-r2 | met |
-| setup at sign-off, slow corner | WNS 0 | bank -187.3 ps (outputs -129.6 ps); release -203.9 ps (outputs -53.1 ps); top not run | bank-r2, release-r3 | open |
-| hold at sign-off | 0 | bank -84.2 ps slow, -55.3 ps fast; release -165.8 ps slow, -113.8 ps fast (scan inputs and shift paths first) | bank-r2, release-r3 | open |
-| clock insertion, pin to every flop and SRAM | at most 320 ps inside a partition, 590 ps flat | bank 306 to 431 ps, release 281 to 436 ps (own check, routed); flat not run | bank-r2, release-r3 | open |
-| clock skew | at most 100 ps | bank 124 ps, release 155 ps (own check, routed) | bank-r2, release-r3 | open |
-| SLVT share | at most 32% per level | bank 8.2%, release 20.3% (routed), top 12.7% (placed) | bank-r2, release-r3, top-r2 | met for the partitions |
-| hold buffers | under 10% of cell area | bank 1.6%, release 2.2% (routed) | bank-r2, release-r3 | met for the partitions |
-| utilization | bank 52%, release 54% | 57.3% and 59.3% placed (52% and 54% at the floorplan) | bank-r2, release-r3 | open |
+| bench runs | all pass | 12 of 12 | bench, d9ec977; every level's sign-off run | met |
+| coverage, lines and branches | 90% each | top 99.7% and 98.9%; bank 99.6% and 98.5%; release 100% and 100% | a4e7392; bank-r2 on da0331e; release-r4 | met |
+| mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; bank 30 of 30 and 18 of 20; release 28 of 30 and 20 of 20 | a4e7392 | met |
+| setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -36.1 ps, release -26.3 ps, top +0.5 ps | bank-r2, release-r4, top-r2 | met |
+| setup at sign-off, slow corner | WNS 0 | bank -187.3 ps (outputs -129.6 ps); release -126.1 ps (outputs -114.1 ps); flat -1,353.5 ps | bank-r2, release-r4, top-r2 flat | open |
+| hold at sign-off | 0 | bank -84.2 ps slow, -55.3 ps fast; release -153.3 ps slow, -112.0 ps fast; top -127.1 ps on the views; flat -249.5 ps slow | bank-r2, release-r4, top-r2 | open |
+| clock insertion, pin to every flop and SRAM | at most 320 ps inside a partition, 590 ps flat | bank 306 to 431 ps, release 281 to 432 ps; flat 1,257 ps | bank-r2, release-r4, top-r2 flat | open |
+| clock skew | at most 100 ps | bank 124 ps, release 151 ps; flat 614 ps | bank-r2, release-r4, top-r2 flat | open |
+| SLVT share | at most 32% per level | bank 8.2%, release 20.2%, top 12.7% (routed) | bank-r2, release-r4, top-r2 | met |
+| hold buffers | under 10% of cell area | bank 1.6%, release 2.1%, top 8.6% (routed) | bank-r2, release-r4, top-r2 | met |
+| utilization | bank 52%, release 54% | 57.3% and 59.3% placed (52% and 54% at the floorplan) | bank-r2, release-r4 | open |
 | outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r2 | met |
-| channels | at most 12 um | 1.728 to 11.70 um | top-r2 | met |
-| global route | no overflow | bank 0, release 0, top 61,411 | bank-r2, release-r3, top-r2 | open for the top |
-| detailed route | no violation | bank 6,397, release 28,240 after two iterations; top not finished | bank-r2, release-r3, top-r2 | open |
-| LVS | clean | bank 310 shorts (from the router's shorts); release 1,085 shorts | bank-r2, release-r3 | open |
-| static IR drop, SRAM power | 3% per rail; 2.0, 1.4, 0.9 mW | bank within its limits; release not measured | bank-r2, release-r3 | open |
+| channels | at most 12 um | 1.056 to 11.736 um | top-r2, routed | met |
+| global route | no overflow | bank 0, release 0, top 61,411 | bank-r2, release-r4, top-r2 | open for the top |
+| detailed route | no violation | bank 6,397, release 30,346, top 100,687 after two iterations | bank-r2, release-r4, top-r2 | open |
+| LVS | clean | bank 310 shorts, release 955 shorts (from the router's shorts); top not reported | bank-r2, release-r4 | open |
+| static IR drop, SRAM power | 3% per rail; 2.0, 1.4, 0.9 mW | bank and release within their limits; top not reported, the release's supply cut off at the top | bank-r2, release-r4, top-r2 | open |
 | cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 76,322 at sign-off (buffers and ties aside), 84,419 synthesized | bank-r2 | open |
-| scan | four chains per partition, 24 in all | routed bank and release flush on all four chains; the top's 24 on placed partitions | bank-r2, release-r3, top-r1 | met, the routed top not yet |
+| scan | four chains per partition, 24 in all | every routed level flushes on all its chains, the top's 24 through the routed partitions | bank-r2, release-r4, top-r2 | met |
 | reset | no control output unknown after reset | Icarus four-state check passes | d002bee | met |
 
 Test command
