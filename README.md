@@ -49,8 +49,9 @@ Closed:
   19 and 21 checks pass and every miss is on the pending list (bank-r2 on commit da0331e,
   release-r4 on de680cf).
 - The RTL comparison and gate-level simulation of the release pass (release-r4). Both
-  failures of release-r3 were ours: synthesis had widened small arrays and renamed their
-  registers, and the bench judged the outputs while the first reset shifted the chains.
+  failures of release-r3 came from the project's own flow and bench: synthesis had widened
+  small arrays and so renamed their registers, and the bench judged the outputs while the
+  first reset shifted the chains.
 - Scan flush through the four chains of each routed partition and through all 24 chains
   of the routed top with its routed partitions. The four-state reset check passes. SLVT
   share and hold-buffer area are within their limits at every level, and the top's
@@ -81,9 +82,9 @@ Open:
 - Timing. Flat, the slow corner misses setup by 1,353 ps (the top's reset register into an
   ingress clock gate's enable, whose net drove 140 fF with a 3.2 ns edge) and hold by
   250 ps (input ports into the top's edge registers). Inside the partitions: bank setup
-  -187.3 ps and hold -84.2 ps, release setup -126.1 ps and hold -153.3 ps (release-r4). The top's tree step now runs
-  repair_design, which took the tree step's setup from -203.0 to -162.1 ps in a trial
-  (top-c1), not yet routed.
+  -187.3 ps and hold -84.2 ps, release setup -126.1 ps and hold -153.3 ps (release-r4).
+  The top's tree step now runs repair_design, which took the tree step's setup from
+  -203.0 to -162.1 ps in a trial (top-c1), not yet routed.
 - Electrical: slew misses at every level, 2,394 pins at the top (the ingress gate enables).
 - The top's placement and tree read the partitions' clock-tree views; the routed views
   differ in their LEF obstructions, which sign-off's macro check flags for the bank.
