@@ -177,3 +177,32 @@ timing repair (``flow/top/post_cts.tcl``, run top-c1, 4 threads, same views). It
 setup (``u_bank2/scan_in[2]``) against -203.0 ps without it, with 5,695 hold buffers. The
 tree itself is unchanged. It was not taken further.
 
+Sign-off
+--------
+
+``signoff run signoff/reasm_top.toml --record`` ran three times, on commits 1e38197,
+ed67034 and ed67034, and none finished. Each time the kernel's out-of-memory killer
+stopped the sign-off process in its DRC and LVS stage: at 21.6 GB and 24.2 GB beside the
+release's detailed route and the flat timing, and at 44.8 GB with nothing else running on
+the machine of 47 GB. So runs/signoff.csv has no row for the top. The checks that had
+reported, from the second run::
+
+    PASS  placement, size, structure, design, crossings, bench, equiv, parasitics, corners,
+          coverage, gatesim, power, rtl, exceptions, constrained, sdc, mutants
+    OPEN  grid         connected/VDD, VSS: u_release/VDD and VSS cut off, with the release's
+                       edge rail stubs (1,001 pins and shapes each)
+    FAIL  macros       lef/reasm_bank: 12 differences from the LEF the layout was made with
+                       supply/reasm_release: u_release/VDD and VSS do not reach the grid
+    FAIL  electrical   slew/func/SS: 2394 pins over; worst u_ingress/gen_entry[9].u_gate/u_icg/ENA 3.367 ns
+    FAIL  slack        hold/func/SS: -0.12706 ns, u_bank2/ig_credit to u_ingress/bank_credit_q[2]
+                       output_hold/func/SS: -0.11171 ns, u_release/ps1_state[32] to ps1_state[32]
+    OPEN  clocks       port_skew/func/SS/clk: 156.8 ps (at most 50); slew/func/TT: 74.2 ps (at most 60)
+    OPEN  routing      4 of 43 items passed (the router's violations)
+
+Setup passes on the partitions' views, which leave out the paths inside the partitions and
+the top's clock skew against them; flat timing (above) shows both. The release's supply
+is cut off because the top's M7 straps over it meet the rest of the grid nowhere, so the
+top needs straps above M7 or a grid link north and south of the release. The bank's LEF
+differs because the top was placed on the bank's clock-tree views and sign-off reads the
+routed ones.
+

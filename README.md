@@ -59,12 +59,12 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run. Two runs were stopped by the machine's memory limit
-  (the sign-off process held 21.6 and 24.2 GB beside the release's route) after 27 of its
-  checks had reported: grid, macros, electrical, slack (hold and output hold), clocks and
-  routing miss, the rest pass. A third run was still going when this was written, so
-  runs/signoff.csv has no row for the top. The top's own checks, scan flush and flat
-  timing have run.
+- The top's whole sign-off run. Three runs were stopped by the kernel's out-of-memory
+  killer in their DRC and LVS stage: two at 21.6 and 24.2 GB beside other runs, the third
+  at 44.8 GB alone on the machine of 47 GB. 27 checks had reported: grid, macros,
+  electrical, slack (hold and output hold), clocks and routing miss, and the rest pass,
+  among them rtl, equiv, gatesim, bench, coverage, mutants and power. runs/signoff.csv has
+  no row for the top. The top's own checks, scan flush and flat timing have run.
 - Detailed route. The first full pass stops the router after two iterations, which left
   6,397 violations in the bank, 30,346 in the release (release-r4) and 100,687 in the top.
   The release's north-south crossing needs more vertical tracks than M3 and M5 give at its
