@@ -64,9 +64,9 @@ Open:
   at 44.8 GB alone on the machine of 47 GB. 27 checks had reported: grid, macros,
   electrical, slack (hold and output hold), clocks and routing miss, and the rest pass,
   among them rtl, equiv, gatesim, bench, coverage, mutants and power. runs/signoff.csv has
-  no row for the top, and its DRC, LVS and IR drop stand in signoff/pending, the DRC
-  row as a limit of the sign-off command on this machine. An LVS-only run held 10 GB
-  after 50 minutes. The top's own checks, scan flush and flat timing have run.
+  no row for the top, and its DRC, LVS and IR drop stand in signoff/pending, the LVS
+  row as a limit of the sign-off command on this machine: an LVS-only run grew to 47.9 GB
+  and was stopped the same way. The top's own checks, scan flush and flat timing have run.
 - Detailed route. The first full pass stops the router after two iterations, which left
   6,397 violations in the bank, 30,346 in the release (release-r4) and 100,687 in the top.
   The release's north-south crossing needs more vertical tracks than M3 and M5 give at its
