@@ -143,9 +143,9 @@ make ci THREADS=8
 It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
 the top, the bank through global placement with its constraint, macro and supply checks,
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
-installing what it needs. From a clean clone of e00c038 it passed in 21 minutes beside the
-top's sign-off run: bench, coverage and mutants PASS, every early run PARTIAL, the floorplan
-check 16 of 16. The commits after e00c038 change only the README.
+installing what it needs. From a clean clone of 5a19d68 it passed in 23 minutes: bench,
+coverage and mutants PASS, every early run PARTIAL, the floorplan check 16 of 16. The
+commits after it change only the README and the wording of two rows of signoff/pending.
 
 Other targets:
 
