@@ -31,3 +31,9 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = flow/bank/pre_global_route.tcl
+
+# DETAILED ROUTE
+# Two iterations left 6,397 violations spread over the whole bank (bank-r2), and sign-off
+# found 310 shorts and 77 rule markers. The router now runs until it has none, or for at
+# most 20 iterations.
+export DETAILED_ROUTE_END_ITERATION = 19

@@ -89,6 +89,7 @@ export GDS_ALLOW_EMPTY = fakeram.*
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
-# The first full pass stops the router after its second iteration, so that every level
-# reaches GDS and sign-off within one working session, however many violations remain.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The first full pass stopped the router after its second iteration, so that every level
+# reached GDS and sign-off within one working session, however many violations remained.
+# The release and the top still do; the bank routes to the end (flow/bank/config.mk).
+export DETAILED_ROUTE_END_ITERATION ?= 1
