@@ -163,10 +163,24 @@ drivers and still fails on a loaded one or on partial annotation::
 Every corner fails. The worst setup path runs from the top's reset register into the
 enable of an ingress entry's clock gate, whose net drives gate clones in both margins with
 140 fF and a 3.2 ns edge. The worst hold paths are the ``in_*`` ports into the top's edge
-registers, clocked 270 ps after the mean. In the shift mode the check counts 57,356
+registers, clocked 270 ps after the mean. In the shift mode the check counted 57,356
 registers unclocked: they sit behind clock gates whose test enable the mode holds at 1, and
-OpenSTA passes no edge through such a gate. Sign-off times them at each level. The flat
-check's shift mode needs the gates' enables left free to time them, which was not done.
+OpenSTA passed no edge through such a gate.
+
+The shift mode now sets the gates' test enables low and leaves their enables free, so that
+each gated register is clocked through its gate (commit 07b61c0). Run again on the same
+files, in the next session::
+
+    shift mode: test enables of 5471 clock gates set low
+    shift slow setup: worst 5962.3 ps, total 0.0 ps
+    shift slow hold: worst -256.7 ps, total -68626.6 ps
+    shift slow clock: sinks 72864, unclocked 0, insertion max 1257.3 ps, skew 614.4 ps
+    shift fast setup: worst 6322.5 ps, total 0.0 ps
+    shift fast hold: worst -164.7 ps, total -53015.7 ps
+    shift fast clock: sinks 72864, unclocked 0, insertion max 757.4 ps, skew 360.0 ps
+
+Every register is now clocked in both modes. Shift-mode hold misses by about as much as the
+functional mode, at the same ports.
 
 Clock-tree trial
 ----------------
