@@ -50,6 +50,7 @@ export REASM_SCAN_FREE = 1
 export PRE_FLOORPLAN_TCL = flow/top/die.tcl
 export FOOTPRINT_TCL = flow/top/floorplan.tcl
 export PDN_TCL = flow/top/pdn.tcl
+export POST_PDN_TCL = flow/top/post_pdn.tcl
 
 # The macro placer only checks the fixed partitions, and the release stands almost full height.
 export MACRO_PLACE_HALO = 0.5 0.5
