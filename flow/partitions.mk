@@ -96,9 +96,12 @@ bank-route:
 bank-final:
 	$(BANK_ORFS) finish
 
-# The tree's do-not-touch buffers missed global_connect (flow/common/supply_eco.tcl).
+# The tree's do-not-touch buffers missed global_connect, and the M5 straps' stubs beyond their last
+# via go (flow/common/supply_eco.tcl). The GDS is streamed again from the edited database.
 bank-supply-eco:
-	ECO_DB=$(BANK_RESULTS)/6_final.odb openroad -no_splash -exit flow/common/supply_eco.tcl
+	ECO_DB=$(BANK_RESULTS)/6_final.odb ECO_DEF=$(BANK_RESULTS)/6_final.def STRAP_LAYER=M5 \
+	  openroad -no_splash -exit flow/common/supply_eco.tcl
+	$(BANK_ORFS) do-gds
 
 bank-report:
 	$(BANK_ORFS) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report
@@ -157,7 +160,9 @@ release-final:
 	$(RELEASE_ORFS) finish
 
 release-supply-eco:
-	ECO_DB=$(RELEASE_RESULTS)/6_final.odb openroad -no_splash -exit flow/common/supply_eco.tcl
+	ECO_DB=$(RELEASE_RESULTS)/6_final.odb ECO_DEF=$(RELEASE_RESULTS)/6_final.def STRAP_LAYER=M5 \
+	  openroad -no_splash -exit flow/common/supply_eco.tcl
+	$(RELEASE_ORFS) do-gds
 
 release-report:
 	$(RELEASE_ORFS) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report

@@ -26,5 +26,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$open > 0} {
   utl::error FLW 1021 "supply pins: $open still on no net"
 }
+
+# STRAP ENDS
+# In a partition the supply straps are also cut back to their outermost vias
+# (flow/common/strap_ends.tcl). The database is then written out again as DEF, from which the
+# flow streams the GDS anew.
+if {[info exists ::env(STRAP_LAYER)]} {
+  source [file join [file dirname [info script]] strap_ends.tcl]
+  trim_strap_ends $::env(STRAP_LAYER)
+}
 write_db $::env(ECO_DB)
+if {[info exists ::env(ECO_DEF)]} {
+  write_def $::env(ECO_DEF)
+}
 utl::info FLW 1022 "supply pins: every cell's supply pins are on a net ([llength $marked] do-not-touch cells connected)"
