@@ -18,6 +18,10 @@ export PRE_FLOORPLAN_TCL = flow/release/floorplan.tcl
 export FOOTPRINT_TCL = flow/release/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/release/macros.tcl
 export PDN_TCL = flow/common/pdn.tcl
+# The first M5 straps stood 0.3 um from the west edge, where the pins' M4 wires on the rail
+# rows ran into their via stacks (a quarter of release-r4's 30,346 router violations). At
+# 1.65 um every strap is at least 1.65 um from the west edge and 3.0 um from the east.
+export PDN_M5_OFFSET = 1.65
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
