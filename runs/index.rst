@@ -57,6 +57,7 @@ top-c1        top      c710dc7            CTS      -162.1  -7.9     -116.9   n/a
 release-r4    release  c710dc7            place    -26.3   -0.11    -7.8     n/a       n/a     53,457  9,962     59.3%  21.9%  arrays mapped to registers before synthesis
 release-r4    release  c710dc7            CTS      -119.6  -12.1    n/a      n/a       n/a     n/a     n/a       n/a    n/a    3,056 hold buffers
 release-r4    release  c710dc7            route    n/a     n/a      n/a      0         30,346  58,505  n/a       n/a    20.2%  two router iterations
+bank-r3       bank     c710dc7            route    -195.9  -115.3   n/a      n/a       43      98,391  n/a       n/a    8.2%   bank-r2 global route, 20 router iterations
 ============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
@@ -72,4 +73,6 @@ iterations) to GDS, with overflow accepted at the top. Their route rows give the
 figures at finish, and the sign-off runs are in their records. release-r4 repeats the release on
 the same RTL and plan with its small arrays mapped to registers before synthesis. top-c1
 is a trial of the top's tree step on the placement of top-r2, not taken further. The DRC
-column of a route row is the detailed router's count after its last iteration.
+column of a route row is the detailed router's count after its last iteration. bank-r3
+routes bank-r2's global route again with up to 20 router iterations and trims the M5
+strap stubs; its sign-off run was cut off with its machine (see its record).
