@@ -58,6 +58,9 @@ release-r4    release  c710dc7            place    -26.3   -0.11    -7.8     n/a
 release-r4    release  c710dc7            CTS      -119.6  -12.1    n/a      n/a       n/a     n/a     n/a       n/a    n/a    3,056 hold buffers
 release-r4    release  c710dc7            route    n/a     n/a      n/a      0         30,346  58,505  n/a       n/a    20.2%  two router iterations
 bank-r3       bank     c710dc7            route    -195.9  -115.3   n/a      n/a       43      98,391  n/a       n/a    8.2%   bank-r2 global route, 20 router iterations
+top-r3        top      c710dc7            place    +0.6    0        -48.2    n/a       n/a     29,515  4,192     17.3%  12.7%  release grid joined, bank-r4 and release-r5 views
+top-r3        top      c710dc7            CTS      -144.0  -18.1    -117.3   n/a       n/a     n/a     n/a       n/a    n/a    7,377 hold buffers
+top-r3        top      c710dc7            GRT      n/a     n/a      n/a      55,097    n/a     n/a     n/a       n/a    n/a    overflow accepted, most over the release, stopped
 ============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
@@ -75,4 +78,6 @@ the same RTL and plan with its small arrays mapped to registers before synthesis
 is a trial of the top's tree step on the placement of top-r2, not taken further. The DRC
 column of a route row is the detailed router's count after its last iteration. bank-r3
 routes bank-r2's global route again with up to 20 router iterations and trims the M5
-strap stubs; its sign-off run was cut off with its machine (see its record).
+strap stubs; its sign-off run was cut off with its machine (see its record). top-r3 places the top again on the
+clock-tree views of bank-r4 and release-r5, with the release's supply joined to the top's
+grid, and stops at global route.
