@@ -61,6 +61,8 @@ bank-r3       bank     c710dc7            route    -195.9  -115.3   n/a      n/a
 top-r3        top      c710dc7            place    +0.6    0        -48.2    n/a       n/a     29,515  4,192     17.3%  12.7%  release grid joined, bank-r4 and release-r5 views
 top-r3        top      c710dc7            CTS      -144.0  -18.1    -117.3   n/a       n/a     n/a     n/a       n/a    n/a    7,377 hold buffers
 top-r3        top      c710dc7            GRT      n/a     n/a      n/a      55,097    n/a     n/a     n/a       n/a    n/a    overflow accepted, most over the release, stopped
+bank-r4       bank     c710dc7            place    -36.1   -5.7     -7.6     n/a       n/a     93,787  12,653    57.3%  7.6%   clean build of main, as bank-r2
+bank-r4       bank     c710dc7            route    -195.9  -115.3   n/a      0         43      98,391  n/a       n/a    8.2%   20 router iterations, LVS clean
 ============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
