@@ -63,6 +63,9 @@ top-r3        top      c710dc7            CTS      -144.0  -18.1    -117.3   n/a
 top-r3        top      c710dc7            GRT      n/a     n/a      n/a      55,097    n/a     n/a     n/a       n/a    n/a    overflow accepted, most over the release, stopped
 bank-r4       bank     c710dc7            place    -36.1   -5.7     -7.6     n/a       n/a     93,787  12,653    57.3%  7.6%   clean build of main, as bank-r2
 bank-r4       bank     c710dc7            route    -195.9  -115.3   n/a      0         43      98,391  n/a       n/a    8.2%   20 router iterations, LVS clean
+release-r5    release  c710dc7            place    -28.9   -0.08    -8.0     n/a       n/a     53,626  9,981     59.4%  21.8%  M5 straps 1.65 um from the edges
+release-r5    release  c710dc7            CTS      -125.4  -12.2    -96.8    n/a       n/a     n/a     n/a       n/a    n/a    2,783 hold buffers
+release-r5    release  c710dc7            route    -375.1  -77.1    n/a      0         14,693  58,426  n/a       n/a    20.4%  eight router iterations, 304 LVS shorts
 ============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
@@ -82,4 +85,5 @@ column of a route row is the detailed router's count after its last iteration. b
 routes bank-r2's global route again with up to 20 router iterations and trims the M5
 strap stubs; its sign-off run was cut off with its machine (see its record). top-r3 places the top again on the
 clock-tree views of bank-r4 and release-r5, with the release's supply joined to the top's
-grid, and stops at global route.
+grid, and stops at global route. bank-r4 and release-r5 are clean builds of main with
+the router's own iteration limits; the release's M5 straps stand 1.65 um in from its edges.

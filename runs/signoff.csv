@@ -17,15 +17,15 @@ reasm_bank,wire_length_um,789614
 reasm_release,bench_accepted_beats_per_cycle,0.819
 reasm_release,bench_cycles,28915
 reasm_release,bench_idle_latency_cycles,17
-reasm_release,cell_area_um2,10753.5
+reasm_release,cell_area_um2,10758
 reasm_release,core_area_um2,19603.9
 reasm_release,die_area_um2,19638.7
 reasm_release,excepted_endpoints,0
 reasm_release,exceptions,2
-reasm_release,hold_slack_ns,-0.153259
+reasm_release,hold_slack_ns,-0.12369
 reasm_release,period_ns,1
-reasm_release,power_mw,31.5094
-reasm_release,setup_slack_ns,-0.126137
+reasm_release,power_mw,31.6025
+reasm_release,setup_slack_ns,-0.375086
 reasm_release,synth_cells,45001
 reasm_release,timed_endpoints,71092
-reasm_release,wire_length_um,705332
+reasm_release,wire_length_um,725124

@@ -18,9 +18,11 @@ table is doc/design_review.rst and the run records are in runs/.
 Status
 ------
 
-Figures below come from the first full pass: runs bank-r2 and release-r3 on the RTL of
-commit c710dc7, release-r4 on the same RTL with the synthesis of commit 3724e0c, and top-r2
-on bank-r2 and release-r3, routed to GDS in this pass. Sign-off runs name their commit. A
+Figures below come from bank-r4 and release-r5, clean builds of main at commit 9263431 on
+the frozen RTL, routed with the router's own iteration limits (20 for the bank, 8 for the
+release), and from top-r2 for the routed top (the first full pass, on bank-r2 and
+release-r3). top-r3 repeats the top to global route on the views of bank-r4 and release-r5,
+with the release's supply joined to the top's grid. Sign-off runs name their commit. A
 figure that comes from another run names it. The design is **not signed off**.
 
 RTL freeze: the RTL of commit c710dc7 is frozen. From here on, every RTL change needs a
@@ -34,7 +36,7 @@ Closed:
   sent on a last-wins port is punted CONFLICT, its buffered bytes are flushed and the flow
   turns slow, with or without new bytes in it.
 - All twelve bench runs pass. The workload reaches 0.819 payload beats a cycle and the idle
-  latency is 17 cycles. Each level's bench now runs all twelve tests. Coverage passes at
+  latency is 17 cycles. Each level's bench runs all twelve tests. Coverage passes at
   every level: 99.7% of lines and 98.9% of branches at the top, 99.6% and 98.5% at the
   bank's level, 100% and 100% at the release's.
 - Mutants pass at every level: the top catches 28 of 30 and 20 of 20 in control logic, the
@@ -44,59 +46,68 @@ Closed:
   the clock gate of a counter that then adds zero. The bank's two control survivors make
   the reader wait for a link cycle it does not use, and guard a stored range of 513 cells,
   which the pool of 512 can't hold.
-- Every level is routed to GDS (bank-r2, release-r3 and release-r4, top-r2). The bank and
-  the release have whole `signoff run --record` runs in runs/signoff.csv, both SIGNOFF OPEN:
-  19 and 21 checks pass and every miss is on the pending list (bank-r2 on commit da0331e,
-  release-r4 on de680cf).
-- The RTL comparison and gate-level simulation of the release pass (release-r4). Both
-  failures of release-r3 came from the project's own flow and bench: synthesis had widened
-  small arrays and so renamed their registers, and the bench judged the outputs while the
-  first reset shifted the chains.
+- Every level is routed to GDS (bank-r4, release-r5, top-r2). Both partitions have whole
+  `signoff run --record` runs in runs/signoff.csv, both SIGNOFF OPEN with 21 checks passed
+  and every miss on the pending list (bank-r4 on commit e086beb, release-r5 on c469f5e).
+  rtl, equiv, gatesim, bench, coverage, mutants, power and IR drop pass in both.
+- The bank's layout: LVS clean, and the router ends at 43 violations after 20 iterations
+  (bank-r4, as bank-r3). Sign-off's routing and DRC checks find only markers on M5 clock
+  wires at double width (25 and 9), most where the clock port's wire leaves the south edge.
+- The release's supply joins the top's grid: the top's M6 straps now stand at the
+  partitions' M6 supply heights, and each of the release's 57 VDD and 57 VSS M6 pins is
+  joined to the channel strap beside it. The flow's ``check_power_grid`` finds every VDD
+  and VSS shape connected on top-r3's floorplan, where top-r2's release was an island.
+  Sign-off's grid check has not read a routed top with it.
 - Scan flush through the four chains of each routed partition and through all 24 chains
   of the routed top with its routed partitions. The four-state reset check passes. SLVT
   share and hold-buffer area are within their limits at every level, and the top's
-  floorplan check passes 92 of 92 rules.
+  floorplan check passes 92 of 92 rules (top-r2 and top-r3).
+- Flat timing times every register in both modes: the shift mode now holds the clock
+  gates' test enables low, so no register is left unclocked (top-r2: 0 of 72,864).
 
 Open:
 
-- The top's whole sign-off run. Three runs were stopped by the kernel's out-of-memory
-  killer in their DRC and LVS stage: two at 21.6 and 24.2 GB beside other runs, the third
-  at 44.8 GB alone on the machine of 47 GB. 27 checks had reported: grid, macros,
+- The top's whole sign-off run. Three runs on top-r2 were stopped by the kernel's
+  out-of-memory killer in their DRC and LVS stage, the last at 44.8 GB alone on the machine
+  of 47 GB, and an LVS-only run at 47.9 GB. 27 checks had reported: grid, macros,
   electrical, slack (hold and output hold), clocks and routing miss, and the rest pass,
   among them rtl, equiv, gatesim, bench, coverage, mutants and power. runs/signoff.csv has
-  no row for the top, and its DRC, LVS and IR drop stand in signoff/pending, the LVS
-  row as a limit of the sign-off command on this machine: an LVS-only run grew to 47.9 GB
-  and was stopped the same way. The top's own checks, scan flush and flat timing have run.
-- Detailed route. The first full pass stops the router after two iterations, which left
-  6,397 violations in the bank, 30,346 in the release (release-r4) and 100,687 in the top.
-  The release's north-south crossing needs more vertical tracks than M3 and M5 give at its
-  width. Most of the top's lie over the release, on M6, V6 and M7, where the top's supply
-  straps meet the release's pins and the nets to its east and north pins pass between
-  them. LVS shorts and DRC follow from them at every level.
-- The release's supply is an island at the top: the M7 straps over it meet the top's grid
-  nowhere else, since the release spans the die's height, and sign-off's grid and macro
-  checks find ``u_release/VDD`` and ``VSS`` cut off. The top needs straps above M7 or a
-  grid link north and south of the release.
-- Clock trees. Inside a partition insertion reaches 431 ps (bank) and 432 ps (release)
-  against 320, with 124 and 151 ps of skew. At the top the partitions' clock pins come at
-  374 to 466 ps against 240, and the top's flops at up to 1,197 ps, so flat insertion
-  reaches 1,257 ps and flat skew 614 ps against 590 and 100.
+  no row for the top, and its DRC, LVS and IR drop stand in signoff/pending, the LVS row as
+  a limit of the sign-off command on this machine. The router's shorts over the release
+  are the likely load. No routed top exists on this machine (top-r3 stopped at global
+  route), so the LVS run has not been tried again.
+- Detailed route. The bank's router ends at 43 violations after 20 iterations (bank-r4). The
+  release's ends at 14,693 after eight (release-r5; 30,346 after two in release-r4), almost
+  all in one band across its middle, y 100 to 200 um beside the RAM column, where global
+  route saw no overflow; LVS finds 304 shorts there (955 in release-r4). Moving the M5
+  straps off the release's west edge cleared that edge (449 markers, about 7,600 before).
+  The top's router left 100,687 after two iterations (top-r2), most over the release on
+  M6, V6 and M7.
+- Global route at the top: 55,097 overflowed edges in top-r3 (61,411 in top-r2), most over
+  the release. The state-return inputs enter on the east edge and their hold buffers stand
+  west of the release, so their nets cross it twice. They need the buffers because the
+  release's registers are clocked about 140 ps after the top's reference register at the
+  fast corner (top-r3's tree), so the top's tree must bring the partitions' clock pins
+  earlier, or the top's registers later.
+- Clock trees. Inside a partition insertion reaches 437.6 ps (bank-r4) and 417.9 ps
+  (release-r5) against 320, with 126.8 and 131.6 ps of skew. At the top the
+  partitions' clock pins come at 374 to 466 ps against 240, and the top's flops at up to
+  1,197 ps, so flat insertion reaches 1,257 ps and flat skew 614 ps against 590 and 100
+  (top-r2).
 - Timing. Flat, the slow corner misses setup by 1,353 ps (the top's reset register into an
   ingress clock gate's enable, whose net drove 140 fF with a 3.2 ns edge) and hold by
-  250 ps (input ports into the top's edge registers). Inside the partitions: bank setup
-  -187.3 ps and hold -84.2 ps, release setup -126.1 ps and hold -153.3 ps (release-r4).
-  The top's tree step now runs repair_design, which took the tree step's setup from
-  -203.0 to -162.1 ps in a trial (top-c1), not yet routed.
-- Electrical: slew misses at every level, 2,394 pins at the top (the ingress gate enables).
+  257 ps (top-r2). Inside the partitions: bank setup -195.9 ps and hold -84.9 ps
+  (bank-r4), release setup -375.1 ps and hold -123.7 ps, the setup worse than release-r4's
+  -126.1 ps and not yet traced (release-r5). The top's tree step runs repair_design
+  now; in top-r3 its setup is -144.0 ps against top-r2's -237.2 ps.
+- Electrical: slew misses at every level, 2,394 pins at the top (top-r2, the ingress gate
+  enables); scan ports reach their flops without a buffer in both partitions.
 - The top's placement and tree read the partitions' clock-tree views; the routed views
   differ in their LEF obstructions, which sign-off's macro check flags for the bank.
 - The bank has 76,322 cells at sign-off, buffers and ties aside, against the size bar of
   66,000 and the requirements' estimate of 22,000.
 - Placed utilization is 57% to 59% in the partitions against 52% and 54%, because repair
   adds cells after the floorplan is sized.
-- The flat check's shift mode leaves 57,356 registers untimed, those behind clock gates
-  whose test enable the mode holds at 1 (OpenSTA passes no edge through them). Sign-off
-  times them at each level.
 - ``signoff/pending`` lists every miss with its figure.
 
 Limitations of the design, as the specification states them: bytes that a returned run has
@@ -115,22 +126,22 @@ Targets and results
 | bench runs | all pass | 12 of 12 | bench, d9ec977; every level's sign-off run | met |
 | coverage, lines and branches | 90% each | top 99.7% and 98.9%; bank 99.6% and 98.5%; release 100% and 100% | a4e7392; bank-r2 on da0331e; release-r4 | met |
 | mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; bank 30 of 30 and 18 of 20; release 28 of 30 and 20 of 20 | a4e7392 | met |
-| setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -36.1 ps, release -26.3 ps, top +0.5 ps | bank-r2, release-r4, top-r2 | met |
-| setup at sign-off, slow corner | WNS 0 | bank -187.3 ps (outputs -129.6 ps); release -126.1 ps (outputs -114.1 ps); flat -1,353.5 ps | bank-r2, release-r4, top-r2 flat | open |
-| hold at sign-off | 0 | bank -84.2 ps slow, -55.3 ps fast; release -153.3 ps slow, -112.0 ps fast; top -127.1 ps on the views; flat -249.5 ps slow | bank-r2, release-r4, top-r2 | open |
-| clock insertion, pin to every flop and SRAM | at most 320 ps inside a partition, 590 ps flat | bank 306 to 431 ps, release 281 to 432 ps; flat 1,257 ps | bank-r2, release-r4, top-r2 flat | open |
-| clock skew | at most 100 ps | bank 124 ps, release 151 ps; flat 614 ps | bank-r2, release-r4, top-r2 flat | open |
-| SLVT share | at most 32% per level | bank 8.2%, release 20.2%, top 12.7% (routed) | bank-r2, release-r4, top-r2 | met |
-| hold buffers | under 10% of cell area | bank 1.6%, release 2.1%, top 8.6% (routed) | bank-r2, release-r4, top-r2 | met |
-| utilization | bank 52%, release 54% | 57.3% and 59.3% placed (52% and 54% at the floorplan) | bank-r2, release-r4 | open |
-| outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r2 | met |
-| channels | at most 12 um | 1.056 to 11.736 um | top-r2, routed | met |
-| global route | no overflow | bank 0, release 0, top 61,411 | bank-r2, release-r4, top-r2 | open for the top |
-| detailed route | no violation | bank 6,397, release 30,346, top 100,687 after two iterations | bank-r2, release-r4, top-r2 | open |
-| LVS | clean | bank 310 shorts, release 955 shorts (from the router's shorts); top not reported | bank-r2, release-r4 | open |
-| static IR drop, SRAM power | 3% per rail; 2.0, 1.4, 0.9 mW | bank and release within their limits; top not reported, the release's supply cut off at the top | bank-r2, release-r4, top-r2 | open |
-| cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 76,322 at sign-off (buffers and ties aside), 84,419 synthesized | bank-r2 | open |
-| scan | four chains per partition, 24 in all | every routed level flushes on all its chains, the top's 24 through the routed partitions | bank-r2, release-r4, top-r2 | met |
+| setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -36.1 ps, release -28.9 ps, top +0.6 ps | bank-r4, release-r5, top-r3 | met |
+| setup at sign-off, slow corner | WNS 0 | bank -195.9 ps (outputs -131.6 ps); release -375.1 ps (outputs -83.1 ps); flat -1,353.5 ps | bank-r4, release-r5, top-r2 flat | open |
+| hold at sign-off | 0 | bank -84.9 ps slow, -55.9 ps fast; release -123.7 ps slow, -90.1 ps fast; top -127.1 ps on the views; flat -256.7 ps slow | bank-r4, release-r5, top-r2 | open |
+| clock insertion, pin to every flop and SRAM | at most 320 ps inside a partition, 590 ps flat | bank 310.8 to 437.6 ps, release 286.3 to 417.9 ps; flat 1,257 ps | bank-r4, release-r5, top-r2 flat | open |
+| clock skew | at most 100 ps | bank 126.8 ps, release 131.6 ps; flat 614 ps | bank-r4, release-r5, top-r2 flat | open |
+| SLVT share | at most 32% per level | bank 8.2%, release 20.4%, top 12.7% (routed) | bank-r4, release-r5, top-r2 | met |
+| hold buffers | under 10% of cell area | bank 1.6%, release 1.9%, top 8.6% (routed) | bank-r4, release-r5, top-r2 | met |
+| utilization | bank 52%, release 54% | 57.3% and 59.4% placed (52% and 54% at the floorplan) | bank-r4, release-r5 | open |
+| outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r2, top-r3 | met |
+| channels | at most 12 um | 1.056 to 11.736 um | top-r2 routed, top-r3 at global route | met |
+| global route | no overflow | bank 0, release 0, top 55,097 | bank-r4, release-r5, top-r3 | open for the top |
+| detailed route | no violation | bank 43 after 20 iterations, release 14,693 after eight, top 100,687 after two | bank-r4, release-r5, top-r2 | open |
+| LVS | clean | bank clean; release 304 shorts (from the router's shorts); top not reported | bank-r4, release-r5 | open |
+| static IR drop, SRAM power | 3% per rail; 2.0, 1.4, 0.9 mW | bank and release within their limits; top not reported (top-r2's release supply was cut off; joined from top-r3's floorplan) | bank-r4, release-r5, top-r2, top-r3 | open |
+| cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 76,322 at sign-off (buffers and ties aside), 84,419 synthesized | bank-r4 | open |
+| scan | four chains per partition, 24 in all | every routed level flushes on all its chains, the top's 24 through the routed partitions | bank-r4, release-r5, top-r2 | met |
 | reset | no control output unknown after reset | Icarus four-state check passes | d002bee | met |
 
 Test command
@@ -143,9 +154,9 @@ make ci THREADS=8
 It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
 the top, the bank through global placement with its constraint, macro and supply checks,
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
-installing what it needs. From a clean clone of 5a19d68 it passed in 23 minutes: bench,
+installing what it needs. From a clean clone of e086beb it passed in 14 minutes: bench,
 coverage and mutants PASS, every early run PARTIAL, the floorplan check 16 of 16. The
-commits after it change only the README and the wording of two rows of signoff/pending.
+commits after it change only the README, runs/ and the wording of signoff/pending's rows.
 
 Other targets:
 
