@@ -65,6 +65,13 @@ The final report (``5_route_drc.rpt``, 14,693 markers) has the same shape: 449 a
 2 um, 12,155 east of x 32 um, 14,587 between y 100 and 200 um; 5,226 end-of-line
 keep-out, 5,077 shorts and 1,777 spacing, 8,093 on M3. The router took 175 minutes.
 
+``runs/pictures/release-final.png``, drawn from ``6_final.odb`` by
+``flow/common/layout_image.py``, shows the cells (orange), clock cells (red) and the four
+RAMs in one column west of the middle; the band lies east of that column, where every
+north-south net of the release's east half must pass beside the RAMs.
+
+.. image:: pictures/release-final.png
+
 Finish
 ------
 
