@@ -154,9 +154,9 @@ make ci THREADS=8
 It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
 the top, the bank through global placement with its constraint, macro and supply checks,
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
-installing what it needs. From a clean clone of e086beb it passed in 14 minutes: bench,
+installing what it needs. From a clean clone of e1fed34 it passed in 17 minutes: bench,
 coverage and mutants PASS, every early run PARTIAL, the floorplan check 16 of 16. The
-commits after it change only the README, runs/ and the wording of signoff/pending's rows.
+commits after it change only the README and runs/.
 
 Other targets:
 
