@@ -91,5 +91,5 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # DETAILED ROUTE
 # The first full pass stopped the router after its second iteration, so that every level
 # reached GDS and sign-off within one working session, however many violations remained.
-# The top still does; the partitions set their own limits (flow/bank/config.mk, flow/release/config.mk).
+# Every level now sets its own limit (flow/bank/config.mk, flow/release/config.mk, flow/top/config.mk).
 export DETAILED_ROUTE_END_ITERATION ?= 1

@@ -106,6 +106,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # core-class cells (DPL-0006, not on a site). The platform has no diode cell for it either.
 export SKIP_ANTENNA_REPAIR = 1
 
+# DETAILED ROUTE
+# Without the state-return crossings the router's first iteration ends at 50,897 violations
+# (top-r4; top-r2 172,170), so the top gets five iterations instead of two.
+export DETAILED_ROUTE_END_ITERATION = 4
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1
 # The flow's own drop analysis feeds the grid at bumps of its own choosing, none of them on the

@@ -4,11 +4,45 @@ set ::clock_tree_built 1
 read_sdc $::env(REASM_SDC)
 estimate_parasitics -placement
 
+# EAST AND NORTH INPUTS OF THE RELEASE
+# The scanner credits, the state returns and punt_tready run from their ports straight to the
+# release's pins on its east and north edges. No row lies east or north of the release, so
+# their hold buffers stood west of it and each net crossed the release twice: in top-r3 that
+# was 1,235 buffers and most of global route's overflow. Their hold is left to the tree
+# (the release's clock pin against the top's registers), and is reported open meanwhile.
+set release_inputs {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(sr[01]_|ps[01]_credit|punt_tready)} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] eq "u_release"} {
+      lappend release_inputs [$net getName]
+      break
+    }
+  }
+}
+if {![llength $release_inputs]} {
+  utl::error FLW 1042 "post_cts: no input port runs straight to u_release"
+}
+utl::info FLW 1043 "post_cts: [llength $release_inputs] release input nets kept out of repair"
+set_dont_touch [get_nets $release_inputs]
+
 # REPAIR
 # The gate clones of an ingress entry stand in both margins, a bank apart, and their shared
 # enable net reached 140 fF and a 3.2 ns edge in top-r2, which only repair_design mends.
 repair_design_helper
+# Hold repair on the west inputs needs about 85 ps a bit at the fast corner (top-r4: the tree's
+# 600 ps under the 5% derates, against a reference register's early edge), which took ten
+# BUFx2 a bit, 3,104 cells in the 8.6 um west strip, and most of global route's overflow.
+# The kit's delay cell HB4xp67 gives about 34 ps against BUFx2's 13 ps for 1.4 times the area,
+# so hold repair may use it; the platform's list keeps it out of every other step.
+set hold_cells [get_lib_cells */HB4xp67_ASAP7_75t_R]
+unset_dont_use $hold_cells
 repair_timing_helper
+set_dont_use $hold_cells
+unset_dont_touch [get_nets $release_inputs]
 detailed_placement -max_displacement $::env(REASM_MAX_DISPLACEMENT)
 check_placement -verbose
 
