@@ -66,6 +66,13 @@ bank-r4       bank     c710dc7            route    -195.9  -115.3   n/a      0  
 release-r5    release  c710dc7            place    -28.9   -0.08    -8.0     n/a       n/a     53,626  9,981     59.4%  21.8%  M5 straps 1.65 um from the edges
 release-r5    release  c710dc7            CTS      -125.4  -12.2    -96.8    n/a       n/a     n/a     n/a       n/a    n/a    2,783 hold buffers
 release-r5    release  c710dc7            route    -375.1  -77.1    n/a      0         14,693  58,426  n/a       n/a    20.4%  eight router iterations, 304 LVS shorts
+top-r4        top      c710dc7            place    -0.3    0        -47.1    n/a       n/a     29,512  4,192     17.3%  12.5%  routed views of bank-r4 and release-r5
+top-r4        top      c710dc7            CTS      -112.7  -1.4     -106.3   n/a       n/a     n/a     n/a       n/a    n/a    release inputs out of hold repair, 4,579 hold buffers
+top-r4        top      c710dc7            GRT      n/a     n/a      n/a      20,706    n/a     n/a     n/a       n/a    n/a    none over the release, most over the west bank ends
+top-r4        top      c710dc7            route    n/a     n/a      n/a      n/a       26,692  36,837  n/a       n/a    12.1%  two router iterations, finished, not signed off
+top-r5        top      c710dc7            CTS      -112.5  -1.9     -106.3   n/a       n/a     n/a     n/a       n/a    n/a    top-r4 placement, HB4xp67 for hold, 2,269 hold buffers
+top-r5        top      c710dc7            GRT      n/a     n/a      n/a      20,613    n/a     n/a     n/a       n/a    n/a    overflow accepted, the spine's west end
+top-r5        top      c710dc7            route    -485.6  n/a      n/a      n/a       7,469   34,527  n/a       n/a    12.9%  five router iterations, sign-off recorded without LVS
 ============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
@@ -86,4 +93,8 @@ routes bank-r2's global route again with up to 20 router iterations and trims th
 strap stubs; its sign-off run was cut off with its machine (see its record). top-r3 places the top again on the
 clock-tree views of bank-r4 and release-r5, with the release's supply joined to the top's
 grid, and stops at global route. bank-r4 and release-r5 are clean builds of main with
-the router's own iteration limits; the release's M5 straps stand 1.65 um in from its edges.
+the router's own iteration limits; the release's M5 straps stand 1.65 um in from its edges. top-r4 places the top on the
+partitions' routed views and leaves the release's east and north inputs out of hold repair;
+it was routed with two router iterations and finished, but not signed off. top-r5 repeats
+top-r4's tree step with a delay cell for hold repair and routes with five iterations; its
+sign-off run leaves out LVS, which outgrows the machine (see its record).
