@@ -82,3 +82,45 @@ Every corner fails (top-r2: setup -1,353.5 ps, hold -256.7 ps, insertion 1,257.3
 skew 614.4 ps at the slow corner). The worst setup path is the same as sign-off's on the
 views: ``reset_common`` into ``reset_top``, whose last wire the router took round the west
 end's congestion (96.8 fF, a 1.25 ns edge at the flop).
+
+Sign-off
+--------
+
+A whole run would stop in its LVS, as top-r4's LVS-only run did (49.0 GB). So the run
+names every other check: ``signoff run signoff/reasm_top.toml --record --only
+lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record -j 12``
+on commit 18ee520, 71 minutes, with at most 30.6 GB in use on the machine (CI ran beside it
+for 15 minutes); its figures are the top's rows in
+runs/signoff.csv. A first start at ``-j 4`` was stopped after 25 minutes, when its DRC
+had begun on 348 windows of about two minutes each::
+
+    PASS  lock, placement, size, grid, design, structure, crossings, parasitics, corners,
+          macros, bench, equiv, exceptions, constrained, sdc, power, coverage, gatesim, rtl,
+          mutants, goals
+    N/A   frozen, antenna, rebuilt, faults, record (15 figures written to runs/signoff.csv)
+    OPEN  electrical   6 of 13 items passed: slew/func/SS 807 pins over, worst reset_top's D
+                       at 1.252 ns; port_buffers 1,309 ports with no buffer
+    OPEN  slack        19 of 30 items passed: setup/func/SS -0.48563 ns, reset_common to
+                       reset_top, 386 of 12,952 endpoints; hold/func/FF -0.12464 ns, rst_n to
+                       reset_common, 503 endpoints; output_hold/func/SS -0.026538 ns,
+                       u_release/ps1_eop, 134 of 1,181
+    OPEN  clocks       5 of 10 items passed: port_skew/func/SS 223.6 ps (at most 50),
+                       reset_common's clock at 1.213 ns against a mean of 0.990; clock slew
+                       64.6 ps at the typical corner on reset_release
+    OPEN  routing      4 of 38 items passed: 9,333 markers, 6,598 of them M6 shorts
+    OPEN  ir           1 of 2 items passed: drop/VSS 1.5393 % (at most 1.5), 10.8 mV at
+                       wire21230 (116.586, 157.95); VDD within
+    OPEN  drc          3 of 21 items passed: the GDS matches the database (wires and cells);
+                       18 rules fail with 936 markers in 348 of 1,736 windows, M6 bends (423)
+                       and V6 spacing (189) first; 150,010 markers in 18 rules that stock
+                       blocks break too are not judged
+    OPEN  levels       0 of 2 items passed: no run of bank's or release's own has judged
+                       this GDS under this work tree's build/signoff
+    SIGNOFF PARTIAL reasm_top (not signed off): 21 passed; open: routing, ir, drc, slack,
+    clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record;
+    not run: lvs
+
+Every miss is on the pending list. The texts of its ``drc`` and ``levels`` rows were
+written after this run with its figures (the rows were there during the run, with
+top-r2's text); the grid and macro rows went before it, after an earlier partial run on
+this layout showed both checks passing.

@@ -10,7 +10,7 @@ an AXI4-Stream punt port. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) wi
 OpenROAD-flow-scripts and the project's own floorplan, pin, macro, power-grid and scan
 scripts.
 
-![The routed top, run top-r2: four banks (blue), the release (green), the top's own cells in the margins, the spine and the channels (orange), clock cells (red)](runs/pictures/top-final.png)
+![The routed top, run top-r5: four banks (blue), the release (green), the top's own cells in the margins, the spine and the channels (orange), clock cells (red)](runs/pictures/top-final.png)
 
 The specification is doc/plan.rst, the ports and rules are in doc/interface.rst, the review
 table is doc/design_review.rst and the run records are in runs/.
@@ -20,10 +20,9 @@ Status
 
 Figures below come from bank-r4 and release-r5, clean builds of main at commit 9263431 on
 the frozen RTL, routed with the router's own iteration limits (20 for the bank, 8 for the
-release), and from top-r2 for the routed top (the first full pass, on bank-r2 and
-release-r3). top-r3 repeats the top to global route on the views of bank-r4 and release-r5,
-with the release's supply joined to the top's grid. Sign-off runs name their commit. A
-figure that comes from another run names it. The design is **not signed off**.
+release), and from top-r5 for the routed top, built on their routed views with the flow of
+commit 1e5d8a2 (five router iterations). Sign-off runs name their commit. A figure that
+comes from another run names it. The design is **not signed off**.
 
 RTL freeze: the RTL of commit c710dc7 is frozen. From here on, every RTL change needs a
 reason from a report, a review row or a failing test. No RTL has changed since.
@@ -46,64 +45,62 @@ Closed:
   the clock gate of a counter that then adds zero. The bank's two control survivors make
   the reader wait for a link cycle it does not use, and guard a stored range of 513 cells,
   which the pool of 512 can't hold.
-- Every level is routed to GDS (bank-r4, release-r5, top-r2). Both partitions have whole
+- Every level is routed to GDS (bank-r4, release-r5, top-r5). Both partitions have whole
   `signoff run --record` runs in runs/signoff.csv, both SIGNOFF OPEN with 21 checks passed
   and every miss on the pending list (bank-r4 on commit e086beb, release-r5 on c469f5e).
-  rtl, equiv, gatesim, bench, coverage, mutants, power and IR drop pass in both.
+  rtl, equiv, gatesim, bench, coverage, mutants, power and IR drop pass in both. The top
+  has a `--record` run of every check but LVS (top-r5 on commit 18ee520, see Open):
+  SIGNOFF PARTIAL with 21 passed, among them rtl, equiv, gatesim, bench, coverage, mutants,
+  grid, macros and power, and every miss on the pending list.
 - The bank's layout: LVS clean, and the router ends at 43 violations after 20 iterations
   (bank-r4, as bank-r3). Sign-off's routing and DRC checks find only markers on M5 clock
   wires at double width (25 and 9), most where the clock port's wire leaves the south edge.
-- The release's supply joins the top's grid: the top's M6 straps now stand at the
-  partitions' M6 supply heights, and each of the release's 57 VDD and 57 VSS M6 pins is
-  joined to the channel strap beside it. The flow's ``check_power_grid`` finds every VDD
-  and VSS shape connected on top-r3's floorplan, where top-r2's release was an island.
-  Sign-off's grid check has not read a routed top with it.
+- The top's grid and macros: the top's M6 straps stand at the partitions' M6 supply heights
+  and each of the release's 57 VDD and 57 VSS M6 pins is joined to the channel strap beside
+  it, and sign-off's grid check passes on the routed top, as does its macro check now that
+  the top is built on the partitions' routed views (top-r5).
 - Scan flush through the four chains of each routed partition and through all 24 chains
-  of the routed top with its routed partitions. The four-state reset check passes. SLVT
-  share and hold-buffer area are within their limits at every level, and the top's
-  floorplan check passes 92 of 92 rules (top-r2 and top-r3).
-- Flat timing times every register in both modes: the shift mode now holds the clock
-  gates' test enables low, so no register is left unclocked (top-r2: 0 of 72,864).
+  of the routed top with its routed partitions (top-r5: 1,252 to 4,086 flops a chain). The
+  four-state reset check passes. SLVT share and hold-buffer area are within their limits
+  at every level, and the top's floorplan check passes 92 of 92 rules (top-r5).
+- Flat timing times every register in both modes (top-r5: 0 of 72,856 unclocked).
 
 Open:
 
-- The top's whole sign-off run. Three runs on top-r2 were stopped by the kernel's
-  out-of-memory killer in their DRC and LVS stage, the last at 44.8 GB alone on the machine
-  of 47 GB, and an LVS-only run at 47.9 GB. 27 checks had reported: grid, macros,
-  electrical, slack (hold and output hold), clocks and routing miss, and the rest pass,
-  among them rtl, equiv, gatesim, bench, coverage, mutants and power. runs/signoff.csv has
-  no row for the top, and its DRC, LVS and IR drop stand in signoff/pending, the LVS row as
-  a limit of the sign-off command on this machine. The router's shorts over the release
-  are the likely load. No routed top exists on this machine (top-r3 stopped at global
-  route), so the LVS run has not been tried again.
+- The top's LVS, and so its whole sign-off run. Sign-off's LVS traces the GDS's metal to
+  every pin, the partitions' GDS included, in its own process. On top-r4's routed layout an
+  LVS-only run, alone on the machine of 47 GB, grew to 49.0 GB in 48 minutes and the
+  kernel's out-of-memory killer stopped it (top-r2's runs: 47.9 GB and 44.8 GB). A whole
+  run stops with it, so the top's record (top-r5) names every other check with `--only`;
+  the LVS row in signoff/pending is a limit of the sign-off command on this machine, and
+  the router's report (7,469 markers, 5,547 shorts) and sign-off's routing check stand in.
 - Detailed route. The bank's router ends at 43 violations after 20 iterations (bank-r4). The
-  release's ends at 14,693 after eight (release-r5; 30,346 after two in release-r4), almost
-  all in one band across its middle, y 100 to 200 um beside the RAM column, where global
-  route saw no overflow; LVS finds 304 shorts there (955 in release-r4). Moving the M5
-  straps off the release's west edge cleared that edge (449 markers, about 7,600 before).
-  The top's router left 100,687 after two iterations (top-r2), most over the release on
-  M6, V6 and M7.
-- Global route at the top: 55,097 overflowed edges in top-r3 (61,411 in top-r2), most over
-  the release. The state-return inputs enter on the east edge and their hold buffers stand
-  west of the release, so their nets cross it twice. They need the buffers because the
-  release's registers are clocked about 140 ps after the top's reference register at the
-  fast corner (top-r3's tree), so the top's tree must bring the partitions' clock pins
-  earlier, or the top's registers later.
+  release's ends at 14,693 after eight (release-r5), almost all in one band across its
+  middle, y 100 to 200 um beside the RAM column, where global route saw no overflow; LVS
+  finds 304 shorts there. The top's ends at 7,469 after five (top-r5; top-r2 100,687 after
+  two), 6,372 of them over the west ends of banks 0 and 2, mostly M6 shorts, and none over
+  the release; sign-off's routing check counts 9,333 markers.
+- Global route at the top: 20,613 overflowed edges (top-r5; top-r3 55,097). None lies over
+  the release any more: the state-return and credit inputs, which enter on its east and
+  north edges where no row stands, are left out of hold repair, and their hold is left to
+  the tree (-108.3 ps after the tree step). The overflow now lies at the spine's west end,
+  which holds the ingress's stage register and its control: the nets that do not fit there
+  cross the west ends of banks 0 and 2, where the partitions leave no capacity below M7.
 - Clock trees. Inside a partition insertion reaches 437.6 ps (bank-r4) and 417.9 ps
-  (release-r5) against 320, with 126.8 and 131.6 ps of skew. At the top the
-  partitions' clock pins come at 374 to 466 ps against 240, and the top's flops at up to
-  1,197 ps, so flat insertion reaches 1,257 ps and flat skew 614 ps against 590 and 100
-  (top-r2).
-- Timing. Flat, the slow corner misses setup by 1,353 ps (the top's reset register into an
-  ingress clock gate's enable, whose net drove 140 fF with a 3.2 ns edge) and hold by
-  257 ps (top-r2). Inside the partitions: bank setup -195.9 ps and hold -84.9 ps
-  (bank-r4), release setup -375.1 ps and hold -123.7 ps, the setup worse than release-r4's
-  -126.1 ps and not yet traced (release-r5). The top's tree step runs repair_design
-  now; in top-r3 its setup is -144.0 ps against top-r2's -237.2 ps.
-- Electrical: slew misses at every level, 2,394 pins at the top (top-r2, the ingress gate
-  enables); scan ports reach their flops without a buffer in both partitions.
-- The top's placement and tree read the partitions' clock-tree views; the routed views
-  differ in their LEF obstructions, which sign-off's macro check flags for the bank.
+  (release-r5) against 320, with 126.8 and 131.6 ps of skew. At the top the tree is
+  balanced to the partitions' insertion with delay buffers: the partitions' clock pins come
+  at 498 to 600 ps and the top's flops at about 1,030 ps at the slow corner (top-r4's
+  tree, which top-r5 repeats), so flat insertion reaches 1,288.6 ps and flat skew 524.1 ps against 590 and
+  100 (top-r5 flat).
+- Timing. Flat, the slow corner misses setup by 485.6 ps (the top's reset register into
+  reset_top, over a routed reset wire of 96.8 fF that the router took round the west end's
+  congestion) and hold by 169.9 ps; the fast corner misses hold by 158.0 ps (top-r5).
+  Inside the partitions: bank setup -195.9 ps and hold -84.9 ps (bank-r4), release setup
+  -375.1 ps and hold -123.7 ps, the setup worse than release-r4's -126.1 ps and not yet
+  traced (release-r5).
+- Electrical: slew misses at every level, 807 pins at the top (top-r5, reset_top's D
+  worst); scan ports reach their flops without a buffer in both partitions, and 1,309 of the
+  top's ports meet logic with no buffer (the flow leaves them unbuffered).
 - The bank has 76,322 cells at sign-off, buffers and ties aside, against the size bar of
   66,000 and the requirements' estimate of 22,000.
 - Placed utilization is 57% to 59% in the partitions against 52% and 54%, because repair
@@ -126,22 +123,22 @@ Targets and results
 | bench runs | all pass | 12 of 12 | bench, d9ec977; every level's sign-off run | met |
 | coverage, lines and branches | 90% each | top 99.7% and 98.9%; bank 99.6% and 98.5%; release 100% and 100% | a4e7392; bank-r2 on da0331e; release-r4 | met |
 | mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; bank 30 of 30 and 18 of 20; release 28 of 30 and 20 of 20 | a4e7392 | met |
-| setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -36.1 ps, release -28.9 ps, top +0.6 ps | bank-r4, release-r5, top-r3 | met |
-| setup at sign-off, slow corner | WNS 0 | bank -195.9 ps (outputs -131.6 ps); release -375.1 ps (outputs -83.1 ps); flat -1,353.5 ps | bank-r4, release-r5, top-r2 flat | open |
-| hold at sign-off | 0 | bank -84.9 ps slow, -55.9 ps fast; release -123.7 ps slow, -90.1 ps fast; top -127.1 ps on the views; flat -256.7 ps slow | bank-r4, release-r5, top-r2 | open |
-| clock insertion, pin to every flop and SRAM | at most 320 ps inside a partition, 590 ps flat | bank 310.8 to 437.6 ps, release 286.3 to 417.9 ps; flat 1,257 ps | bank-r4, release-r5, top-r2 flat | open |
-| clock skew | at most 100 ps | bank 126.8 ps, release 131.6 ps; flat 614 ps | bank-r4, release-r5, top-r2 flat | open |
-| SLVT share | at most 32% per level | bank 8.2%, release 20.4%, top 12.7% (routed) | bank-r4, release-r5, top-r2 | met |
-| hold buffers | under 10% of cell area | bank 1.6%, release 1.9%, top 8.6% (routed) | bank-r4, release-r5, top-r2 | met |
+| setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -36.1 ps, release -28.9 ps, top -0.3 ps | bank-r4, release-r5, top-r4 (top-r5's placement) | met |
+| setup at sign-off, slow corner | WNS 0 | bank -195.9 ps (outputs -131.6 ps); release -375.1 ps (outputs -83.1 ps); top -485.6 ps on the views; flat -485.6 ps | bank-r4, release-r5, top-r5 | open |
+| hold at sign-off | 0 | bank -84.9 ps slow, -55.9 ps fast; release -123.7 ps slow, -90.1 ps fast; top -54.4 ps slow, -124.6 ps fast on the views; flat -169.9 ps slow, -158.0 ps fast | bank-r4, release-r5, top-r5 | open |
+| clock insertion, pin to every flop and SRAM | at most 320 ps inside a partition, 590 ps flat | bank 310.8 to 437.6 ps, release 286.3 to 417.9 ps; flat 1,288.6 ps | bank-r4, release-r5, top-r5 flat | open |
+| clock skew | at most 100 ps | bank 126.8 ps, release 131.6 ps; flat 524.1 ps | bank-r4, release-r5, top-r5 flat | open |
+| SLVT share | at most 32% per level | bank 8.2%, release 20.4%, top 12.9% (routed) | bank-r4, release-r5, top-r5 | met |
+| hold buffers | under 10% of cell area | bank 1.6%, release 1.9%, top 4.6% (routed) | bank-r4, release-r5, top-r5 | met |
 | utilization | bank 52%, release 54% | 57.3% and 59.4% placed (52% and 54% at the floorplan) | bank-r4, release-r5 | open |
-| outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r2, top-r3 | met |
-| channels | at most 12 um | 1.056 to 11.736 um | top-r2 routed, top-r3 at global route | met |
-| global route | no overflow | bank 0, release 0, top 55,097 | bank-r4, release-r5, top-r3 | open for the top |
-| detailed route | no violation | bank 43 after 20 iterations, release 14,693 after eight, top 100,687 after two | bank-r4, release-r5, top-r2 | open |
-| LVS | clean | bank clean; release 304 shorts (from the router's shorts); top not reported | bank-r4, release-r5 | open |
-| static IR drop, SRAM power | 3% per rail; 2.0, 1.4, 0.9 mW | bank and release within their limits; top not reported (top-r2's release supply was cut off; joined from top-r3's floorplan) | bank-r4, release-r5, top-r2, top-r3 | open |
+| outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r5 | met |
+| channels | at most 12 um | 1.056 to 11.736 um | top-r5 routed | met |
+| global route | no overflow | bank 0, release 0, top 20,613 | bank-r4, release-r5, top-r5 | open for the top |
+| detailed route | no violation | bank 43 after 20 iterations, release 14,693 after eight, top 7,469 after five | bank-r4, release-r5, top-r5 | open |
+| LVS | clean | bank clean; release 304 shorts (from the router's shorts); top not reported: the sign-off command's LVS outgrows the 47 GB machine (49.0 GB, top-r4) | bank-r4, release-r5, top-r4 | open |
+| static IR drop, SRAM power | 3% per rail (1.5% at the top); 2.0, 1.4, 0.9 mW | bank and release within their limits; top VSS 1.54% against 1.5%, VDD within | bank-r4, release-r5, top-r5 | open |
 | cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 76,322 at sign-off (buffers and ties aside), 84,419 synthesized | bank-r4 | open |
-| scan | four chains per partition, 24 in all | every routed level flushes on all its chains, the top's 24 through the routed partitions | bank-r4, release-r5, top-r2 | met |
+| scan | four chains per partition, 24 in all | every routed level flushes on all its chains, the top's 24 through the routed partitions | bank-r4, release-r5, top-r5 | met |
 | reset | no control output unknown after reset | Icarus four-state check passes | d002bee | met |
 
 Test command
@@ -154,9 +151,9 @@ make ci THREADS=8
 It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
 the top, the bank through global placement with its constraint, macro and supply checks,
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
-installing what it needs. From a clean clone of e1fed34 it passed in 17 minutes: bench,
+installing what it needs. From a clean clone of 18ee520 it passed in 15 minutes: bench,
 coverage and mutants PASS, every early run PARTIAL, the floorplan check 16 of 16. The
-commits after it change only the README and runs/.
+commits after it change only the README, runs/ and signoff/pending.
 
 Other targets:
 
@@ -168,7 +165,7 @@ Other targets:
 | `make -f flow/partitions.mk bank-cts bank-grt bank-route bank-final bank-supply-eco` | the bank's later steps one at a time (likewise for the release) |
 | `make -f flow/top.mk bank-abstract release-abstract top-place` | partition views and the top through placement, then `top-cts`, `top-grt`, `top-route`, `top-final` and `top-supply-eco` |
 | `make reset-xcheck`, `make scan-flush`, `make vt-mix`, `make hold-buffers`, `make clock-tree` | the project's own checks of what the sign-off command does not measure |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the project's own checks, flat timing included |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the project's own checks, flat timing included; on a machine of 47 GB the top's whole run is stopped in its LVS (see Open) |
 | `make flat-timing` | the top's and both partitions' final netlists and extractions read flat in sta, both modes at both corners, with insertion and skew |
 
 Tools
