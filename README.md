@@ -96,8 +96,9 @@ Open:
   reset_top, over a routed reset wire of 96.8 fF that the router took round the west end's
   congestion) and hold by 169.9 ps; the fast corner misses hold by 158.0 ps (top-r5).
   Inside the partitions: bank setup -195.9 ps and hold -84.9 ps (bank-r4), release setup
-  -375.1 ps and hold -123.7 ps, the setup worse than release-r4's -126.1 ps and not yet
-  traced (release-r5).
+  -375.1 ps and hold -123.7 ps (release-r5; setup -126.1 ps in release-r4). The release's
+  worst path goes from input 3's punt buffer near its south end to the punt arbiter at its
+  north end and back within one cycle, over two long wires (0.26 and 0.34 ns).
 - Electrical: slew misses at every level, 807 pins at the top (top-r5, reset_top's D
   worst); scan ports reach their flops without a buffer in both partitions, and 1,309 of the
   top's ports meet logic with no buffer (the flow leaves them unbuffered).
