@@ -100,7 +100,8 @@ Open:
   worst path goes from input 3's punt buffer near its south end to the punt arbiter at its
   north end and back within one cycle, over two long wires (0.26 and 0.34 ns).
 - Electrical: slew misses at every level, 807 pins at the top (top-r5, reset_top's D
-  worst); scan ports reach their flops without a buffer in both partitions, and 1,309 of the
+  worst); scan ports reach their flops without a buffer in both partitions (the flow buffers
+  ports before global placement, and the chains are stitched after it), and 1,309 of the
   top's ports meet logic with no buffer (the flow leaves them unbuffered).
 - The bank has 76,322 cells at sign-off, buffers and ties aside, against the size bar of
   66,000 and the requirements' estimate of 22,000.
