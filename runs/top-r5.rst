@@ -30,7 +30,7 @@ From ``make -f flow/top.mk top-report`` on ``4_cts.odb`` (placement parasitics):
 Global route ended at 20,613 overflowed edges (top-r4: 20,706), with M6 at 16,899, so
 the overflow does not come from the hold buffers: it is the spine's west end (top-r4's
 record). On the final database, the spine's first 100 um (x under 100 um, about
-1,070 um2) hold 4,270 cells besides the bank outlines: 2,661 of the ingress's read and
+1,070 um2) hold, besides clock buffers, 4,269 cells: 2,661 of the ingress's read and
 control logic, 184 flops of its stage register, 1,024 wire buffers and 223 slew buffers
 that repair put on long nets, and 177 hold buffers.
 
