@@ -42,7 +42,7 @@ partition-plan: bank-synth release-synth
 .PHONY: bank-check-func bank-check-shift bank-check-place
 .PHONY: release-rtl release-synth release-floorplan release-place release-report release-image release-clean
 .PHONY: release-cts release-grt release-route release-final bank-cts bank-grt bank-route bank-final
-.PHONY: bank-supply-eco release-supply-eco
+.PHONY: bank-supply-eco release-supply-eco bank-clock-eco
 .PHONY: release-check-func release-check-shift
 
 # BANK
@@ -101,6 +101,18 @@ bank-final:
 bank-supply-eco:
 	ECO_DB=$(BANK_RESULTS)/6_final.odb ECO_DEF=$(BANK_RESULTS)/6_final.def STRAP_LAYER=M5 \
 	  openroad -no_splash -exit flow/common/supply_eco.tcl
+	$(BANK_ORFS) do-gds
+
+# The clock trunk nets broke the deck's M5 rules at double width (bank-r4): the rule's M5 width
+# goes to the minimum, as flow/common/post_cts.tcl now sets it, and every trunk net is routed
+# again (flow/common/clock_wire_eco.tcl). The GDS is streamed again from the edited database.
+# A first attempt stopped on the pin below with no access point (DRT-1231); its net is routed
+# again too. The dollar is doubled twice: the flow's own make reads the name once more.
+BANK_ECO_PIN_NETS = u_classify.snapshot_next\[112\]$$$$_DFF_P_/SE
+bank-clock-eco:
+	$(BANK_ORFS) run RUN_SCRIPT=flow/common/clock_wire_eco.tcl RUN_LOG_NAME_STEM=6_clock_eco \
+	  ECO_DB=$(BANK_RESULTS)/6_final.odb ECO_DEF=$(BANK_RESULTS)/6_final.def \
+	  ECO_RULE=clock_double ECO_RULE_LAYER=M5 ECO_PIN_NETS='$(BANK_ECO_PIN_NETS)'
 	$(BANK_ORFS) do-gds
 
 bank-report:

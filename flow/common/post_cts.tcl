@@ -142,12 +142,16 @@ detailed_placement
 check_placement -verbose
 
 # CLOCK NETS
-# The tree's own nets, those that drive only clock buffers, are routed at double width and
-# spacing on M5 and M6. Leaf nets keep the default rule. They are hundreds of short nets that
+# The tree's own nets, those that drive only clock buffers, are routed at double spacing on M5
+# and M6 and at double width on M6. On M5 they keep the minimum width: the kit's deck allows no
+# bend on M5 and no M5 shape of an even multiple of its minimum width lying across, and where a
+# double-width M5 stub joined two stacked vias, or the clk port's minimum-width pin, the shapes
+# broke both (bank-r4: 9 markers on three nets, and the router's own 'Rect Only' markers on the
+# same stubs when they were routed again). Leaf nets keep the default rule. They are hundreds of short nets that
 # each took three M5 tracks, and over the RAM column, where M3 is blocked, the router had to
 # take the rule off them again to reduce congestion. The rule goes on after repair, which can
 # stop on nets that carry one (ODB-0445).
-create_ndr -name clock_double -spacing {M5:M6 *2} -width {M5:M6 *2}
+create_ndr -name clock_double -spacing {M5:M6 *2} -width {M6 *2}
 set rule [$block findNonDefaultRule clock_double]
 if {$rule eq "NULL"} {
   set rule [[ord::get_db_tech] findNonDefaultRule clock_double]
