@@ -105,7 +105,8 @@ bank-supply-eco:
 
 # The clock trunk nets broke the deck's M5 rules at double width (bank-r4): the rule's M5 width
 # goes to the minimum, as flow/common/post_cts.tcl now sets it, and every trunk net is routed
-# again (flow/common/clock_wire_eco.tcl). The GDS is streamed again from the edited database.
+# again (flow/common/clock_wire_eco.tcl). The GDS is streamed again from the edited database,
+# and its parasitics are extracted again (flow/common/extract_spef.tcl).
 # A first attempt stopped on the pin below with no access point (DRT-1231); its net is routed
 # again too. The dollar is doubled twice: the flow's own make reads the name once more.
 BANK_ECO_PIN_NETS = u_classify.snapshot_next\[112\]$$$$_DFF_P_/SE
@@ -114,6 +115,7 @@ bank-clock-eco:
 	  ECO_DB=$(BANK_RESULTS)/6_final.odb ECO_DEF=$(BANK_RESULTS)/6_final.def \
 	  ECO_RULE=clock_double ECO_RULE_LAYER=M5 ECO_PIN_NETS='$(BANK_ECO_PIN_NETS)'
 	$(BANK_ORFS) do-gds
+	$(BANK_ORFS) run RUN_SCRIPT=flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=6_clock_eco_spef
 
 bank-report:
 	$(BANK_ORFS) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report
