@@ -7,13 +7,13 @@ reasm_bank,core_area_um2,31208.9
 reasm_bank,die_area_um2,31333.2
 reasm_bank,excepted_endpoints,0
 reasm_bank,exceptions,2
-reasm_bank,hold_slack_ns,-0.084886
+reasm_bank,hold_slack_ns,-0.083141
 reasm_bank,period_ns,1
-reasm_bank,power_mw,51.3285
-reasm_bank,setup_slack_ns,-0.195894
+reasm_bank,power_mw,51.3268
+reasm_bank,setup_slack_ns,-0.197327
 reasm_bank,synth_cells,84411
 reasm_bank,timed_endpoints,55868
-reasm_bank,wire_length_um,789614
+reasm_bank,wire_length_um,789610
 reasm_release,bench_accepted_beats_per_cycle,0.819
 reasm_release,bench_cycles,28915
 reasm_release,bench_idle_latency_cycles,17
