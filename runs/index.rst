@@ -73,6 +73,11 @@ top-r4        top      c710dc7            route    n/a     n/a      n/a      n/a
 top-r5        top      c710dc7            CTS      -112.5  -1.9     -106.3   n/a       n/a     n/a     n/a       n/a    n/a    top-r4 placement, HB4xp67 for hold, 2,269 hold buffers
 top-r5        top      c710dc7            GRT      n/a     n/a      n/a      20,613    n/a     n/a     n/a       n/a    n/a    overflow accepted, the spine's west end
 top-r5        top      c710dc7            route    -485.6  n/a      n/a      n/a       7,469   34,527  n/a       n/a    12.9%  five router iterations, sign-off recorded without LVS
+bank-r4e      bank     c710dc7            route    -197.3  n/a      -54.0    0         0       98,391  n/a       n/a    8.2%   clock-wire ECO on bank-r4: routing, DRC, LVS pass
+release-r6    release  c710dc7            place    +1.4    n/a      n/a      n/a       n/a     53,436  9,978     59.4%  n/a    state RAMs in the east corners
+release-r6    release  c710dc7            CTS      -113.8  -12.0    -85.7    n/a       n/a     n/a     n/a       n/a    n/a    2,380 hold buffers
+release-r6    release  c710dc7            GRT      n/a     n/a      n/a      0         n/a     n/a     n/a       n/a    n/a    the bank's reserves (release-r5's: 10,020)
+top-r5e       top      c710dc7            route    -485.6  n/a      -124.6   n/a       7,469   34,527  n/a       n/a    12.9%  top-r5 on bank-r4e, whole sign-off run with LVS
 ============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
@@ -97,4 +102,8 @@ the router's own iteration limits; the release's M5 straps stand 1.65 um in from
 partitions' routed views and leaves the release's east and north inputs out of hold repair;
 it was routed with two router iterations and finished, but not signed off. top-r5 repeats
 top-r4's tree step with a delay cell for hold repair and routes with five iterations; its
-sign-off run leaves out LVS, which outgrows the machine (see its record).
+sign-off run leaves out LVS, which outgrows the machine (see its record). bank-r4e is bank-r4 after a scripted ECO that
+reroutes its clock trunk nets at the minimum width on M5; its hold column is sign-off's fast
+corner. release-r6 moves the state RAMs into the east corners and routes with the bank's
+global-route reserves. top-r5e is top-r5's layout merged on bank-r4e's GDS, with the first
+whole sign-off run of the top, LVS included.

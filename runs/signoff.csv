@@ -39,7 +39,7 @@ reasm_top,excepted_endpoints,0
 reasm_top,exceptions,2
 reasm_top,hold_slack_ns,-0.124644
 reasm_top,period_ns,1
-reasm_top,power_mw,18.4205
+reasm_top,power_mw,223.727
 reasm_top,setup_slack_ns,-0.485635
 reasm_top,synth_cells,9521
 reasm_top,timed_endpoints,28266

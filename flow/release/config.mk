@@ -30,8 +30,7 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export PRE_GLOBAL_ROUTE_TCL = flow/release/pre_global_route.tcl
 
 # DETAILED ROUTE
-# Two iterations left 30,346 violations (release-r4). Eight: the bank went from 6,397 after two
-# to 59 after eight (bank-r3). A quarter of the release's lie on its west edge, where the pins'
-# M4 tracks meet the via stacks of the edge straps, which more iterations can't clear.
-export DETAILED_ROUTE_END_ITERATION = 7
+# As the bank: the router's own limit. release-r5's eight iterations ended at 14,693 on a
+# global route that had hidden its overflow (flow/release/pre_global_route.tcl).
+export DETAILED_ROUTE_END_ITERATION = 19
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose

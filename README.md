@@ -18,11 +18,14 @@ table is doc/design_review.rst and the run records are in runs/.
 Status
 ------
 
-Figures below come from bank-r4 and release-r5, clean builds of main at commit 9263431 on
-the frozen RTL, routed with the router's own iteration limits (20 for the bank, 8 for the
-release), and from top-r5 for the routed top, built on their routed views with the flow of
-commit 1e5d8a2 (five router iterations). Sign-off runs name their commit. A figure that
-comes from another run names it. The design is **not signed off**.
+Figures below come from bank-r4e (bank-r4, a clean build of main at commit 9263431, after
+the clock-wire ECO stage of commit 77e19cc), release-r5 (a clean build at 9263431, eight
+router iterations) and top-r5e (top-r5's routed top, built on the partitions' routed views
+with the flow of commit 1e5d8a2 and five router iterations, merged on bank-r4e's GDS), all
+on the frozen RTL. Sign-off runs name their commit. A figure that comes from another run
+names it. The design is **not signed off**. The release's flow changed after release-r5
+(state RAMs in the east corners, global route with the bank's reserves, the router's own
+iteration limit); release-r6 on that flow was still routing at this commit (see Open).
 
 RTL freeze: the RTL of commit c710dc7 is frozen. From here on, every RTL change needs a
 reason from a report, a review row or a failing test. No RTL has changed since.
@@ -45,16 +48,18 @@ Closed:
   the clock gate of a counter that then adds zero. The bank's two control survivors make
   the reader wait for a link cycle it does not use, and guard a stored range of 513 cells,
   which the pool of 512 can't hold.
-- Every level is routed to GDS (bank-r4, release-r5, top-r5). Both partitions have whole
-  `signoff run --record` runs in runs/signoff.csv, both SIGNOFF OPEN with 21 checks passed
-  and every miss on the pending list (bank-r4 on commit e086beb, release-r5 on c469f5e).
-  rtl, equiv, gatesim, bench, coverage, mutants, power and IR drop pass in both. The top
-  has a `--record` run of every check but LVS (top-r5 on commit 18ee520, see Open):
-  SIGNOFF PARTIAL with 21 passed, among them rtl, equiv, gatesim, bench, coverage, mutants,
-  grid, macros and power, and every miss on the pending list.
-- The bank's layout: LVS clean, and the router ends at 43 violations after 20 iterations
-  (bank-r4, as bank-r3). Sign-off's routing and DRC checks find only markers on M5 clock
-  wires at double width (25 and 9), most where the clock port's wire leaves the south edge.
+- Every level is routed to GDS and has a whole `signoff run --record` run, every check
+  included, in runs/signoff.csv, each SIGNOFF OPEN with every miss on the pending list:
+  bank-r4e (commit 18c3be0, 23 passed), release-r5 (commit c469f5e, 21 passed) and the top,
+  top-r5e (commit 5c8ffe0, 21 passed, LVS included). rtl, equiv, gatesim, bench, coverage,
+  mutants and power pass at every level. The top's run needed a swap file on the 47 GB
+  machine: it peaked at 43.8 GB with 6 GB swapped out in its LVS step.
+- The bank's layout (bank-r4e): the router ends at 0 violations, and sign-off's routing,
+  DRC and LVS checks pass. bank-r4's last markers were on M5 clock wires at double width,
+  which the kit's deck does not allow where they meet a via stack or the clock pin; the
+  clock trunk rule now keeps double spacing on M5 at the minimum width (double width and
+  spacing on M6), and a scripted ECO stage (`bank-clock-eco`) rerouted the routed bank's
+  trunk nets under it.
 - The top's grid and macros: the top's M6 straps stand at the partitions' M6 supply heights
   and each of the release's 57 VDD and 57 VSS M6 pins is joined to the channel strap beside
   it, and sign-off's grid check passes on the routed top, as does its macro check now that
@@ -67,17 +72,18 @@ Closed:
 
 Open:
 
-- The top's LVS, and so its whole sign-off run. Sign-off's LVS traces the GDS's metal to
-  every pin, the partitions' GDS included, in its own process. On top-r4's routed layout an
-  LVS-only run, alone on the machine of 47 GB, grew to 49.0 GB in 48 minutes and the
-  kernel's out-of-memory killer stopped it (top-r2's runs: 47.9 GB and 44.8 GB). A whole
-  run stops with it, so the top's record (top-r5) names every other check with `--only`;
-  the LVS row in signoff/pending is a limit of the sign-off command on this machine, and
-  the router's report (7,469 markers, 5,547 shorts) and sign-off's routing check stand in.
-- Detailed route. The bank's router ends at 43 violations after 20 iterations (bank-r4). The
-  release's ends at 14,693 after eight (release-r5), almost all in one band across its
-  middle, y 100 to 200 um beside the RAM column, where global route saw no overflow; LVS
-  finds 304 shorts there. The top's ends at 7,469 after five (top-r5; top-r2 100,687 after
+- LVS at the top: 51 shorts, VDD to VSS among them, and no open (top-r5e); they come from
+  the router's unfinished shorts. The partitions are traced to their pins and not checked
+  inside; the bank's own run passes LVS and DRC on the same GDS, the release's has 304
+  shorts (release-r5).
+- Detailed route. The bank's router ends at 0 violations (bank-r4e). The release's ends at
+  14,693 after eight (release-r5), almost all in one band across its middle, y 100 to
+  200 um beside the RAM column, where global route saw no overflow; LVS finds 304 shorts
+  there. Global route with the bank's reserves showed why: 10,020 overflowed tiles in that
+  band, all vertical, where the RAM column took a quarter of the width from the crossbar's
+  wiring. With the RAMs moved into the east corners the same global route has none
+  (release-r6, runs/release-r6.rst); release-r6's detailed route was still running at this
+  commit. The top's ends at 7,469 after five (top-r5; top-r2 100,687 after
   two), 6,372 of them over the west ends of banks 0 and 2, mostly M6 shorts, and none over
   the release; sign-off's routing check counts 9,333 markers.
 - Global route at the top: 20,613 overflowed edges (top-r5; top-r3 55,097). None lies over
@@ -86,16 +92,20 @@ Open:
   the tree (-108.3 ps after the tree step). The overflow now lies at the spine's west end,
   which holds the ingress's stage register and its control: the nets that do not fit there
   cross the west ends of banks 0 and 2, where the partitions leave no capacity below M7.
-- Clock trees. Inside a partition insertion reaches 437.6 ps (bank-r4) and 417.9 ps
-  (release-r5) against 320, with 126.8 and 131.6 ps of skew. At the top the tree is
+- Clock trees. Inside a partition insertion reaches 430.1 ps (bank-r4e) and 417.9 ps
+  (release-r5) against 320, with 124.6 and 131.6 ps of skew. At the top the tree is
   balanced to the partitions' insertion with delay buffers: the partitions' clock pins come
   at 498 to 600 ps and the top's flops at about 1,030 ps at the slow corner (top-r4's
   tree, which top-r5 repeats), so flat insertion reaches 1,288.6 ps and flat skew 524.1 ps against 590 and
-  100 (top-r5 flat).
+  100 (top-r5e flat).
+- Clock wires: the plan's double width and spacing stand only on the partitions' trunk
+  nets, and on M5 only the spacing is doubled (the kit's deck forbids the double-width M5
+  stubs where a wide wire meets a via stack or the clock pin, bank-r4); the top's clock nets
+  carry no rule.
 - Timing. Flat, the slow corner misses setup by 485.6 ps (the top's reset register into
   reset_top, over a routed reset wire of 96.8 fF that the router took round the west end's
-  congestion) and hold by 169.9 ps; the fast corner misses hold by 158.0 ps (top-r5).
-  Inside the partitions: bank setup -195.9 ps and hold -84.9 ps (bank-r4), release setup
+  congestion) and hold by 173.1 ps; the fast corner misses hold by 160.6 ps (top-r5e flat,
+  on bank-r4e). Inside the partitions: bank setup -197.3 ps and hold -83.1 ps (bank-r4e), release setup
   -375.1 ps and hold -123.7 ps (release-r5; setup -126.1 ps in release-r4). The release's
   worst path goes from input 3's punt buffer near its south end to the punt arbiter at its
   north end and back within one cycle, over two long wires (0.26 and 0.34 ns).
@@ -126,20 +136,20 @@ Targets and results
 | coverage, lines and branches | 90% each | top 99.7% and 98.9%; bank 99.6% and 98.5%; release 100% and 100% | a4e7392; bank-r2 on da0331e; release-r4 | met |
 | mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; bank 30 of 30 and 18 of 20; release 28 of 30 and 20 of 20 | a4e7392 | met |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -36.1 ps, release -28.9 ps, top -0.3 ps | bank-r4, release-r5, top-r4 (top-r5's placement) | met |
-| setup at sign-off, slow corner | WNS 0 | bank -195.9 ps (outputs -131.6 ps); release -375.1 ps (outputs -83.1 ps); top -485.6 ps on the views; flat -485.6 ps | bank-r4, release-r5, top-r5 | open |
-| hold at sign-off | 0 | bank -84.9 ps slow, -55.9 ps fast; release -123.7 ps slow, -90.1 ps fast; top -54.4 ps slow, -124.6 ps fast on the views; flat -169.9 ps slow, -158.0 ps fast | bank-r4, release-r5, top-r5 | open |
-| clock insertion, pin to every flop and SRAM | at most 320 ps inside a partition, 590 ps flat | bank 310.8 to 437.6 ps, release 286.3 to 417.9 ps; flat 1,288.6 ps | bank-r4, release-r5, top-r5 flat | open |
-| clock skew | at most 100 ps | bank 126.8 ps, release 131.6 ps; flat 524.1 ps | bank-r4, release-r5, top-r5 flat | open |
-| SLVT share | at most 32% per level | bank 8.2%, release 20.4%, top 12.9% (routed) | bank-r4, release-r5, top-r5 | met |
+| setup at sign-off, slow corner | WNS 0 | bank -197.3 ps (outputs -128.9 ps); release -375.1 ps (outputs -83.1 ps); top -485.6 ps on the views; flat -485.6 ps | bank-r4e, release-r5, top-r5e | open |
+| hold at sign-off | 0 | bank -83.1 ps slow, -54.0 ps fast; release -123.7 ps slow, -90.1 ps fast; top -54.4 ps slow, -124.6 ps fast on the views; flat -173.1 ps slow, -160.6 ps fast | bank-r4e, release-r5, top-r5e | open |
+| clock insertion, pin to every flop and SRAM | at most 320 ps inside a partition, 590 ps flat | bank 305.5 to 430.1 ps, release 286.3 to 417.9 ps; flat 1,288.6 ps | bank-r4e, release-r5, top-r5e flat | open |
+| clock skew | at most 100 ps | bank 124.6 ps, release 131.6 ps; flat 524.1 ps | bank-r4e, release-r5, top-r5e flat | open |
+| SLVT share | at most 32% per level | bank 8.2%, release 20.4%, top 12.9% (routed) | bank-r4 (netlist as bank-r4e), release-r5, top-r5 | met |
 | hold buffers | under 10% of cell area | bank 1.6%, release 1.9%, top 4.6% (routed) | bank-r4, release-r5, top-r5 | met |
 | utilization | bank 52%, release 54% | 57.3% and 59.4% placed (52% and 54% at the floorplan) | bank-r4, release-r5 | open |
 | outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r5 | met |
 | channels | at most 12 um | 1.056 to 11.736 um | top-r5 routed | met |
-| global route | no overflow | bank 0, release 0, top 20,613 | bank-r4, release-r5, top-r5 | open for the top |
-| detailed route | no violation | bank 43 after 20 iterations, release 14,693 after eight, top 7,469 after five | bank-r4, release-r5, top-r5 | open |
-| LVS | clean | bank clean; release 304 shorts (from the router's shorts); top not reported: the sign-off command's LVS outgrows the 47 GB machine (49.0 GB, top-r4) | bank-r4, release-r5, top-r4 | open |
-| static IR drop, SRAM power | 3% per rail (1.5% at the top); 2.0, 1.4, 0.9 mW | bank and release within their limits; top VSS 1.54% against 1.5%, VDD within | bank-r4, release-r5, top-r5 | open |
-| cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 76,322 at sign-off (buffers and ties aside), 84,419 synthesized | bank-r4 | open |
+| global route | no overflow | bank 0; release 0 with its own reserves, 10,020 with the bank's (release-r5), 0 with the bank's and the RAMs in the corners (release-r6); top 20,613 | bank-r4, release-r5, release-r6, top-r5 | open for the top |
+| detailed route | no violation | bank 0 (bank-r4e; 43 after 20 iterations in bank-r4), release 14,693 after eight, top 7,469 after five | bank-r4e, release-r5, top-r5 | open |
+| LVS | clean | bank clean; release 304 shorts (from the router's shorts); top 51 shorts, no open, partitions traced to their pins (run with a swap file, 43.8 GB peak) | bank-r4e, release-r5, top-r5e | open |
+| static IR drop, SRAM power | 3% per rail (1.5% at the top); 2.0, 1.4, 0.9 mW | bank and release within their limits; top VSS 1.70% against 1.5% with each bank at its own run's 51.33 mW (top-r5's 1.54% counted no partition power), VDD within | bank-r4e, release-r5, top-r5e | open |
+| cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 76,322 at sign-off (buffers and ties aside), 84,419 synthesized | bank-r4e | open |
 | scan | four chains per partition, 24 in all | every routed level flushes on all its chains, the top's 24 through the routed partitions | bank-r4, release-r5, top-r5 | met |
 | reset | no control output unknown after reset | Icarus four-state check passes | d002bee | met |
 
@@ -164,10 +174,10 @@ Other targets:
 | `make sim` | the twelve bench runs in Verilator, one verdict line each |
 | `make model` | the two Murphi models (outside CI, about 7 minutes at 4 threads; needs the Debian package `rumur`) |
 | `make -f flow/partitions.mk bank-place` | bank synthesis, floorplan and placement (likewise `release-place`) |
-| `make -f flow/partitions.mk bank-cts bank-grt bank-route bank-final bank-supply-eco` | the bank's later steps one at a time (likewise for the release) |
+| `make -f flow/partitions.mk bank-cts bank-grt bank-route bank-final bank-supply-eco bank-clock-eco` | the bank's later steps one at a time (likewise for the release, which has no clock-wire ECO) |
 | `make -f flow/top.mk bank-abstract release-abstract top-place` | partition views and the top through placement, then `top-cts`, `top-grt`, `top-route`, `top-final` and `top-supply-eco` |
 | `make reset-xcheck`, `make scan-flush`, `make vt-mix`, `make hold-buffers`, `make clock-tree` | the project's own checks of what the sign-off command does not measure |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the project's own checks, flat timing included; on a machine of 47 GB the top's whole run is stopped in its LVS (see Open) |
+| `make signoff` | every level from a clean checkout to GDS (the bank's clock-wire ECO included), the sign-off command on each level and the project's own checks, flat timing included; the top's run peaks at about 44 GB, so a machine of 47 GB needs swap for it |
 | `make flat-timing` | the top's and both partitions' final netlists and extractions read flat in sta, both modes at both corners, with insertion and skew |
 
 Tools
