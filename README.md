@@ -163,9 +163,9 @@ make ci THREADS=8
 It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
 the top, the bank through global placement with its constraint, macro and supply checks,
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
-installing what it needs. From a clean clone of 18ee520 it passed in 15 minutes: bench,
-coverage and mutants PASS, every early run PARTIAL, the floorplan check 16 of 16. The
-commits after it change only the README, runs/ and signoff/pending.
+installing what it needs. From a clean clone of bca1f57, with an empty HOME, it passed in
+11 minutes: bench, coverage and mutants PASS, every early run PARTIAL, the floorplan check
+16 of 16. The commits after it change only the README, runs/ and signoff/pending.
 
 Other targets:
 
