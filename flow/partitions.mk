@@ -103,6 +103,8 @@ bank-supply-eco:
 	  openroad -no_splash -exit flow/common/supply_eco.tcl
 	$(BANK_ORFS) do-gds
 
+# Kept for the record of bank-r4e, whose database was built before flow/common/post_cts.tcl set
+# the minimum width; a build from this flow needs no such ECO, and make signoff runs none.
 # The clock trunk nets broke the deck's M5 rules at double width (bank-r4): the rule's M5 width
 # goes to the minimum, as flow/common/post_cts.tcl now sets it, and every trunk net is routed
 # again (flow/common/clock_wire_eco.tcl). The GDS is streamed again from the edited database,

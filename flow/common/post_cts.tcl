@@ -143,15 +143,17 @@ check_placement -verbose
 
 # CLOCK NETS
 # The tree's own nets, those that drive only clock buffers, are routed at double spacing on M5
-# and M6 and at double width on M6. On M5 they keep the minimum width: the kit's deck allows no
-# bend on M5 and no M5 shape of an even multiple of its minimum width lying across, and where a
-# double-width M5 stub joined two stacked vias, or the clk port's minimum-width pin, the shapes
-# broke both (bank-r4: 9 markers on three nets, and the router's own 'Rect Only' markers on the
-# same stubs when they were routed again). Leaf nets keep the default rule. They are hundreds of short nets that
+# and M6, at the minimum width. The kit's deck allows no M5 or M6 shape whose width across is
+# an even multiple of the layer's minimum (rules M5.W.3 and M6.W.3), and the technology's width
+# tables allow nothing between the minimum and five times it. Double-width M5 stubs broke those
+# rules where they joined two stacked vias or the clk port's minimum-width pin (bank-r4: 9
+# markers on three nets, and the router's own 'Rect Only' markers on the same stubs when they
+# were routed again), and a double-width M6 trunk wire broke M6.W.3 (release-r6: 2 markers on
+# clknet_3_6_0_clk). Leaf nets keep the default rule. They are hundreds of short nets that
 # each took three M5 tracks, and over the RAM column, where M3 is blocked, the router had to
 # take the rule off them again to reduce congestion. The rule goes on after repair, which can
 # stop on nets that carry one (ODB-0445).
-create_ndr -name clock_double -spacing {M5:M6 *2} -width {M6 *2}
+create_ndr -name clock_double -spacing {M5:M6 *2}
 set rule [$block findNonDefaultRule clock_double]
 if {$rule eq "NULL"} {
   set rule [[ord::get_db_tech] findNonDefaultRule clock_double]

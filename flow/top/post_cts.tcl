@@ -47,9 +47,12 @@ detailed_placement -max_displacement $::env(REASM_MAX_DISPLACEMENT)
 check_placement -verbose
 
 # CLOCK NETS
-# Double width and spacing from M5 to M7. The rule goes on after repair, which can stop on
-# nets that carry one (ODB-0445).
-create_ndr -name clock_double -spacing {M5:M7 *2} -width {M5:M7 *2}
+# Double spacing from M5 to M7, at the minimum width: the kit's deck allows no M5 to M7 shape
+# whose width across is an even multiple of the layer's minimum (rules M5.W.3 to M7.W.3), and
+# the technology's width tables allow nothing between the minimum and five times it (as in
+# flow/common/post_cts.tcl). The rule goes on after repair, which can stop on nets that carry
+# one (ODB-0445).
+create_ndr -name clock_double -spacing {M5:M7 *2}
 assign_ndr -ndr clock_double -all_clocks
 
 # SUPPLY
