@@ -77,6 +77,7 @@ bank-r4e      bank     c710dc7            route    -197.3  n/a      -54.0    0  
 release-r6    release  c710dc7            place    +1.4    n/a      n/a      n/a       n/a     53,436  9,978     59.4%  n/a    state RAMs in the east corners
 release-r6    release  c710dc7            CTS      -113.8  -12.0    -85.7    n/a       n/a     n/a     n/a       n/a    n/a    2,380 hold buffers
 release-r6    release  c710dc7            GRT      n/a     n/a      n/a      0         n/a     n/a     n/a       n/a    n/a    the bank's reserves (release-r5's: 10,020)
+release-r6    release  c710dc7            route    -135.9  -38.9    n/a      n/a       0       n/a     n/a       n/a    n/a    14 router iterations, LVS clean, M6.W.3: 2 markers
 top-r5e       top      c710dc7            route    -485.6  n/a      -124.6   n/a       7,469   34,527  n/a       n/a    12.9%  top-r5 on bank-r4e, whole sign-off run with LVS
 ============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
 

@@ -71,5 +71,35 @@ overflowed as release-r5's did (10,023 tiles at extra iteration 20).
 Detailed route
 --------------
 
-Started at 6 threads with up to 19 iterations; see the closing lines below for where it
-stood when this record was written.
+At 6 threads the router ended with no violation after 14 iterations, in 67 minutes and at
+most 12.1 GB::
+
+    iteration   0      1      2      3     4    5    6    7   8   9   10  11  12  13
+    violations  44698  12320  11694  1518  389  190  108  91  38  31  25  24  24  0
+
+The finish report gave setup WNS -135.9 ps and TNS -38.9 ns at the slow corner (release-r5:
+-375.1 ps, -77.1 ns). The supply ECO trimmed 10 strap ends and connected 268 do-not-touch
+cells, and the views were written one corner a session; the LEF differs from release-r5's
+only by small obstructions at the east edge (x 64.35 um).
+
+Layout checks
+-------------
+
+``signoff run signoff/reasm_release.toml --only lvs,drc,routing`` on that database, in a
+folder of its own, not recorded: **lvs** and **routing** passed (release-r5: 304 LVS
+shorts), and **drc** failed on one rule, M6.W.3, with 2 markers at (13.72, 180.75) and
+(13.08, 180.75) um on the trunk net ``clknet_3_6_0_clk``: its double-width M6 wire, 64 nm
+across, is an even multiple of the layer's minimum width, which the deck forbids. The
+bank's trunk rule has the same double width on M6, and its sign-off DRC passed only
+because none of its sampled windows held such a wire. The trunk rule now keeps the
+minimum width on M6 too (``flow/common/post_cts.tcl``), and the top's rule on M5 to M7
+(``flow/top/post_cts.tcl``).
+
+No sign-off record
+------------------
+
+The machine that held this run's database was replaced before its timing checks and its
+recorded sign-off run, and the database went with it; the own checks that had started on it
+left no result in the repository. The figures above come from the flow's logs and reports
+as read during the run. The next release run (release-r7) is built from a clean checkout
+with the minimum-width M6 rule.

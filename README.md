@@ -98,10 +98,12 @@ Open:
   at 498 to 600 ps and the top's flops at about 1,030 ps at the slow corner (top-r4's
   tree, which top-r5 repeats), so flat insertion reaches 1,288.6 ps and flat skew 524.1 ps against 590 and
   100 (top-r5e flat).
-- Clock wires: the plan's double width and spacing stand only on the partitions' trunk
-  nets, and on M5 only the spacing is doubled (the kit's deck forbids the double-width M5
-  stubs where a wide wire meets a via stack or the clock pin, bank-r4); the top's clock nets
-  carry no rule.
+- Clock wires: the plan's double width can't be drawn in the kit. Its deck forbids any M5
+  to M7 shape whose width across is an even multiple of the layer's minimum (M5.W.3 to
+  M7.W.3), and the width tables allow nothing between one and five times the minimum; the
+  double-width wires broke those rules on M5 (bank-r4) and M6 (release-r6). The trunk rule
+  now keeps the minimum width with double spacing, on M5 and M6 in the partitions' trunk
+  nets and on M5 to M7 on the top's clock nets (flow of commit e6e8780).
 - Timing. Flat, the slow corner misses setup by 485.6 ps (the top's reset register into
   reset_top, over a routed reset wire of 96.8 fF that the router took round the west end's
   congestion) and hold by 173.1 ps; the fast corner misses hold by 160.6 ps (top-r5e flat,
