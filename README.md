@@ -102,8 +102,10 @@ Open:
   to M7 shape whose width across is an even multiple of the layer's minimum (M5.W.3 to
   M7.W.3), and the width tables allow nothing between one and five times the minimum; the
   double-width wires broke those rules on M5 (bank-r4) and M6 (release-r6). The trunk rule
-  now keeps the minimum width with double spacing, on M5 and M6 in the partitions' trunk
-  nets and on M5 to M7 on the top's clock nets (flow of commit e6e8780).
+  now keeps the minimum width with double spacing on M5 and M6 in the partitions' trunk
+  nets (flow of commit e6e8780). The top's clock nets carry no rule at all: the top's
+  `assign_ndr -all_clocks` (flow/top/post_cts.tcl) gives it to none of them (no net
+  carries it in top-r6's DEF), so the top's double spacing is not built.
 - Timing. Flat, the slow corner misses setup by 485.6 ps (the top's reset register into
   reset_top, over a routed reset wire of 96.8 fF that the router took round the west end's
   congestion) and hold by 173.1 ps; the fast corner misses hold by 160.6 ps (top-r5e flat,
