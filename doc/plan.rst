@@ -813,8 +813,13 @@ holds the logic that serves its pair.
 
 The release's ``ob`` inputs for banks 0 and 1 are at the top of its west edge and those for
 banks 2 and 3 at the bottom. ``rc_*`` and ``clk`` are at spine height, the scanner and
-return pins on the east edge and the punt pins on the north edge. Its four state RAMs are
-stacked in one column.
+return pins on the east edge and the punt pins on the north edge. Its four state RAMs stand
+in one column against the east edge, in two abutting pairs, one at each end, with their pins
+facing west: banks 0 and 1 in the north-east corner, banks 2 and 3 in the south-east. Down
+the middle, the column took 17 of the 64 um of width over 172 um of the height, where the
+bank inputs' run heads meet the crossbar and the punt heads pass north; global route with
+the bank's reserves then overflowed 10,020 tiles in that band, and none with the RAMs in the
+corners (runs release-r5 and release-r6).
 
 Routing tracks
 ~~~~~~~~~~~~~~

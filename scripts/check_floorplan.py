@@ -327,9 +327,19 @@ def check_bank_macros(block, macros):
 
 def check_release_macros(block, macros):
     rams = [inst for inst in macros if inst.getMaster().getName() == "fakeram_256x64"]
-    rule("release state RAMs", len(rams) == 4 and all(inst.getOrient() == "MY" for inst in rams)
-         and len({inst.getBBox().xMin() for inst in rams}) == 1,
-         f"{len(rams)} 256x64 macros, {[inst.getOrient() for inst in rams]}, one column with pins east")
+    # One column against the east edge, in two pairs at its ends, pins facing west (doc/plan.rst,
+    # Floorplan): each pair abuts, and the pairs lie in the north and south halves.
+    core = block.getCoreArea()
+    rams.sort(key=lambda inst: inst.getBBox().yMin())
+    boxes = [inst.getBBox() for inst in rams]
+    pairs = len(boxes) == 4 and boxes[1].yMin() - boxes[0].yMax() < boxes[0].getDY() \
+        and boxes[3].yMin() - boxes[2].yMax() < boxes[2].getDY() \
+        and boxes[1].yMax() < (core.yMin() + core.yMax()) // 2 < boxes[2].yMin()
+    east = all(core.xMax() - box.xMax() < 2 * block.getDbUnitsPerMicron() // 10 for box in boxes)
+    rule("release state RAMs", len(rams) == 4 and all(inst.getOrient() == "R0" for inst in rams)
+         and len({box.xMin() for box in boxes}) == 1 and east and pairs,
+         f"{len(rams)} 256x64 macros, {[inst.getOrient() for inst in rams]}, one column against the "
+         f"east edge: {east}, a pair at each end: {pairs}")
 
 
 def check_partition(block, name, label, path):
