@@ -79,6 +79,10 @@ release-r6    release  c710dc7            CTS      -113.8  -12.0    -85.7    n/a
 release-r6    release  c710dc7            GRT      n/a     n/a      n/a      0         n/a     n/a     n/a       n/a    n/a    the bank's reserves (release-r5's: 10,020)
 release-r6    release  c710dc7            route    -135.9  -38.9    n/a      n/a       0       n/a     n/a       n/a    n/a    14 router iterations, LVS clean, M6.W.3: 2 markers
 top-r5e       top      c710dc7            route    -485.6  n/a      -124.6   n/a       7,469   34,527  n/a       n/a    12.9%  top-r5 on bank-r4e, whole sign-off run with LVS
+bank-r5       bank     c710dc7            place    -36.1   -5.7     -7.6     n/a       n/a     93,787  12,653    57.3%  n/a    clean build of e6e8780 on a new machine, as bank-r4
+bank-r5       bank     c710dc7            route    -208.5  -112.4   -52.7    0         16      98,391  n/a       n/a    8.2%   18 router iterations; routing, DRC, LVS pass, no ECO
+release-r7    release  c710dc7            place    +1.4    0        -7.8     n/a       n/a     53,436  9,978     59.4%  n/a    clean build of e6e8780, as release-r6
+release-r7    release  c710dc7            route    -135.9  -38.9    -65.7    0         0       57,769  n/a       n/a    20.2%  as release-r6; routing, DRC, LVS pass
 ============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
@@ -107,4 +111,8 @@ sign-off run leaves out LVS, which outgrows the machine (see its record). bank-r
 reroutes its clock trunk nets at the minimum width on M5; its hold column is sign-off's fast
 corner. release-r6 moves the state RAMs into the east corners and routes with the bank's
 global-route reserves. top-r5e is top-r5's layout merged on bank-r4e's GDS, with the first
-whole sign-off run of the top, LVS included.
+whole sign-off run of the top, LVS included. bank-r5 and release-r7 are clean builds of commit e6e8780 on a new
+machine, with the clock trunk rule at the minimum width on M6; both pass routing, DRC and
+LVS in their recorded sign-off runs. top-r6 was built on their clock-tree views while they
+routed, failed sign-off's macro check on the views' changed obstructions, and was set aside
+unrecorded (see its record).
