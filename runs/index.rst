@@ -83,6 +83,9 @@ bank-r5       bank     c710dc7            place    -36.1   -5.7     -7.6     n/a
 bank-r5       bank     c710dc7            route    -208.5  -112.4   -52.7    0         16      98,391  n/a       n/a    8.2%   18 router iterations; routing, DRC, LVS pass, no ECO
 release-r7    release  c710dc7            place    +1.4    0        -7.8     n/a       n/a     53,436  9,978     59.4%  n/a    clean build of e6e8780, as release-r6
 release-r7    release  c710dc7            route    -135.9  -38.9    -65.7    0         0       57,769  n/a       n/a    20.2%  as release-r6; routing, DRC, LVS pass
+top-r7        top      c710dc7            place    -0.4    -0.0004  n/a      n/a       n/a     n/a     n/a       n/a    n/a    routed views of bank-r5 and release-r7
+top-r7        top      c710dc7            GRT      n/a     n/a      n/a      20,184    n/a     n/a     n/a       n/a    n/a    overflow accepted, 16,884 on M6
+top-r7        top      c710dc7            route    -338.6  n/a      -122.5   n/a       6,899   35,275  n/a       n/a    12.8%  five router iterations, LVS 68 shorts
 ============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
@@ -115,4 +118,5 @@ whole sign-off run of the top, LVS included. bank-r5 and release-r7 are clean bu
 machine, with the clock trunk rule at the minimum width on M6; both pass routing, DRC and
 LVS in their recorded sign-off runs. top-r6 was built on their clock-tree views while they
 routed, failed sign-off's macro check on the views' changed obstructions, and was set aside
-unrecorded (see its record).
+unrecorded (see its record). top-r7 is the top built, as make signoff builds it, on the
+routed views of bank-r5 and release-r7, with its whole sign-off run.
