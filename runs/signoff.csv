@@ -32,15 +32,15 @@ reasm_release,wire_length_um,722007
 reasm_top,bench_accepted_beats_per_cycle,0.819
 reasm_top,bench_cycles,28915
 reasm_top,bench_idle_latency_cycles,17
-reasm_top,cell_area_um2,4915.49
+reasm_top,cell_area_um2,4987.76
 reasm_top,core_area_um2,169206
 reasm_top,die_area_um2,170035
 reasm_top,excepted_endpoints,0
 reasm_top,exceptions,2
-reasm_top,hold_slack_ns,-0.124644
+reasm_top,hold_slack_ns,-0.122449
 reasm_top,period_ns,1
-reasm_top,power_mw,223.727
-reasm_top,setup_slack_ns,-0.485635
+reasm_top,power_mw,255.284
+reasm_top,setup_slack_ns,-0.338644
 reasm_top,synth_cells,9521
 reasm_top,timed_endpoints,28266
-reasm_top,wire_length_um,733788
+reasm_top,wire_length_um,733176

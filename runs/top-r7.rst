@@ -62,17 +62,23 @@ Sign-off
 
 ``signoff run signoff/reasm_top.toml --record -j 6`` on commit a23b696 (the top's pending
 rows brought to this run's figures from a first run of its routing, timing, supply and
-macro checks, not recorded). At the time of this record's commit it had reported every
-check but drc and levels, each passed or open on the pending list:
+macro checks, not recorded) ended **SIGNOFF OPEN** after 83 minutes: 21 passed; open:
+routing, ir, drc, lvs, slack, clocks, electrical, levels. Figures in ``runs/signoff.csv``.
+LVS reported after 34 minutes and DRC after 81 (348 windows).
 
 =============  ===========================================================================
 check          result
 =============  ===========================================================================
 passed         lock, placement, size, grid, structure, design, crossings, parasitics,
                corners, bench, exceptions, equiv, constrained, sdc, macros, gatesim,
-               power, coverage, rtl, mutants
+               power (255.3 mW, each partition at its own run's figure), coverage, rtl,
+               mutants, goals
 lvs            68 shorts, VDD to VSS among them, and no open (top-r5e: 51); the partitions
                traced to their pins
+drc            12 rules, 553 markers in the deck's 348 sampled windows, all in the top's
+               own wiring: M6 may not bend (409), M4 spacing (48), M7 spacing (32), M4
+               bends (12), M7 bends (11), V4 spacing (11), then M5 and M6 spacing and V5
+               spacing (top-r5e: 18 rules, 913)
 routing        8,678 markers: 6,442 shorts on M6, 647 V6 cut spacing, 397 shorts on M7
 slack          setup -338.6 ps at the slow corner (``reset_common`` into ``reset_top``, 425
                of 12,952 endpoints); hold -122.5 ps at the fast corner (``rst_n`` into
@@ -82,4 +88,5 @@ clocks         port-register skew 219.5 ps at the slow corner (224 of 331 over 5
 electrical     slew over 120 ps on 847 pins at the slow corner (``reset_top``'s D worst,
                1.01 ns), and 1,309 ports meet logic with no buffer
 ir             VSS drop 1.69% against 1.5% in the west column's spine; VDD passes
+levels         the partitions' own runs (bank-r5, release-r7) say OPEN, not PASS
 =============  ===========================================================================

@@ -47,10 +47,8 @@ Closed:
   which the pool of 512 can't hold.
 - Every level is routed to GDS and has a whole `signoff run --record` run, every check
   included, in runs/signoff.csv, with every miss on the pending list: bank-r5 SIGNOFF OPEN
-  (23 passed), release-r7 SIGNOFF OPEN (24 passed) and top-r7, whose recorded run was
-  still in its DRC step at this commit, with every check before it passed or on the
-  pending list. rtl, equiv, gatesim, bench, coverage, mutants and power pass at every
-  level. The top's run needs a
+  (23 passed), release-r7 SIGNOFF OPEN (24 passed) and top-r7 SIGNOFF OPEN (21 passed).
+  rtl, equiv, gatesim, bench, coverage, mutants and power pass at every level. The top's run needs a
   swap file on a 47 GB machine (top-r5e peaked at 43.8 GB in its LVS step).
 - Both partitions' layouts are clean: the router ends at 16 violations in the bank, which
   the supply ECO's strap-end trim clears, and at none in the release, and sign-off's
@@ -76,8 +74,10 @@ Open:
   the top no capacity below M7, M7 runs north-south, and the spine's west end, which holds
   the ingress's stage register and its control, can't hold all its east-west nets.
   LVS finds 68 shorts, VDD to VSS among them, and no open (top-r7); they come from the
-  router's unfinished shorts. The partitions are traced to their pins at the top and pass
-  LVS and DRC in their own runs.
+  router's unfinished shorts. The deck's DRC fails 12 rules in its 348 sampled windows,
+  553 markers, 409 of them M6 bends, all in the top's own wiring (top-r7; top-r5e 913 in
+  18 rules). The partitions are traced to their pins at the top and pass LVS and DRC in
+  their own runs; the top's levels check stays open while their own runs say OPEN.
 - Clock trees. Inside a partition insertion reaches 443.3 ps (bank-r5) and 401.0 ps
   (release-r7) against 320, with 136.6 and 98.1 ps of skew. At the top the tree is
   balanced to the partitions' insertion with delay buffers, so the top's flops come at
@@ -103,7 +103,8 @@ Open:
   worst); scan ports reach their flops without a buffer in both partitions (the flow buffers
   ports before global placement, and the chains are stitched after it), and 1,309 of the
   top's ports meet logic with no buffer (the flow leaves them unbuffered).
-- Static IR drop at the top: VSS 1.69% against 1.5% (top-r7), in the west column's spine.
+- Static IR drop at the top: VSS 1.69% against 1.5% (top-r7), in the west column's spine,
+  with each partition at its own run's power (top 255.3 mW in all).
 - The bank has 76,322 cells at sign-off, buffers and ties aside, against the size bar of
   66,000 and the requirements' estimate of 22,000.
 - Placed utilization is 57% to 59% in the partitions against 52% and 54%, because repair
@@ -139,6 +140,7 @@ Targets and results
 | global route | no overflow | bank 0; release 0 (the bank's reserves, RAMs in the corners; 10,020 with the RAM column, release-r5); top 20,184 | bank-r5, release-r7, top-r7 | open for the top |
 | detailed route | no violation | bank 16, all cleared by the supply ECO's strap-end trim (sign-off's routing check passes); release 0; top 6,899 after five iterations (8,678 markers in sign-off's check) | bank-r5, release-r7, top-r7 | open for the top |
 | LVS | clean | bank clean; release clean; top 68 shorts, no open, partitions traced to their pins | bank-r5, release-r7, top-r7 | open for the top |
+| DRC, the deck's sampled windows | no marker | bank and release pass; top 553 markers in 12 rules, 409 of them M6 bends | bank-r5, release-r7, top-r7 | open for the top |
 | static IR drop, SRAM power | 3% per rail (1.5% at the top); 2.0, 1.4, 0.9 mW | bank and release within their limits; top VSS 1.69% against 1.5%, VDD within | bank-r5, release-r7, top-r7 | open for the top |
 | cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 76,322 at sign-off (buffers and ties aside), 84,419 synthesized | bank-r5 | open |
 | scan | four chains per partition, 24 in all | every routed level flushes on all its chains, the top's 24 through the routed partitions | bank-r5, release-r7, top-r7 | met |
