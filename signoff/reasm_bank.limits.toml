@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+# Planned size at HOLES = 3, the smallest accepted: 84,411 cells synthesized (bank-r5).
+cells = 85000
 
 [limits]
 ir_drop_pct = 1.5
@@ -28,3 +29,10 @@ period_ns = 1.0
 name = "*"
 modes = ["shift"]
 period_ns = 10.0
+
+# Outline at 52% utilization: bank-r5's routed standard cells (13,347 um2) give 34,936 um2 of die.
+# About 6% of cell area is added for the feedthrough and input-buffer registers of the revised top
+# crossings, and 1% for B0's hold and slew cells, which must fit the same frozen outline.
+[[goal]]
+figure = "die_area_um2"
+max = 37000

@@ -69,3 +69,9 @@ min = 0.781
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 24
+
+# Outline: 1.8 times as wide as tall around two rows of banks at 37,000 um2 and the release at
+# 24,000 um2, with margins and gaps of at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 199000
