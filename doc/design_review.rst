@@ -6,7 +6,10 @@ operation, at its limits and mode changes, and against its budgets. Each finding
 gives the failing case, its severity, the fix now in the plan (or why there is none) and
 the bench run or flow run that covers it. Bench runs are named by their ``+test=`` value.
 R15 to R19 come from a second pass over the plan, made the same way, and R20 from the
-top's first global route.
+top's first global route. R21 to R23 come from a pass over revision 1 (the top's crossings
+through registered feedthroughs in the banks, the ingress buffer in the banks, one clock
+window for every partition), made the same way. Rows written before revision 1 give the
+fix as it stands now.
 
 .. list-table::
    :header-rows: 1
@@ -39,9 +42,12 @@ top's first global route.
        loop (0.89 beats a cycle) and the bank 4 credits over a 5 to 8 cycle loop (0.80 to
        0.50).
      - high
-     - A 12-beat ingress buffer with 12 credits (tracker's part at most 6 cycles), and a
-       bank buffer of 8 beats for its 7-cycle loop.
-     - ``onebank``, one beat a cycle all to one bank, printing the accepted rate
+     - The tracker's credits are shared by the whole block, 20 of them over a loop of at
+       most 19 cycles at a packet start (tracker's part at most 6), and every bank's input
+       buffer holds all 20 beats. The release's class buffers hold 6 beats for banks 0 and 2 (7-cycle loop)
+       and 4 for banks 1 and 3 (5-cycle loop).
+     - ``onebank``, one beat a cycle to bank 1 and then bank 3 with the tracker at 6 cycles,
+       printing the accepted rate
    * - R4
      - Aligning to cells raised the beat count past what ``ob_*`` carries. A 64-byte
        segment at offset 16 fills three cells, so 2-beat segments would need 1.48 beats a
@@ -105,7 +111,7 @@ top's first global route.
        and SLOW records) and after it has returned (``STALE_BYTES``)
    * - R10
      - A punt port held off for long stops the whole block's ingress through the shared
-       buffer and the credits.
+       credits.
      - low
      - None. It is flow control, not a deadlock, and the slow path must drain. The
        Interface document states it.
@@ -118,7 +124,8 @@ top's first global route.
        tracks than the 330-net ingress.
      - high
      - ``ob_*`` and ``rb_*`` on the bank's east edge at the outbound corner, so banks 1
-       and 3 go straight into the release and each margin carries one bus. Margins and
+       and 3 go straight into the release. Banks 0 and 2 pass through the outbound
+       feedthrough of bank 1 or 3, so no outbound bus runs along a margin. Margins and
        spine are about 11 um each.
      - top global route with its congestion map, floorplan check in CI
    * - R12
@@ -203,11 +210,44 @@ top's first global route.
        buffer of 330-bit beats among them, and needs 140 to 710 horizontal tracks more than
        its about 520 along most of its length. The margins stay nearly empty.
      - high
-     - The buffer stands in the north and south margins west of the channel, split by
-       bit, each half with its bits of the spine register and a copy of the read select
-       registers (doc/plan.rst, Routing tracks). The router also had no M7 over the
-       partitions, because it blocks every layer over a block-class instance, so they pass
-       as core-class cells while it runs. Open: the top still overflows, now in the west
-       strip and over the release, where hold buffers on the ``in_*`` and ``sr*_state``
-       inputs stand.
-     - top global route with its congestion map (top-r1, top-r2)
+     - The top keeps no ingress buffer. Each bank buffers its own beats, banks 1 and 3
+       get theirs through the ingress feedthrough of bank 0 or 2, and the top's own logic
+       stands in the west strip and at the west end of the spine, so nothing but
+       repeaters runs along a channel (Plan, Routing tracks). The router also had no M7
+       over the partitions, because it blocks every layer over a block-class instance, so
+       they pass as core-class cells while it runs.
+     - top global route with its congestion map (top-r1, top-r2). Before revision 1 the
+       top still overflowed (top-r7: 20,184 edges, 16,884 on M6). The revised top's global
+       route has not been run.
+   * - R21
+     - Config beats for the release lost their credit once the top kept no buffer. A config
+       read went onto ``rc_*``, no bank buffer returned ``ig_credit`` for it, and after N
+       such beats ``in_credit`` never rose again. Returning the credit at capture instead
+       lets config reads pile up without limit in the release while ``punt_tready`` is
+       low. A 2-bit bank tag could not name the release either.
+     - high
+     - The target tag has five values. A config beat for the release passes through bank
+       1's input buffer and outbound punt class, and returns its credit like any beat. The
+       release takes the request only when its 2-entry answer queue has room.
+     - bench run ``config``: 40 config reads for the release with ``punt_tready`` held low
+       and then released, every credit back and every answer seen once
+   * - R22
+     - The clock rules did not keep flat skew within 100 ps. Bank sinks 240 to 320 ps
+       after its pin and release sinks 190 to 270 ps, each within their own limits, give
+       flat arrivals of 430 to 560 ps with top branches at 240 ps, 130 ps of skew. The
+       first pass had the release 42 ps faster than the bank.
+     - medium
+     - One window of 250 to 320 ps after the clock pin for every partition, top branches
+       at 240 ps less at most 20 ps, and the top's own registers in the flat window of 490
+       to 560 ps. Flat insertion is then at most 560 ps and flat skew at most 90 ps.
+     - the clock-tree check (``scripts/check_clock_tree.tcl``) on each partition, and flat
+       timing (``scripts/flat_timing.tcl``) at the slow and fast corners
+   * - R23
+     - Sizing A0 exactly to the utilization limit left B0 no room. B0 raises hold
+       uncertainty from 5 to 10 ps inside the same outline, and about 912 SRAM inputs and
+       690 crossing inputs per bank fail again. Half of them with one delay cell take a
+       bank from 52.0% to 52.2% and the release to 54.3%.
+     - medium
+     - A0's outline keeps about 1% of cell area for B0, and the die-area goals include it
+       (bank 37,000 um2, release 24,000 um2, top 199,000 um2).
+     - each B0 round's record, which gives utilization with the cells added

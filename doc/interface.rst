@@ -142,21 +142,29 @@ bits     field    meaning
 =======  =======  ==============================================================
 
 The write data is ``in_data[31:0]`` of the beat. Data, open, close and reserved kinds go to
-bank ``flow[9:8]``, and config packets to their target.
+bank ``flow[9:8]``, and config packets to their target. Config packets with target 4 to 7
+all go to the release, which answers 5 to 7 with status 2.
 
 Credits
 ~~~~~~~
 
-The ingress buffer holds 12 beats. After reset the block pulses ``in_credit`` 12 times in
-consecutive cycles, the first within 16 cycles of ``rst_n`` rising (3 in this design).
-After that it gives one pulse per beat that leaves the buffer. A beat that can leave at
-once gives its pulse 3 cycles after it was at the pins. The tracker sends a beat only with
-a credit in hand, and a beat sent without one is undefined. The tracker's part of the
-credit loop (from ``in_credit`` sampled to the next beat at the pins) is at most 6 cycles,
-and the whole loop at most 12, so 12 credits sustain one beat a cycle.
+After reset the block pulses ``in_credit`` 20 times in consecutive cycles, the first
+within 16 cycles of ``rst_n`` rising (3 in this design). After that it gives one pulse for
+every beat that a bank takes out of its input buffer. The tracker sends a beat only with a
+credit in hand, and a beat sent without one is undefined. The credits are shared by the
+whole block, so the tracker keeps one count for all banks and the release, and may spend
+all 20 on beats for one bank.
 
-The buffer is shared by all four banks and the release config path, and beats leave it in
-order. A bank that can't take its next beat holds up the beats behind it for every bank.
+A beat that its bank can take at once gives its pulse 8 cycles after it was at the pins,
+or 9 for banks 1 and 3. The tracker's part of the credit loop (from ``in_credit`` sampled
+to the next beat at the pins) is at most 6 cycles. The block's part is at most 13 cycles,
+including the wait of a packet's later beats for its header, so 20 credits sustain one beat a
+cycle even when every beat goes to one bank.
+
+Each bank buffers the beats steered to it, up to 20, and config packets for the release
+are buffered by bank 1. A bank that can't take its next beat holds up only its own beats,
+and beats for the other banks go on. It stops ingress for the whole block only when all
+20 credits sit in front of it, in its buffer or on their way to it.
 
 Scanner ports
 -------------
@@ -294,23 +302,28 @@ Order and back-pressure
 
 Records of one bank leave in the order the bank made them. A punted segment comes before
 the flush that it causes. The order of a segment's alert records relative to its own punt
-record is free. Records of different banks and the release's answers may leave in any
-order.
+record is free. The release's answers leave in the order of their config packets. A
+release answer is made after every record that bank 1 made for packets ahead of its config
+packet on the link, and leaves after them. Its order against bank 1's later records, and
+against the records of the other banks, is free. Records of different banks may leave in
+any order.
 
 ``punt_tready`` may be held low for any time. Records then wait in the block and nothing
-is lost. Held off long enough, the punt port stops ingress for the whole block through the
-credits. A bank that can't send a record stops taking beats, its next beat then holds up
-the shared ingress buffer for every bank, and ``in_credit`` stops. This is flow control,
-not a deadlock, and traffic resumes when the slow path drains the port. Scanner runs have
-their own credits inside the block and are not held up by the punt port.
+is lost. A bank that can't send a record stops taking beats out of its input buffer, and a
+config packet for the release waits in bank 1 once two answers of the release wait for the
+port. Held off long enough, the punt port stops ingress for the whole block through the
+shared credits, when all 20 are spent on beats waiting in such banks, and ``in_credit``
+stops. This is flow control, not a deadlock, and traffic resumes when the slow path drains
+the port. Scanner runs have their own credits inside the block and are not held up by the
+punt port.
 
 Config registers
 ----------------
 
 Every config packet is answered by exactly one config answer. A config packet with target
 5 to 7 is answered by the release with status 2 and source 4. Answers wait for the punt
-port like any record, and while they wait the block takes no more config packets for that
-target, which holds up ingress behind them. Counters are 32 bits, count up from 0 after
+port like any record. A bank's config packets wait behind its records, and those of the
+release wait behind bank 1's records, as in "Order and back-pressure". Counters are 32 bits, count up from 0 after
 reset and wrap. A write to a read-only register is ignored and answered
 with status 0 and the register's value. Unlisted addresses answer status 1. Bits not
 listed read 0.
@@ -518,7 +531,10 @@ config read and counted events in flight    either value (events of the last few
 punt records of different banks             order free, each packet whole
 records of one bank                         in the order made
 config answer and punt records              an answer from bank k is ordered with bank k's
-                                            records, the release's answers are free
+                                            records, a release answer leaves after every
+                                            record bank 1 made before its config packet,
+                                            other orders free
+config packets for the release              answered in the order sent
 credit or return in the first cycle after   taken
 reset
 ==========================================  ===============================================

@@ -2,62 +2,85 @@ Models
 ======
 
 Two Murphi models check the block's protocol before the RTL that carries it. The messages
-model (``model/reasm_messages.m``) follows packets, runs, state returns, ``rb_done`` and
-credits between the tracker, one bank, the release and two scanners, with close, re-open and
-a reset of the block. The hole-list model (``model/reasm_holelist.m``) runs the bank's
-hole-list pipeline cycle by cycle, with its read phase, result register bypass and overlap
-walk. Both are explicit-state models checked by rumur, at the smallest sizes at which
-requests collide.
+model (``model/reasm_messages.m``) follows packets, config requests, runs, state returns,
+``rb_done`` and credits between the tracker, the top's credit counter, two banks, the
+release and two scanners, with close, re-open and a reset of the block. The hole-list model
+(``model/reasm_holelist.m``) runs the bank's hole-list pipeline cycle by cycle, with its
+read phase, result register bypass and overlap walk. Both are explicit-state models checked
+by rumur, at the smallest sizes at which requests collide.
 
 ``make model`` builds and runs them. It is not part of CI. It needs the Debian package
 ``rumur``, compiles each generated verifier with ``cc -O2 -mcx16`` and runs it on 4 threads
 with a limit of 300 s. A verifier that reports an error, or is stopped at the limit, fails
-the target. The messages model runs twice, at ``RUN_CAP`` = 1 and 2, because only the first
-holds a run start at the cap and only the second has both scanner ports busy at once.
+the target. ``MODEL_BUILD`` sets the build folder. The messages model runs three times. The
+base run has no reset, the second raises ``RUN_CAP`` to 2 and the third allows one reset and
+sends one config packet instead of two.
 
-========================  ===========  ===========  ======  ===========
-check                     states       rules fired  time    peak memory
-========================  ===========  ===========  ======  ===========
-messages, ``RUN_CAP`` 1   12,370,276   58,293,102   97 s    0.73 GB
-messages, ``RUN_CAP`` 2   16,677,588   82,686,364   138 s   1.06 GB
-hole list                 9,360,256    44,367,488   137 s   0.46 GB
-========================  ===========  ===========  ======  ===========
+=============================  ===========  ===========  ======  ===========
+check                          states       rules fired  time    peak memory
+=============================  ===========  ===========  ======  ===========
+messages                       20,779,335   107,306,595   122 s   1.38 GB
+messages, ``RUN_CAP`` 2        25,105,392   134,524,081   154 s   1.61 GB
+messages, one reset            19,067,129   102,859,138   126 s   1.27 GB
+hole list                      9,360,256    44,367,488   137 s   0.46 GB
+=============================  ===========  ===========  ======  ===========
 
-These are the figures of one ``make model`` run (rumur 2025.02.02, gcc 12.4, 6 min 48 s in
-all). Every check ended with "No error found" and every cover property was hit.
+The messages rows are from one run of ``make MODEL_BUILD=<folder> model-reasm_messages
+model-reasm_messages_cap2 model-reasm_messages_reset`` (rumur 2025.02.02, gcc 12.4, 7 min 4 s
+in all). The hole-list row is from the last full ``make model`` run, before the messages
+model took in revision 1, and the hole-list model has not changed since. Every check ended
+with "No error found" and every cover property was hit.
 
 Messages model
 --------------
 
-The tracker sends open, close and data packets against one ingress credit. Each slot may
-be opened twice and three opens are shared by both slots. A flow incarnation sends two
-units, in either order, and a unit stands for one beat and one cell. The bank keeps open,
-busy, slow and first-run per slot, with the release point, the expected sequence number and
-the out-of-order units held past it. It starts a run from the release point when the slot
-is not busy, sends runs and punt records on ``ob_*`` in two classes with one credit each,
-and takes ``rb_done``. Any data segment of an open flow may be punted by a limit (window,
-holes, pool or walk in one choice), which turns the flow slow and flushes its unsent units.
+The tracker sends open, close and data packets for the flows of bank 1, beats for bank 0
+and config packets for the release, each against one of ``INGRESS_CREDITS`` shared credits.
+A beat is seen by bank 0's input register and its ingress feedthrough register in the same
+step. Bank 0 writes its own beats into its input buffer, and the feedthrough carries every
+beat to bank 1, which writes its own beats and the release's config beats into its input
+buffer and drops bank 0's. The feedthrough register can hold a beat while the tracker waits.
+A beat taken out of either buffer adds one credit owed at the top, and each ``in_credit``
+pulse moves one owed credit to the tracker. A reset sets the owed count to
+``INGRESS_CREDITS`` and clears the tracker's count, the buffers and the feedthrough.
+
+Each slot may be opened twice and two opens are shared by both slots. A flow incarnation
+sends two units, in either order, and a unit stands for one beat and one cell. Bank 1 keeps
+open, busy, slow and first-run per slot, with the release point, the expected sequence
+number and the out-of-order units held past it. It starts a run from the release point
+when the slot is not busy, sends runs and punt records on ``ob_*`` in two classes with one
+credit each, and takes ``rb_done``. Any data segment of an open flow may be punted by a
+limit (window, holes, pool or walk in one choice), which turns the flow slow and flushes
+its unsent units. A config beat taken out of bank 1's buffer becomes a one-beat punt-class
+record in the bank's punt queue, in order with the punt records.
+
 The release binds a run to either scanner port, gives it state 0 on a first run or the
 stored state otherwise, counts runs against ``RUN_CAP``, and takes returns into a state
-return queue. Each scanner has a one-beat buffer, returns its credits and returns each run
-once. One reset may come at any point.
+return queue. A config request at the head of its punt input is taken, and its credit
+returned, only when the answer queue has room. The punt port sends the head of the punt
+input or the oldest answer, in either order, and may be held off for any number of steps.
+Each scanner has a one-beat buffer, returns its credits and returns each run once.
 
-=====================  =====  ========================================================
-constant               value  meaning
-=====================  =====  ========================================================
-``SLOT_COUNT``         2      slots, one bank (symmetric)
-``PORT_COUNT``         2      scanner ports (symmetric)
-``UNIT_COUNT``         2      units a flow incarnation sends
-``OPEN_LIMIT``         2      opens per slot, ``OPEN_TOTAL`` 3 for both
-``IN_CREDITS``         1      ingress credits
-``OB_CREDITS``         1      outbound credits per class
-``SCAN_DEPTH``         1      scanner buffer beats
-``RUN_CAP``            1, 2   runs of the bank awaiting return, also the queue depth
-``PUNT_QUEUE``         2      punt records waiting in the bank
-=====================  =====  ========================================================
+=========================  ========  ====================================================
+constant                   value     meaning
+=========================  ========  ====================================================
+``SLOT_COUNT``             2         slots of bank 1 (symmetric)
+``PORT_COUNT``             2         scanner ports (symmetric)
+``UNIT_COUNT``             2         units a flow incarnation sends
+``OPEN_LIMIT``             2         opens per slot, ``OPEN_TOTAL`` 2 for both
+``RESET_LIMIT``            0, 1      resets of the block
+``INGRESS_CREDITS``        2         shared credits, entries of each bank input buffer
+``OTHER_BEATS``            1         beats for bank 0
+``CONFIG_COUNT``           2, 1      config packets for the release (1 with a reset)
+``ANSWER_DEPTH``           1         release answer queue
+``OB_CREDITS``             1         outbound credits per class
+``SCAN_DEPTH``             1         scanner buffer beats
+``RUN_CAP``                1, 2      runs of the bank awaiting return, also the queue depth
+``PUNT_QUEUE``             2         punt records and config requests waiting in bank 1
+=========================  ========  ====================================================
 
-The model has 21 rules (36 after the rulesets are expanded) and a state of 313 bits. It
-checks:
+The model has 28 rules (43 after the rulesets are expanded) and a state of 368 bits (358
+with one config packet). It checks:
 
 - The first beat of every run carries the DFA state last returned for that flow
   incarnation, or 0 after its open (checked at the scanner).
@@ -66,47 +89,94 @@ checks:
   the bank's outbound, at the release, at a scanner or as a ``done`` in flight).
 - Every unit has one place. A scanner must receive the next unit of its flow in sequence
   and only from a run, and the punt port only units that were flushed or punted.
-- The ingress, outbound and scanner credits are conserved in every state.
+- The tracker's credits, the beat in the feedthrough (if it is bank 1's), the beats in both
+  bank input buffers and the credits owed add up to ``INGRESS_CREDITS`` in every state. The
+  outbound and scanner credits are conserved as well.
+- No beat is written into a full bank input buffer, and the tracker never holds more than
+  ``INGRESS_CREDITS`` credits.
+- Every config request passes the feedthrough, bank 1's buffer, its punt queue, ``ob_*``,
+  the release's punt input and the answer queue once each, and its answer leaves on the
+  punt port once, in request order. A request lost in a reset is never answered.
 - The verifier is built with stuck-state deadlock detection. A rule that does nothing is
-  enabled only when everything is home (no run out, no unit in flight, every credit back).
+  enabled only when everything is home (no run out, no unit or request in flight, every
+  config request answered or lost in a reset, every credit back with the tracker).
 - The state RAM is undefined after a reset, so a read before the flow's first return is an
   error, and a return from before the reset must be dropped.
 - A message that a state does not expect is an error. This covers a ``done`` for a slot
   that is not busy, a run beat without a run start, a sop inside a run, a scanner beat
-  without a credit, a credit past the buffer size, a second ``done`` in flight and a full
-  return or punt queue.
+  without a credit, a credit past the buffer size, a second ``done`` in flight, a full
+  return or punt queue, a beat of bank 0 taken by bank 1 and a config request taken or
+  answered twice.
 
-Every rule moves a packet, beat, credit or return forward or uses up the tracker's budget,
-so no state can repeat. A state from which no rule can fire is therefore the only form a
-deadlock can take, and the drained states are the only ones allowed to end a path. We use
-this instead of a liveness property, because rumur's liveness pass alone needed more than
-5 minutes at this size.
+Every rule moves a packet, request, beat, credit or return forward or uses up the tracker's
+budget, so no state can repeat. A state from which no rule can fire is therefore the only
+form a deadlock can take, and the drained states are the only ones allowed to end a path.
+This includes holding the punt port off. Every state reached while it is held off, among
+them the states in which ingress has stopped because every credit is waiting behind it,
+must still reach a drained state once it sends again. We use this instead of a liveness
+property, because rumur's liveness pass alone needed more than 5 minutes at the sizes of
+the model before revision 1.
 
-======================================  ===============  ===============
-cover                                   ``RUN_CAP`` 1    ``RUN_CAP`` 2
-======================================  ===============  ===============
-re-opened slot waits for its old run    223,484          297,744
-run start held at ``RUN_CAP``           1,241,694        not reachable
-both scanners hold a run                not reachable    11,776
-return from before the reset            271,525          305,929
-flow turns slow with a run out          3,031,604        4,235,568
-close with a run out                    4,779,520        6,841,530
-======================================  ===============  ===============
+========================================================  ==========  =============  ==========
+cover                                                     base        ``RUN_CAP`` 2  one reset
+========================================================  ==========  =============  ==========
+re-opened slot waits for its old run                      143,599     153,255        108,360
+run start held at ``RUN_CAP``                             1,445,611   vacuous        1,136,968
+both scanners hold a run                                  vacuous     8,752          vacuous
+return from before the reset                              vacuous     vacuous        106,992
+flow turns slow with a run out                            4,383,558   5,395,834      3,828,833
+close with a run out                                      6,184,714   7,957,686      5,204,310
+feedthrough holds a beat of bank 1 over a beat in bank 0  788,887     954,132        712,417
+every credit in bank 1's input buffer                     2,417,918   2,835,872      1,734,104
+config request waits for answer room                      926,722     1,135,855      vacuous
+punt record behind a waiting config request               419,442     478,919        vacuous
+ingress stopped behind the punt port                      340,762     387,247        vacuous
+========================================================  ==========  =============  ==========
+
+A vacuous cover is written to hold in every state at that size, because ``RUN_CAP`` 1
+cannot have both ports busy, ``RUN_CAP`` 2 never holds a start, the base run has no reset
+and a single config request never waits for answer room.
 
 What the messages model leaves out:
 
 - byte contents, overlaps, alerts and policies, the hole list and the cell pool (one punt
   choice stands for every limit)
-- config packets, reserved kinds and counters other than what the checks need
-- more than one bank, the top's steering and the bank input buffer with ``ig_credit``
+- config packets for the banks, the answers' contents and status, reserved kinds and
+  counters other than what the checks need
+- banks 2 and 3, which mirror banks 0 and 1 on their own valid, and the top's tag logic. A
+  beat's tag follows from its kind.
+- the flows of bank 0 and its outbound. Its beats are only written into its buffer and
+  taken out, and bank 0's ``ob_*`` through bank 1's outbound feedthrough is not modelled.
+- the top's capture and ingress registers, and the ``ig_credit`` and top credit registers.
+  They are plain delays, and the tracker sending later or a credit owed later stands for
+  them.
+- the merge of the four banks' punt records with the answers, and its lock from first beat
+  to last. The model sends one beat per step from either source.
 - the choice of return port. Both ports take a return the same way, and two returns in one
   cycle are two steps in some order.
-- timing. The model has no cycles, so the latency and the return queue's drain rate are
-  not checked, and ``RUN_CAP`` is 1 or 2, not the specification's 16.
+- timing. The model has no cycles, so the ingress and outbound loops, the latency and the
+  return queue's drain rate are not checked. ``INGRESS_CREDITS`` is 2, not 16,
+  ``ANSWER_DEPTH`` 1, not the specification's 2, ``OB_CREDITS`` 1, not 4 or 6, and
+  ``RUN_CAP`` 1 or 2, not 16.
 - the specification's return queue inside the bank. A return there is marked on its slot
   and acted on in the slot's next classify cycle. In the model ``rb_done`` clears busy when
   it arrives.
+- a reset together with two config packets, and three opens. Either made a run take more
+  than 300 s.
 - punt packet framing (``punt_tlast``), which is checked by the bench
+
+What we had to decide for the model:
+
+- The feedthrough register empties in the cycle after it loads, so bank 0 loads no new beat
+  while it holds one. The model therefore lets the tracker send only while the
+  feedthrough is empty, which loses no order the RTL can produce.
+- A copy of bank 0's beat in the feedthrough holds no credit, because its credit is held by
+  bank 0's buffer. The conservation check counts the feedthrough only for bank 1's beats.
+- A config request goes into bank 1's punt queue, so it needs a free punt queue entry
+  before bank 1 takes its beat, like a punt.
+- The sizes. ``INGRESS_CREDITS`` 2 lets both banks hold a beat at once and fills one buffer,
+  and two config packets against one answer entry make a request wait at the head of the
+  punt input with punt records behind it.
 
 Hole-list model
 ---------------
@@ -215,8 +285,8 @@ Each of these is a rule of the specification.
    a run that began before the reset. A return sampled in the first cycle after ``rst_n``
    rises is taken and, finding no run out, dropped and counted.
 8. After a reset the tracker holds no credit and the block holds no scanner credit. The
-   block pulses ``in_credit`` 12 times and each scanner pulses its buffer depth. Pulses in
-   flight at the reset are lost on both sides.
+   block pulses ``in_credit`` ``INGRESS_CREDITS`` times and each scanner pulses its buffer
+   depth. Pulses in flight at the reset are lost on both sides.
 9. Runs and punt records have their own outbound credits, so a flush goes on while run
    starts wait at ``RUN_CAP``, and a held punt port never holds a run.
 10. ``rb_done`` is sent once per return taken, so it never arrives for a slot that is not
@@ -245,6 +315,13 @@ Each of these is a rule of the specification.
     the first overlapped cell up to the last overlapped cell. A depth over ``WALK_LIMIT`` is
     punted (WALK). An accepted walk of d links stops new hole-list reads for the d cycles
     after its classify, and a segment whose read has gone out continues.
+19. The ingress credits are shared by all banks. A beat taken out of any bank's input
+    buffer returns one credit through the top's owed count, and every bank input buffer
+    holds ``INGRESS_CREDITS`` beats, because all credits may be spent on one bank.
+20. A release config request travels as a punt-class record of bank 1, in order with its
+    punt records. The release takes it from the head of its punt input only when the answer
+    queue has room, and the answer waits for the punt port like any record. A held punt
+    port therefore stops ingress through the credits and loses nothing.
 
 Findings
 --------
@@ -285,13 +362,24 @@ Bypass removed. With classify always taking the RAM data, the model failed after
 4, and the second rebuilt from the entry before the first, whose write-back came in cycle
 5. This confirms that the bypass is needed and is the smallest bench case for it.
 
-A broken rule is caught. For one run we let ``rb_done`` clear busy in every slot of the bank
+A broken rule is caught. For one run of the model before revision 1 we let ``rb_done`` clear busy in every slot of the bank
 and ran ``make model``. The messages check stopped after 67,932 states in under a second:
 ``invariant "busy covers every run out" failed``. Slot 1's run had returned, and its
 ``done`` cleared busy for slot 0, whose run was still leaving the bank on ``ob_*``. With
 the rule restored the check passed again (12,370,276 states, 103 s).
 
-Model corrections. The first messages run kept a return held across the reset in the same
+Revision 1. The messages model with two banks, the shared credits, the feedthrough and
+config packets for the release found no counterexample in the contract's protocol. To see
+that the answer-room rule is checked, we let the release take a config request whatever
+the answer queue held. The check stopped after 1,247 states in under a second with an index
+out of range in the answer queue: the second request was taken while the first answer
+waited for the punt port.
+
+Model corrections. The first revision 1 version kept the top's capture and ingress
+registers as a queue of their own and sent three opens with a reset. It was still running
+at 300 s with about 59 million states. Without that queue it was still running at 120 s, so
+the base run sends two opens and the reset has its own run with one config packet. The
+first messages run kept a return held across the reset in the same
 entry as the new run's return, and failed when both existed. They are now separate, which
 is what the scanner does. The first sizes were too large. The messages model with two
 ingress credits, a punt output register and two opens for each slot was still running after

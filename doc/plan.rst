@@ -18,10 +18,10 @@ Levels and names
 ----------------
 
 =========  =================  ===================  ==============  ===============================
-level      module             instances            cells (est.)    macros
+level      module             instances            cells           macros
 =========  =================  ===================  ==============  ===============================
 top        ``reasm_top``      1                    12,000 own      none of its own
-bank       ``reasm_bank``     ``u_bank0`` to       22,000 each     4 x ``fakeram_256x128`` data,
+bank       ``reasm_bank``     ``u_bank0`` to       85,000 each     4 x ``fakeram_256x128`` data,
                               ``u_bank3``                          2 x ``fakeram_256x128`` hole
                                                                    list, 2 x ``fakeram7_256x32``
                                                                    link
@@ -29,8 +29,11 @@ release    ``reasm_release``  ``u_release``        19,000          4 x ``fakeram
 =========  =================  ===================  ==============  ===============================
 
 The bank and the release are hardened once each and the bank is placed four times, which
-gives 36 macros and about 119,000 cells. There is one clock (``clk``) with two modes,
-``func`` at 1.000 ns and ``shift`` at 10.000 ns, and one synchronous reset (``rst_n``).
+gives 36 macros. The bank's planned size is its synthesized size at ``HOLES`` = 3, about
+85,000 cells, because its function does not fit the first estimate of 22,000. The figures
+for the top and the release are still the first estimates. There is one clock (``clk``)
+with two modes, ``func`` at 1.000 ns and ``shift`` at 10.000 ns, and one synchronous reset
+(``rst_n``).
 Every partition has four scan chains and the top has four of its own, 24 in all.
 
 Only four modules name a kit cell: ``reasm_sram_256x128``, ``reasm_sram_256x64``,
@@ -69,42 +72,61 @@ segment rate even when every flow lands in one bank.
 Data flow
 ---------
 
-Data runs west to east. The top takes the ingress link on the west edge, buffers 12 beats
-and steers each packet to one bank by ``flow[9:8]`` (config by its target). A registered
-copy of the beat runs east along the spine to all four banks, with one valid per bank.
-Each bank keeps its 256 flows in order, buffers out-of-order bytes in cells and sends runs
-and punt records to the release partition. The release adds the DFA state to each run,
-binds it to a scanner port on the east edge, takes the returned states, and merges punt
-records and config answers onto the punt port on the north edge.
+Data runs west to east. The top takes the ingress link on the west edge, tags each packet
+with its destination (bank ``flow[9:8]``, or the target of a config packet) and drives
+every beat into banks 0 and 2, with one valid each. Banks 0 and 2 pass every beat on to
+banks 1 and 3 through a registered feedthrough, and each bank buffers only the beats tagged
+for it. Each bank keeps its 256 flows in order, buffers out-of-order bytes in cells and
+sends runs and punt records to the release partition. Banks 1 and 3 send straight across
+the gap, and banks 0 and 2 through an outbound feedthrough in bank 1 or 3. The release adds
+the DFA state to each run, binds it to a scanner port on the east edge, takes the returned
+states, and merges punt records and config answers onto the punt port on the north edge.
+Config packets for the release travel as bank 1's punt records.
+
+The top's crossings were reworked after the first full pass. With the ingress beat, the
+release's config bus and the outbound buses of banks 0 and 2 running along the channels,
+global route of the top left 20,184 overflowed edges, 16,884 of them on M6, and flat clock
+insertion was 1,244 ps against 590 (run top-r7). Now no wide bus runs along a channel, and
+every crossing is a short gap between two registered pins (see "Floorplan").
 
 Top
 ---
 
-The top's own logic is one unit, ``top_ingress`` (``u_ingress``). It wires the release's
-scanner, state-return and punt ports straight to the pins.
+The top's own logic is one unit, ``top_ingress`` (``u_ingress``), placed in the west strip
+and the west end of the spine. Nothing but repeaters stands along a channel. The top wires
+the partitions to each other and the release's scanner, state-return and punt ports straight
+to the pins.
 
 =====  ===================================================================
 cycle  ingress stage
 =====  ===================================================================
 0      beat at the ``in_*`` pins
-1      edge register (no logic before it), steering decode, buffer write
-2      head entry selected, sent if its destination holds a credit
-3      spine register (``ig_*`` with one ``ig_valid`` per bank) or ``rc_*``
-       register, at the partition pins
+1      capture register (no logic before it), target tag decoded
+2      ingress register (``ig_*`` with two valids), at the pins of banks 0 and 2
+3      feedthrough register of bank 0 or 2, at the pins of banks 1 and 3
 =====  ===================================================================
 
-Steering is decided on a packet's first beat and held to its last. Config packets go by
-``desc[2:0]``, 0 to 3 to that bank and 4 to 7 to the release over ``rc_*``. Every other
-kind, reserved kinds included, goes to bank ``flow[9:8]``. A buffer entry is 325 bits
-(first and last flags, descriptor, data, a release flag and the bank).
+The target tag has 3 bits and five values, bank 0 to 3 or ``TAG_RELEASE`` (4). It is
+decided on a packet's first beat, held by the top and given to every later beat of the
+packet. A config packet (kind 3 or 4) with ``desc[2]`` set is tagged for the release, so
+targets 4 to 7 all go there, and one with target 0 to 3 for that bank. Every other kind,
+reserved kinds included, is tagged for bank ``flow[9:8]``. A beat with no first beat before
+it since reset takes the held value. That traffic is undefined, but it can't hang the block.
 
-``in_credit`` comes from a count of credits owed, which starts at 12 in reset and gives one
-pulse a cycle while it is not zero. A beat leaving the buffer adds one. The first pulse is
-at the pins 3 cycles after ``rst_n`` rises, and a beat leaving in cycle d gives a pulse in
-cycle d+1. The top keeps a credit counter per bank, starting at 8 and fed by ``ig_credit``
-(registered first, so a credit counts one cycle after it arrives), and one for the release's
-config answers, starting at 2 and fed by ``rc_credit``. A head beat whose destination has no
-credit waits, and so do the beats behind it.
+The ingress register loads in the cycle after capture and is clock-gated on a valid beat.
+``ig_sop``, ``ig_eop``, ``ig_tag``, ``ig_desc`` and ``ig_data`` are the same nets for banks
+0 and 2. ``ig_valid`` of bank 0 is high for tags 0, 1 and ``TAG_RELEASE``, and that of bank
+2 for tags 2 and 3. The data fields have no reset, and both valids are cleared while the
+top is in reset.
+
+The tracker's credits are shared by the whole block. The top keeps a 5-bit count of
+credits owed to the tracker, which is ``INGRESS_CREDITS`` (16) in reset and gives one
+``in_credit`` pulse a cycle while it is not zero. Each bank's ``ig_credit`` is registered at
+the top (four flops), and every registered pulse adds one credit owed, up to four a cycle.
+``in_credit`` is high in a cycle when the count is not zero or a registered pulse is there,
+and the count takes the pulses in and the ``in_credit`` pulse out. The first pulse is at the
+pins 3 cycles after ``rst_n`` rises, and the 16 come in consecutive cycles. A bank returns a
+credit when it takes a beat out of its input buffer (see "Credit loops and buffers").
 
 ``rst_n`` goes through one common flop and then one flop per destination (``reset_top``,
 ``reset_bank[k]``, ``reset_release``), each placed near its partition. Every partition
@@ -121,8 +143,9 @@ A bank takes a beat a cycle and classifies a new packet every second cycle at mo
 ==========  =================  =========================================================
 unit        instance           contents
 ==========  =================  =========================================================
-input       ``u_input``        input register, 8-beat buffer with a header pointer that
-                               runs ahead of the data pointer, ``ig_credit``
+input       ``u_input``        input register with the tag compare, 20-beat buffer with
+                               a header pointer that runs ahead of the data pointer,
+                               ``ig_credit``
 classify    ``u_classify``     hole-list pipeline, per-slot flags, return queue,
                                counters, cell accounting, flush snapshots,
                                conflict hold and retry register
@@ -148,8 +171,8 @@ The eight SRAM wrappers sit at the top of ``reasm_bank``: ``u_data_even_low``,
 cycle      stage
 =========  ==========================================================================
 0          ``ig_valid`` at the bank pins
-1          input register
-2          beat written into the 8-entry buffer
+1          input register and ingress feedthrough register
+2          own beat written into the 20-entry buffer
 2 or 3     header issued, hole-list read on an even cycle of the free-running phase
 issue + 1  RAM read data
 issue + 2  read data registered, bypass from the result register, classify and
@@ -161,6 +184,43 @@ issue + 5  ``ob_*`` register, ``ob_valid`` at the pins
 
 A segment in order to an idle flow leaves on ``ob_*`` 8 cycles after it reached the bank
 pins, or 9 on the unfavourable phase.
+
+Every ``ig_*`` input goes straight to a flop. The input register loads every valid beat
+with its tag, and the ingress feedthrough register loads from the same pins in the same
+cycle, so ``igf_*`` is one register after ``ig_*``. A beat is the bank's own when its tag is
+``{0, bank_id}``, or when it is ``TAG_RELEASE`` and ``bank_id`` is ``RELEASE_CONFIG_BANK``
+(1). Only own beats are written into the input buffer. The others are dropped there, since
+they have already gone on through the feedthrough. ``bank_id`` is tied to k at the top and
+registered once inside before use.
+
+The bank also carries its neighbour's outbound stream and returns, from ``obf_*`` to
+``obx_*`` and from ``rbf_*`` to ``rbx_*``. These and the ingress feedthrough are plain
+one-cycle registers without logic (three ``bank_feedthrough`` instances). Their valid,
+credit and done bits reset to 0 while the bank is in reset, and their wide fields are
+clock-gated on the valid. Every bank has all three, because the four places share one
+hardened bank. The ingress feedthrough of banks 1 and 3 is left open at the top, and the
+outbound and return feedthroughs of banks 0 and 2 are tied to 0 at their inputs and left
+open at their outputs. Synthesis must keep every feedthrough register.
+
+Bank 1 executes no config packet whose target is 4 to 7. It sends it on to the release as
+a config request, a one-beat record of the punt class (``ob_class`` = 1, ``ob_sop`` =
+``ob_eop`` = 1) in the order of its other records. Its ``ob_info`` has bit
+``OB_INFO_REQUEST`` (6) set and reason ``REASON_CONFIG``, and its ``ob_data`` is laid out
+like a bank's config answer:
+
+========  ===============================
+bits      content
+========  ===============================
+31:0      write data (``in_data[31:0]``)
+41:34     address (``desc[17:10]``)
+53:42     tag (``desc[29:18]``)
+54        write (kind 3)
+57:55     target (``desc[2:0]``)
+========  ===============================
+
+Every other bit of ``ob_data`` is 0, and so are ``ob_keep``, ``ob_seq`` and ``ob_slot``.
+The request touches no hole list, counter or register of the bank. Its beat leaves the
+input buffer like any other, so its credit returns.
 
 The hole list is read only on even cycles and written three cycles later, always on an odd
 cycle, so a read never meets a write on the single port. The next operation on the same
@@ -449,7 +509,8 @@ Outbound
 
 ``ob_*`` carries one beat a cycle to the release in two classes, scanner runs (0) and punt
 records (1), each with its own credits on ``rb_credit``. A stalled punt port therefore
-never holds up scanner runs. A source keeps the port from its first beat to its last.
+never holds up scanner runs. Both class counters start at ``OB_CREDITS_FAR`` (6) in banks 0
+and 2 and at ``OB_CREDITS_NEAR`` (4) in banks 1 and 3, chosen by ``bank_id[0]``. A source keeps the port from its first beat to its last.
 Records of one bank must leave in the order classify made them, and a flush is made before
 the jobs behind it on the link, though the reader sends it after the writer has moved on. The
 writer therefore starts no punt, compare or answer job while the reader holds a flush task, a
@@ -465,14 +526,15 @@ Release
 unit                instance                  contents
 ==================  ========================  ==============================================
 bank input          ``gen_input[k].u_input``  steering edge register, two class buffers of
-                                              4 beats, run-start queue, ``rb_credit``
+                                              6 beats (inputs 0 and 2) or 4 (inputs 1 and
+                                              3), run-start queue, ``rb_credit``
 state port          ``gen_state[k].u_port``   run-start read, RAM access, ``RUN_CAP``
                                               counter, ``rb_done``
 state queue         ``u_queue``               returned states waiting for their RAM write
 return              ``u_return``              delay line, runs-out table, accept or drop
 crossbar            ``u_crossbar``            port binding, round-robin, scanner ports
 punt                ``u_punt``                punt merge, skid and output registers
-config              ``u_config``              release registers and answers
+config              ``u_config``              release registers, config requests, answers
 state RAMs          ``u_state0`` to           DFA state RAM of bank k
                     ``u_state3``
 ==================  ========================  ==============================================
@@ -512,7 +574,8 @@ cycle  return stage
 2      delay flop, search of the runs-out table
 3      delay flop, accept or drop, accepted state into the queue
 4      RAM write of bank k (writes take the port before reads)
-5      ``rbK_done`` and slot at the bank pins
+5      ``rbK_done`` and slot at the pins of bank k, or of bank 1 or 3 for
+       banks 0 and 2, which see it one cycle later through the return feedthrough
 =====  ==========================================================================
 
 The three delay stages match ``RESET_DELAY``. Runs out are kept in a table of ``RUN_CAP``
@@ -525,9 +588,17 @@ Punt records of the four banks and the release's answers are merged onto the pun
 round-robin, with a source locked from its first beat to its last. An output register and a
 skid register take the handshake. ``punt_tready`` is not delay-matched (a ready in the
 first cycle after reset meets ``punt_tvalid`` low) and passes one gate before each register
-it controls. Release answers use the layout of a bank's answer, source 4 (also for targets
-5 to 7) and ``tkeep`` 0x1F. They wait in a 2-entry queue, and ``rc_credit`` tells the top
-when one leaves.
+it controls.
+
+A config request for the release is a punt-class record with bit ``OB_INFO_REQUEST`` of its
+info set. It comes from bank 1 on input 1, and a request on another input is treated the
+same way. It never goes to the punt output. When it is at the head of its input's punt
+buffer and the answer queue (``RELEASE_ANSWER_DEPTH`` = 2 entries) has room, ``u_config``
+takes it and the buffer pops it, which returns the punt credit to the bank as for any beat.
+The answer uses the layout of a bank's answer, source 4 (also for targets 5 to 7, with
+status 2) and ``tkeep`` 0x1F, and waits for the punt port like any record. While
+``punt_tready`` is low, further requests wait in input 1's punt buffer and in bank 1, and
+ingress stops once every credit is spent on beats waiting there, so nothing is lost.
 
 ``RUNS`` counts runs bound to a scanner port, ``RETURNS`` accepted returns and
 ``DROPPED_RETURNS`` dropped ones. Their increments are registered before the 32-bit adders,
@@ -601,45 +672,66 @@ Credit loops and buffers
 A buffer that must sustain one beat a cycle holds one beat per cycle of its credit loop,
 counted from a beat leaving the buffer to the next beat arriving in the place it freed.
 
-The ingress loop is allowed 12 cycles, at most 6 in the tracker (from ``in_credit`` at
-the pin to the next beat at the pins) and at most 6 in the block. The block's part is 3
-cycles (a beat at the pins in cycle 0 leaves the buffer in cycle 2 and its credit is at the
-pin in cycle 3), so the loop is 9 cycles today. The ingress buffer holds 12 beats and the
-tracker gets 12 credits after reset, which keeps one beat a cycle with room for 3 more
-cycles of pipeline.
-
-The bank loop runs through both ends of two partition crossings. A beat taken from the bank
-buffer in cycle t frees a credit, and the beat sent with that credit can be taken in cycle
-t + 7:
+The ingress credits are shared by the whole block, so the ingress loop runs from a bank's
+input buffer through the top and the tracker into a bank's input buffer again. The
+tracker's part, from ``in_credit`` at the pin to the next beat at the pins, is at most 6
+cycles. The loop is longest for banks 1 and 3, whose beats pass the feedthrough of bank 0
+or 2. A beat taken from the buffer of bank 1 in cycle t frees a credit, and the beat sent
+with that credit can be taken in cycle t + 15:
 
 =====  ==================================================================
 cycle  step
 =====  ==================================================================
 t      beat taken from the bank buffer, ``ig_credit`` register loads
-t+1    ``ig_credit`` at the pins, the top's credit register loads
-t+2    the top's counter for the bank loads
-t+3    head beat sent with that credit, spine register loads
-t+4    beat at the bank pins, bank input register loads
-t+5    beat written into the buffer
-t+6    header pointer passes the beat
-t+7    beat can be taken
+t+1    ``ig_credit`` at the bank pins, the top's credit register loads
+t+2    ``in_credit`` register loads
+t+3    ``in_credit`` at the pin
+t+9    next beat at the ``in_*`` pins (tracker at most 6 cycles), capture
+       register loads
+t+10   the top's ingress register loads
+t+11   input and feedthrough registers of bank 0 load
+t+12   input register of bank 1 loads
+t+13   beat written into the buffer
+t+14   header pointer passes the beat
+t+15   beat can be taken
 =====  ==================================================================
 
-The loop is 7 cycles. The bank buffer holds 8 beats and the top's counter for each bank
-starts at 8, so one bank alone can take a beat a cycle with one cycle to spare (room for a
-repeater stage on the spine).
+The loop is 15 cycles for banks 1 and 3 and 14 for banks 0 and 2 while beats of one packet
+follow each other. At the start of a packet it is longer: the header is taken at once, but
+the packet's other beats wait until the writer takes its job, about four cycles later, so
+the beats behind them stay in the buffer for those cycles. A packet of bank 1 or 3 thus
+holds up to 19 credits. The tracker gets ``INGRESS_CREDITS`` = N = 20 credits after reset,
+so one bank alone can take a beat a cycle with one credit to spare. The bench's ``onebank``
+run measures it at the tracker's slowest (6 cycles) with two long packets for bank 1 and then
+bank 3. In copies of the RTL with 18 and 19 credits the same run lost one to three cycles at
+every packet start (0.998 and 0.999 beats a cycle), and with 20 it holds 1.000.
 
-The outbound loop is 5 cycles. A beat at the release pins in cycle 0 leaves its class
-buffer in cycle 2 at the earliest, its credit is at the bank pins in cycle 3, feeds the
-bank's counter directly, and the next beat on that credit is at the release pins in cycle
-5. Each class of each bank has 4 beats of buffer in the release and 4 credits in the bank,
-which carry 0.8 beats a cycle per class and bank. That is above the 0.781 of the whole
-block, but one bank alone can't push a beat a cycle of either class through the release.
-A fifth entry per class buffer would, at about 2,600 more flops in the release.
+Every bank's input buffer holds N beats, not a share of them, because all N credits may be
+spent on beats for one bank. A bank that stops taking beats therefore holds up the others
+only when every credit is spent on beats waiting for it.
 
-Config answers of the release wait in a 2-entry queue, and the top holds one credit per
-entry (``rc_credit``), so a config packet for the release is never sent without room for
-its answer.
+The outbound loop of banks 1 and 3 is 5 cycles. A beat at the release pins in cycle 0
+leaves its class buffer in cycle 2 at the earliest, its credit is at the bank pins in cycle
+3, feeds the bank's counter directly, and the next beat on that credit is at the release
+pins in cycle 5. Banks 0 and 2 add one cycle each way through bank 1 or 3 (``obx_*`` out,
+``rbx_*`` back), so their loop is 7 cycles.
+
+=============  ====  =====================  ===================
+bank           loop  entries per class      beats a cycle
+=============  ====  =====================  ===================
+0 and 2        7     ``OB_CREDITS_FAR`` 6   0.86
+1 and 3        5     ``OB_CREDITS_NEAR`` 4  0.80
+=============  ====  =====================  ===================
+
+Each class buffer of a release input holds as many beats as its bank has credits for that
+class. Both rates are above the 0.781 of the whole block, and one entry less would fall
+below it (0.71 and 0.60). One bank alone can't push a beat a cycle of either class through
+the release. One more entry per class buffer would, at about 2,600 more flops in the
+release.
+
+A config request for the release needs no credit of its own for its answer. It waits at
+the head of input 1's punt buffer until the release's 2-entry answer queue has room, and
+what stands behind it waits in bank 1 and, through the shared credits, at the tracker.
 
 The returned states of all banks wait for their RAM write in one shared queue of 10
 entries (bank, slot and state, 74 bits). The depth follows from ``RUN_CAP`` = 16:
@@ -678,206 +770,193 @@ The limit for an in-order segment to an idle flow, first beat at the pins to ``p
 is 24 cycles. The plan gave 15 (top 3, bank 7, release 5). The bank takes one cycle more
 than planned, because its writer stage sits between the write-back and the outbound
 register, and the release one cycle less, because its crossbar and output register are one
-stage. The total is 15 cycles, or 16 on the unfavourable phase of the hole-list read,
-which leaves 8 cycles for stages that timing may ask for.
+stage. The top takes 2 cycles to the pins of banks 0 and 2. Banks 1 and 3 get their beats
+one cycle later through the ingress feedthrough, and banks 0 and 2 reach the release one
+cycle later through the outbound feedthrough, so every bank comes to the same total.
 
-=======================================  ======  ========
-part                                     plan    now
-=======================================  ======  ========
-top, ``in_*`` pins to bank pins          3       3
-bank, ``ig_*`` pins to ``ob_*`` pins     7       8 or 9
-release, ``obK_*`` to ``psN_*`` pins     5       4
-total                                    15      15 or 16
-=======================================  ======  ========
+========================================  ====  ==============  ==============
+part                                      plan  banks 0 and 2   banks 1 and 3
+========================================  ====  ==============  ==============
+top, ``in_*`` pins to bank pins           3     2               3
+bank, ``ig_*`` pins to ``ob_*`` pins      7     8 or 9          8 or 9
+outbound feedthrough to the release pins  0     1               0
+release, ``obK_*`` to ``psN_*`` pins      5     4               4
+total                                     15    15 or 16        15 or 16
+========================================  ====  ==============  ==============
+
+The total is 15 cycles, or 16 on the unfavourable phase of the hole-list read, which leaves
+8 cycles for stages that timing may ask for. The bench's ``latency`` run measures 16 cycles
+at the pins (``FIGURE idle_latency_cycles``, ``make sim`` on the RTL of this revision).
 
 Floorplan
 ---------
 
 The die is a rectangle 1.8 times as wide as tall, with data flowing west to east. Banks 0
 and 1 sit in the north row and banks 2 and 3, mirrored about x (MX), in the south row, so
-all four face the spine between the rows with their ingress pins. The release stands full
-height at the east edge. Every gap between partitions, or between a partition and the die
-edge, is at most 12 um.
+all four have their ingress pins at the spine end of the west edge and their outbound pins
+at the end nearest a margin. The release stands full height at the east edge. The top's
+own logic stands in the west strip and at the west end of the spine. Every gap between
+partitions, or between a partition and the die edge, is at most 12 um.
 
 ::
 
-    north: punt pins over the release and the north-east margin
-    +------------------------------------------------------------+
-    |  north margin (bank 0 outbound, eastward)                   |
-    |  +--------------------+   +--------------------+  +------+  |
-    |  |  u_bank0 (R0)      |   |  u_bank1 (R0)      |  |      |  |
-    |  +--------------------+   +--------------------+  |  u_  |  |
-    |  spine: ingress east, rc_* to the release, clock  | rel. |  |
-    |  +--------------------+   +--------------------+  |      |  |
-    |  |  u_bank2 (MX)      |   |  u_bank3 (MX)      |  |      |  |
-    |  +--------------------+   +--------------------+  +------+  |
-    |  south margin (bank 2 outbound, eastward)                   |
-    +------------------------------------------------------------+
+    north: punt pins over the release
+    +--------------------------------------------------------------------+
+    |  north margin                                                      |
+    |        +------------------+  ob   +------------------+ ob, obx  +--+ |
+    |        |  u_bank0 (R0)    | ====> |  u_bank1 (R0)    | =======> |  | |
+    |        |                  |       |                  |          |u_| |
+    |   ig   |                  |  igf  |                  |          |re| |
+    | =====> |                  | ====> |                  |          |le| |
+    |  west  +------------------+       +------------------+          |as| |
+    |  strip   spine: the top's logic at the west end, clock hub      |e | |
+    |        +------------------+       +------------------+          |  | |
+    | =====> |                  | ====> |                  |          |  | |
+    |   ig   |                  |  igf  |                  |          |  | |
+    |        |  u_bank2 (MX)    | ====> |  u_bank3 (MX)    | =======> |  | |
+    |        +------------------+  ob   +------------------+ ob, obx  +--+ |
+    |  south margin                                                      |
+    +--------------------------------------------------------------------+
     south: clk in the middle, rst_n, scan
 
-Sizes are derived from area at the plan's average cell of 0.15 um2 (estimate, the scripts
-recompute them from the synthesized area):
+Utilization is the routed design's standard-cell area (taps and fill excluded) over the
+core area less the macros, at most 52% in the bank and 54% in the release. B0 adds hold
+and slew cells inside the same frozen outline and must meet the same figures (see "B0
+revision"), so the A0 outline keeps about 1% of cell area for them. The die-area goals at
+sign-off are derived from the last routed partitions with that room included:
 
-=========  =========================  ===========  ======  ===============
-level      logic area at target util  macros       util    outline
-=========  =========================  ===========  ======  ===============
-bank       22,000 cells, 6,350 um2    9,130 um2    52%     166 x 93 um
-release    19,000 cells, 5,280 um2    2,810 um2    54%     37 x 219 um
-=========  =========================  ===========  ======  ===============
+=======  ========================  ================  ===========================  ==========
+level    routed cells              die at the limit  added to cell area           goal
+=======  ========================  ================  ===========================  ==========
+bank     13,347 um2 (bank-r5)      34,936 um2        about 6% (feedthrough and    37,000 um2
+                                                     input-buffer registers),
+                                                     1% for B0
+release  10,716 um2 (release-r7)   22,694 um2        about 6% (longer outbound    24,000 um2
+                                                     loops, config), 1% for B0
+=======  ========================  ================  ===========================  ==========
 
-Utilization is standard-cell area (taps and fill excluded) over the core area less the
-macros. The height is 11 + 93 + 11 + 93 + 11 = 219 um (north margin, bank, spine, bank,
-south margin), and 1.8 times that is 394 um. Across, two banks and the release take 369 um,
-which leaves 25 um for the west strip, the channel between the bank columns, the gap before
-the release and the east margin.
+The top's goal is 199,000 um2, the 1.8 : 1 outline around two rows of banks at 37,000 um2
+and the release at 24,000 um2, with margins and gaps of at most 12 um.
 
-The top's die script reads the partition outlines from their abstracts and repeats this
-derivation:
+The top's die script reads the partition outlines from their abstracts and places them:
 
 - the height is three margins and two banks, each margin 11 um rounded up to whole rows,
   unless the release with 1.08 um above and below it is taller, in which case the margins
   share the rest
 - the width is 1.8 times the height, rounded up to 0.432 um (9 M5 tracks, 8 sites)
-- the spare width (die less two banks and the release) goes 32% to the west strip (ingress
-  registers), 30% to the channel between the bank columns (clock trunk, outbound buses of
-  banks 0 and 2), 26% to the gap before the release (outbound buses of banks 1 and 3,
-  ``rc_*``) and the rest east of the release (scanner pins only)
+- the spare width (die less two banks and the release) first gives each gap its floor and
+  then goes 30% to the west strip (the top's own logic), 30% to the channel between the bank
+  columns (clock trunk, crossings from bank 0 to bank 1 and bank 2 to bank 3), 25% to the
+  gap before the release (crossings of banks 1 and 3) and the rest east of the release
+  (scanner pins only)
 - banks 2 and 3 (MX) sit one margin above the south edge and banks 0 and 1 (R0) one margin
   and one bank higher, with the release centred in height
 
-With the plan's outlines (bank 166.32 x 93.15 um, release 36.94 x 218.43 um) the release
-sets the height, and the die is 397.44 x 220.59 um with 11.43 um margins, a 9.07 um west
-strip, an 8.64 um channel, a 7.34 um gap before the release and 2.81 um east of it.
-
-The release estimate did not hold. Its class buffers alone are 32 beats of about 330 bits,
-some 10,600 flops, and its first placement came out 90.72 x 218.16 um (19,790 um2 of core),
-2.4 times the planned area. With banks 92.88 um tall the die is 220.3 um tall and 396.5 um
-wide, and two banks of 166 um plus the release already take 423 um, so the outline can't
-close at the planned bank shape. The bank becomes taller and narrower instead. With h the
-bank height, m = 11 um the margin, A_b and A_r the core areas of a bank and the release,
-and G the four column gaps together (each at most 12 um), the outline closes when
+Two banks and the release across must close that outline with every gap at most 12 um,
+which sets the bank's shape. With h the bank height, m = 11 um the margin, A_b and A_r the
+core areas of a bank and the release, and G the four column gaps together (each at most
+12 um), the outline closes when
 
 ::
 
     1.8 (2 h + 3 m) = 2 A_b / h + A_r / (2 h + 3 m - 1) + G
 
-=========  =======  ==========  ================  ==============
-A_b (um2)  h (um)   bank width  die (um)          release width
-=========  =======  ==========  ================  ==============
-15,000     99.2     151.3       231.4 x 416.4     85.9
-18,000     107.0    168.2       247.1 x 444.8     80.4
-20,000     112.0    178.6       257.0 x 462.5     77.3
-22,000     116.7    188.5       266.4 x 479.6     74.6
-=========  =======  ==========  ================  ==============
-
-The table takes A_r = 19,790 um2 and G = 28 um. Any G between about 20 and 44 um is legal,
-so the bank height has some room either way. It is set on the 2.16 um grid from the bank's
-real core area, and the floorplan check in CI fails if a gap exceeds 12 um.
-
-The bank's first floorplan needs 26,240 um2 of core (8,890 um2 of cells at 52% and 9,129
-um2 of macros), 1.7 times the plan. The outline then closes at a bank height near 127 um:
-
-===========  ================  ==========  =============  ==================
-bank height  die (um)          bank width  release width  four gaps together
-===========  ================  ==========  =============  ==================
-125.28       283.6 x 510.4     209.5       70.0           21.5 um, too tight
-127.44       287.9 x 518.2     205.9       69.0           37.4 um
-129.60       292.2 x 526.0     202.5       68.0           53.1 um, too wide
-===========  ================  ==========  =============  ==================
-
-We take 127.44 um. All sizes in this section remain estimates until both partitions are
-placed at their final shapes.
-
-The flow derives the height again from every synthesis (``flow/common/partition_plan.py``).
-With the bank of commit 41f96c2 (about 80,000 cells) it needs 30,052 um2 of core, and the plan comes out at a
-bank of 225.504 x 133.920 um, a release of 65.232 x 300.780 um and a die of 545.616 x
-302.940 um (run top-r1).
+The flow solves this again from every synthesis (``flow/common/partition_plan.py``) and
+sets the bank height on the 2.16 um grid. The floorplan check in CI fails if a gap exceeds
+12 um. Run top-r7 placed the partitions in a die of 553.392 x 307.260 um.
 
 Bank pins and inside
 ~~~~~~~~~~~~~~~~~~~~
 
-The bank's ingress group, ``ig_credit``, ``clk`` (middle) and scan are on its south edge,
-with the ingress group at the west end. ``ob_*`` and ``rb_*`` are on the east edge at the
-north end. With banks 2 and 3 mirrored, every bank's outbound corner is the one nearest a
-margin. Banks 1 and 3 go straight across the gap into the release. Banks 0 and 2 go up or
-down the channel between the columns and along a margin, so each margin carries exactly one
-outbound bus.
+The ingress group (``ig_*``, then ``ig_credit`` and ``bank_id``) is on the west edge at
+the spine end, and the ingress feedthrough ``igf_*`` leaves the east edge at the same
+height. The outbound group is at the north end. ``ob_*`` and ``rb_*`` are on the east edge
+with ``obx_*`` and ``rbf_*`` beside them, and ``obf_*`` and ``rbx_*`` are on the west edge
+at the same height. ``clk`` is in the middle of the south edge, which faces the hub, with
+reset and scan beside it. Banks 2 and 3 are mirrored, so in them the ingress pins sit at
+the north end of the west edge, the outbound pins at the south end, and ``clk`` faces north.
+Every crossing at the top is therefore a gap of at most 12 um between two registered pins.
+These short, wide crossings are where B0 expects its fast-corner hold fixes, so A0 closes
+them with setup margin and keeps whitespace beside their registers.
 
-The bank's macros take 9,130 um2, more than half of the planned 15,440 um2 and about a
-third of the 26,240 um2 the bank now needs. They stand along the north edge as mirrored
-pairs (MY on the west, R0 on the east), so that the pins of both, on the west edge of each
-in R0, face one shared logic channel. The pairs are the hole list (beside the ingress pins),
-the even half and the odd half, with the two link RAMs stacked back to back east of the odd
-pair so that each output reaches the other's address across the link channel. Each channel
-holds the logic that serves its pair.
+East and west pins are on M4, two tracks (0.096 um) apart, so a group of about 340 takes
+about 33 um of edge. The east edge is the fullest. It holds the ingress feedthrough (about
+31 um at the spine end) and the bank's own outbound group with the outbound feedthrough
+(about 67 um at the north end).
 
-The release's ``ob`` inputs for banks 0 and 1 are at the top of its west edge and those for
-banks 2 and 3 at the bottom. ``rc_*`` and ``clk`` are at spine height, the scanner and
-return pins on the east edge and the punt pins on the north edge. Its four state RAMs stand
-in one column against the east edge, in two abutting pairs, one at each end, with their pins
-facing west: banks 0 and 1 in the north-east corner, banks 2 and 3 in the south-east. Down
-the middle, the column took 17 of the 64 um of width over 172 um of the height, where the
-bank inputs' run heads meet the crossbar and the punt heads pass north; global route with
-the bank's reserves then overflowed 10,020 tiles in that band, and none with the RAMs in the
-corners (runs release-r5 and release-r6).
+The bank's macros take 9,130 um2. They stand along the north edge as mirrored pairs (MY on
+the west, R0 on the east), so that the pins of both, on the west edge of each in R0, face
+one shared logic channel. The pairs are the hole list (beside the ingress pins), the even
+half and the odd half, with the two link RAMs stacked back to back east of the odd pair so
+that each output reaches the other's address across the link channel. Each channel holds
+the logic that serves its pair.
+
+The release's inputs for banks 1 and 0 are at the north end of its west edge, bank 1's
+outermost, and those for banks 3 and 2 at the south end, each at the height of the bank
+pins it meets. ``clk`` is in the middle of the west edge, facing the hub, with reset and
+scan beside it. The scanner and return pins are on the east edge and the punt pins on the
+north edge. Its four state RAMs stand in one column against the east edge, in two abutting
+pairs, one at each end, with their pins facing west: banks 0 and 1 in the north-east
+corner, banks 2 and 3 in the south-east. Down the middle, the column took 17 of the 64 um
+of width over 172 um of the height, where the bank inputs' run heads meet the crossbar and
+the punt heads pass north. Global route with the bank's reserves then overflowed 10,020
+tiles in that band, and none with the RAMs in the corners (runs release-r5 and release-r6).
 
 Routing tracks
 ~~~~~~~~~~~~~~
 
 Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so every east-west
-top net runs in a margin or the spine. Horizontal tracks are M2 (36 nm pitch), M4 (48 nm)
-and M6 (64 nm), about 36.5 a um on M4 and M6 together.
+top net runs in a margin, the spine or a gap. Horizontal tracks are M2 (36 nm pitch), M4
+(48 nm) and M6 (64 nm), about 36.5 a um on M4 and M6 together.
 
-==============================  =====  ======  ========================
-cut                             nets   tracks  layers
-==============================  =====  ======  ========================
-north or south margin, 11 um    351    401     M4, M6
-north or south margin, 11 um    351    707     M2, M4, M6
-north or south margin, 12 um    351    437     M4, M6
-spine, 11 um                    388    401     M4, M6
-spine, 11 um                    388    707     M2, M4, M6
-release, north to south         1,160  1,330   M3 beside the RAMs, M5
-==============================  =====  ======  ========================
+No wide bus runs along a channel. Every wide crossing goes straight across one gap:
 
-A margin carries one outbound bus (340 ``ob`` and 11 ``rb`` nets). The spine carries the
-330 nets of the bank ingress (beat, four valids, four credits) and the 58 of ``rc_*`` with
-``rc_credit``, so it is nearly full on M4 and M6 and leans on M2. The release's crossing is
-two scanner candidates of 399 nets each and the punt stream of 362, against M3 beside the
-state RAM column and M5 over the whole width of the planned 37 um. At the 69 um that the
-release now takes, the same layers give about 2,900 tracks and the crossing is no longer
-tight. All of these are estimates, judged first at the global route of the top and of the
-release.
+=============================================  ===============  ===========================
+crossing                                       nets             gap
+=============================================  ===============  ===========================
+top to banks 0 and 2 (``ig_*``)                325 shared, two  west strip, at the spine
+                                               valids
+bank 0 to 1 and 2 to 3 (``igf_*``)             326              channel, at the spine end
+bank 0 to 1 and 2 to 3 (``ob_*``, ``rb_*``)    340 and 11       channel, at the outer end
+bank 1 or 3 to the release                     2 x 351          gap before the release
+=============================================  ===============  ===========================
 
-The spine can't also hold the ingress buffer (review row R20). Its write bus, its read bus
-and the spine beat ran side by side there, about 1,000 east-west nets. The buffer therefore
-stands in the north and south margins west of the channel, which carry no outbound bus.
-It is split by bit: the low 161 bits of each entry, their read gates and their bits of the
-spine register go into the north margin over bank 0, and the high 161 into the south
-margin under bank 2. Each half has its own copy of the 12 read select registers. The spine
-register's outputs then cross the bank on M7 to the bank pins at the spine, a path with the
-top wire's 450 ps budget (flow/top/ingress_regions.tcl).
+Along the spine run only narrow nets of the top, the ``ig_credit`` pulses of banks 1 and 3,
+the reset copies and the clock. The margins carry none of the block's buses. The release's
+own north-south crossing is two scanner candidates of 399 nets each and the punt stream of
+362, about 1,160 nets, against M3 beside the state RAM column and M5 over its width (about
+2,900 tracks at a width of 69 um, estimate).
 
 Clocking
 --------
 
 The clock enters in the middle of the south edge and rises through the channel between the
-bank columns to a hub at the spine. From there it feeds the four bank clock pins (about
-90 um each way at the planned bank width, about 110 um at the current one), the release pin
-and the top's flops in the west strip and the spine.
+bank columns to a hub at the spine. From there matched branches feed the four bank clock
+pins, the release's and the top's own registers in the west strip and at the west end of
+the spine. Every partition's clock pin is in the middle of the edge that faces the hub.
 
-=====================  ========
-item                   limit
-=====================  ========
-top, pin to partition  240 ps
-inside a partition     320 ps
-margin                 30 ps
-insertion, total       590 ps
-skew, flat             100 ps
-=====================  ========
+=============================================  ================================
+item, slow corner                              limit
+=============================================  ================================
+top, block pin to each partition clock pin     240 ps, less at most 20 ps
+inside a partition, clock pin to every flop    250 to 320 ps
+and SRAM
+the top's own registers, from the block pin    490 to 560 ps
+insertion, flat                                at most 590 ps (planned 560 ps)
+skew, flat                                     at most 100 ps (planned 90 ps)
+=============================================  ================================
 
-Insertion is at the slow corner to every flop and SRAM. The SRAM clock pins hang on the
-register tree, not on a tree of their own. Clock nets are routed at double width and
-spacing, on M5 and M6 inside the partitions and up to M7 at the top.
+The window inside a partition is the same in the bank and the release, so partitions with
+different trees still land together. With branches of 220 to 240 ps every partition sink
+lies 470 to 560 ps after the block's pin. The top's own registers are balanced into the
+same flat window rather than to a partition pin plus an abstract latency. Flat insertion
+is then at most 560 ps and flat skew at most 90 ps, and the rest up to 590 and 100 ps is
+margin. The SRAM clock pins hang on the register tree, not on a tree of their own.
+
+Clock nets are routed at the minimum width with double spacing, on M5 and M6 inside the
+partitions and up to M7 at the top. The kit's width rules forbid double width on M5 to M7
+(they allow no width between one and five times the minimum), so the wider spacing is all
+that the clock nets get.
 
 Timing
 ------
@@ -947,7 +1026,8 @@ database, proved equivalent to the frozen A0 netlist.
 
 We expect the fast-corner hold fixes on the short, wide buses between partitions, which
 also carry setup. A0 therefore closes those crossings with setup margin and keeps
-whitespace near the port registers.
+whitespace near the port registers. A0's outline also keeps about 1% of cell area for the
+B0 cells, because the outline is frozen (see "Floorplan").
 
 Models
 ------
@@ -959,9 +1039,10 @@ the Models document.
 Status of the RTL
 -----------------
 
-The bank RTL does not yet do everything the Interface document asks. In ``make sim`` every
-run passes (``workload`` reaches 0.8190 beats a cycle and its interleaved phase 0.8226,
-``latency`` 17 cycles). The ``overlap`` run also covers a last-wins retransmission over sent
+The bank RTL does not yet do everything the Interface document asks. In ``make sim`` the
+``workload`` run measures the accepted rate (``FIGURE accepted_beats_per_cycle``) and the
+``latency`` run the idle latency (``FIGURE idle_latency_cycles``). On the RTL of this revision
+every run of ``make sim`` passes, with 0.9211 beats a cycle and 16 cycles. The ``overlap`` run also covers a last-wins retransmission over sent
 bytes that brings new bytes and a retransmission over a straight-through run that ended on a
 cell boundary, and the ``pool`` run reads the free counts of an open flow that has sent
 everything. At its end ``overlap`` also sends changed bytes over a straight-through run out

@@ -5,7 +5,7 @@ MODEL_THREADS := 4
 MODEL_SECONDS := 300
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck
 
-MODEL_CHECKS := reasm_messages reasm_messages_cap2 reasm_holelist
+MODEL_CHECKS := reasm_messages reasm_messages_cap2 reasm_messages_reset reasm_holelist
 
 .PHONY: model $(addprefix model-,$(MODEL_CHECKS))
 
@@ -18,6 +18,12 @@ $(MODEL_BUILD):
 $(MODEL_BUILD)/reasm_messages_cap2.m: model/reasm_messages.m | $(MODEL_BUILD)
 	sed 's/^  RUN_CAP: 1;/  RUN_CAP: 2;/' $< > $@
 	grep -q '^  RUN_CAP: 2;' $@
+
+# The reset costs too many states with two config packets, so this run sends one.
+$(MODEL_BUILD)/reasm_messages_reset.m: model/reasm_messages.m | $(MODEL_BUILD)
+	sed -e 's/^  RESET_LIMIT: 0;/  RESET_LIMIT: 1;/' -e 's/^  CONFIG_COUNT: 2;/  CONFIG_COUNT: 1;/' $< > $@
+	grep -q '^  RESET_LIMIT: 1;' $@
+	grep -q '^  CONFIG_COUNT: 1;' $@
 
 $(MODEL_BUILD)/%.m: model/%.m | $(MODEL_BUILD)
 	cp $< $@
@@ -36,7 +42,7 @@ $(addprefix model-,$(MODEL_CHECKS)): model-%: $(MODEL_BUILD)/%.verifier
 	@echo "model $*"
 	@status=0; \
 	/usr/bin/time -f "  wall %e s, peak memory %M KB" -o $(MODEL_BUILD)/$*.time \
-	  timeout $(MODEL_SECONDS) ./$< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
+	  timeout $(MODEL_SECONDS) $(abspath $<) > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
 	grep -E "states, .* rules fired|error\(s\) found|No error found|failed|not hit" $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*/  /'; \
 	cat $(MODEL_BUILD)/$*.time; \
 	if [ $$status -eq 124 ]; then echo "  stopped after $(MODEL_SECONDS) s"; exit 1; fi; \

@@ -4,24 +4,34 @@ const
   PORT_COUNT: 2;
   UNIT_COUNT: 2;          -- beats one flow incarnation can send
   OPEN_LIMIT: 2;          -- opens per slot
-  OPEN_TOTAL: 3;          -- opens over all slots
-  RESET_LIMIT: 1;
-  IN_CREDITS: 1;
+  OPEN_TOTAL: 2;          -- opens over all slots
+  RESET_LIMIT: 0;
+  INGRESS_CREDITS: 2;     -- shared by both banks
+  OTHER_BEATS: 1;         -- beats for bank 0
+  CONFIG_COUNT: 2;        -- config packets for the release
+  ANSWER_DEPTH: 1;        -- release answer queue
   OB_CREDITS: 1;          -- per class
   SCAN_DEPTH: 1;
   RUN_CAP: 1;
   RETURN_QUEUE: RUN_CAP;
   PUNT_QUEUE: 2;
+  TAG_RELEASE: 4;
+  RELEASE_CONFIG_BANK: 1;
+  FLOW_BANK: 1;           -- the slots belong to bank 1, behind the feedthrough
 
 type
+  Bank: 0..1;
+  Tag: 0..TAG_RELEASE;
+  Request: 0..CONFIG_COUNT-1;
   Slot: scalarset(SLOT_COUNT);
   Port: scalarset(PORT_COUNT);
   Unit: 0..UNIT_COUNT-1;
   Position: 0..UNIT_COUNT;
   Epoch: 0..OPEN_LIMIT;
   DfaState: 0..OPEN_LIMIT*UNIT_COUNT;
-  Kind: enum { DATA, OPEN, CLOSE };
+  Kind: enum { DATA, OPEN, CLOSE, CONFIG, OTHER };   -- OTHER: a beat of bank 0
   Place: enum { UNSENT, INGRESS, BANK, RUN, PUNTING, DONE };   -- DONE: scanned, punted or lost in a reset
+  RequestPlace: enum { NOT_SENT, ON_INGRESS, IN_BANK, ON_OUTBOUND, AT_RELEASE, ANSWERED, SENT_OUT, LOST };
   UnitSet: array [Unit] of boolean;
 
   Packet: record
@@ -29,6 +39,7 @@ type
     slot: Slot;
     unit: Unit;
     epoch: Epoch;
+    request: Request;
   end;
 
   RunBeat: record
@@ -42,12 +53,16 @@ type
   end;
 
   PuntBeat: record
+    config: boolean;          -- ob_info[OB_INFO_REQUEST]
+    request: Request;
     slot: Slot;
     epoch: Epoch;
     unit: Unit;
   end;
 
   PuntRecord: record
+    config: boolean;
+    request: Request;
     slot: Slot;
     epoch: Epoch;
     units: UnitSet;
@@ -66,17 +81,26 @@ type
 
 var
   -- TRACKER
-  tracker_credits: 0..IN_CREDITS;
+  tracker_credits: 0..INGRESS_CREDITS;
   tracker_open: array [Slot] of boolean;
   tracker_epoch: array [Slot] of Epoch;
   tracker_sent: array [Slot] of UnitSet;
-  credit_wire: 0..IN_CREDITS;
   resets: 0..RESET_LIMIT;
   opens_left: 0..OPEN_TOTAL;
+  others_left: 0..OTHER_BEATS;
+  requests_sent: 0..CONFIG_COUNT;
 
-  -- INGRESS BUFFER
-  ingress_count: 0..IN_CREDITS;
-  ingress: array [0..IN_CREDITS-1] of Packet;
+  -- TOP
+  owed: 0..INGRESS_CREDITS;                 -- credits owed to the tracker
+
+  -- BANK 0
+  other_count: 0..INGRESS_CREDITS;          -- input buffer of bank 0
+  feed_valid: boolean;                      -- feedthrough register of bank 0
+  feed: Packet;
+
+  -- BANK 1 INPUT BUFFER
+  ingress_count: 0..INGRESS_CREDITS;
+  ingress: array [0..INGRESS_CREDITS-1] of Packet;
 
   -- BANK
   bank_slot: array [Slot] of SlotState;
@@ -110,6 +134,8 @@ var
   return_queue: 0..RETURN_QUEUE;
   state_ram: array [Slot] of DfaState;
   scanner_credits: array [Port] of 0..SCAN_DEPTH;
+  answer_count: 0..ANSWER_DEPTH;
+  answers: array [0..ANSWER_DEPTH-1] of Request;
 
   -- SCANNERS
   scanner_count: array [Port] of 0..SCAN_DEPTH;
@@ -133,6 +159,7 @@ var
   flow_state: array [Slot] of array [Epoch] of DfaState;
   runs_ended: array [Slot] of array [Epoch] of 0..UNIT_COUNT;
   run_since_reset: array [Slot] of boolean;
+  request_place: array [Request] of RequestPlace;
 
 -- HELPERS
 procedure close_slot_fields(s: Slot);
@@ -156,9 +183,54 @@ begin
   return exists u: Unit do bank_slot[s].held[u] end;
 end;
 
+function beat_tag(p: Packet): Tag;
+begin
+  switch p.kind
+  case CONFIG:
+    return TAG_RELEASE;
+  case OTHER:
+    return 0;
+  else
+    return FLOW_BANK;
+  end;
+end;
+
+function owns(b: Bank; p: Packet): boolean;
+begin
+  return beat_tag(p) = b | (beat_tag(p) = TAG_RELEASE & b = RELEASE_CONFIG_BANK);
+end;
+
+-- Bank 0's input valid is high for tags 0, 1 and TAG_RELEASE.
+function north(p: Packet): boolean;
+begin
+  return beat_tag(p) = 0 | beat_tag(p) = 1 | beat_tag(p) = TAG_RELEASE;
+end;
+
+-- Bank 0's input register and its feedthrough register load from the same pins.
+procedure send_beat(p: Packet);
+begin
+  assert tracker_credits > 0 "beat sent without a credit";
+  assert !feed_valid "feedthrough register overwritten";
+  tracker_credits := tracker_credits - 1;
+
+  assert north(p) "beat for the south banks on bank 0's valid";
+  feed_valid := true;
+  if owns(0, p) then
+    assert other_count < INGRESS_CREDITS "bank 0 input buffer overflow";
+    other_count := other_count + 1;
+    -- bank 1 only drops the copy, so only its place in the order matters
+    undefine feed;
+    feed.kind := OTHER;
+  else
+    feed := p;
+  end;
+end;
+
 procedure push_punt(s: Slot; e: Epoch; units: UnitSet);
 begin
   assert punt_count < PUNT_QUEUE "punt queue overflow";
+  punt_queue[punt_count].config := false;
+  undefine punt_queue[punt_count].request;
   punt_queue[punt_count].slot := s;
   punt_queue[punt_count].epoch := e;
   punt_queue[punt_count].units := units;
@@ -199,6 +271,8 @@ end;
 function punt_entries(p: Packet; limit: boolean): 0..2;
 begin
   switch p.kind
+  case CONFIG, OTHER:
+    return 1;
   case OPEN, CLOSE:
     return has_unsent(p.slot) ? 1 : 0;
   case DATA:
@@ -245,14 +319,24 @@ begin
       end;
     end;
   end;
+  for r: Request do
+    switch request_place[r]
+    case ON_INGRESS, IN_BANK, ON_OUTBOUND, AT_RELEASE, ANSWERED:
+      request_place[r] := LOST;
+    else
+    end;
+  end;
 end;
 
 -- BLOCK RESET
 procedure reset_block();
 begin
+  owed := INGRESS_CREDITS;
+  other_count := 0;
+  feed_valid := false;
+  undefine feed;
   ingress_count := 0;
   undefine ingress;
-  credit_wire := IN_CREDITS;
 
   for s: Slot do
     bank_slot[s].open := false;
@@ -278,6 +362,8 @@ begin
   runs_waiting := 0;
   return_queue := 0;
   undefine state_ram;
+  answer_count := 0;
+  undefine answers;
 
   for p: Port do
     scanner_credits[p] := 0;
@@ -294,6 +380,11 @@ begin
   tracker_credits := 0;
   resets := 0;
   opens_left := OPEN_TOTAL;
+  others_left := OTHER_BEATS;
+  requests_sent := 0;
+  for r: Request do
+    request_place[r] := NOT_SENT;
+  end;
   for s: Slot do
     tracker_open[s] := false;
     tracker_epoch[s] := 0;
@@ -320,61 +411,117 @@ end;
 ruleset s: Slot do
 
   rule "tracker sends open"
-    tracker_credits > 0 & opens_left > 0 & tracker_epoch[s] < OPEN_LIMIT & ingress_count < IN_CREDITS
+    tracker_credits > 0 & !feed_valid & opens_left > 0 & tracker_epoch[s] < OPEN_LIMIT
   ==>
+  var packet: Packet;
   begin
-    tracker_credits := tracker_credits - 1;
     opens_left := opens_left - 1;
     tracker_epoch[s] := tracker_epoch[s] + 1;
     tracker_open[s] := true;
     for u: Unit do
       tracker_sent[s][u] := false;
     end;
-    ingress[ingress_count].kind := OPEN;
-    ingress[ingress_count].slot := s;
-    undefine ingress[ingress_count].unit;
-    ingress[ingress_count].epoch := tracker_epoch[s];
-    ingress_count := ingress_count + 1;
+    packet.kind := OPEN;
+    packet.slot := s;
+    undefine packet.unit;
+    packet.epoch := tracker_epoch[s];
+    undefine packet.request;
+    send_beat(packet);
   end;
 
   rule "tracker sends close"
-    tracker_credits > 0 & tracker_open[s] & ingress_count < IN_CREDITS
+    tracker_credits > 0 & !feed_valid & tracker_open[s]
   ==>
+  var packet: Packet;
   begin
-    tracker_credits := tracker_credits - 1;
     tracker_open[s] := false;
-    ingress[ingress_count].kind := CLOSE;
-    ingress[ingress_count].slot := s;
-    undefine ingress[ingress_count].unit;
-    ingress[ingress_count].epoch := tracker_epoch[s];
-    ingress_count := ingress_count + 1;
+    packet.kind := CLOSE;
+    packet.slot := s;
+    undefine packet.unit;
+    packet.epoch := tracker_epoch[s];
+    undefine packet.request;
+    send_beat(packet);
   end;
 
   ruleset u: Unit do
     rule "tracker sends data"
-      tracker_credits > 0 & tracker_epoch[s] > 0 & !tracker_sent[s][u] & ingress_count < IN_CREDITS
+      tracker_credits > 0 & !feed_valid & tracker_epoch[s] > 0 & !tracker_sent[s][u]
     ==>
+    var packet: Packet;
     begin
-      tracker_credits := tracker_credits - 1;
       tracker_sent[s][u] := true;
       place[s][tracker_epoch[s]][u] := INGRESS;
-      ingress[ingress_count].kind := DATA;
-      ingress[ingress_count].slot := s;
-      ingress[ingress_count].unit := u;
-      ingress[ingress_count].epoch := tracker_epoch[s];
-      ingress_count := ingress_count + 1;
+      packet.kind := DATA;
+      packet.slot := s;
+      packet.unit := u;
+      packet.epoch := tracker_epoch[s];
+      undefine packet.request;
+      send_beat(packet);
     end;
   end;
 
 end;
 
+rule "tracker sends a beat for bank 0"
+  tracker_credits > 0 & !feed_valid & others_left > 0
+==>
+var packet: Packet;
+begin
+  others_left := others_left - 1;
+  undefine packet;
+  packet.kind := OTHER;
+  send_beat(packet);
+end;
+
+rule "tracker sends config for the release"
+  tracker_credits > 0 & !feed_valid & requests_sent < CONFIG_COUNT
+==>
+var packet: Packet;
+begin
+  undefine packet;
+  packet.kind := CONFIG;
+  packet.request := requests_sent;
+  request_place[requests_sent] := ON_INGRESS;
+  requests_sent := requests_sent + 1;
+  send_beat(packet);
+end;
+
+-- TOP CREDITS
 rule "in_credit pulse"
-  credit_wire > 0
+  owed > 0
 ==>
 begin
-  assert tracker_credits < IN_CREDITS "tracker holds more credits than the buffer has entries";
-  credit_wire := credit_wire - 1;
+  assert tracker_credits < INGRESS_CREDITS "tracker holds more credits than a bank buffer has entries";
+  owed := owed - 1;
   tracker_credits := tracker_credits + 1;
+end;
+
+-- INGRESS PATH
+rule "bank 1 input register loads"
+  feed_valid
+==>
+begin
+  if owns(1, feed) then
+    assert ingress_count < INGRESS_CREDITS "bank 1 input buffer overflow";
+    ingress[ingress_count] := feed;
+    ingress_count := ingress_count + 1;
+    if feed.kind = CONFIG then
+      assert request_place[feed.request] = ON_INGRESS "config request reached the bank twice";
+      request_place[feed.request] := IN_BANK;
+    end;
+  else
+    assert !owns(0, feed) | feed.kind = OTHER "a beat of bank 0 is not dropped by bank 1";
+  end;
+  feed_valid := false;
+  undefine feed;
+end;
+
+rule "bank 0 takes a beat"
+  other_count > 0
+==>
+begin
+  other_count := other_count - 1;
+  owed := owed + 1;
 end;
 
 -- The tracker and the scanners drop what they have in flight while rst_n is low,
@@ -406,15 +553,26 @@ ruleset limit: boolean do
   var packet: Packet;
   begin
     packet := ingress[0];
-    for i: 0..IN_CREDITS-1 do
-      if i < IN_CREDITS - 1 then
+    for i: 0..INGRESS_CREDITS-1 do
+      if i < INGRESS_CREDITS - 1 then
         ingress[i] := ingress[i + 1];
       end;
     end;
-    undefine ingress[IN_CREDITS - 1];
+    undefine ingress[INGRESS_CREDITS - 1];
     ingress_count := ingress_count - 1;
-    credit_wire := credit_wire + 1;
+    owed := owed + 1;
 
+    -- not executed by the bank, a one-beat punt-class record in order with the others
+    if packet.kind = CONFIG then
+      assert punt_count < PUNT_QUEUE "punt queue overflow";
+      assert request_place[packet.request] = IN_BANK "config request left the bank twice";
+      request_place[packet.request] := ON_OUTBOUND;
+      undefine punt_queue[punt_count];
+      punt_queue[punt_count].config := true;
+      punt_queue[punt_count].request := packet.request;
+      punt_count := punt_count + 1;
+    else
+    assert packet.kind != OTHER "bank 1 took a beat of bank 0";
     alias s: packet.slot do
     alias slot: bank_slot[s] do
       switch packet.kind
@@ -470,6 +628,7 @@ ruleset limit: boolean do
           end;
         end;
       end;
+    end;
     end;
     end;
   end;
@@ -535,8 +694,35 @@ begin
   end;
 end;
 
-rule "ob beat, class 1"
-  punt_count > 0 & outbound_credits[1] > 0
+procedure pop_punt_queue();
+begin
+  for i: 0..PUNT_QUEUE-1 do
+    if i < PUNT_QUEUE - 1 then
+      punt_queue[i] := punt_queue[i + 1];
+    end;
+  end;
+  undefine punt_queue[PUNT_QUEUE - 1];
+  punt_count := punt_count - 1;
+end;
+
+rule "ob beat, class 1, config request"
+  punt_count > 0 & punt_queue[0].config & outbound_credits[1] > 0
+==>
+begin
+  outbound_credits[1] := outbound_credits[1] - 1;
+  alias r: punt_queue[0].request do
+    assert request_place[r] = ON_OUTBOUND "config request sent twice on ob_*";
+    request_place[r] := AT_RELEASE;
+    undefine punt_input[punt_input_count];
+    punt_input[punt_input_count].config := true;
+    punt_input[punt_input_count].request := r;
+  end;
+  punt_input_count := punt_input_count + 1;
+  pop_punt_queue();
+end;
+
+rule "ob beat, class 1, punt"
+  punt_count > 0 & !punt_queue[0].config & outbound_credits[1] > 0
 ==>
 var unit: Unit;
 var found: boolean;
@@ -550,19 +736,15 @@ begin
     end;
   end;
   assert found "empty punt record";
+  punt_input[punt_input_count].config := false;
+  undefine punt_input[punt_input_count].request;
   punt_input[punt_input_count].slot := punt_queue[0].slot;
   punt_input[punt_input_count].epoch := punt_queue[0].epoch;
   punt_input[punt_input_count].unit := unit;
   punt_input_count := punt_input_count + 1;
   punt_queue[0].units[unit] := false;
   if !(exists u: Unit do punt_queue[0].units[u] end) then
-    for i: 0..PUNT_QUEUE-1 do
-      if i < PUNT_QUEUE - 1 then
-        punt_queue[i] := punt_queue[i + 1];
-      end;
-    end;
-    undefine punt_queue[PUNT_QUEUE - 1];
-    punt_count := punt_count - 1;
+    pop_punt_queue();
   end;
 end;
 
@@ -619,14 +801,8 @@ begin
 end;
 
 -- RELEASE PUNT
-rule "punt_tready"
-  punt_input_count > 0
-==>
+procedure pop_punt_input();
 begin
-  alias beat: punt_input[0] do
-    assert place[beat.slot][beat.epoch][beat.unit] = PUNTING "punted unit was not on its way to punt";
-    place[beat.slot][beat.epoch][beat.unit] := DONE;
-  end;
   for i: 0..OB_CREDITS-1 do
     if i < OB_CREDITS - 1 then
       punt_input[i] := punt_input[i + 1];
@@ -635,6 +811,50 @@ begin
   undefine punt_input[OB_CREDITS - 1];
   punt_input_count := punt_input_count - 1;
   outbound_credits[1] := outbound_credits[1] + 1;
+end;
+
+-- The punt port may be held off for any time, and the merge may pick either source.
+rule "punt_tready, punt beat"
+  punt_input_count > 0 & !punt_input[0].config
+==>
+begin
+  alias beat: punt_input[0] do
+    assert place[beat.slot][beat.epoch][beat.unit] = PUNTING "punted unit was not on its way to punt";
+    place[beat.slot][beat.epoch][beat.unit] := DONE;
+  end;
+  pop_punt_input();
+end;
+
+rule "release config takes a request"
+  punt_input_count > 0 & punt_input[0].config & answer_count < ANSWER_DEPTH
+==>
+begin
+  alias r: punt_input[0].request do
+    assert request_place[r] = AT_RELEASE "config request taken twice";
+    request_place[r] := ANSWERED;
+    answers[answer_count] := r;
+  end;
+  answer_count := answer_count + 1;
+  pop_punt_input();
+end;
+
+rule "punt_tready, config answer"
+  answer_count > 0
+==>
+begin
+  alias r: answers[0] do
+    assert request_place[r] = ANSWERED "config answer sent twice";
+    assert forall k: Request do k < r -> request_place[k] = SENT_OUT | request_place[k] = LOST end
+      "config answers out of order";
+    request_place[r] := SENT_OUT;
+  end;
+  for i: 0..ANSWER_DEPTH-1 do
+    if i < ANSWER_DEPTH - 1 then
+      answers[i] := answers[i + 1];
+    end;
+  end;
+  undefine answers[ANSWER_DEPTH - 1];
+  answer_count := answer_count - 1;
 end;
 
 -- RELEASE STATE RETURN
@@ -739,8 +959,10 @@ ruleset p: Port do
 end;
 
 -- CHECKS
+-- A copy of bank 0's beat in the feedthrough holds no credit.
 invariant "ingress credits conserved"
-  tracker_credits + credit_wire + ingress_count = IN_CREDITS;
+  tracker_credits + (feed_valid & owns(1, feed) ? 1 : 0)
+  + other_count + ingress_count + owed = INGRESS_CREDITS;
 
 invariant "outbound credits conserved"
   outbound_credits[0] + run_input_count = OB_CREDITS
@@ -772,13 +994,30 @@ cover "both scanners hold a run"
   RUN_CAP < 2 | forall p: Port do scanner_busy[p] end;
 
 cover "return from before the reset"
-  exists s: Slot do stray_return[s] & !run_since_reset[s] & bank_slot[s].open end;
+  RESET_LIMIT = 0 | exists s: Slot do stray_return[s] & !run_since_reset[s] & bank_slot[s].open end;
 
 cover "flow turns slow with a run out"
   exists s: Slot do bank_slot[s].open & bank_slot[s].slow & bank_slot[s].busy end;
 
 cover "close with a run out"
   exists s: Slot do !bank_slot[s].open & bank_slot[s].busy end;
+
+cover "feedthrough holds a beat of bank 1 over a beat in bank 0"
+  feed_valid & owns(1, feed) & other_count > 0;
+
+cover "every credit in bank 1's input buffer"
+  ingress_count = INGRESS_CREDITS;
+
+cover "config request waits for answer room"
+  CONFIG_COUNT <= ANSWER_DEPTH | punt_input_count > 0 & punt_input[0].config & answer_count = ANSWER_DEPTH;
+
+cover "punt record behind a waiting config request"
+  CONFIG_COUNT <= ANSWER_DEPTH | punt_input_count > 0 & punt_input[0].config & answer_count = ANSWER_DEPTH
+  & punt_count > 0 & !punt_queue[0].config;
+
+cover "ingress stopped behind the punt port"
+  CONFIG_COUNT <= ANSWER_DEPTH | tracker_credits = 0 & owed = 0 & !feed_valid
+  & answer_count = ANSWER_DEPTH & punt_input_count = OB_CREDITS & ingress_count > 0;
 
 -- Every rule moves a packet, beat, credit or return forward or uses up the tracker's
 -- budget, so no state repeats and a state with no rule enabled is the only deadlock.
@@ -787,7 +1026,11 @@ cover "close with a run out"
 function drained(): boolean;
 begin
   return
-    ingress_count = 0 & tracker_credits = IN_CREDITS & !run_active & punt_count = 0
+    ingress_count = 0 & tracker_credits = INGRESS_CREDITS & !run_active & punt_count = 0
+    & !feed_valid & other_count = 0 & answer_count = 0
+    & (forall r: Request do
+         request_place[r] = NOT_SENT | request_place[r] = SENT_OUT | request_place[r] = LOST
+       end)
     & run_input_count = 0 & punt_input_count = 0
     & runs_waiting = 0 & return_queue = 0
     & (forall p: Port do scanner_credits[p] = SCAN_DEPTH end)
