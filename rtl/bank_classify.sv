@@ -5,11 +5,12 @@ module bank_classify #(
   localparam int ENTRY_BITS = 34 + 32 + (OB + 1) + 8 + 1 + 8 + HOLES * (2 * OB + 1 + 16),
   localparam int CB = OB - 2,
   localparam int FLUSH_BITS = 36 + (HOLES + 1) * (2 * CB + 11),
-  localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1 + 1
+  localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1 + 1 + 1
 ) (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
+  input  logic         forward_config,         // config for targets 4 to 7 goes on to the release
 
   // headers from the input buffer
   input  logic         header_valid,
@@ -118,6 +119,7 @@ module bank_classify #(
     logic [7:0]    free_head;
     logic          free_half;
     logic          conflict;        // a last-wins compare over sent bytes, decided by the writer
+    logic          forward;         // a release config request, sent on with its target in read_data
   } job_t;
 
   localparam logic [2:0] ACTION_DISCARD = 3'd0;
@@ -1105,6 +1107,7 @@ module bank_classify #(
   logic   next_partial;
   logic [31:0] rebuild_seq;
   logic [13:0] rebuild_length;
+  logic   rebuild_forward;            // a release config request, not executed here
 
   logic [7:0]    overlap_cell;
   logic [OB-1:0] overlap_start;
@@ -1215,6 +1218,7 @@ module bank_classify #(
   // The reader counts kept cells as it frees them, so only a stored run's cells count here.
   assign kept_or_held = base_entry.held_kept ? 10'd0 : base_entry.held_cells;
   assign tail_position_base = base_entry.expected - 32'd1;
+  assign rebuild_forward = forward_config && rebuild_desc[CONFIG_TARGET_LSB + 2];
   assign next_partial = (r_expected_next[4:0] != 5'd0);
 
   always_comb begin
@@ -1440,6 +1444,10 @@ module bank_classify #(
         new_job.status = r_register_status;
         new_job.read_data = r_register_value;
         new_job.run = (rebuild_kind == KIND_CONFIG_WRITE);
+        if (rebuild_forward) begin
+          new_job.forward = 1'b1;
+          new_job.read_data = 32'(rebuild_desc[CONFIG_TARGET_LSB +: 3]);
+        end
       end
 
       // The writer found a sent byte changed. The segment has left as its punt record, and the
@@ -1514,7 +1522,7 @@ module bank_classify #(
 
   logic policy_classified;
 
-  assign policy_classified = rebuild_valid && (rebuild_kind == KIND_CONFIG_WRITE)
+  assign policy_classified = rebuild_valid && (rebuild_kind == KIND_CONFIG_WRITE) && !rebuild_forward
                              && (rebuild_desc[CONFIG_ADDRESS_LSB +: 8] == BANK_POLICY);
 
   always_ff @(posedge clk) begin

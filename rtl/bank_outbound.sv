@@ -3,6 +3,7 @@ module bank_outbound (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
+  input  logic         far,            // the beats pass the next bank's feedthrough
 
   input  logic         source_valid [2],
   input  logic         source_class [2],
@@ -39,6 +40,9 @@ module bank_outbound (
   logic       favour;
   logic       chosen;
   logic       send;
+  logic [2:0] credits_start;
+
+  assign credits_start = far ? 3'(reasm_pkg::OB_CREDITS_FAR) : 3'(reasm_pkg::OB_CREDITS_NEAR);
 
   // A returned credit is registered at the port and counts at once, through credit_left, so the
   // credit loop is as short as if the port fed the counter.
@@ -76,8 +80,8 @@ module bank_outbound (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      credits[0] <= 3'(reasm_pkg::OB_CREDITS);
-      credits[1] <= 3'(reasm_pkg::OB_CREDITS);
+      credits[0] <= credits_start;
+      credits[1] <= credits_start;
       locked[0] <= 1'b0;
       locked[1] <= 1'b0;
       favour <= 1'b0;

@@ -2,7 +2,7 @@
 module bank_writer #(
   parameter int HOLES = 4,
   localparam int OB = reasm_pkg::offset_bits(HOLES),
-  localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1 + 1,
+  localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1 + 1 + 1,
   localparam int TASK_BITS = 2 + 8 + 8 + 32 + (OB + 1) + 1 + 10 + 8 + 1 + 13
 ) (
   input  logic         clk,
@@ -102,6 +102,7 @@ module bank_writer #(
     logic [7:0]    free_head;
     logic          free_half;
     logic          conflict;
+    logic          forward;         // a release config request, its target in read_data
   } job_t;
 
   typedef struct packed {
@@ -1110,12 +1111,20 @@ module bank_writer #(
       out_seq = 32'd0;
       out_keep = '1;
       out_slot = 8'd0;
-      out_info = 8'd0;
+      out_info = {4'd0, REASON_CONFIG};
       out_data = '0;
       out_data[31:0] = answer_value;
       out_data[33:32] = job.status;
       out_data[41:34] = job.address;
       out_data[53:42] = job.tag;
+      // A release config request keeps the answer layout, with the write flag and target above it.
+      if (job.forward) begin
+        out_info[OB_INFO_REQUEST] = 1'b1;
+        out_keep = '0;
+        out_data[33:32] = 2'b00;
+        out_data[54] = job.run;
+        out_data[57:55] = job.read_data[2:0];
+      end
     end
     if (alert_valid) begin
       out_valid = 1'b1;
@@ -1133,7 +1142,7 @@ module bank_writer #(
   logic policy_write;
 
   // A config job carries the write flag in its run bit.
-  assign policy_write = job.run && (job.address == BANK_POLICY);
+  assign policy_write = job.run && !job.forward && (job.address == BANK_POLICY);
   assign policy_applied = starting && (job.action == ACTION_ANSWER) && idle_beat && policy_write;
 
   always_comb begin
@@ -1143,6 +1152,9 @@ module bank_writer #(
     end
     if (job.address == BANK_ALERTS) begin
       answer_value = alert_count;
+    end
+    if (job.forward) begin
+      answer_value = held_data[31:0];
     end
   end
 

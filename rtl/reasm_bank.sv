@@ -7,13 +7,22 @@ module reasm_bank #(
   input  logic         scan_en,
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out,
+  input  logic [1:0]   bank_id,
 
   input  logic         ig_valid,
   input  logic         ig_sop,
   input  logic         ig_eop,
+  input  logic [2:0]   ig_tag,
   input  logic [63:0]  ig_desc,
   input  logic [255:0] ig_data,
   output logic         ig_credit,
+
+  output logic         igf_valid,
+  output logic         igf_sop,
+  output logic         igf_eop,
+  output logic [2:0]   igf_tag,
+  output logic [63:0]  igf_desc,
+  output logic [255:0] igf_data,
 
   output logic         ob_valid,
   output logic         ob_class,
@@ -25,14 +34,42 @@ module reasm_bank #(
   output logic [7:0]   ob_slot,
   output logic [7:0]   ob_info,
 
+  input  logic         obf_valid,
+  input  logic         obf_class,
+  input  logic         obf_sop,
+  input  logic         obf_eop,
+  input  logic [255:0] obf_data,
+  input  logic [31:0]  obf_keep,
+  input  logic [31:0]  obf_seq,
+  input  logic [7:0]   obf_slot,
+  input  logic [7:0]   obf_info,
+
+  output logic         obx_valid,
+  output logic         obx_class,
+  output logic         obx_sop,
+  output logic         obx_eop,
+  output logic [255:0] obx_data,
+  output logic [31:0]  obx_keep,
+  output logic [31:0]  obx_seq,
+  output logic [7:0]   obx_slot,
+  output logic [7:0]   obx_info,
+
   input  logic [1:0]   rb_credit,
   input  logic         rb_done,
-  input  logic [7:0]   rb_done_slot
+  input  logic [7:0]   rb_done_slot,
+
+  input  logic [1:0]   rbf_credit,
+  input  logic         rbf_done,
+  input  logic [7:0]   rbf_done_slot,
+
+  output logic [1:0]   rbx_credit,
+  output logic         rbx_done,
+  output logic [7:0]   rbx_done_slot
 );
 
   localparam int OB = reasm_pkg::offset_bits(HOLES);
   localparam int ENTRY_BITS = 34 + 32 + (OB + 1) + 8 + 1 + 8 + HOLES * (2 * OB + 1 + 16);
-  localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1 + 1;
+  localparam int JOB_BITS = 3 + 8 + 2 + 4 + 32 + 14 + 32 + 32 + 9 + 9 + 9 + 1 + 9 + 9 + 9 + 1 + 8 + 32 + (OB + 1) + 1 + 1 + 2 + 8 + 12 + 32 + 1 + 1 + 8 + 32 + 32 + 32 + 10 + 8 + 1 + 1 + 1;
   localparam int FLUSH_BITS = 36 + (HOLES + 1) * (2 * (OB - 2) + 11);
   localparam int TASK_BITS = 2 + 8 + 8 + 32 + (OB + 1) + 1 + 10 + 8 + 1 + 13;
 
@@ -53,6 +90,49 @@ module reasm_bank #(
   assign unused_scan = ^scan_in;
   assign scan_out = 4'b0;
 
+  // BANK NUMBER
+  logic [1:0] bank_number;
+
+  always_ff @(posedge clk) begin
+    bank_number <= bank_id;
+  end
+
+  // FEEDTHROUGHS
+  // The neighbours' streams cross the bank in one register each, beside the bank's own ports.
+  bank_feedthrough #(.WIDTH(2 + 3 + 64 + 256)) u_ingress_through (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .in_valid(ig_valid),
+    .in_word({ig_sop, ig_eop, ig_tag, ig_desc, ig_data}),
+    .out_valid(igf_valid),
+    .out_word({igf_sop, igf_eop, igf_tag, igf_desc, igf_data})
+  );
+
+  bank_feedthrough #(.WIDTH(1 + 2 + 256 + 32 + 32 + 8 + 8)) u_outbound_through (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .in_valid(obf_valid),
+    .in_word({obf_class, obf_sop, obf_eop, obf_data, obf_keep, obf_seq, obf_slot, obf_info}),
+    .out_valid(obx_valid),
+    .out_word({obx_class, obx_sop, obx_eop, obx_data, obx_keep, obx_seq, obx_slot, obx_info})
+  );
+
+  bank_feedthrough #(.WIDTH(8)) u_return_through (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .in_valid(rbf_done),
+    .in_word(rbf_done_slot),
+    .out_valid(rbx_done),
+    .out_word(rbx_done_slot)
+  );
+
+  always_ff @(posedge clk) begin
+    rbx_credit <= rbf_credit & {2{reset_n}};
+  end
+
   // INPUT
   logic         header_valid;
   logic [60:0]  header_desc;
@@ -66,9 +146,11 @@ module reasm_bank #(
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
+    .bank_number(bank_number),
     .ig_valid(ig_valid),
     .ig_sop(ig_sop),
     .ig_eop(ig_eop),
+    .ig_tag(ig_tag),
     .ig_desc(ig_desc),
     .ig_data(ig_data),
     .ig_credit(ig_credit),
@@ -155,6 +237,7 @@ module reasm_bank #(
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
+    .forward_config(bank_number == reasm_pkg::RELEASE_CONFIG_BANK),
     .header_valid(header_valid),
     .header_desc(header_desc),
     .header_take(header_take),
@@ -424,6 +507,7 @@ module reasm_bank #(
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
+    .far(!bank_number[0]),
     .source_valid(source_valid),
     .source_class(source_class),
     .source_sop(source_sop),

@@ -30,6 +30,10 @@ package reasm_pkg;
   localparam int CONFIG_TAG_BITS = 12;
   localparam logic [2:0] TARGET_RELEASE = 3'd4;
 
+  // ingress target tag: bank 0 to 3, or the release for config targets 4 to 7
+  localparam logic [2:0] TAG_RELEASE = 3'd4;
+  localparam logic [1:0] RELEASE_CONFIG_BANK = 2'd1;   // forwards release config on its punt class
+
   // punt reason codes
   localparam logic [3:0] REASON_CONFIG = 4'd0;
   localparam logic [3:0] REASON_WINDOW = 4'd1;
@@ -64,10 +68,10 @@ package reasm_pkg;
   localparam logic [7:0] RELEASE_SCRATCH = 8'h03;
 
   // CREDITS AND LIMITS
-  localparam int INGRESS_CREDITS = 12;
-  localparam int BANK_CREDITS = 8;
-  localparam int OB_CREDITS = 4;
-  localparam int RELEASE_CONFIG_CREDITS = 2;
+  localparam int INGRESS_CREDITS = 20;
+  localparam int OB_CREDITS_NEAR = 4;   // banks 1 and 3, straight into the release
+  localparam int OB_CREDITS_FAR = 6;    // banks 0 and 2, through a neighbour's feedthrough
+  localparam int RELEASE_ANSWER_DEPTH = 2;
   localparam int RUN_CAP = 16;
   localparam int WALK_LIMIT = 8;
   localparam int RESET_DELAY = 3;
@@ -75,6 +79,9 @@ package reasm_pkg;
   // outbound classes
   localparam logic OB_CLASS_RUN = 1'b0;
   localparam logic OB_CLASS_PUNT = 1'b1;
+
+  // ob_info bit 6 marks a release config request forwarded on the punt class
+  localparam int OB_INFO_REQUEST = 6;
 
   // punt_tuser layout
   localparam int TUSER_BITS = 72;

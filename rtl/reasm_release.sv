@@ -18,7 +18,7 @@ module reasm_release (
   input  logic [31:0]  ob0_seq,
   input  logic [7:0]   ob0_slot,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]   ob0_info,        // bits 7:6 reserved
+  input  logic [7:0]   ob0_info,        // bit 7 reserved
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         ob1_valid,
   input  logic         ob1_class,
@@ -29,7 +29,7 @@ module reasm_release (
   input  logic [31:0]  ob1_seq,
   input  logic [7:0]   ob1_slot,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]   ob1_info,        // bits 7:6 reserved
+  input  logic [7:0]   ob1_info,        // bit 7 reserved
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         ob2_valid,
   input  logic         ob2_class,
@@ -40,7 +40,7 @@ module reasm_release (
   input  logic [31:0]  ob2_seq,
   input  logic [7:0]   ob2_slot,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]   ob2_info,        // bits 7:6 reserved
+  input  logic [7:0]   ob2_info,        // bit 7 reserved
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         ob3_valid,
   input  logic         ob3_class,
@@ -51,7 +51,7 @@ module reasm_release (
   input  logic [31:0]  ob3_seq,
   input  logic [7:0]   ob3_slot,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]   ob3_info,        // bits 7:6 reserved
+  input  logic [7:0]   ob3_info,        // bit 7 reserved
   /* verilator lint_on UNUSEDSIGNAL */
 
   // BANK RETURNS
@@ -67,15 +67,6 @@ module reasm_release (
   output logic [1:0]   rb3_credit,
   output logic         rb3_done,
   output logic [7:0]   rb3_done_slot,
-
-  // RELEASE CONFIG
-  input  logic         rc_valid,
-  input  logic         rc_write,
-  input  logic [2:0]   rc_target,
-  input  logic [7:0]   rc_address,
-  input  logic [11:0]  rc_tag,
-  input  logic [31:0]  rc_wdata,
-  output logic         rc_credit,
 
   // SCANNER PORTS
   output logic         ps0_valid,
@@ -200,15 +191,18 @@ module reasm_release (
   logic [31:0]  punt_keep [4];
   logic [31:0]  punt_seq [4];
   logic [7:0]   punt_slot [4];
-  logic [5:0]   punt_info [4];
+  logic [6:0]   punt_info [4];
   logic [3:0]   punt_pop;
   logic [3:0]   start_valid;
   logic [7:0]   start_slot [4];
   logic [3:0]   start_first;
   logic [3:0]   start_take;
 
+  // Banks 0 and 2 reach the release through a neighbour, so their loops are longer.
   for (genvar k = 0; k < 4; k++) begin : gen_input
-    release_bank_input u_input (
+    localparam int DEPTH = k % 2 == 0 ? reasm_pkg::OB_CREDITS_FAR : reasm_pkg::OB_CREDITS_NEAR;
+
+    release_bank_input #(.DEPTH(DEPTH)) u_input (
       .clk(clk),
       .reset_n(reset_n),
       .scan_en(scan_en),
@@ -220,7 +214,7 @@ module reasm_release (
       .ob_keep(ob_keep[k]),
       .ob_seq(ob_seq[k]),
       .ob_slot(ob_slot[k]),
-      .ob_info(ob_info[k][5:0]),
+      .ob_info(ob_info[k][6:0]),
       .rb_credit(rb_credit[k]),
       .run_valid(run_valid[k]),
       .run_eop(run_eop[k]),
@@ -424,6 +418,13 @@ module reasm_release (
   assign ps_credit[1] = ps1_credit;
 
   // CONFIG
+  logic         config_valid;
+  logic         config_write;
+  logic [2:0]   config_target;
+  logic [7:0]   config_address;
+  logic [11:0]  config_tag;
+  logic [31:0]  config_wdata;
+  logic         config_ready;
   logic         answer_valid;
   logic [31:0]  answer_data;
   logic [1:0]   answer_status;
@@ -435,13 +436,13 @@ module reasm_release (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
-    .rc_valid(rc_valid),
-    .rc_write(rc_write),
-    .rc_target(rc_target),
-    .rc_address(rc_address),
-    .rc_tag(rc_tag),
-    .rc_wdata(rc_wdata),
-    .rc_credit(rc_credit),
+    .config_valid(config_valid),
+    .config_write(config_write),
+    .config_target(config_target),
+    .config_address(config_address),
+    .config_tag(config_tag),
+    .config_wdata(config_wdata),
+    .config_ready(config_ready),
     .run_count(bind_count),
     .return_count(taken_count),
     .dropped_count(dropped_count),
@@ -466,6 +467,13 @@ module reasm_release (
     .head_slot(punt_slot),
     .head_info(punt_info),
     .head_pop(punt_pop),
+    .config_valid(config_valid),
+    .config_write(config_write),
+    .config_target(config_target),
+    .config_address(config_address),
+    .config_tag(config_tag),
+    .config_wdata(config_wdata),
+    .config_ready(config_ready),
     .answer_valid(answer_valid),
     .answer_data(answer_data),
     .answer_status(answer_status),

@@ -1,5 +1,7 @@
 // Class buffers, edge register and run-start queue for the outbound stream of one bank.
-module release_bank_input (
+module release_bank_input #(
+  parameter int DEPTH = reasm_pkg::OB_CREDITS_NEAR
+) (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
@@ -12,7 +14,7 @@ module release_bank_input (
   input  logic [31:0]  ob_keep,
   input  logic [31:0]  ob_seq,
   input  logic [7:0]   ob_slot,
-  input  logic [5:0]   ob_info,
+  input  logic [6:0]   ob_info,
   output logic [1:0]   rb_credit,
 
   output logic         run_valid,       // class 0 head
@@ -29,7 +31,7 @@ module release_bank_input (
   output logic [31:0]  punt_keep,
   output logic [31:0]  punt_seq,
   output logic [7:0]   punt_slot,
-  output logic [5:0]   punt_info,
+  output logic [6:0]   punt_info,
   input  logic         punt_pop,
 
   output logic         start_valid,     // oldest run start without its state
@@ -39,8 +41,9 @@ module release_bank_input (
 );
 
   localparam int RUN_WIDTH = 1 + 256 + 32 + 32 + 8;
-  localparam int PUNT_WIDTH = 1 + 256 + 32 + 32 + 8 + 6;
-  localparam int START_DEPTH = 4;
+  localparam int PUNT_WIDTH = 1 + 256 + 32 + 32 + 8 + 7;
+  localparam int START_BITS = $clog2(DEPTH);
+  localparam int START_COUNT_BITS = $clog2(DEPTH + 1);
 
   // EDGE REGISTER
   // Every input is registered here, at the west edge, before it fans out to the class buffers.
@@ -52,7 +55,7 @@ module release_bank_input (
   logic [31:0]  edge_keep;
   logic [31:0]  edge_seq;
   logic [7:0]   edge_slot;
-  logic [5:0]   edge_info;
+  logic [6:0]   edge_info;
   logic         edge_first;
 
   always_ff @(posedge clk) begin
@@ -76,7 +79,7 @@ module release_bank_input (
   assign punt_push = reset_n && edge_valid && edge_class == reasm_pkg::OB_CLASS_PUNT;
 
   // CLASS BUFFERS
-  release_beat_buffer #(.WIDTH(RUN_WIDTH)) u_run_buffer (
+  release_beat_buffer #(.WIDTH(RUN_WIDTH), .DEPTH(DEPTH)) u_run_buffer (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
@@ -87,7 +90,7 @@ module release_bank_input (
     .head_data({run_eop, run_data, run_keep, run_seq, run_slot})
   );
 
-  release_beat_buffer #(.WIDTH(PUNT_WIDTH)) u_punt_buffer (
+  release_beat_buffer #(.WIDTH(PUNT_WIDTH), .DEPTH(DEPTH)) u_punt_buffer (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
@@ -109,17 +112,18 @@ module release_bank_input (
   // RUN STARTS
   // Slot and first-run bit of every run's first beat, in order, until the state port takes them.
   // An empty queue is bypassed so that a run arriving at an idle bank reads its state at once.
-  logic [8:0] start_entry [START_DEPTH];
-  logic [1:0] start_write;
-  logic [1:0] start_read;
-  logic [2:0] start_count;
-  logic       edge_start;
-  logic       start_push;
-  logic       start_pop;
+  // The queue is as deep as the run buffer, because every beat there can start a run.
+  logic [8:0]                  start_entry [DEPTH];
+  logic [START_BITS-1:0]       start_write;
+  logic [START_BITS-1:0]       start_read;
+  logic [START_COUNT_BITS-1:0] start_count;
+  logic                        edge_start;
+  logic                        start_push;
+  logic                        start_pop;
 
   assign edge_start = run_push && edge_sop;
-  assign start_pop = start_take && start_count != 3'd0;
-  assign start_push = edge_start && !(start_take && start_count == 3'd0);
+  assign start_pop = start_take && start_count != '0;
+  assign start_push = edge_start && !(start_take && start_count == '0);
 
   always_ff @(posedge clk) begin
     if (start_push) begin
@@ -129,22 +133,22 @@ module release_bank_input (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      start_write <= 2'd0;
-      start_read <= 2'd0;
-      start_count <= 3'd0;
+      start_write <= '0;
+      start_read <= '0;
+      start_count <= '0;
     end else begin
       if (start_push) begin
-        start_write <= start_write + 1'b1;
+        start_write <= start_write == START_BITS'(DEPTH - 1) ? '0 : start_write + 1'b1;
       end
       if (start_pop) begin
-        start_read <= start_read + 1'b1;
+        start_read <= start_read == START_BITS'(DEPTH - 1) ? '0 : start_read + 1'b1;
       end
-      start_count <= start_count + 3'(start_push) - 3'(start_pop);
+      start_count <= start_count + START_COUNT_BITS'(start_push) - START_COUNT_BITS'(start_pop);
     end
   end
 
-  assign start_valid = start_count != 3'd0 || edge_start;
-  assign start_slot = start_count != 3'd0 ? start_entry[start_read][8:1] : edge_slot;
-  assign start_first = start_count != 3'd0 ? start_entry[start_read][0] : edge_first;
+  assign start_valid = start_count != '0 || edge_start;
+  assign start_slot = start_count != '0 ? start_entry[start_read][8:1] : edge_slot;
+  assign start_first = start_count != '0 ? start_entry[start_read][0] : edge_first;
 
 endmodule

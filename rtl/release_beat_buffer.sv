@@ -1,7 +1,7 @@
 // Beat buffer of one outbound class of one bank, fed from the release edge register.
 module release_beat_buffer #(
   parameter int WIDTH = 330,
-  parameter int DEPTH = reasm_pkg::OB_CREDITS
+  parameter int DEPTH = reasm_pkg::OB_CREDITS_NEAR
 ) (
   input  logic             clk,
   input  logic             reset_n,

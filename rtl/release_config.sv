@@ -4,13 +4,13 @@ module release_config (
   input  logic        reset_n,
   input  logic        scan_en,
 
-  input  logic        rc_valid,
-  input  logic        rc_write,
-  input  logic [2:0]  rc_target,
-  input  logic [7:0]  rc_address,
-  input  logic [11:0] rc_tag,
-  input  logic [31:0] rc_wdata,
-  output logic        rc_credit,
+  input  logic        config_valid,
+  input  logic        config_write,
+  input  logic [2:0]  config_target,
+  input  logic [7:0]  config_address,
+  input  logic [11:0] config_tag,
+  input  logic [31:0] config_wdata,
+  output logic        config_ready,
 
   input  logic [1:0]  run_count,
   input  logic [1:0]  return_count,
@@ -24,10 +24,10 @@ module release_config (
   input  logic        answer_pop
 );
 
-  localparam int DEPTH = reasm_pkg::RELEASE_CONFIG_CREDITS;
+  localparam int DEPTH = reasm_pkg::RELEASE_ANSWER_DEPTH;
   localparam int ANSWER_BITS = 32 + 2 + 8 + 12;
 
-  // EDGE REGISTER
+  // REQUEST REGISTER
   logic        request_valid;
   logic        request_write;
   logic [2:0]  request_target;
@@ -36,12 +36,12 @@ module release_config (
   logic [31:0] request_wdata;
 
   always_ff @(posedge clk) begin
-    request_valid <= rc_valid;
-    request_write <= rc_write;
-    request_target <= rc_target;
-    request_address <= rc_address;
-    request_tag <= rc_tag;
-    request_wdata <= rc_wdata;
+    request_valid <= config_valid && config_ready;
+    request_write <= config_write;
+    request_target <= config_target;
+    request_address <= config_address;
+    request_tag <= config_tag;
+    request_wdata <= config_wdata;
   end
 
   // REGISTERS
@@ -158,7 +158,8 @@ module release_config (
   end
 
   // ANSWER QUEUE
-  // The top holds one credit per entry, so a request always finds room.
+  // A request is taken only while the queue has room for its answer and for the answer of the
+  // request already in the register.
   logic [ANSWER_BITS-1:0] answer_entry [DEPTH];
   logic [DEPTH-1:0]       answer_clock;
   logic                   answer_write;
@@ -187,7 +188,6 @@ module release_config (
       answer_write <= 1'b0;
       answer_read <= 1'b0;
       answer_count <= 2'd0;
-      rc_credit <= 1'b0;
     end else begin
       if (request) begin
         answer_write <= !answer_write;
@@ -196,10 +196,10 @@ module release_config (
         answer_read <= !answer_read;
       end
       answer_count <= answer_count + 2'(request) - 2'(answer_pop);
-      rc_credit <= answer_pop;
     end
   end
 
+  assign config_ready = reset_n && 3'(answer_count) + 3'(request) < 3'(DEPTH);
   assign answer_valid = answer_count != 2'd0;
   assign {answer_data, answer_status, answer_address, answer_tag} = answer_entry[answer_read];
 

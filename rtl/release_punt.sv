@@ -10,8 +10,16 @@ module release_punt (
   input  logic [31:0]  head_keep [4],
   input  logic [31:0]  head_seq [4],
   input  logic [7:0]   head_slot [4],
-  input  logic [5:0]   head_info [4],
+  input  logic [6:0]   head_info [4],
   output logic [3:0]   head_pop,
+
+  output logic         config_valid,    // a config request at a head
+  output logic         config_write,
+  output logic [2:0]   config_target,
+  output logic [7:0]   config_address,
+  output logic [11:0]  config_tag,
+  output logic [31:0]  config_wdata,
+  input  logic         config_ready,
 
   input  logic         answer_valid,
   input  logic [31:0]  answer_data,
@@ -31,6 +39,38 @@ module release_punt (
   localparam int SOURCES = 5;
   localparam int BEAT_BITS = 256 + 32 + 72;
 
+  // CONFIG REQUESTS
+  // A request record never joins the stream. The lowest input with one at its head hands it to
+  // the release registers, which take it once their answer queue has room.
+  logic [3:0]  request_head;
+  logic [3:0]  request_select;      // one-hot
+  logic [57:0] request;
+  logic [3:0]  request_pop;
+
+  always_comb begin
+    request_select = 4'b0000;
+    request = '0;
+    for (int k = 0; k < 4; k++) begin
+      request_head[k] = head_valid[k] && head_info[k][reasm_pkg::OB_INFO_REQUEST];
+    end
+    for (int k = 3; k >= 0; k--) begin
+      if (request_head[k]) begin
+        request_select = 4'b0001 << k;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      request = request | (head_data[k][57:0] & {58{request_select[k]}});
+    end
+  end
+
+  assign config_valid = request_head != 4'b0000;
+  assign config_wdata = request[31:0];
+  assign config_address = request[41:34];
+  assign config_tag = request[53:42];
+  assign config_write = request[54];
+  assign config_target = request[57:55];
+  assign request_pop = config_valid && config_ready ? request_select : 4'b0000;
+
   // SOURCE LOCK
   // A source keeps the stream from its first beat to its last, so packets never interleave.
   logic [2:0]           source;
@@ -46,7 +86,7 @@ module release_punt (
   logic                 choose;
   logic [2:0]           choice;
 
-  assign source_valid = {answer_valid, head_valid};
+  assign source_valid = {answer_valid, head_valid & ~request_head};
   assign source_last = {1'b1, head_eop};
   assign push = reset_n && (source_valid & source_select) != '0 && !skid_valid;
   assign push_last = (source_last & source_select) != '0;
@@ -89,7 +129,7 @@ module release_punt (
     end
   end
 
-  assign head_pop = push ? source_select[3:0] : 4'b0000;
+  assign head_pop = (push ? source_select[3:0] : 4'b0000) | request_pop;
   assign answer_pop = push && source_select[SOURCES-1];
 
   // BEAT BUILD
@@ -109,7 +149,7 @@ module release_punt (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      raw[k] = {head_data[k], head_keep[k], head_seq[k], head_slot[k], head_info[k]};
+      raw[k] = {head_data[k], head_keep[k], head_seq[k], head_slot[k], head_info[k][5:0]};
     end
     raw[4] = {202'd0, answer_tag, answer_address, answer_status, answer_data, 32'h0000_001f, 32'd0, 8'd0, 6'd0};
     merged = '0;
