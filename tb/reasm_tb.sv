@@ -5,7 +5,7 @@ module reasm_tb;
   // SIZES AND LIMITS
   localparam int SCANNER_DEPTH = 16;
   localparam int CREDIT_LATENCY = 2;
-  localparam int INGRESS_CREDITS = 12;
+  localparam int INGRESS_CREDITS = 20;
   localparam int RUN_CAP = 16;
   localparam int QUIET_CYCLES = 64;
   localparam int STALL_CYCLES = 6000;
@@ -329,6 +329,15 @@ module reasm_tb;
 
   // INGRESS STATE
   int          tracker_credits = 0;
+  int          tracker_latency = 1;      // from in_credit sampled to the beat it allows at the pins
+  longint      tracker_due[$];           // credits seen but not yet usable
+  int          pin_tag[8];               // target tag of the beat sampled k cycles ago, -1 for none
+  logic        pin_credit[8];            // in_credit sampled k cycles ago
+  int          driven_tag = -1;
+  longint      release_sent_runs[$];     // run and return counts when each release config packet was sent
+  longint      release_sent_returns[$];
+  int          packet_tag = 0;
+  longint      quiet_without_credits = 0;
   int          reset_credit_pulses = 0;
   longint      reset_rise_cycle = 0;
   logic        first_credit_seen = 1'b0;
@@ -339,6 +348,10 @@ module reasm_tb;
   // PUNT STATE
   string       tready_mode = "1";
   longint      tready_until = 0;         // back to ready after this cycle
+  logic        stall_check = 1'b0;       // ingress must stop before punt_tready rises again
+  longint      stall_start = 0;
+  longint      stall_beats = 0;
+  longint      last_credit_cycle = 0;
   logic        punt_was_stalled = 1'b0;
   logic [255:0] stalled_tdata;
   logic [31:0]  stalled_tkeep;
@@ -361,6 +374,7 @@ module reasm_tb;
   int          low_count = 0;
   int          shift_age = 0;         // cycles since scan_en was last high
   logic        reset_done = 1'b0;
+  logic        reset_in_flight = 1'b0;  // the reset must meet beats of banks 1 and 3 in the feedthroughs
 
   // PLAYER STATE
   int          pc = 0;
@@ -381,6 +395,9 @@ module reasm_tb;
   longint      rate_start_cycle = 0;
   longint      rate_start_beats = 0;
   longint      rate_start_punted = 0;
+  longint      rate_start_sent = 0;
+  longint      rate_waits = 0;           // cycles a beat waited for a credit in the window
+  longint      rate_fill_waits = 0;      // those before the window's first 2 x INGRESS_CREDITS beats
   longint      punted_data_beats = 0;    // beats of data segments sent back on the punt port
   longint      last_progress = 0;
   int          gap_percent = 0;          // chance of an idle cycle before a beat
@@ -554,7 +571,15 @@ module reasm_tb;
           fail($sformatf("config answer from source %0d not expected", source));
         end else begin
           longint value;
+          longint runs_low;
+          longint returns_low;
           answer = answers[answer_queue[source].pop_front()];
+          runs_low = runs_started;
+          returns_low = returns_given;
+          if (source == 4 && release_sent_runs.size() > 0) begin
+            runs_low = release_sent_runs.pop_front();
+            returns_low = release_sent_returns.pop_front();
+          end
           value = longint'(data[31:0]);
           if (!last) fail("config answer longer than one beat");
           if (user[41:0] != 0 || user[47:46] != 0 || user[71] != 0) fail($sformatf("config answer tuser %h has flow, seq or port set", user));
@@ -565,10 +590,10 @@ module reasm_tb;
             fail($sformatf("config answer source %0d address %0d is %0d, expected %0d", source, answer.address, value, answer.low));
           end else if (answer.mode == "range" && (value < answer.low || value > answer.high)) begin
             fail($sformatf("config answer source %0d address %0d is %0d, expected %0d to %0d", source, answer.address, value, answer.low, answer.high));
-          end else if (answer.mode == "runs" && value != runs_started) begin
-            fail($sformatf("RUNS reads %0d, the scanners saw %0d runs", value, runs_started));
-          end else if (answer.mode == "returns" && value != returns_given) begin
-            fail($sformatf("RETURNS reads %0d, the scanners gave %0d", value, returns_given));
+          end else if (answer.mode == "runs" && (value < runs_low || value > runs_started)) begin
+            fail($sformatf("RUNS reads %0d, the scanners saw %0d runs when it was sent and %0d now", value, runs_low, runs_started));
+          end else if (answer.mode == "returns" && (value < returns_low || value > returns_given)) begin
+            fail($sformatf("RETURNS reads %0d, the scanners gave %0d when it was sent and %0d now", value, returns_low, returns_given));
           end
         end
       end else if (reason == 8) begin
@@ -655,6 +680,10 @@ module reasm_tb;
   // RESET OF THE NEIGHBOURS
   task automatic neighbours_reset();
     tracker_credits = 0;
+    tracker_due.delete();
+    stall_check = 1'b0;
+    release_sent_runs.delete();
+    release_sent_returns.delete();
     in_valid <= 1'b0;
     in_sop <= 1'b0;
     in_eop <= 1'b0;
@@ -683,6 +712,44 @@ module reasm_tb;
     returns_given = 0;
   endtask
 
+  // RESET IN FLIGHT
+  // rst_n is sampled low in the next cycle, so pin_tag[k] is then k + 1 cycles past the pins
+  task automatic reset_coverage();
+    logic bank_seen[4];
+    logic credit_seen;
+    string ages;
+    ages = "";
+    for (int b = 0; b < 4; b++) bank_seen[b] = 1'b0;
+    for (int k = 1; k <= 3; k++) begin
+      if (pin_tag[k] >= 0 && pin_tag[k] < 4) bank_seen[pin_tag[k]] = 1'b1;
+    end
+    for (int k = 3; k >= 0; k--) ages = {ages, pin_tag[k] < 0 ? " -" : $sformatf(" %0d", pin_tag[k])};
+    credit_seen = pin_credit[0] || pin_credit[1] || pin_credit[2] || pin_credit[3];
+    $display("cycle %0d: reset with beat tags%s at 4 to 1 cycles past the pins, in_credit %0d%0d%0d%0d", cycle, ages,
+             pin_credit[3], pin_credit[2], pin_credit[1], pin_credit[0]);
+    if (!bank_seen[1] || !bank_seen[3] || !credit_seen) begin
+      fail("reset met no beats of banks 1 and 3 two to four cycles past the pins, or no returning credit", 1'b1);
+    end
+    reset_in_flight = 1'b0;
+  endtask
+
+  // PUNT STALL
+  task automatic stall_end();
+    longint low_cycles;
+    longint silent;
+    low_cycles = cycle - stall_start;
+    silent = cycle - last_credit_cycle;
+    $display("cycle %0d: punt_tready low for %0d cycles, %0d beats taken, in_credit last seen %0d cycles before the end",
+             cycle, low_cycles, beats_sent - stall_beats, silent);
+    if (!(player_state == "send" && tracker_credits == 0 && tracker_due.size() == 0)) begin
+      fail($sformatf("the block took every beat offered while punt_tready was low (%0d beats)", beats_sent - stall_beats), 1'b1);
+    end
+    if (silent < low_cycles / 2) begin
+      fail($sformatf("in_credit pulsed %0d cycles before punt_tready rose, after %0d cycles low", silent, low_cycles), 1'b1);
+    end
+    stall_check = 1'b0;
+  endtask
+
   // END OF AN EPOCH
   task automatic check_complete();
     for (int f = 0; f < 1024; f++) begin
@@ -709,6 +776,8 @@ module reasm_tb;
   task automatic start_packet(input logic [63:0] desc, input int flow, input logic [31:0] seq, input int length,
                               input int beats, input logic is_data);
     packet_desc = desc;
+    if (desc[58:56] == 3'd3 || desc[58:56] == 3'd4) packet_tag = desc[2] ? 4 : int'(desc[1:0]);
+    else packet_tag = int'(desc[9:8]);
     packet_flow = flow;
     packet_seq = seq;
     packet_length = length;
@@ -800,7 +869,9 @@ module reasm_tb;
             end
           end
         end
-        "credits": begin
+        "credits": if (command.word == "tracker") begin
+          tracker_latency = int'(command.arg[1]);
+        end else begin
           credits_free = command.word != "hold";
           credit_latency = command.word == "free" || command.word == "hold" ? CREDIT_LATENCY : int'(command.arg[0]);
           if (!credits_free) begin
@@ -813,8 +884,12 @@ module reasm_tb;
           end
         end
         "tready": begin
-          tready_mode = command.word;
+          // a stall holds punt_tready low and then checks that ingress stopped behind it
+          stall_check = command.word == "stall";
+          tready_mode = stall_check ? "0" : command.word;
           tready_until = command.arg[1] > 0 ? cycle + command.arg[1] : 0;
+          stall_start = cycle;
+          stall_beats = beats_sent;
         end
         "timing": ;
         "gaps": gap_percent = int'(command.arg[0]);
@@ -829,23 +904,36 @@ module reasm_tb;
           rate_start_cycle = cycle;
           rate_start_beats = data_beats_sent;
           rate_start_punted = punted_data_beats;
+          rate_start_sent = beats_sent;
+          rate_waits = 0;
+          rate_fill_waits = 0;
         end
         "rate_end": begin
           real rate;
           real least;
+          real judged;
           logic named;
           // a named window is a phase of its own and gives no figure
           named = command.word.len() > 0 && command.word.getc(0) >= "a" && command.word.getc(0) <= "z";
           least = real'(named ? command.arg[1] : command.arg[0]) / 1000.0;
           rate = real'(data_beats_sent - rate_start_beats) / real'(cycle - rate_start_cycle);
+
+          // A window that asks for a beat every cycle forgives only the waits of its first fill, until
+          // the credits of its first INGRESS_CREDITS beats are back, which carry the bank's start-up.
+          judged = rate;
+          if (least >= 1.0) begin
+            judged = real'(data_beats_sent - rate_start_beats) / real'(cycle - rate_start_cycle - rate_fill_waits);
+          end
           $display("rate %s%0.4f data beats per cycle over %0d cycles, %s %0.3f", named ? {command.word, " "} : "", rate,
-                   cycle - rate_start_cycle, rate >= least ? "holds" : "below", least);
+                   cycle - rate_start_cycle, judged >= least ? "holds" : "below", least);
           $display("rate %s%0d of those beats came back as punted segments", named ? {command.word, " "} : "",
                    punted_data_beats - rate_start_punted);
+          $display("rate %s%0d cycles with a beat waiting for an ingress credit, %0d of them in the first fill",
+                   named ? {command.word, " "} : "", rate_waits, rate_fill_waits);
           if (test_name == "workload" && !named) $display("FIGURE accepted_beats_per_cycle %0.4f", rate);
           if (cycle - rate_start_cycle < 1000) fail("rate window shorter than 1000 cycles", 1'b1);
-          if (rate < least) begin
-            fail($sformatf("accepted %0.4f beats per cycle%s, at least %0.3f expected", rate,
+          if (judged < least) begin
+            fail($sformatf("accepted %0.4f beats per cycle%s, at least %0.3f expected", judged,
                            named ? {" in ", command.word} : "", least), 1'b1);
           end
         end
@@ -876,6 +964,7 @@ module reasm_tb;
           // nothing is cut short by a reset right before its after_reset, so the epoch must be complete;
           // a fourth argument asks the same of a reset that only fences off the commands before it
           reset_checks_epoch = (pc < commands.size() && commands[pc].op == "after_reset") || command.arg[3] != 0;
+          reset_in_flight = command.arg[4] != 0;
         end
         "after_reset": player_state = reset_done ? "next" : "wait_reset";
         default: fail($sformatf("unknown trace command %s", command.op));
@@ -907,6 +996,14 @@ module reasm_tb;
   always @(posedge clk) begin
     logic tready_now;
     cycle++;
+
+    // beats and credits seen at the ingress pins, newest first
+    for (int k = 7; k > 0; k--) begin
+      pin_tag[k] = pin_tag[k - 1];
+      pin_credit[k] = pin_credit[k - 1];
+    end
+    pin_tag[0] = in_valid ? driven_tag : -1;
+    pin_credit[0] = in_credit;
 
     // state returns driven last cycle are now taken
     foreach (taken_returns[i]) begin
@@ -940,7 +1037,8 @@ module reasm_tb;
     end else begin
       // INGRESS CREDITS
       if (in_credit) begin
-        tracker_credits++;
+        tracker_due.push_back(cycle + longint'(tracker_latency) - 1);
+        last_credit_cycle = cycle;
         if (!credit_burst_done) begin
           if (!first_credit_seen) begin
             first_credit_seen = 1'b1;
@@ -949,7 +1047,9 @@ module reasm_tb;
           reset_credit_pulses++;
           if (reset_credit_pulses == INGRESS_CREDITS) credit_burst_done = 1'b1;
         end
-        if (tracker_credits > INGRESS_CREDITS) fail("more than 12 ingress credits outstanding");
+        if (tracker_credits + tracker_due.size() > INGRESS_CREDITS) begin
+          fail($sformatf("more than %0d ingress credits outstanding", INGRESS_CREDITS));
+        end
       end else if (first_credit_seen && !credit_burst_done) begin
         fail($sformatf("in_credit pulses after reset not consecutive: %0d then a gap", reset_credit_pulses));
         credit_burst_done = 1'b1;
@@ -1073,6 +1173,7 @@ module reasm_tb;
 
       // punt ready
       if (tready_until > 0 && cycle >= tready_until) begin
+        if (stall_check) stall_end();
         tready_mode = "1";
         tready_until = 0;
       end
@@ -1108,6 +1209,7 @@ module reasm_tb;
       reset_timer = -1;
       rst_n <= 1'b0;
       low_count = 0;
+      if (reset_in_flight) reset_coverage();
       if (reset_checks_epoch) check_complete();
 
       // the scanner keeps a return it was holding and offers it in the first cycle after the reset
@@ -1124,12 +1226,28 @@ module reasm_tb;
     end
 
     // PLAYER
+    while (tracker_due.size() > 0 && tracker_due[0] <= cycle) begin
+      void'(tracker_due.pop_front());
+      tracker_credits++;
+    end
+    driven_tag = -1;
     if (rst_n && reset_timer != 0) begin
       player_step();
       in_valid <= 1'b0;
+      if (player_state == "send" && tracker_credits == 0) begin
+        rate_waits++;
+        if (beats_sent - rate_start_sent < 2 * INGRESS_CREDITS) rate_fill_waits++;
+        if (verbose) $display("cycle %0d: beat %0d of the window waits for an ingress credit", cycle, beats_sent - rate_start_sent);
+      end
       if (player_state == "send" && tracker_credits > 0 && !(gap_percent > 0 && next_random() % 100 < gap_percent)) begin
         logic [255:0] data;
         tracker_credits--;
+        driven_tag = packet_tag;
+        // a counter read gives its value from some cycle between the packet's arrival and its answer
+        if (packet_tag == 4 && (packet_desc[58:56] == 3'd3 || packet_desc[58:56] == 3'd4)) begin
+          release_sent_runs.push_back(runs_started);
+          release_sent_returns.push_back(returns_given);
+        end
         beats_sent++;
         if (packet_is_data) data_beats_sent++;
         if (packet_beat == 0) segment_sop_cycle[packet_flow] = cycle + 1;
@@ -1147,9 +1265,27 @@ module reasm_tb;
         if (wait_count > 0) wait_count--;
         else player_state = "next";
       end else if (player_state == "sync" || player_state == "end") begin
-        if (block_quiet() && tracker_credits == INGRESS_CREDITS && (return_mode == "hold" || return_limit == 0 || return_queue.size() == 0)) quiet_count++;
-        else quiet_count = 0;
+        // Every credit must be back with the tracker once the block is quiet. Missing ones are
+        // reported after a longer wait, and the run then goes on with what it holds.
+        if (block_quiet() && (return_mode == "hold" || return_limit == 0 || return_queue.size() == 0)) begin
+          if (tracker_credits + tracker_due.size() == INGRESS_CREDITS) begin
+            quiet_count++;
+            quiet_without_credits = 0;
+          end else begin
+            quiet_count = 0;
+            quiet_without_credits++;
+            if (quiet_without_credits == 4 * QUIET_CYCLES) begin
+              fail($sformatf("the tracker holds %0d of %0d ingress credits with the block quiet for %0d cycles",
+                             tracker_credits + tracker_due.size(), INGRESS_CREDITS, quiet_without_credits), 1'b1);
+              quiet_count = QUIET_CYCLES;
+            end
+          end
+        end else begin
+          quiet_count = 0;
+          quiet_without_credits = 0;
+        end
         if (quiet_count >= QUIET_CYCLES) begin
+          quiet_without_credits = 0;
           if (player_state == "sync") begin
             player_state = "next";
           end else begin

@@ -282,6 +282,40 @@ def reset_case():
     t.read(4, 0, 30)
     t.read(4, 1, 31)
     t.read(4, 2, 32)
+
+    # Resets that meet beats of banks 1 and 3 two to four cycles past the pins and credits on
+    # their way back, at four phases of the stream. Traffic waits for the first credit after
+    # each, and a fencing reset checks what followed.
+    north, south = flow(1, 20), flow(3, 20)
+    t.add("sync")
+    t.add("reset", 1, 4, north, 1)
+    t.add("after_reset")
+    for phase in range(4):
+        tag = 40 + 20 * phase
+        t.open(north, 0)
+        t.open(south, 0)
+        t.add("sync")
+        t.add("reset", 40 + phase, 6, north, 0, 1)
+        for i in range(40):
+            t.data(north, 64 * i, 64)
+            t.data(south, 64 * i, 64)
+        t.add("after_reset")
+        t.open(north, 7000)
+        t.open(south, 7000)
+        t.data(north, 7000, 96)
+        t.data(south, 7000, 96)
+        t.data(north, 7096, 64)
+        t.add("sync")
+        t.close(north)
+        t.close(south)
+        t.add("sync")
+        for address in (1, 5, 6, 7):
+            t.read(1, address, tag + address)
+            t.read(3, address, tag + 10 + address)
+        t.read(4, 2, tag + 9)
+        t.add("sync")
+        t.add("reset", 1, 4, north, 1)
+        t.add("after_reset")
     return t
 
 
@@ -979,6 +1013,26 @@ def onebank():
         t.close(f)
     t.add("sync")
     t.read_bank(0, 1)
+
+    # Banks 1 and 3 alone behind the feedthroughs at a beat a cycle, with the tracker at the
+    # longest credit latency it may have. Two retransmissions of 511 beats each are dropped as
+    # stale, so no outbound credit limits the bank, and every credit must come back in time.
+    for bank in (1, 3):
+        stale, start = flow(bank, 71), 3 << 20
+        t.open(stale, start)
+        for i in range(24):
+            t.data(stale, start + 1460 * i, 1460)
+        t.add("sync")
+        t.add("credits tracker 6")
+        t.add("rate_begin")
+        for i in range(2):
+            t.data(stale, start + 16352 * i, 16352)
+        t.add("rate_end", f"bank{bank}", 1000)
+        t.add("credits tracker 1")
+        t.add("sync")
+        t.close(stale)
+        t.add("sync")
+        t.read_bank(bank, 100 * bank)
     return t
 
 
@@ -1044,6 +1098,34 @@ def sameslot():
         t.close(f)
     t.add("sync")
     t.read_bank(2, 1)
+
+    # Multi-beat segments of different banks back to back. The bench inverts the descriptor on
+    # later beats, which points them at bank 2 for bank 1 and back, so only the tag held from
+    # the first beat takes them home. Then the same with idle cycles inside packets.
+    cross = [flow(b, 90) for b in range(4)]
+    position = {f: 40000 * (b + 1) for b, f in enumerate(cross)}
+    for f in cross:
+        t.open(f, position[f])
+    t.add("sync")
+    tag = 800
+    for gaps in (0, 40):
+        t.add("gaps", gaps)
+        for order in ((1, 2), (2, 1), (0, 3), (3, 0), (1, 3), (3, 1), (2, 0), (0, 2), (1, 2, 1, 2)):
+            for b in order:
+                t.data(cross[b], position[cross[b]], 96)
+                position[cross[b]] += 96
+        for target, b in ((1, 2), (4, 1), (2, 1), (6, 2), (3, 0)):
+            t.read(target, 1 if target < 4 else 3, tag)
+            tag += 1
+            t.data(cross[b], position[cross[b]], 96)
+            position[cross[b]] += 96
+    t.add("gaps", 0)
+    t.add("sync")
+    for f in cross:
+        t.close(f)
+    t.add("sync")
+    for bank in range(4):
+        t.read(bank, 1, tag + bank)
     return t
 
 
@@ -1314,6 +1396,25 @@ def config():
         t.add("data", flow(bank, 2), 0, 0, 0, 0, 0, 0)
     t.add("sync")
 
+    # config for banks 1 and 3 and the release back to back through the feedthroughs
+    t.add("tready random")
+    tag = 3000
+    for i in range(12):
+        t.write(1, 0, tag, i & 3)
+        t.read(3, 1, tag + 1)
+        t.write(4, 3, tag + 2, 0x1000 + i)
+        t.read(1, 0, tag + 3)
+        t.read(5 + i % 3, i % 4, tag + 4)
+        t.write(3, 0, tag + 5, (i + 1) & 3)
+        t.read(4, 3, tag + 6)
+        t.write(4 + i % 4, 3, tag + 7, 0x2000 + i)
+        t.read(3, 0, tag + 8)
+        tag += 9
+    t.write(1, 0, tag, 0)
+    t.write(3, 0, tag + 1, 0)
+    t.add("sync")
+    t.add("tready 1")
+
     # punt port held off: closed-slot data in every bank, slow scanners
     t.add("timing free")
     t.add("credits", 40)
@@ -1363,6 +1464,21 @@ def config():
     t.add("sync")
     for f in busy:
         t.close(f)
+    t.add("sync")
+
+    # 40 config packets for the release behind a punt port held low: ingress must stop, and
+    # every answer and credit comes back once the port drains (review row R21)
+    t.add("tready stall 3000")
+    for i in range(40):
+        tag = 7200 + i
+        if i % 4 == 0:
+            t.write(4, 3, tag, 0x0C0D0000 + i)
+        elif i % 4 == 1:
+            t.read(4, 3, tag)
+        elif i % 4 == 2:
+            t.read(5 + i % 3, i % 8, tag)
+        else:
+            t.read(4, 2, tag)
     t.add("sync")
     for bank in range(4):
         t.read_bank(bank, 6000 + 10 * bank)
