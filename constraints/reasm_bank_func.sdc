@@ -34,13 +34,19 @@ set_load 5 [all_outputs]
 # cycle for its wire and the far register, which leaves 150 ps here after uncertainty.
 set inputs [get_ports {
   rst_n scan_in[*]
-  ig_valid ig_sop ig_eop ig_desc[*] ig_data[*]
+  bank_id[*]
+  ig_valid ig_sop ig_eop ig_tag[*] ig_desc[*] ig_data[*]
   rb_credit[*] rb_done rb_done_slot[*]
+  obf_valid obf_class obf_sop obf_eop obf_data[*] obf_keep[*] obf_seq[*] obf_slot[*] obf_info[*]
+  rbf_credit[*] rbf_done rbf_done_slot[*]
 }]
 set outputs [get_ports {
   scan_out[*]
   ig_credit
+  igf_valid igf_sop igf_eop igf_tag[*] igf_desc[*] igf_data[*]
   ob_valid ob_class ob_sop ob_eop ob_data[*] ob_keep[*] ob_seq[*] ob_slot[*] ob_info[*]
+  obx_valid obx_class obx_sop obx_eop obx_data[*] obx_keep[*] obx_seq[*] obx_slot[*] obx_info[*]
+  rbx_credit[*] rbx_done rbx_done_slot[*]
 }]
 
 source /opt/signoff/sdc.tcl

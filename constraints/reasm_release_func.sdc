@@ -35,14 +35,12 @@ set_load 5 [all_outputs]
 set inputs [get_ports {
   rst_n scan_in[*]
   ob?_valid ob?_class ob?_sop ob?_eop ob?_data[*] ob?_keep[*] ob?_seq[*] ob?_slot[*] ob?_info[*]
-  rc_valid rc_write rc_target[*] rc_address[*] rc_tag[*] rc_wdata[*]
   ps?_credit sr?_valid sr?_flow[*] sr?_state[*]
   punt_tready
 }]
 set outputs [get_ports {
   scan_out[*]
   rb?_credit[*] rb?_done rb?_done_slot[*]
-  rc_credit
   ps?_valid ps?_sop ps?_eop ps?_data[*] ps?_keep[*] ps?_seq[*] ps?_flow[*] ps?_state[*]
   punt_tvalid punt_tdata[*] punt_tkeep[*] punt_tlast punt_tuser[*]
 }]

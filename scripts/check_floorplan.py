@@ -25,11 +25,12 @@ SIDES = {
         (r"^(clk|rst_n|scan_en|scan_in|scan_out)", "south"),
     ],
     "reasm_bank": [
-        (r"^(ig_|clk$|rst_n$|scan_)", "south"),
-        (r"^(ob_|rb_)", "east"),
+        (r"^(ig_|bank_id|obf_|rbx_)", "west"),
+        (r"^(clk$|rst_n$|scan_)", "south"),
+        (r"^(igf_|ob_|rb_|obx_|rbf_)", "east"),
     ],
     "reasm_release": [
-        (r"^(ob[0-3]_|rb[0-3]_|rc_|clk$|rst_n$|scan_)", "west"),
+        (r"^(ob[0-3]_|rb[0-3]_|clk$|rst_n$|scan_)", "west"),
         (r"^(ps|sr)[01]_", "east"),
         (r"^punt_", "north"),
     ],

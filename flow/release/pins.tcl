@@ -2,24 +2,39 @@ source flow/common/pins.tcl
 lassign [die_size] width height
 
 # BANK OUTBOUND AND RETURNS
-# Banks 0 and 1 arrive at the top of the west edge, bank 0 along the north margin above
-# bank 1. Banks 2 and 3 arrive at the bottom in mirror order.
-set offset [expr {$height - 1.0}]
-foreach bank {0 1} {
-  set group [ports_matching [list ob${bank}_valid ob${bank}_class ob${bank}_sop ob${bank}_eop ob${bank}_slot* \
-    ob${bank}_info* ob${bank}_seq* ob${bank}_keep* ob${bank}_data* rb${bank}_*]]
-  set offset [place_pins_along $group left $offset -1]
+# Banks 1 and 3 face the release across the gap, each with its own stream at its outer end and
+# the stream of the bank beside it (0 or 2) next to it. The pins sit at the heights of the bank
+# pins they meet, from the top's die rule (die.tcl): the die is three margins and two banks tall,
+# and the release stands centred in it.
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
 }
-set offset 1.0
-foreach bank {2 3} {
-  set group [ports_matching [list ob${bank}_valid ob${bank}_class ob${bank}_sop ob${bank}_eop ob${bank}_slot* \
-    ob${bank}_info* ob${bank}_seq* ob${bank}_keep* ob${bank}_data* rb${bank}_*]]
-  set offset [place_pins_along $group left $offset 1]
+set bank_height $::env(BANK_HEIGHT)
+set margin [snap_up $::env(PARTITION_MARGIN) 0.27]
+set die_height [expr {3 * $margin + 2 * $bank_height}]
+if {$height + 2 * 1.08 > $die_height} {
+  set die_height [snap_up [expr {$height + 2 * 1.08}] 0.27]
+  set margin [expr {($die_height - 2 * $bank_height) / 3.0}]
+}
+set release_y [expr {floor(($die_height - $height) / 2.0 / 0.27) * 0.27}]
+
+proc bank_group {bank} {
+  return [ports_matching [list ob${bank}_valid ob${bank}_class ob${bank}_sop ob${bank}_eop ob${bank}_slot* \
+    ob${bank}_info* ob${bank}_seq* ob${bank}_keep* ob${bank}_data* rb${bank}_credit* rb${bank}_done rb${bank}_done_slot*]]
+}
+
+set offset [expr {$die_height - $margin - $release_y - 1.0}]
+foreach bank {1 0} {
+  set offset [place_pins_along [bank_group $bank] left $offset -1]
+}
+set offset [expr {$margin - $release_y + 1.0}]
+foreach bank {3 2} {
+  set offset [place_pins_along [bank_group $bank] left $offset 1]
 }
 
 # SPINE
-# Clock, reset, scan and the release's config come in at the middle of the west edge.
-set spine [ports_matching {rc_* rst_n scan_en scan_in* scan_out*}]
+# Clock, reset and scan come in at the middle of the west edge.
+set spine [ports_matching {rst_n scan_en scan_in* scan_out*}]
 set half [expr {[llength $spine] / 2}]
 place_pins_along [lrange $spine 0 [expr {$half - 1}]] left [expr {$height / 2 + 0.096}] 1
 place_pins_along clk left [expr {$height / 2}] 1

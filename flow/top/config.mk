@@ -85,12 +85,12 @@ export POST_DETAIL_PLACE_TCL = flow/top/repair_legal.tcl
 export POST_GLOBAL_PLACE_TCL = flow/top/post_global_place.tcl
 
 # CLOCK TREE
-# The clock gates sit on the macro tree, and the branches below them came out 240 ps later than the free
-# tree: -balance_levels evens the levels on both sides. The small root buffer keeps the port's edge under
-# 60 ps behind the BUFx2 that drives it. The clock rule goes on after repair (post_cts.tcl).
+# The builder makes the tree of the top's own registers only, with the partitions' clock pins
+# held off the net (pre_cts.tcl). The partitions then get a designed trunk, and the top's
+# tree is delayed at its root into the partitions' flat window (clock_trunk.tcl, from
+# post_cts.tcl). The clock rule goes on after repair (post_cts.tcl).
 export PRE_CTS_TCL = flow/top/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -root_buf BUFx4_ASAP7_75t_R \
-  -apply_ndr none
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx4_ASAP7_75t_R -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export REASM_SDC = constraints/reasm_top_func.sdc
 export POST_CTS_TCL = flow/top/post_cts.tcl

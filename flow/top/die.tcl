@@ -30,7 +30,7 @@ if {$release_height + 2 * $release_gap_least > $height} {
 # WIDTH
 # The die is 1.8 times as wide as tall. What the partitions leave of the width goes to the west strip (ingress
 # registers), the channel between the bank columns (clock trunk, outbound buses of banks 0 and 2), the gap in
-# front of the release (outbound buses of banks 1 and 3, rc_*) and the east edge (scanner pins only). Each
+# front of the release (outbound buses of banks 1 and 3 and the streams of banks 0 and 2 behind them) and the east edge (scanner pins only). Each
 # gets at least its floor and the rest is shared out, but none more than 11.664 um (27 steps, under 12).
 # A floor of 7.776 um leaves rows at least 5.4 um wide inside the macro halos, so that one M5 strap
 # (5.4 um pitch) always reaches them.

@@ -1,12 +1,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# WEST PORT REGISTERS
-# The flops that capture in_* and the one that drives in_credit, with the logic in front of
-# the latter, stand in the west strip, so that their port paths keep within the 400 ps
-# budget. The region is one rectangle between the west edge and the bank halos, because
-# global placement spreads a region's cells over its bounding box without regard to the
-# partitions.
+# WEST STRIP
+# The top's own logic stands in the west strip: the flops that capture in_*, the one that
+# drives in_credit with the logic in front of it, and the rest of the ingress (target tag,
+# the register that drives banks 0 and 2, the credit count). The port paths then keep within
+# the 400 ps budget and no channel holds anything but repeaters. The region is one rectangle
+# between the west edge and the bank halos, because global placement spreads a region's
+# cells over its bounding box without regard to the partitions.
 proc is_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
@@ -107,6 +108,11 @@ while {[llength $cone]} {
         }
       }
     }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ingress[./]} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    lappend members $inst
   }
 }
 set flops [lsort -unique $members]

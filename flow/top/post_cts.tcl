@@ -1,3 +1,5 @@
+source flow/top/clock_trunk.tcl
+
 # PORT BUDGETS
 # The budgets count from the mean clock arrival, which exists only now that the tree is built.
 set ::clock_tree_built 1
@@ -52,8 +54,45 @@ check_placement -verbose
 # the technology's width tables allow nothing between the minimum and five times it (as in
 # flow/common/post_cts.tcl). The rule goes on after repair, which can stop on nets that carry
 # one (ODB-0445).
+# In top-r6 and top-r7 the rule was assigned to all clocks and reached no net, so it is now
+# set on every net of the clock network, from the port through buffers and gates.
 create_ndr -name clock_double -spacing {M5:M7 *2}
-assign_ndr -ndr clock_double -all_clocks
+set block [ord::get_db_block]
+set rule [$block findNonDefaultRule clock_double]
+if {$rule eq "NULL"} {
+  set rule [[ord::get_db_tech] findNonDefaultRule clock_double]
+}
+set ruled 0
+set nets [list [[$block findBTerm clk] getNet]]
+set seen {}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  $net setNonDefaultRule $rule
+  incr ruled
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+if {$ruled < 10} {
+  utl::error FLW 1060 "clock nets: the double-spacing rule reached only $ruled nets"
+}
+utl::info FLW 1061 "clock nets: double spacing on $ruled nets"
 
 # SUPPLY
 global_connect

@@ -35,11 +35,13 @@ foreach scene {slow fast} {
 # CROSSINGS
 # Worst slow-corner setup slack of each bus between the top and the partitions.
 set crossings [list \
-  "top to banks (ig_*)" [list -to [get_pins -quiet u_bank*/ig_*]] \
+  "top to banks (ig_*)" [list -to [get_pins -quiet {u_bank0/ig_* u_bank2/ig_*}]] \
+  "ingress feedthrough (igf_*)" [list -to [get_pins -quiet {u_bank1/ig_* u_bank3/ig_*}]] \
   "banks to top (ig_credit)" [list -through [get_pins -quiet u_bank*/ig_credit]] \
-  "top to release (rc_*)" [list -to [get_pins -quiet u_release/rc_*]] \
+  "outbound feedthrough (obf_*)" [list -to [get_pins -quiet u_bank*/obf_*]] \
   "banks to release (ob_*)" [list -to [get_pins -quiet u_release/ob*]] \
-  "release to banks (rb_*)" [list -to [get_pins -quiet u_bank*/rb_*]]]
+  "release to banks (rb_*)" [list -to [get_pins -quiet u_bank*/rb_*]] \
+  "return feedthrough (rbf_*)" [list -to [get_pins -quiet u_bank*/rbf_*]]]
 foreach {label through} $crossings {
   set ends [find_timing_paths -path_delay max -scenes slow {*}$through -group_path_count 1]
   set slack [expr {[llength $ends] ? [format "%8.1f ps" [sta::time_sta_ui [[lindex $ends 0] slack]]] : "no path"}]
