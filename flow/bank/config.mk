@@ -20,7 +20,9 @@ export SDC_FILE = constraints/reasm_bank_func.sdc
 export PARTITION_MACROS = fakeram_256x128 fakeram7_256x32
 
 # FLOORPLAN
-export PARTITION_UTILIZATION = 0.52
+# The planning factor is the partition plan's, below the routed target by the growth after the
+# floorplan (flow/common/partition_plan.py).
+export PARTITION_UTILIZATION = $(BANK_UTILIZATION)
 export PRE_FLOORPLAN_TCL = flow/bank/floorplan.tcl
 export FOOTPRINT_TCL = flow/bank/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/bank/macros.tcl

@@ -15,7 +15,16 @@ RELEASE_GAP_LEAST = 1.08
 ASPECT = 1.8
 GAP_FLOORS = 7.776 + 8.64 + 7.776 + 2.16
 GAP_MOST = 3 * 11.664 + 12.0
-UTILIZATION = {"reasm_bank": 0.52, "reasm_release": 0.54}
+
+# PLANNING FACTOR
+# The floorplan is sized from the synthesized cells, but placement repair, the clock tree and
+# hold repair add cells after it. On the RTL of commit c710dc7, bank-r5 routed 13,347.3 um2 of
+# standard cells (taps and fill aside) from 11,459.9 um2 synthesized, and release-r7 10,716.0
+# from 9,018.7, growth of 1.165 and 1.188. Planning at the routed targets of 51% and 53% divided
+# by that growth leaves about 1% of cell area for a later ECO under the bars of 52% and 54%.
+ROUTED_UTILIZATION = {"reasm_bank": 0.51, "reasm_release": 0.53}
+GROWTH = {"reasm_bank": 13347.3 / 11459.9, "reasm_release": 10716.0 / 9018.7}
+UTILIZATION = {name: round(ROUTED_UTILIZATION[name] / GROWTH[name], 3) for name in GROWTH}
 
 
 def snap_up(value, grid):
@@ -81,3 +90,5 @@ if spare > GAP_MOST:
 print(f"bank height {height:.2f} um")
 with open(sys.argv[3], "w") as plan:
     plan.write(f"BANK_HEIGHT = {height:.2f}\n")
+    plan.write(f"BANK_UTILIZATION = {UTILIZATION['reasm_bank']}\n")
+    plan.write(f"RELEASE_UTILIZATION = {UTILIZATION['reasm_release']}\n")

@@ -13,7 +13,9 @@ export SYNTH_CANONICALIZE_TCL = flow/release/synth_canonicalize.tcl
 export PARTITION_MACROS = fakeram_256x64
 
 # FLOORPLAN
-export PARTITION_UTILIZATION = 0.54
+# The planning factor is the partition plan's, below the routed target by the growth after the
+# floorplan (flow/common/partition_plan.py).
+export PARTITION_UTILIZATION = $(RELEASE_UTILIZATION)
 export PRE_FLOORPLAN_TCL = flow/release/floorplan.tcl
 export FOOTPRINT_TCL = flow/release/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/release/macros.tcl
