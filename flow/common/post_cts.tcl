@@ -1,9 +1,47 @@
+# TREE BUFFERS
+# The tree builder puts a branch's buffer where the branch starts. Where the branch's sinks lie
+# far to one side, as the outbound registers at the bank's east edge do, the buffer then drove
+# its 16 leaf buffers over 70 to 100 um of wire and took up to 126 ps at the slow corner. Every
+# tree buffer whose loads' centre lies more than 30 um away moves to that centre, so that the
+# long wire carries one load instead of sixteen. The root and the first level stay where the
+# builder put them: moved, the release's first-level buffers left the root's BUFx12 to drive
+# their 54 um branches, and its registers came 17 ps later.
+set block [ord::get_db_block]
+set far [ord::microns_to_dbu 30.0]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [regexp {^clkbuf_[01]_} [$inst getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set centre_x [expr {$sum_x / $loads}]
+  set centre_y [expr {$sum_y / $loads}]
+  if {abs($centre_x - $x) + abs($centre_y - $y) > $far} {
+    $inst setLocation $centre_x $centre_y
+    incr moved
+  }
+}
+utl::info FLW 1008 "tree buffers: $moved moved to their loads' centre"
+
 # SRAM CLOCK PINS
 # Each SRAM gets a BUFx12 of its own at its clock pin, fed from the tree net nearest it that
 # feeds the register clusters, so that it sits at the registers' depth. Its clock pin takes
 # 25 fF, as much as a whole cluster, and on a cluster's own net it made that cluster 75 ps
 # late.
-set block [ord::get_db_block]
 set feeds {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -33,7 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
 foreach {name net_name} $::sram_clocks {
   set inst [$block findInst $name]
@@ -187,7 +225,7 @@ while {[llength $nets]} {
     }
   }
 }
-utl::info FLW 1006 "clock nets: $trunks trunk nets at double width and spacing"
+utl::info FLW 1006 "clock nets: $trunks trunk nets at double spacing"
 
 # SUPPLY
 global_connect

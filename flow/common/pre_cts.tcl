@@ -24,9 +24,11 @@ utl::info FLW 1002 "SRAM clock: [expr {[llength $::sram_clocks] / 2}] macro cloc
 # CLOCK GATE SPLIT
 # Every register hangs one stage below the tree's leaves. Each clock gate is split into
 # clones of ICGx5, one for every cluster of at most 13 of its registers, placed at the
-# cluster's centre, and the free registers get a BUFx12 for each cluster of at most 24. The
-# tree is then built over these drivers alone. At the slow corner a gate clone takes its
-# cluster in about 50 ps with an edge near 45 ps, inside the 60 ps clock limit. With a tree
+# cluster's centre, and the free registers get a BUFx12 for each cluster of at most 24. A
+# cluster is also split while its half perimeter exceeds 30 um. The tree is then built over
+# these drivers alone. Both drivers are LVT, like the tree: at the slow corner a gate clone
+# then takes its cluster in 26 to 43 ps, and a free buffer in 30 to 43 ps. In RVT, clusters
+# cut by count alone reached 75 um across and took up to 77 ps with a 73 ps edge. With a tree
 # of its own under each gate (the tree builder's default), the gates were clocked 220 ps
 # ahead of their registers, and the builder put 230 ps of delay buffers in front of the free
 # registers. ICGx8DC would drive twice the cluster, but its enable setup is 110 ps at the
@@ -34,12 +36,10 @@ utl::info FLW 1002 "SRAM clock: [expr {[llength $::sram_clocks] / 2}] macro cloc
 # median of its longer side.
 set gate_most 13
 set free_most 24
-set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+set span_most [ord::microns_to_dbu 30.0]
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 
-proc split_cluster {pins most} {
-  if {[llength $pins] <= $most} {
-    return [list $pins]
-  }
+proc split_cluster {pins most span} {
   set keyed {}
   foreach pin $pins {
     lassign [[$pin getInst] getLocation] x y
@@ -49,11 +49,14 @@ proc split_cluster {pins most} {
   set ys [lmap entry $keyed {lindex $entry 1}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $most && $dx + $dy <= $span} {
+    return [list $pins]
+  }
   set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $keyed]
   set half [expr {[llength $sorted] / 2}]
   set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 2}]
   set high [lmap entry [lrange $sorted $half end] {lindex $entry 2}]
-  return [concat [split_cluster $low $most] [split_cluster $high $most]]
+  return [concat [split_cluster $low $most $span] [split_cluster $high $most $span]]
 }
 
 set gates {}
@@ -72,7 +75,7 @@ foreach gate $gates {
     lappend inputs $pin [[$gate findITerm $pin] getNet]
   }
   set index 0
-  foreach cluster [split_cluster $pins $gate_most] {
+  foreach cluster [split_cluster $pins $gate_most $span_most] {
     if {$index == 0} {
       set clone $gate
       $gate swapMaster $gate_master
@@ -107,7 +110,7 @@ foreach gate $gates {
 
 # FREE REGISTERS
 set root [[$block findBTerm clk] getNet]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set pins {}
 foreach iterm [$root getITerms] {
   if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -115,7 +118,7 @@ foreach iterm [$root getITerms] {
   }
 }
 set buffers 0
-foreach cluster [split_cluster $pins $free_most] {
+foreach cluster [split_cluster $pins $free_most $span_most] {
   set buffer [odb::dbInst_create $block $buffer_master "clock_leaf_buffer_$buffers"]
   [$buffer findITerm A] connect $root
   set net [odb::dbNet_create $block "clock_leaf_$buffers"]

@@ -69,11 +69,13 @@ export POST_RESIZE_TCL = flow/common/repair_place.tcl
 # front of the registers) stays off, and so does its rule on the clock nets, which
 # post_cts.tcl sets after repair.
 export PRE_CTS_TCL = flow/common/pre_cts.tcl
-# Leaf buffers take up to 16 drivers within 40 um, which left four buffer levels below the
-# root, and the small root buffer keeps the clock port's edge under 60 ps behind the BUFx2 that
-# drives it.
+# The tree is built of LVT buffers. In RVT every stage took 45 to 75 ps at the slow corner, and
+# the registers sat 300 to 380 ps behind the clock pin against the window of 250 to 320 ps.
+# Leaf buffers take up to 16 drivers within 25 um, and the small root buffer keeps the clock
+# port's edge under 60 ps behind the BUFx2 that drives it.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none \
-  -root_buf BUFx12_ASAP7_75t_R -sink_clustering_size 16 -sink_clustering_max_diameter 40
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export REASM_SDC ?= constraints/$(DESIGN_NAME)_func.sdc
 export POST_CTS_TCL = flow/common/post_cts.tcl
