@@ -8,7 +8,7 @@ import odb
 CHANNEL_MOST_UM = 12.0
 ASPECT = 1.8
 ASPECT_TOLERANCE = 0.01
-UTILIZATION = {"reasm_bank": 0.438, "reasm_release": 0.446}
+UTILIZATION = {"reasm_bank": 0.438, "reasm_release": 0.439}
 UTILIZATION_TOLERANCE = 0.01
 ORIENTATION = {"u_bank0": "R0", "u_bank1": "R0", "u_bank2": "MX", "u_bank3": "MX", "u_release": "R0"}
 TOP_LAYER = {"top": "M7", "partition": "M6"}

@@ -18,12 +18,14 @@ GAP_MOST = 3 * 11.664 + 12.0
 
 # PLANNING FACTOR
 # The floorplan is sized from the synthesized cells, but placement repair, the clock tree and
-# hold repair add cells after it. On the RTL of commit c710dc7, bank-r5 routed 13,347.3 um2 of
-# standard cells (taps and fill aside) from 11,459.9 um2 synthesized, and release-r7 10,716.0
-# from 9,018.7, growth of 1.165 and 1.188. Planning at the routed targets of 51% and 53% divided
-# by that growth leaves about 1% of cell area for a later ECO under the bars of 52% and 54%.
+# hold repair add cells after it, and none are added after the tree step. On the RTL of commit
+# c710dc7, bank-r5 routed 13,347.3 um2 of standard cells (taps and fill aside) from 11,459.9 um2
+# synthesized, growth of 1.165. The release with its tree of LVT gate clones held 10,882.4 um2
+# after the tree step from 9,018.7 (clock-c2), growth of 1.207, where release-r7 routed 10,716.0.
+# Planning at the routed targets of 51% and 53% divided by that growth leaves about 1% of cell
+# area for a later ECO under the bars of 52% and 54%.
 ROUTED_UTILIZATION = {"reasm_bank": 0.51, "reasm_release": 0.53}
-GROWTH = {"reasm_bank": 13347.3 / 11459.9, "reasm_release": 10716.0 / 9018.7}
+GROWTH = {"reasm_bank": 13347.3 / 11459.9, "reasm_release": 10882.4 / 9018.7}
 UTILIZATION = {name: round(ROUTED_UTILIZATION[name] / GROWTH[name], 3) for name in GROWTH}
 
 
