@@ -86,6 +86,11 @@ release-r7    release  c710dc7            route    -135.9  -38.9    -65.7    0  
 top-r7        top      c710dc7            place    -0.4    -0.0004  n/a      n/a       n/a     n/a     n/a       n/a    n/a    routed views of bank-r5 and release-r7
 top-r7        top      c710dc7            GRT      n/a     n/a      n/a      20,184    n/a     n/a     n/a       n/a    n/a    overflow accepted, 16,884 on M6
 top-r7        top      c710dc7            route    -338.6  n/a      -122.5   n/a       6,899   35,275  n/a       n/a    12.8%  five router iterations, LVS 68 shorts
+clock-c1      bank     c710dc7            place    -43.4   -2.69    -7.3     n/a       n/a     93,715  12,656    48.3%  7.9%   outline at 0.438 of the synthesized cells
+clock-c1      bank     c710dc7            CTS      n/a     n/a      n/a      n/a       n/a     98,050  13,326    50.8%  n/a    RVT tree, registers 315 to 440 ps, 2,721 hold buffers
+clock-c1      release  c710dc7            place    +1.7    0        -8.0     n/a       n/a     53,830  10,002    49.3%  21.2%  outline at 0.446 of the synthesized cells
+clock-c1      release  c710dc7            CTS      n/a     n/a      n/a      n/a       n/a     58,273  10,748    52.9%  n/a    RVT tree, registers 308 to 380 ps, 2,485 hold buffers
+clock-c2      release  c710dc7            CTS      n/a     n/a      n/a      n/a       n/a     58,894  10,882    53.6%  n/a    LVT tree, registers 266 to 306 ps, 2,703 hold buffers
 ============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
@@ -119,4 +124,8 @@ machine, with the clock trunk rule at the minimum width on M6; both pass routing
 LVS in their recorded sign-off runs. top-r6 was built on their clock-tree views while they
 routed, failed sign-off's macro check on the views' changed obstructions, and was set aside
 unrecorded (see its record). top-r7 is the top built, as make signoff builds it, on the
-routed views of bank-r5 and release-r7, with its whole sign-off run.
+routed views of bank-r5 and release-r7, with its whole sign-off run. clock-c1 and clock-c2 build both
+partitions through the clock tree at outlines planned for the routed targets of 51% and 53%;
+their CTS rows give the cells after the tree step, taps and fill aside, and the insertion
+of every flop and SRAM at the slow corner with placement parasitics, and no slack, which
+was not reported after the tree.
