@@ -91,6 +91,9 @@ clock-c1      bank     c710dc7            CTS      n/a     n/a      n/a      n/a
 clock-c1      release  c710dc7            place    +1.7    0        -8.0     n/a       n/a     53,830  10,002    49.3%  21.2%  outline at 0.446 of the synthesized cells
 clock-c1      release  c710dc7            CTS      n/a     n/a      n/a      n/a       n/a     58,273  10,748    52.9%  n/a    RVT tree, registers 308 to 380 ps, 2,485 hold buffers
 clock-c2      release  c710dc7            CTS      n/a     n/a      n/a      n/a       n/a     58,894  10,882    53.6%  n/a    LVT tree, registers 266 to 306 ps, 2,703 hold buffers
+clock-c2      bank     c710dc7            CTS      n/a     n/a      n/a      n/a       n/a     96,734  13,311    50.8%  n/a    LVT tree, registers 245 to 342 ps, 1,039 hold buffers
+clock-c2      release  c710dc7            place    +0.5    0        -7.7     n/a       n/a     53,791  10,004    48.6%  21.3%  outline at 0.439 of the synthesized cells
+clock-c2      release  c710dc7            CTS      n/a     n/a      n/a      n/a       n/a     59,002  10,889    52.9%  n/a    LVT tree, registers 263 to 311 ps, 2,869 hold buffers
 ============  =======  =================  =======  ======  =======  =======  ========  ======  ======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
