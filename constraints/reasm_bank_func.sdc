@@ -30,27 +30,32 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORTS
-# Every port is registered on both sides of the boundary. The top keeps 820 ps of each
-# cycle for its wire and the far register, which leaves 150 ps here after uncertainty.
-set inputs [get_ports {
-  rst_n scan_in[*]
-  bank_id[*]
+# Every port is registered on both sides of the boundary. A crossing to the neighbouring bank,
+# the release or the top's ingress register is a gap of at most 12 um, so the top keeps 600 ps
+# of each cycle for the far partition, the gap and skew, which leaves 370 ps here after
+# uncertainty. ig_credit runs along the spine to the top's west strip, and reset and scan come
+# from the top's own registers, so they keep the top 820 ps and 150 ps here.
+set crossing_inputs [get_ports {
   ig_valid ig_sop ig_eop ig_tag[*] ig_desc[*] ig_data[*]
   rb_credit[*] rb_done rb_done_slot[*]
   obf_valid obf_class obf_sop obf_eop obf_data[*] obf_keep[*] obf_seq[*] obf_slot[*] obf_info[*]
   rbf_credit[*] rbf_done rbf_done_slot[*]
 }]
-set outputs [get_ports {
-  scan_out[*]
-  ig_credit
+set crossing_outputs [get_ports {
   igf_valid igf_sop igf_eop igf_tag[*] igf_desc[*] igf_data[*]
   ob_valid ob_class ob_sop ob_eop ob_data[*] ob_keep[*] ob_seq[*] ob_slot[*] ob_info[*]
   obx_valid obx_class obx_sop obx_eop obx_data[*] obx_keep[*] obx_seq[*] obx_slot[*] obx_info[*]
   rbx_credit[*] rbx_done rbx_done_slot[*]
 }]
+set inputs [get_ports {rst_n scan_in[*] bank_id[*]}]
+set outputs [get_ports {scan_out[*] ig_credit}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 600 $crossing_inputs
+set_input_delay {*}$outside -min 0 $crossing_inputs
+set_output_delay {*}$outside -max 600 $crossing_outputs
+set_output_delay {*}$outside -min 0 $crossing_outputs
 set_input_delay {*}$outside -max 820 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 820 $outputs

@@ -30,23 +30,32 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORTS
-# Every port is registered on both sides of the boundary. The top keeps 820 ps of each
-# cycle for its wire and the far register, which leaves 150 ps here after uncertainty.
+# Every port is registered on both sides of the boundary. The bank crossings are gaps of at most
+# 12 um to bank 1 or 3, so the top keeps 600 ps of each cycle for the bank, the gap and skew,
+# which leaves 370 ps here after uncertainty. The scanner, state-return and punt ports run to
+# the die's pins, and reset and scan come from the top's own registers, so the top keeps 820 ps
+# of them and 150 ps are left here.
+set crossing_inputs [get_ports {
+  ob?_valid ob?_class ob?_sop ob?_eop ob?_data[*] ob?_keep[*] ob?_seq[*] ob?_slot[*] ob?_info[*]
+}]
+set crossing_outputs [get_ports {rb?_credit[*] rb?_done rb?_done_slot[*]}]
 set inputs [get_ports {
   rst_n scan_in[*]
-  ob?_valid ob?_class ob?_sop ob?_eop ob?_data[*] ob?_keep[*] ob?_seq[*] ob?_slot[*] ob?_info[*]
   ps?_credit sr?_valid sr?_flow[*] sr?_state[*]
   punt_tready
 }]
 set outputs [get_ports {
   scan_out[*]
-  rb?_credit[*] rb?_done rb?_done_slot[*]
   ps?_valid ps?_sop ps?_eop ps?_data[*] ps?_keep[*] ps?_seq[*] ps?_flow[*] ps?_state[*]
   punt_tvalid punt_tdata[*] punt_tkeep[*] punt_tlast punt_tuser[*]
 }]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 600 $crossing_inputs
+set_input_delay {*}$outside -min 0 $crossing_inputs
+set_output_delay {*}$outside -max 600 $crossing_outputs
+set_output_delay {*}$outside -min 0 $crossing_outputs
 set_input_delay {*}$outside -max 820 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 820 $outputs

@@ -964,9 +964,17 @@ Timing
 Every partition port is registered at both ends, so a crossing is an output register, a
 partition pin, the top wire and an input register, and it closes in one cycle without help
 from skew. Of the 1,000 ps we take 30 ps of uncertainty and 100 ps of skew. The remaining
-870 ps carries 150 ps inside each partition and 450 ps for the top wire and its buffers,
-which is 788 ps with 5% OCV, and the rest is margin for the B0 hold fixes. The partition
-constraints hold these figures as their port budgets.
+870 ps is split by the length of the top wire. A crossing between neighbouring partitions
+(ingress, outbound and return buses, through the feedthroughs) is a gap of at most 12 um, so
+each partition keeps 370 ps inside and the gap about 100 ps with its wire and repeaters, 882 ps
+with 5% OCV, which the margin of the uncertainty covers. Keeping 150 ps inside, as the first
+pass did, put the feedthrough registers of a 258 um wide bank out of reach: at placement of the
+revised bank the paths from ``obf_*`` and ``ig_*`` into them failed by up to 142 ps (run1,
+placement), because the SRAM row keeps logic away from the pins at the north end. A crossing
+that runs along the spine (``ig_credit`` of banks 1 and 3 to the top's west strip) and the
+reset and scan ports keep 150 ps inside each partition and 450 ps for the top wire and its
+buffers (788 ps with 5% OCV). The partition constraints hold these figures as their port
+budgets (600 ps and 820 ps outside).
 
 The scanner, return and punt ports pass through the top as wires to the release, so their
 budget at the block pins covers the release's inside and the top wire together.

@@ -14,9 +14,19 @@ sdc = ["constraints/reasm_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/reasm_bank_shift.sdc"]
 
-# Each port is registered at both ends, and the top keeps 820 ps of the cycle for its wire.
+# Each port is registered at both ends. A crossing to a neighbour is a gap of at most 12 um, so the
+# top keeps 600 ps of the cycle for the far partition, the gap and skew.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Ports that run to the die's pins or along the spine, and reset and scan, keep the top 820 ps.
+[[timing.port]]
+name = ["rst_n", "scan_in*", "scan_out*", "bank_id*", "ig_credit"]
 modes = ["func"]
 input_ns = [0.0, 0.82]
 output_ns = [0.0, 0.82]
@@ -46,13 +56,8 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[allow]]
 what = "constant_output"
-names = ["ob_info[6]", "ob_info[7]"]
-reason = "the two top bits of the outbound info field are reserved and sent as zero"
-
-[[allow]]
-what = "unread_input"
-names = ["ig_desc[8]", "ig_desc[9]", "ig_desc[61]", "ig_desc[62]", "ig_desc[63]"]
-reason = "descriptor bits 9:8 select the bank, which the top has already done, and bits 63:61 are zero"
+names = ["ob_info[7]"]
+reason = "the top bit of the outbound info field is reserved and sent as zero"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -14,9 +14,19 @@ sdc = ["constraints/reasm_release_func.sdc"]
 name = "shift"
 sdc = ["constraints/reasm_release_shift.sdc"]
 
-# Each port is registered at both ends, and the top keeps 820 ps of the cycle for its wire.
+# Each port is registered at both ends. A crossing to bank 1 or 3 is a gap of at most 12 um, so the
+# top keeps 600 ps of the cycle for the bank, the gap and skew.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Ports that run to the die's pins or along the spine, and reset and scan, keep the top 820 ps.
+[[timing.port]]
+name = ["rst_n", "scan_in*", "scan_out*", "ps*", "sr*", "punt_*"]
 modes = ["func"]
 input_ns = [0.0, 0.82]
 output_ns = [0.0, 0.82]
@@ -52,5 +62,5 @@ reason = "the chains are stitched after global placement, and the RTL ties scan_
 
 [[allow]]
 what = "unread_input"
-names = ["ob0_info[6]", "ob0_info[7]", "ob1_info[6]", "ob1_info[7]", "ob2_info[6]", "ob2_info[7]", "ob3_info[6]", "ob3_info[7]"]
-reason = "the two top bits of the outbound info field are reserved and sent as zero"
+names = ["ob0_info[7]", "ob1_info[7]", "ob2_info[7]", "ob3_info[7]"]
+reason = "the top bit of the outbound info field is reserved and sent as zero"
