@@ -7,6 +7,7 @@ all: ci
 
 include flow/partitions.mk
 include flow/top.mk
+include flow/handoff.mk
 -include model/model.mk
 include scripts/checks.mk
 

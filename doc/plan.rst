@@ -120,12 +120,12 @@ The ingress register loads in the cycle after capture and is clock-gated on a va
 top is in reset.
 
 The tracker's credits are shared by the whole block. The top keeps a 5-bit count of
-credits owed to the tracker, which is ``INGRESS_CREDITS`` (16) in reset and gives one
+credits owed to the tracker, which is ``INGRESS_CREDITS`` (20) in reset and gives one
 ``in_credit`` pulse a cycle while it is not zero. Each bank's ``ig_credit`` is registered at
 the top (four flops), and every registered pulse adds one credit owed, up to four a cycle.
 ``in_credit`` is high in a cycle when the count is not zero or a registered pulse is there,
 and the count takes the pulses in and the ``in_credit`` pulse out. The first pulse is at the
-pins 3 cycles after ``rst_n`` rises, and the 16 come in consecutive cycles. A bank returns a
+pins 3 cycles after ``rst_n`` rises, and the 20 come in consecutive cycles. A bank returns a
 credit when it takes a beat out of its input buffer (see "Credit loops and buffers").
 
 ``rst_n`` goes through one common flop and then one flop per destination (``reset_top``,
