@@ -9,9 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 # apart, on the rows of the channel and the spine, and the shorter branches are then padded
 # until every partition pin sees the clock at the same time, at most 240 ps after the die's
 # pin at the slow corner.
-set segment [expr {round(45.0 * $dbu)}]
-set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set ::segment [expr {round(45.0 * $dbu)}]
+set ::trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set ::pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set ::trunk_index 0
 
 proc add_buffer {master input x y} {
@@ -103,7 +103,7 @@ for {set round 0} {$round < 12} {incr round} {
       set end [dict get $::branch_ends $name]
       lassign [centre [$pin getBBox]] pin_x pin_y
       $pin disconnect
-      set end [add_buffer $pad_master $end $pin_x $pin_y]
+      set end [add_buffer $::pad_master $end $pin_x $pin_y]
       $pin connect $end
       dict set ::branch_ends $name $end
       incr padded
@@ -157,7 +157,7 @@ set mean [mean_arrival $sinks]
 for {set round 0} {$round < 40 && $mean < $target - 10.0} {incr round} {
   set input [$root getNet]
   $root disconnect
-  $root connect [add_buffer $pad_master $input $root_x $root_y]
+  $root connect [add_buffer $::pad_master $input $root_x $root_y]
   set mean [mean_arrival $sinks]
 }
 utl::info FLW 1059 [format "partition clock: %d top registers at a mean of %.1f ps after %d delay buffers" \
