@@ -82,6 +82,7 @@ proc arrival {pin} {
 proc partition_arrivals {} {
   global_connect
   estimate_parasitics -placement
+  sta::find_timing
   set arrivals {}
   foreach name $::partition_clock_pins {
     dict set arrivals $name [arrival [get_pins $name/clk]]
@@ -146,6 +147,7 @@ foreach pin [all_registers -clock_pins] {
 proc mean_arrival {sinks} {
   global_connect
   estimate_parasitics -placement
+  sta::find_timing
   set total 0.0
   foreach pin $sinks {
     set total [expr {$total + [arrival $pin]}]
