@@ -8,6 +8,7 @@ all: ci
 include flow/partitions.mk
 include flow/top.mk
 include flow/handoff.mk
+include flow/b0.mk
 -include model/model.mk
 include scripts/checks.mk
 
