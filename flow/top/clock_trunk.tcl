@@ -1,16 +1,19 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# PARTITION TRUNK
+# CLOCK TRUNK
 # From the clock pin at the middle of the south edge the trunk rises through the channel
-# between the bank columns to a hub at the spine. Five branches leave the hub along the spine
-# and end at the partitions' clock pins: up or down to the middle of each bank's edge, and
-# east to the middle of the release's west edge. Every branch is a chain of BUFx12 one segment
-# apart, on the rows of the channel and the spine, and the shorter branches are then padded
-# until every partition pin sees the clock at the same time, at most 240 ps after the die's
-# pin at the slow corner.
-set ::segment [expr {round(45.0 * $dbu)}]
-set ::trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+# between the bank columns to a hub at the spine. Six branches leave the hub along the spine:
+# to the middle of each bank's edge, to the middle of the release's west edge, and west to the
+# top's own flops in the west strip, whose tree the builder makes below the branch's end
+# (clock_top_root). Every branch is a chain of SLVT BUFx16f 120 um apart, the first at the
+# pin, so that the BUFx2 that drives the pin sees a short stub. With BUFx12 45 um apart the
+# release's pin was 585 ps after the die's pin (RVT, 12 stages of about 45 ps), with SLVT
+# BUFx16f 120 um apart 480 ps, of which 115 ps before the first buffer 88 um up the channel.
+set segment_um [expr {[info exists ::env(REASM_TRUNK_SEGMENT)] ? $::env(REASM_TRUNK_SEGMENT) : 120.0}]
+set trunk_cell [expr {[info exists ::env(REASM_TRUNK_CELL)] ? $::env(REASM_TRUNK_CELL) : "BUFx16f_ASAP7_75t_SL"}]
+set ::segment [expr {round($segment_um * $dbu)}]
+set ::trunk_master [[ord::get_db] findMaster $trunk_cell]
 set ::pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set ::trunk_index 0
 
@@ -53,12 +56,16 @@ proc centre {box} {
 
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
+set top_sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 lassign [centre [$clock_port getBBox]] port_x port_y
+set core [$block getCoreArea]
+set port_y [expr {max($port_y, [$core yMin])}]
 set north [[$block findInst u_bank0] getBBox]
 set south [[$block findInst u_bank2] getBBox]
 set hub_y [expr {([$north yMin] + [$south yMax]) / 2}]
 
-set hub [run_path $port_net [list [list $port_x $port_y] [list $port_x $hub_y]]]
+set start [add_buffer $::trunk_master $port_net $port_x $port_y]
+set hub [run_path $start [list [list $port_x $port_y] [list $port_x $hub_y]]]
 set ::branch_ends {}
 foreach name $::partition_clock_pins {
   set pin [[$block findInst $name] findITerm clk]
@@ -67,100 +74,15 @@ foreach name $::partition_clock_pins {
   $pin connect $end
   dict set ::branch_ends $name $end
 }
-utl::info FLW 1054 "partition clock: $::trunk_index trunk buffers from the pin to the hub and five branches"
-
-# ARRIVALS
-proc arrival {pin} {
-  set clock [lindex [all_clocks] 0]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    utl::error FLW 1055 "partition clock: the clock does not reach [get_full_name $pin]"
-  }
-  return [sta::time_sta_ui [expr {[$path arrival] - [$clock time rise]}]]
-}
-
-proc partition_arrivals {} {
-  global_connect
-  estimate_parasitics -placement
-  sta::find_timing
-  set arrivals {}
-  foreach name $::partition_clock_pins {
-    dict set arrivals $name [arrival [get_pins $name/clk]]
-  }
-  return $arrivals
-}
-
-set_propagated_clock [all_clocks]
-
-# PADDING
-# A branch more than 8 ps early gets one more BUFx4 in front of its pin.
-for {set round 0} {$round < 12} {incr round} {
-  set arrivals [partition_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set padded 0
-  dict for {name value} $arrivals {
-    if {$latest - $value > 8.0} {
-      set pin [[$block findInst $name] findITerm clk]
-      set end [dict get $::branch_ends $name]
-      lassign [centre [$pin getBBox]] pin_x pin_y
-      $pin disconnect
-      set end [add_buffer $::pad_master $end $pin_x $pin_y]
-      $pin connect $end
-      dict set ::branch_ends $name $end
-      incr padded
-    }
-  }
-  if {!$padded} {
-    break
-  }
-}
-set arrivals [partition_arrivals]
-dict for {name value} $arrivals {
-  utl::info FLW 1056 [format "partition clock: %s pin at %.1f ps" $name $value]
-}
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-if {$latest > 240.0} {
-  utl::warn FLW 1057 [format "partition clock: the latest partition pin is at %.1f ps, past 240 ps" $latest]
-}
 
 # TOP REGISTERS
-# The top's own flops belong in the partitions' flat window (490 to 560 ps after the die's
-# pin), so the tree the builder made for them is delayed at its root by a chain of BUFx4
-# until their mean arrival is within 10 ps of REASM_TOP_ARRIVAL.
-set target [expr {[info exists ::env(REASM_TOP_ARRIVAL)] ? $::env(REASM_TOP_ARRIVAL) : 525.0}]
-set roots {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
-    lappend roots $iterm
-  }
+# The west branch ends at the east edge of the west strip, at the spine.
+set west_x [expr {[$north xMin] - round(2.0 * $dbu)}]
+set west_end [run_path $hub [list [list $port_x $hub_y] [list $west_x $hub_y]]]
+$west_end rename clock_top_root
+foreach iterm $top_sinks {
+  $iterm disconnect
+  $iterm connect $west_end
 }
-if {[llength $roots] != 1} {
-  utl::error FLW 1058 "partition clock: the clock port feeds [llength $roots] tree roots besides the trunk, not one"
-}
-set root [lindex $roots 0]
-set sinks {}
-foreach pin [all_registers -clock_pins] {
-  if {![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    lappend sinks $pin
-  }
-}
-proc mean_arrival {sinks} {
-  global_connect
-  estimate_parasitics -placement
-  sta::find_timing
-  set total 0.0
-  foreach pin $sinks {
-    set total [expr {$total + [arrival $pin]}]
-  }
-  return [expr {$total / [llength $sinks]}]
-}
-lassign [centre [[$root getInst] getBBox]] root_x root_y
-set mean [mean_arrival $sinks]
-for {set round 0} {$round < 40 && $mean < $target - 10.0} {incr round} {
-  set input [$root getNet]
-  $root disconnect
-  $root connect [add_buffer $::pad_master $input $root_x $root_y]
-  set mean [mean_arrival $sinks]
-}
-utl::info FLW 1059 [format "partition clock: %d top registers at a mean of %.1f ps after %d delay buffers" \
-  [llength $sinks] $mean $round]
+utl::info FLW 1054 [format "clock trunk: %d buffers from the pin to the hub and six branches, %d top clock pins on clock_top_root" \
+  $::trunk_index [llength $top_sinks]]

@@ -85,12 +85,14 @@ export POST_DETAIL_PLACE_TCL = flow/top/repair_legal.tcl
 export POST_GLOBAL_PLACE_TCL = flow/top/post_global_place.tcl
 
 # CLOCK TREE
-# The builder makes the tree of the top's own registers only, with the partitions' clock pins
-# held off the net (pre_cts.tcl). The partitions then get a designed trunk, and the top's
-# tree is delayed at its root into the partitions' flat window (clock_trunk.tcl, from
-# post_cts.tcl). The clock rule goes on after repair (post_cts.tcl).
+# The trunk from the clock pin to a hub at the spine and its branches to the partitions' clock
+# pins and to the west strip are built first (clock_trunk.tcl, from pre_cts.tcl). The builder
+# then makes the tree of the top's own registers below the west branch (clock_top_root), the
+# partition branches are padded to one arrival and the west branch is delayed into the
+# partitions' flat window (clock_balance.tcl, from post_cts.tcl). The clock rule goes on after
+# repair (post_cts.tcl).
 export PRE_CTS_TCL = flow/top/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx4_ASAP7_75t_R -apply_ndr none
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx4_ASAP7_75t_R -apply_ndr none -clk_nets clock_top_root
 export SKIP_CTS_REPAIR_TIMING = 1
 export REASM_SDC = constraints/reasm_top_func.sdc
 export POST_CTS_TCL = flow/top/post_cts.tcl

@@ -110,8 +110,10 @@ while {[llength $cone]} {
     }
   }
 }
+# The reset registers join them, so that the tree of the top's own flops stays in the strip.
+# Their copies for the partitions each drive one long wire, which has 820 ps of the cycle.
 foreach inst [$block getInsts] {
-  if {[regexp {^u_ingress[./]} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+  if {[regexp {^(u_ingress[./]|reset_)} [$inst getName]] && ![[$inst getMaster] isBlock]} {
     lappend members $inst
   }
 }

@@ -1,4 +1,4 @@
-source flow/top/clock_trunk.tcl
+source flow/top/clock_balance.tcl
 
 # PORT BUDGETS
 # The budgets count from the mean clock arrival, which exists only now that the tree is built.
