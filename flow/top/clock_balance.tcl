@@ -88,15 +88,16 @@ proc mean_arrival {sinks} {
   }
   return [list [expr {$total / [llength $sinks]}] $early $late]
 }
-set root_driver ""
-foreach iterm [[$block findNet clock_top_root] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set root_driver [[$iterm getInst] findITerm A]
+set roots {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
+    lappend roots $iterm
   }
 }
-if {$root_driver eq ""} {
-  utl::error FLW 1058 "clock balance: no driver of clock_top_root"
+if {[llength $roots] != 1} {
+  utl::error FLW 1058 "clock balance: the clock pin feeds [llength $roots] tree roots besides the trunk, not one"
 }
+set root_driver [lindex $roots 0]
 lassign [mean_arrival $sinks] mean early late
 for {set round 0} {$round < 40 && $mean < $target - 10.0} {incr round} {
   pad_in_front $root_driver

@@ -3,10 +3,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK TRUNK
 # From the clock pin at the middle of the south edge the trunk rises through the channel
-# between the bank columns to a hub at the spine. Six branches leave the hub along the spine:
-# to the middle of each bank's edge, to the middle of the release's west edge, and west to the
-# top's own flops in the west strip, whose tree the builder makes below the branch's end
-# (clock_top_root). Every branch is a chain of SLVT BUFx16f 120 um apart, the first at the
+# between the bank columns to a hub at the spine. Five branches leave the hub along the spine,
+# to the middle of each bank's edge and to the middle of the release's west edge. The builder's
+# tree of the top's own flops hangs on the pin beside the trunk. Every branch is a chain of
+# SLVT BUFx16f 120 um apart, the first at the
 # pin, so that the BUFx2 that drives the pin sees a short stub. With BUFx12 45 um apart the
 # release's pin was 585 ps after the die's pin (RVT, 12 stages of about 45 ps), with SLVT
 # BUFx16f 120 um apart 480 ps, of which 115 ps before the first buffer 88 um up the channel.
@@ -31,7 +31,8 @@ proc add_buffer {master input x y} {
   return $output
 }
 
-# Buffers along a path of corner points, one segment apart, the last at the path's end.
+# Buffers along a path of corner points, one segment apart, the last at the path's end. A leg
+# shorter than 10 um gets no buffer of its own.
 proc run_path {input points} {
   set net $input
   set previous [lindex $points 0]
@@ -39,6 +40,9 @@ proc run_path {input points} {
     lassign $previous x0 y0
     lassign $point x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length < 10.0 * [ord::microns_to_dbu 1.0]} {
+      continue
+    }
     set count [expr {max(1, int(ceil($length / double($::segment))))}]
     for {set step 1} {$step <= $count} {incr step} {
       set x [expr {$x0 + ($x1 - $x0) * $step / double($count)}]
@@ -56,7 +60,6 @@ proc centre {box} {
 
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
-set top_sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 lassign [centre [$clock_port getBBox]] port_x port_y
 set core [$block getCoreArea]
 set port_y [expr {max($port_y, [$core yMin])}]
@@ -75,14 +78,4 @@ foreach name $::partition_clock_pins {
   dict set ::branch_ends $name $end
 }
 
-# TOP REGISTERS
-# The west branch ends at the east edge of the west strip, at the spine.
-set west_x [expr {[$north xMin] - round(2.0 * $dbu)}]
-set west_end [run_path $hub [list [list $port_x $hub_y] [list $west_x $hub_y]]]
-$west_end rename clock_top_root
-foreach iterm $top_sinks {
-  $iterm disconnect
-  $iterm connect $west_end
-}
-utl::info FLW 1054 [format "clock trunk: %d buffers from the pin to the hub and six branches, %d top clock pins on clock_top_root" \
-  $::trunk_index [llength $top_sinks]]
+utl::info FLW 1054 [format "clock trunk: %d buffers from the pin to the hub and the partitions' pins" $::trunk_index]

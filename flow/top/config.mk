@@ -85,14 +85,16 @@ export POST_DETAIL_PLACE_TCL = flow/top/repair_legal.tcl
 export POST_GLOBAL_PLACE_TCL = flow/top/post_global_place.tcl
 
 # CLOCK TREE
-# The trunk from the clock pin to a hub at the spine and its branches to the partitions' clock
-# pins and to the west strip are built first (clock_trunk.tcl, from pre_cts.tcl). The builder
-# then makes the tree of the top's own registers below the west branch (clock_top_root), the
-# partition branches are padded to one arrival and the west branch is delayed into the
-# partitions' flat window (clock_balance.tcl, from post_cts.tcl). The clock rule goes on after
+# The builder makes the tree of the top's own registers only, with the partitions' clock pins
+# held off the net (pre_cts.tcl). In a try with the partitions' trunk built first and the
+# builder given only the top's registers below it (-clk_nets), the builder's latency balancing
+# took the partitions' pins from 220 and 272 ps to 454 ps. The trunk from the clock pin to a hub
+# at the spine and its branches to the partitions' pins are built after it (clock_trunk.tcl),
+# the branches are padded to one arrival and the top's tree is delayed into the partitions'
+# flat window (clock_balance.tcl, both from post_cts.tcl). The clock rule goes on after
 # repair (post_cts.tcl).
 export PRE_CTS_TCL = flow/top/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx4_ASAP7_75t_R -apply_ndr none -clk_nets clock_top_root
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx4_ASAP7_75t_R -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export REASM_SDC = constraints/reasm_top_func.sdc
 export POST_CTS_TCL = flow/top/post_cts.tcl

@@ -1,3 +1,4 @@
+source flow/top/clock_trunk.tcl
 source flow/top/clock_balance.tcl
 
 # PORT BUDGETS
