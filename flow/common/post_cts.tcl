@@ -37,6 +37,63 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1008 "tree buffers: $moved moved to their loads' centre"
 
+# SHORT BRANCHES
+# The tree builder hangs a cluster that lies alone near a branch straight on that branch's
+# net, a stage above the leaf buffers, and its registers came 35 to 55 ps ahead of the rest.
+# Such gate clones and free buffers get a BUFx24 in front of them, one for all of them on a
+# net, placed at their centre.
+set drivers {}
+set deepest 0
+set nets [list [list [[$block findBTerm clk] getNet] 0]]
+while {[llength $nets]} {
+  lassign [lindex $nets 0] net level
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match clock_leaf_buffer_* [$inst getName]]} {
+      lappend drivers [list $level $net $iterm]
+      set deepest [expr {max($deepest, $level)}]
+    } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend nets [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
+    }
+  }
+}
+set short [dict create]
+foreach driver $drivers {
+  lassign $driver level net iterm
+  if {$level < $deepest} {
+    dict lappend short [$net getName] $iterm
+  }
+}
+set stage_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set lifted 0
+set index 0
+dict for {net_name pins} $short {
+  set buffer [odb::dbInst_create $block $stage_master "clock_stage_buffer_$index"]
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  set net [odb::dbNet_create $block "clock_stage_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  incr lifted [llength $pins]
+  incr index
+}
+utl::info FLW 1009 "short branches: $lifted drivers under $index added buffers"
+
 # SRAM CLOCK PINS
 # Each SRAM gets a BUFx12 of its own at its clock pin, fed from the tree net nearest it that
 # feeds the register clusters, so that it sits at the registers' depth. Its clock pin takes
