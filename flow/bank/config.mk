@@ -34,6 +34,15 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = flow/bank/pre_global_route.tcl
 
+# CLOCK TREE
+# The tree builder adds an H-tree level while a region holds more than 15 leaf clusters. At
+# 16 drivers within 25 um the bank's 1,954 gate clones and free buffers made 140 clusters and
+# a fourth level, and the registers sat 268 to 344 ps behind the clock pin. At 20 within 30 um
+# they make 112 and the tree keeps three levels.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30
+
 # DETAILED ROUTE
 # Two iterations left 6,397 violations spread over the whole bank (bank-r2), and sign-off
 # found 310 shorts and 77 rule markers. The router now runs until it has none, or for at
