@@ -37,6 +37,65 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1008 "tree buffers: $moved moved to their loads' centre"
 
+# WIDE BRANCHES
+# A buffer above the leaf buffers drives 11 to 19 of them over a region up to 90 x 115 um,
+# and at the slow corner its wire alone took up to 34 ps to the farthest leaf buffer, with a
+# 64 ps edge. Every such net whose loads span more than 60 um of half perimeter is split at
+# the median of its longer side, and a copy of its buffer, fed from the same net, drives
+# the second half. Each buffer then stands at the centre of its own half.
+set wide [ord::microns_to_dbu 60.0]
+set splits 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set pins [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set leaves [lmap pin $pins {expr {[string match clkbuf_leaf_* [[$pin getInst] getName]] ? $pin : [continue]}}]
+  if {[llength $leaves] < 4} {
+    continue
+  }
+  set keyed {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend keyed [list $x $y $pin]
+  }
+  set xs [lmap entry $keyed {lindex $entry 0}]
+  set ys [lmap entry $keyed {lindex $entry 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $wide} {
+    continue
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $keyed]
+  set half [expr {[llength $sorted] / 2}]
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_half"]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set net [odb::dbNet_create $block "[$output getName]_half"]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] driver [list $inst $copy] {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry x y pin
+      incr sum_x $x
+      incr sum_y $y
+      if {$driver eq $copy} {
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $driver setPlacementStatus PLACED
+  }
+  incr splits
+}
+utl::info FLW 1010 "wide branches: $splits split in two"
+
 # SHORT BRANCHES
 # The tree builder hangs a cluster that lies alone near a branch straight on that branch's
 # net, a stage above the leaf buffers, and its registers came 35 to 55 ps ahead of the rest.
