@@ -154,10 +154,11 @@ dict for {net_name pins} $short {
 utl::info FLW 1009 "short branches: $lifted drivers under $index added buffers"
 
 # SRAM CLOCK PINS
-# Each SRAM gets a BUFx12 of its own at its clock pin, fed from the tree net nearest it that
+# Each SRAM gets a BUFx16f of its own at its clock pin, fed from the tree net nearest it that
 # feeds the register clusters, so that it sits at the registers' depth. Its clock pin takes
 # 25 fF, as much as a whole cluster, and on a cluster's own net it made that cluster 75 ps
-# late.
+# late. A BUFx12 took 38 to 48 ps into that pin at the slow corner, and the bank's latest
+# SRAMs came 5 ps after its latest registers.
 set feeds {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -187,7 +188,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set index 0
 foreach {name net_name} $::sram_clocks {
   set inst [$block findInst $name]
