@@ -37,11 +37,128 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1008 "tree buffers: $moved moved to their loads' centre"
 
+# WIDE BRANCHES
+# A buffer above the leaf buffers drives 11 to 19 of them over a region up to 90 x 115 um,
+# and at the slow corner its wire alone took up to 34 ps to the farthest leaf buffer, with a
+# 64 ps edge. Every such net whose loads span more than 60 um of half perimeter is split at
+# the median of its longer side, and a copy of its buffer, fed from the same net, drives
+# the second half. Each buffer then stands at the centre of its own half.
+set wide [ord::microns_to_dbu 60.0]
+set splits 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set pins [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set leaves [lmap pin $pins {expr {[string match clkbuf_leaf_* [[$pin getInst] getName]] ? $pin : [continue]}}]
+  if {[llength $leaves] < 4} {
+    continue
+  }
+  set keyed {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend keyed [list $x $y $pin]
+  }
+  set xs [lmap entry $keyed {lindex $entry 0}]
+  set ys [lmap entry $keyed {lindex $entry 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $wide} {
+    continue
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $keyed]
+  set half [expr {[llength $sorted] / 2}]
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_half"]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set net [odb::dbNet_create $block "[$output getName]_half"]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] driver [list $inst $copy] {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry x y pin
+      incr sum_x $x
+      incr sum_y $y
+      if {$driver eq $copy} {
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $driver setPlacementStatus PLACED
+  }
+  incr splits
+}
+utl::info FLW 1010 "wide branches: $splits split in two"
+
+# SHORT BRANCHES
+# The tree builder hangs a cluster that lies alone near a branch straight on that branch's
+# net, a stage above the leaf buffers, and its registers came 35 to 55 ps ahead of the rest.
+# Such gate clones and free buffers get a BUFx24 in front of them, one for all of them on a
+# net, placed at their centre.
+set drivers {}
+set deepest 0
+set nets [list [list [[$block findBTerm clk] getNet] 0]]
+while {[llength $nets]} {
+  lassign [lindex $nets 0] net level
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match clock_leaf_buffer_* [$inst getName]]} {
+      lappend drivers [list $level $net $iterm]
+      set deepest [expr {max($deepest, $level)}]
+    } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend nets [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
+    }
+  }
+}
+set short [dict create]
+foreach driver $drivers {
+  lassign $driver level net iterm
+  if {$level < $deepest} {
+    dict lappend short [$net getName] $iterm
+  }
+}
+set stage_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set lifted 0
+set index 0
+dict for {net_name pins} $short {
+  set buffer [odb::dbInst_create $block $stage_master "clock_stage_buffer_$index"]
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  set net [odb::dbNet_create $block "clock_stage_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  incr lifted [llength $pins]
+  incr index
+}
+utl::info FLW 1009 "short branches: $lifted drivers under $index added buffers"
+
 # SRAM CLOCK PINS
-# Each SRAM gets a BUFx12 of its own at its clock pin, fed from the tree net nearest it that
+# Each SRAM gets a BUFx16f of its own at its clock pin, fed from the tree net nearest it that
 # feeds the register clusters, so that it sits at the registers' depth. Its clock pin takes
 # 25 fF, as much as a whole cluster, and on a cluster's own net it made that cluster 75 ps
-# late.
+# late. A BUFx12 took 38 to 48 ps into that pin at the slow corner, and the bank's latest
+# SRAMs came 5 ps after its latest registers.
 set feeds {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -71,7 +188,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set index 0
 foreach {name net_name} $::sram_clocks {
   set inst [$block findInst $name]
