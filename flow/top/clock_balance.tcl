@@ -16,11 +16,22 @@ proc update_timing {} {
   sta::find_timing
 }
 
+# A partition pin's own arrival includes its abstract's clock tree path, so the arrival at the
+# output of the buffer that drives it is read instead, a few um away.
+proc driver_pin {name} {
+  foreach iterm [[[[ord::get_db_block] findInst $name] findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  utl::error FLW 1060 "clock balance: no driver of $name/clk"
+}
+
 proc partition_arrivals {} {
   update_timing
   set arrivals {}
   foreach name $::partition_clock_pins {
-    dict set arrivals $name [arrival [get_pins $name/clk]]
+    dict set arrivals $name [arrival [driver_pin $name]]
   }
   return $arrivals
 }
@@ -40,10 +51,11 @@ proc pad_in_front {iterm} {
 set_propagated_clock [all_clocks]
 
 # PARTITION PINS
-# A branch more than 8 ps early gets one more BUFx4 in front of its pin.
+# A branch more than 8 ps earlier than the latest, or than 235 ps where the latest is later,
+# gets one more BUFx4 in front of its pin. The branches stay within 240 ps where they can.
 for {set round 0} {$round < 12} {incr round} {
   set arrivals [partition_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set latest [expr {min(235.0, [tcl::mathfunc::max {*}[dict values $arrivals]])}]
   set padded 0
   dict for {name value} $arrivals {
     if {$latest - $value > 8.0} {
@@ -68,7 +80,7 @@ if {$latest > 240.0} {
 # The top's own flops belong in the partitions' flat window (490 to 560 ps after the die's
 # pin), so the west branch is delayed in front of its last buffer by BUFx4 until their mean
 # arrival is within 10 ps of REASM_TOP_ARRIVAL.
-set target [expr {[info exists ::env(REASM_TOP_ARRIVAL)] ? $::env(REASM_TOP_ARRIVAL) : 525.0}]
+set target [expr {[info exists ::env(REASM_TOP_ARRIVAL)] ? $::env(REASM_TOP_ARRIVAL) : 540.0}]
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
@@ -88,16 +100,7 @@ proc mean_arrival {sinks} {
   }
   return [list [expr {$total / [llength $sinks]}] $early $late]
 }
-set roots {}
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-  if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
-    lappend roots $iterm
-  }
-}
-if {[llength $roots] != 1} {
-  utl::error FLW 1058 "clock balance: the clock pin feeds [llength $roots] tree roots besides the trunk, not one"
-}
-set root_driver [lindex $roots 0]
+set root_driver [lindex $::top_tree_roots 0]
 lassign [mean_arrival $sinks] mean early late
 for {set round 0} {$round < 40 && $mean < $target - 10.0} {incr round} {
   pad_in_front $root_driver

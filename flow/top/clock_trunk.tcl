@@ -3,9 +3,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK TRUNK
 # From the clock pin at the middle of the south edge the trunk rises through the channel
-# between the bank columns to a hub at the spine. Five branches leave the hub along the spine,
-# to the middle of each bank's edge and to the middle of the release's west edge. The builder's
-# tree of the top's own flops hangs on the pin beside the trunk. Every branch is a chain of
+# between the bank columns to a hub at the spine. Six branches leave the hub along the spine,
+# to the middle of each bank's edge, to the middle of the release's west edge, and to the root
+# of the builder's tree of the top's own flops in the west strip. Every branch is a chain of
 # SLVT BUFx16f 120 um apart, the first at the
 # pin, so that the BUFx2 that drives the pin sees a short stub. With BUFx12 45 um apart the
 # release's pin was 585 ps after the die's pin (RVT, 12 stages of about 45 ps), with SLVT
@@ -60,6 +60,10 @@ proc centre {box} {
 
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
+set ::top_tree_roots [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $::top_tree_roots] != 1} {
+  utl::error FLW 1058 "clock trunk: the clock pin feeds [llength $::top_tree_roots] tree roots, not one"
+}
 lassign [centre [$clock_port getBBox]] port_x port_y
 set core [$block getCoreArea]
 set port_y [expr {max($port_y, [$core yMin])}]
@@ -78,4 +82,13 @@ foreach name $::partition_clock_pins {
   dict set ::branch_ends $name $end
 }
 
-utl::info FLW 1054 [format "clock trunk: %d buffers from the pin to the hub and the partitions' pins" $::trunk_index]
+# TOP REGISTERS
+# The builder puts the root of the top's tree in the west strip beside its registers and drives
+# it from the pin over 450 um of wire, which made the root 539 ps late. A sixth branch runs
+# west along the spine from the hub to the root.
+set root [lindex $::top_tree_roots 0]
+lassign [centre [[$root getInst] getBBox]] root_x root_y
+$root disconnect
+$root connect [run_path $hub [list [list $port_x $hub_y] [list $root_x $hub_y] [list $root_x $root_y]]]
+
+utl::info FLW 1054 [format "clock trunk: %d buffers from the pin to the hub and its six branches" $::trunk_index]
