@@ -19,7 +19,7 @@ proc update_timing {} {
 # A partition pin's own arrival includes its abstract's clock tree path, so the arrival at the
 # output of the buffer that drives it is read instead, a few um away.
 proc driver_pin {name} {
-  foreach iterm [[[[ord::get_db_block] findInst $name] findITerm clk] getNet] getITerms] {
+  foreach iterm [[[[[ord::get_db_block] findInst $name] findITerm clk] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
