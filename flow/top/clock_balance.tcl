@@ -100,7 +100,7 @@ proc mean_arrival {sinks} {
   }
   return [list [expr {$total / [llength $sinks]}] $early $late]
 }
-set root_driver [lindex $::top_tree_roots 0]
+set root_driver $::top_tree_driver
 lassign [mean_arrival $sinks] mean early late
 for {set round 0} {$round < 40 && $mean < $target - 10.0} {incr round} {
   pad_in_front $root_driver

@@ -84,11 +84,52 @@ foreach name $::partition_clock_pins {
 
 # TOP REGISTERS
 # The builder puts the root of the top's tree in the west strip beside its registers and drives
-# it from the pin over 450 um of wire, which made the root 539 ps late. A sixth branch runs
-# west along the spine from the hub to the root.
-set root [lindex $::top_tree_roots 0]
-lassign [centre [[$root getInst] getBBox]] root_x root_y
-$root disconnect
-$root connect [run_path $hub [list [list $port_x $hub_y] [list $root_x $hub_y] [list $root_x $root_y]]]
+# it from the pin through a chain of its own wire repeaters over 450 um, which made the root
+# 661 ps late. The chain is taken out, and a sixth branch runs west along the spine from the
+# hub to the roots that it fed.
+set roots {}
+set repeaters {}
+set pending $::top_tree_roots
+while {[llength $pending]} {
+  set load [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {![string match wire* [[$load getInst] getName]]} {
+    lappend roots $load
+    continue
+  }
+  set repeater [$load getInst]
+  lappend repeaters $repeater
+  foreach iterm [[[$repeater findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pending $iterm
+    }
+  }
+}
+set xs {}
+set ys {}
+foreach root $roots {
+  lassign [centre [[$root getInst] getBBox]] x y
+  lappend xs $x
+  lappend ys $y
+  $root disconnect
+}
+foreach repeater $repeaters {
+  set output [[$repeater findITerm Y] getNet]
+  [$repeater findITerm A] disconnect
+  odb::dbInst_destroy $repeater
+  odb::dbNet_destroy $output
+}
+set root_x [tcl::mathfunc::min {*}$xs]
+set root_y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+set west_end [run_path $hub [list [list $port_x $hub_y] [list $root_x $hub_y] [list $root_x $root_y]]]
+foreach root $roots {
+  $root connect $west_end
+}
+foreach iterm [$west_end getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set ::top_tree_driver [[$iterm getInst] findITerm A]
+  }
+}
+utl::info FLW 1062 "clock trunk: [llength $repeaters] of the builder's repeaters removed, [llength $roots] tree roots on the west branch"
 
 utl::info FLW 1054 [format "clock trunk: %d buffers from the pin to the hub and its six branches" $::trunk_index]

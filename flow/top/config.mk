@@ -94,7 +94,11 @@ export POST_GLOBAL_PLACE_TCL = flow/top/post_global_place.tcl
 # flat window (clock_balance.tcl, both from post_cts.tcl). The clock rule goes on after
 # repair (post_cts.tcl).
 export PRE_CTS_TCL = flow/top/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx4_ASAP7_75t_R -apply_ndr none
+# The top's tree is built of LVT buffers as the partitions' are: with RVT BUFx4 at its upper
+# levels it took 210 ps from its root to the registers in the west strip, and the registers
+# came at 551 to 594 ps after the die's pin, past the flat window's 560 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export REASM_SDC = constraints/reasm_top_func.sdc
 export POST_CTS_TCL = flow/top/post_cts.tcl
