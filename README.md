@@ -10,7 +10,7 @@ an AXI4-Stream punt port. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) wi
 OpenROAD-flow-scripts and the project's own floorplan, pin, macro, power-grid and scan
 scripts.
 
-![The routed top, run top-r7: four banks (blue), the release (green), the top's own cells in the margins, the spine and the channels (orange), clock cells (red)](runs/pictures/top-final.png)
+![The revised top at global route, run top-p11: four banks (blue), the release (green), the top's own cells in the west strip and repeaters along the spine and the channel (orange)](runs/pictures/top-p11.png)
 
 The specification is doc/plan.rst, the ports and rules are in doc/interface.rst, the review
 table is doc/design_review.rst and the run records are in runs/.
@@ -18,97 +18,52 @@ table is doc/design_review.rst and the run records are in runs/.
 Status
 ------
 
-Figures below come from bank-r5, release-r7 and top-r7, all built from a clean checkout
-with the flow of commit e6e8780 on the frozen RTL (the top placed on the partitions'
-routed views, one corner a session), and each with a whole `signoff run --record` run:
-bank-r5 on commit 34db846, release-r7 on 6a420d4 and top-r7 on a23b696. A figure that comes
-from another run names it. The design is **not signed off**.
+The design is **not signed off**. Its RTL was revised after the first full pass (runs
+bank-r5, release-r7 and top-r7, all on commit e6e8780's flow and the RTL of c710dc7), whose
+top could not be routed. The revision's reason is top-r7's global route (20,184 overflowed
+edges, 16,884 on M6) and flat clock insertion (1,244 ps against 590). Every wide bus that
+ran along a top channel now passes through the neighbouring bank in a registered
+feedthrough, the ingress buffer moved into the banks with 20 credits shared by the whole
+block, and config for the release travels through bank 1's punt class (review rows R21 to
+R23). Figures of the first pass below name their run; they are of the old RTL.
 
-RTL freeze: the RTL of commit c710dc7 is frozen. From here on, every RTL change needs a
-reason from a report, a review row or a failing test. No RTL has changed since.
+Closed on the revised RTL:
 
-Closed:
-
-- Specification, interface notes, review table R1 to R20, two Murphi models (both pass) and
-  the reference model.
-- Full RTL at every level. CONFLICT is built: a changed retransmission of bytes already
-  sent on a last-wins port is punted CONFLICT, its buffered bytes are flushed and the flow
-  turns slow, with or without new bytes in it.
-- All twelve bench runs pass. The workload reaches 0.819 payload beats a cycle and the idle
-  latency is 17 cycles. Each level's bench runs all twelve tests. Coverage passes at
-  every level: 99.7% of lines and 98.9% of branches at the top, 99.6% and 98.5% at the
-  bank's level, 100% and 100% at the release's.
-- Mutants pass at every level: the top catches 28 of 30 and 20 of 20 in control logic, the
-  bank's level 30 of 30 and 18 of 20, the release's 28 of 30 and 20 of 20 (commit a4e7392).
-  The top's survivors 5 and 28 only delay a reader access by a cycle. The release's change
-  only the order in which the crossbar binds banks after a grant on port 1, or hold open
-  the clock gate of a counter that then adds zero. The bank's two control survivors make
-  the reader wait for a link cycle it does not use, and guard a stored range of 513 cells,
-  which the pool of 512 can't hold.
-- Every level is routed to GDS and has a whole `signoff run --record` run, every check
-  included, in runs/signoff.csv, with every miss on the pending list: bank-r5 SIGNOFF OPEN
-  (23 passed), release-r7 SIGNOFF OPEN (24 passed) and top-r7 SIGNOFF OPEN (21 passed).
-  rtl, equiv, gatesim, bench, coverage, mutants and power pass at every level. The top's run needs a
-  swap file on a 47 GB machine (top-r5e peaked at 43.8 GB in its LVS step).
-- Both partitions' layouts are clean: the router ends at 16 violations in the bank, which
-  the supply ECO's strap-end trim clears, and at none in the release, and sign-off's
-  routing, DRC and LVS checks pass at both (bank-r5, release-r7), with no ECO stage. The
-  release's state RAMs now stand in the east corners (release-r6): down the middle they
-  took a quarter of the width from the crossbar's wiring, and release-r5 had left 14,693
-  router violations and 304 LVS shorts there.
-- The top's grid and macros: the top's M6 straps stand at the partitions' M6 supply heights
-  and each of the release's 57 VDD and 57 VSS M6 pins is joined to the channel strap beside
-  it; sign-off's grid and macro checks pass on the routed top (top-r7).
-- Scan flush through the four chains of each routed partition (bank-r5, release-r7) and
-  through all 24 chains of the routed top with its routed partitions (top-r7: 1,252 to
-  4,086 flops a chain). The four-state reset check passes. SLVT share and hold-buffer area
-  are within their limits at every level, and the top's floorplan check passes 92 of 92
-  rules (top-r7).
-- Flat timing times every register in both modes (top-r7: 0 of 72,856 unclocked).
+- Specification, interface notes, review table R1 to R23 and the message model (two banks,
+  one behind a feedthrough, and a config beat for the release; three sizes pass, 19 to 25
+  million states each).
+- All twelve bench runs pass, with new cases for one bank alone at one beat a cycle through
+  a feedthrough, resets with beats in the feedthroughs, config through a feedthrough,
+  continuation beats of another bank and 40 release config reads behind a punt stall (R21).
+  Workload 0.9211 payload beats a cycle, idle latency 16 cycles (runs/credits-n20.rst).
+- The sign-off groups lock, design, bench, coverage and mutants pass on the top's
+  configuration; three mutants survive and are listed as open weaknesses of the bench.
+- CI from a clean clone of c300d05 with an empty HOME passed in 12.7 minutes (bench,
+  coverage, mutants, every early run, and the floorplan check 16 of 16 on the revised bank).
+- The top routes globally with no overflow on the placed partitions' views (top-p11), every
+  crossing has more than 360 ps of setup slack, and the top's clock rule now reaches its
+  nets.
+- Clock trees: on the revised placements the bank's flops sit 277 to 321 ps and its SRAMs 286
+  to 318 ps after its clock pin, the release's 260 to 298 ps (clock-c3, placement
+  parasitics), clock slew at most 33 ps at the typical corner; the top's designed trunk
+  reaches the partitions' pins at 237 to 255 ps and the top's flops at 534 to 583 ps
+  (top-p11).
 
 Open:
 
-- The top's routing: the router ends at 6,899 violations after five iterations (top-r7;
-  top-r5 7,469), and sign-off's routing check counts 8,678 markers, 6,442 of them M6
-  shorts. Global route leaves 20,184 overflowed edges, 16,884 on M6: the partitions leave
-  the top no capacity below M7, M7 runs north-south, and the spine's west end, which holds
-  the ingress's stage register and its control, can't hold all its east-west nets.
-  LVS finds 68 shorts, VDD to VSS among them, and no open (top-r7); they come from the
-  router's unfinished shorts. The deck's DRC fails 12 rules in its 348 sampled windows,
-  553 markers, 409 of them M6 bends, all in the top's own wiring (top-r7; top-r5e 913 in
-  18 rules). The partitions are traced to their pins at the top and pass LVS and DRC in
-  their own runs; the top's levels check stays open while their own runs say OPEN.
-- Clock trees. Inside a partition insertion reaches 443.3 ps (bank-r5) and 401.0 ps
-  (release-r7) against 320, with 136.6 and 98.1 ps of skew. At the top the tree is
-  balanced to the partitions' insertion with delay buffers, so the top's flops come at
-  about 1,000 ps at the slow corner, and flat insertion reaches 1,244.2 ps with 523.1 ps of
-  skew, against 590 and 100 (top-r7 flat).
-- Clock wires: the plan's double width can't be drawn in the kit. Its deck forbids any M5
-  to M7 shape whose width across is an even multiple of the layer's minimum (M5.W.3 to
-  M7.W.3), and the width tables allow nothing between one and five times the minimum; the
-  double-width wires broke those rules on M5 (bank-r4) and M6 (release-r6). The trunk rule
-  now keeps the minimum width with double spacing on M5 and M6 in the partitions' trunk
-  nets (flow of commit e6e8780). The top's clock nets carry no rule at all: the top's
-  `assign_ndr -all_clocks` (flow/top/post_cts.tcl) gives it to none of them (no net
-  carries it in top-r6's or top-r7's DEF), so the top's double spacing is not built.
-- Timing. Flat, the slow corner misses setup by 338.6 ps (the top's reset register into
-  reset_top) and hold by 159.9 ps, and the fast corner misses hold by 156.1 ps; in shift
-  mode hold misses by 164.2 and 160.7 ps (top-r7 flat, on bank-r5 and release-r7). Inside
-  the partitions: bank setup -208.5 ps and hold -82.1 ps slow, -52.7 ps fast (bank-r5),
-  release setup -135.9 ps and hold -89.3 ps slow, -65.7 ps fast (release-r7). At the top,
-  on the views, setup -338.6 ps (reset_common into reset_top, over a reset wire that the
-  router took round the west end's congestion) and hold -122.5 ps at the fast corner
-  (top-r7).
-- Electrical: slew misses at every level, 847 pins at the top (top-r7, reset_top's D
-  worst); scan ports reach their flops without a buffer in both partitions (the flow buffers
-  ports before global placement, and the chains are stitched after it), and 1,309 of the
-  top's ports meet logic with no buffer (the flow leaves them unbuffered).
-- Static IR drop at the top: VSS 1.69% against 1.5% (top-r7), in the west column's spine,
-  with each partition at its own run's power (top 255.3 mW in all).
-- The bank has 76,322 cells at sign-off, buffers and ties aside, against the size bar of
-  66,000 and the requirements' estimate of 22,000.
-- Placed utilization is 57% to 59% in the partitions against 52% and 54%, because repair
-  adds cells after the floorplan is sized.
+- The revised partitions are being routed (bank-r7 and release-r9, with the outbound pins
+  below the bank's SRAM row, after bank-r6's global route stalled on the north-west corner).
+  No revised level has a sign-off run yet, and every figure of signoff/pending except the
+  bank's size comes from the first pass.
+- The top on the routed views of the revised partitions: detailed route, LVS, DRC, IR drop,
+  flat timing and sign-off.
+- The release's clock branch at the top is 254.7 ps against 240 ps (top-p11).
+- Die areas: the revised bank is 258.336 x 157.680 um (40,734 um2) and the release about
+  26,300 um2 at the outlines that keep 1% of cell area for B0 under 52% and 54%, against
+  the goals of 37,000 and 24,000 um2; the goals assumed about 6% more cells, while the 20-beat
+  input buffer that one bank alone needs adds about 3,800 flops a bank.
+- B0 (flow/b0.mk) and the hand-off views (flow/handoff.mk) are scripted and were tried only
+  on placed databases or a small design; no B0 run exists.
 - ``signoff/pending`` lists every miss with its figure.
 
 Limitations of the design, as the specification states them: bytes that a returned run has
@@ -122,22 +77,22 @@ Targets and results
 
 | target | limit | measured | run or commit | state |
 |---|---|---|---|---|
-| accepted payload beats a cycle (workload) | at least 0.781 | 0.819; 0.823 for two interleaved flows of one bank | bench, d9ec977 | met |
-| idle first-beat latency | at most 24 cycles | 17 | bench, d9ec977 | met |
-| bench runs | all pass | 12 of 12 | bench, d9ec977; every level's sign-off run | met |
+| accepted payload beats a cycle (workload) | at least 0.781 | 0.9211 | bench, d827c63 | met |
+| idle first-beat latency | at most 24 cycles | 16 | bench, d827c63 | met |
+| bench runs | all pass | 12 of 12, one bank alone at 1.000 beats a cycle | bench, d827c63 | met |
 | coverage, lines and branches | 90% each | top 99.7% and 98.9%; bank 99.6% and 98.5%; release 100% and 100% | a4e7392; bank-r2 on da0331e; release-r4 | met |
-| mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; bank 30 of 30 and 18 of 20; release 28 of 30 and 20 of 20 | a4e7392 | met |
+| mutants | the command's bar | top configuration passes, 3 survivors listed (runs/credits-n20.rst); bank and release configurations not run on the revised RTL | d827c63 | met at the top |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -36.1 ps, release +1.4 ps, top -0.4 ps (placement repair) | bank-r5, release-r7, top-r7 | met |
 | setup at sign-off, slow corner | WNS 0 | bank -208.5 ps (outputs -111.5 ps); release -135.9 ps (outputs -22.9 ps); top -338.6 ps on the views; flat -338.6 ps | bank-r5, release-r7, top-r7 | open |
 | hold at sign-off | 0 | bank -82.1 ps slow, -52.7 ps fast; release -89.3 ps slow, -65.7 ps fast; top -36.1 ps slow, -122.5 ps fast on the views; flat -159.9 ps slow, -156.1 ps fast | bank-r5, release-r7, top-r7 | open |
-| clock insertion, pin to every flop and SRAM | at most 320 ps inside a partition, 590 ps flat | bank 306.7 to 443.3 ps, release 302.9 to 401.0 ps; flat 1,244.2 ps | bank-r5, release-r7, top-r7 flat | open |
+| clock insertion, pin to every flop and SRAM | 250 to 320 ps inside a partition, 590 ps flat | estimates on placement: bank 277.2 to 321.4 ps, release 259.6 to 297.7 ps (clock-c3); top pins 237.2 to 254.7 ps, top flops 533.6 to 582.9 ps (top-p11); routed first pass: flat 1,244.2 ps (top-r7) | clock-c3, top-p11 | open |
 | clock skew | at most 100 ps | bank 136.6 ps, release 98.1 ps; flat 523.1 ps | bank-r5, release-r7, top-r7 flat | open |
 | SLVT share | at most 32% per level | bank 8.2%, release 20.2%, top 12.8% (routed) | bank-r5, release-r7, top-r7 | met |
 | hold buffers | under 10% of cell area | bank 1.6%, release 1.6%, top 5.9% (routed) | bank-r5, release-r7, top-r7 | met |
 | utilization | bank 52%, release 54% | 57.3% and 59.4% placed (52% and 54% at the floorplan) | bank-r5, release-r7 | open |
 | outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r7 | met |
 | channels | at most 12 um | 1.056 to 11.736 um | top-r7 routed | met |
-| global route | no overflow | bank 0; release 0 (the bank's reserves, RAMs in the corners; 10,020 with the RAM column, release-r5); top 20,184 | bank-r5, release-r7, top-r7 | open for the top |
+| global route | no overflow | top 0 on the placed partitions' views (top-r7 20,184); revised bank 1,369 after five iterations with the outbound pins at the north end (bank-r6), rerun as bank-r7 | top-p11, bank-r6 | open |
 | detailed route | no violation | bank 16, all cleared by the supply ECO's strap-end trim (sign-off's routing check passes); release 0; top 6,899 after five iterations (8,678 markers in sign-off's check) | bank-r5, release-r7, top-r7 | open for the top |
 | LVS | clean | bank clean; release clean; top 68 shorts, no open, partitions traced to their pins | bank-r5, release-r7, top-r7 | open for the top |
 | DRC, the deck's sampled windows | no marker | bank and release pass; top 553 markers in 12 rules, 409 of them M6 bends | bank-r5, release-r7, top-r7 | open for the top |
@@ -156,9 +111,9 @@ make ci THREADS=8
 It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
 the top, the bank through global placement with its constraint, macro and supply checks,
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
-installing what it needs. From a clean clone of a23b696, with an empty HOME, it passed in
-13 minutes: bench, coverage and mutants PASS, every early run PARTIAL, the floorplan check
-16 of 16. The commits after it change only the README, runs/ and signoff/pending.
+installing what it needs. From a clean clone of c300d05, with an empty HOME, it passed in
+12.7 minutes: bench, coverage and mutants PASS, every early run PARTIAL, the floorplan check
+16 of 16.
 
 Other targets:
 
