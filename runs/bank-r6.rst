@@ -1,0 +1,53 @@
+bank-r6: the revised bank stalls in global route at its north-west corner
+==========================================================================
+
+bank-r6 is the first build of the revised bank (RTL of d827c63, flow of 3854bc4, 7 threads):
+registered feedthroughs, a 20-beat input buffer and the port budgets split by the top wire.
+It was placed beside release-r8 and run through the clock tree and into global route.
+
+Placement and tree
+------------------
+
+At placement the revised bank holds 110,821 cells, 15,487.6 um2, 49.2% of its core of
+258.34 x 157.14 um (die 40,734 um2). Setup is -63.0 ps (TNS -6.43 ns) at the slow corner,
+in the hole-list compare (``u_classify.stage2_seq_end`` into ``u_classify.left_half``, 28
+cells). The feedthrough paths that failed by up to 142 ps with 150 ps inside the partition
+(run1's placement, before the split of the port budgets) no longer appear among the worst.
+After the tree step 2,016 hold buffers were inserted, and setup repair ended near -60 ps.
+
+Global route
+------------
+
+Global route did not converge. It ran more than 50 minutes of extra iterations, and took
+the double spacing off a clock net to make room::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_3_7_0_clk
+  [INFO GRT-0102] Start extra iteration 27/30
+
+A separate global route of its clock-tree database with five iterations and congestion
+allowed gives the cause::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              764359        422605           55.29%             2 /  0 / 67
+  M3             1188935        631361           53.10%             0 /  2 / 16
+  M4              839055        396424           47.25%             2 /  0 / 110
+  M5             1015603        195612           19.26%             1 /  6 / 545
+  M6              854034        327363           38.33%             3 /  0 / 631
+  Total          4661986       1973365           42.33%             8 /  8 / 1369
+
+Binned by 20 um squares, 646 of the 1,369 overflowed tracks lie in the square at x 0 to 20,
+y 140 to 160 um, the north end of the west edge. The nets there are ``obf_*``: the outbound
+feedthrough's input pins stood on M4 against the hole-list SRAM (x 0 to 16.7 um, y 71.3 to
+155.3 um), where M4 is blocked and only M5 and M6 reach them. The rest lies over the
+abutting even and odd data SRAMs (x 140 to 200 um), mostly the SRAMs' read data and repair
+nets.
+
+Fix
+---
+
+The outbound group moves below the SRAM row, beside the ingress group at the spine end of
+both edges, with all crossing pins on every M4 track (commit 7e7eb60, rebuilt as
+bank-r7 beside release-r9, whose inputs move beside the spine to meet them). The run was
+left to finish its global route for comparison; it is not routed further.
+
+Not checked: detailed route, extraction, sign-off.
