@@ -870,24 +870,19 @@ Bank pins and inside
 
 The ingress group (``ig_*``, then ``ig_credit`` and ``bank_id``) is on the west edge at
 the spine end, and the ingress feedthrough ``igf_*`` leaves the east edge at the same
-height. The outbound group follows the ingress group, below the SRAM row. ``ob_*`` and
-``rb_*`` are on the east edge with ``obx_*`` and ``rbf_*`` beside them, and ``obf_*`` and
-``rbx_*`` are on the west edge at the height of ``ob_*``. ``clk`` is in the middle of the
-south edge, which faces the hub, with reset and scan beside it. Banks 2 and 3 are mirrored,
-so in them every crossing pin sits at the north end of the east and west edges, beside the
-spine, and ``clk`` faces north. The plan first put the outbound group at the north end, but
-there the west pins stood against the hole-list SRAM, where only M5 and M6 reach them, and
-global route of the revised bank kept 646 of its 1,369 overflowed tracks at that corner after
-five iterations (bank-r6).
+height. The outbound group is at the north end. ``ob_*`` and ``rb_*`` are on the east edge
+with ``obx_*`` and ``rbf_*`` beside them, and ``obf_*`` and ``rbx_*`` are on the west edge
+at the same height. ``clk`` is in the middle of the south edge, which faces the hub, with
+reset and scan beside it. Banks 2 and 3 are mirrored, so in them the ingress pins sit at
+the north end of the west edge, the outbound pins at the south end, and ``clk`` faces north.
 Every crossing at the top is therefore a gap of at most 12 um between two registered pins.
 These short, wide crossings are where B0 expects its fast-corner hold fixes, so A0 closes
 them with setup margin and keeps whitespace beside their registers.
 
-East and west crossing pins are on M4, on every track (0.048 um apart), so a group of about
-340 takes about 17 um of edge. The east edge is the fullest. It holds the ingress
-feedthrough (1 to 17 um from the spine end), the bank's own outbound group (18 to 35 um) and
-the outbound feedthrough (35 to 52 um), all below the SRAM row, which starts 71 um from the
-spine end.
+East and west pins are on M4, two tracks (0.096 um) apart, so a group of about 340 takes
+about 33 um of edge. The east edge is the fullest. It holds the ingress feedthrough (about
+31 um at the spine end) and the bank's own outbound group with the outbound feedthrough
+(about 67 um at the north end).
 
 The bank's macros take 9,130 um2. They stand along the north edge as mirrored pairs (MY on
 the west, R0 on the east), so that the pins of both, on the west edge of each in R0, face
@@ -896,9 +891,9 @@ half and the odd half, with the two link RAMs stacked back to back east of the o
 that each output reaches the other's address across the link channel. Each channel holds
 the logic that serves its pair.
 
-The release's inputs for banks 1 and 0 are on its west edge just north of the spine, bank
-1's nearest the spine, and those for banks 3 and 2 just south of it, each at the height of
-the bank pins it meets. ``clk`` is in the middle of the west edge, facing the hub, with reset and
+The release's inputs for banks 1 and 0 are at the north end of its west edge, bank 1's
+outermost, and those for banks 3 and 2 at the south end, each at the height of the bank
+pins it meets. ``clk`` is in the middle of the west edge, facing the hub, with reset and
 scan beside it. The scanner and return pins are on the east edge and the punt pins on the
 north edge. Its four state RAMs stand in one column against the east edge, in two abutting
 pairs, one at each end, with their pins facing west: banks 0 and 1 in the north-east

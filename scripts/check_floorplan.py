@@ -369,11 +369,10 @@ def check_partition(block, name, label, path):
         ingress_x = max(pin_centre(block, bterm.getName())[0] for bterm in block.getBTerms()
                         if bterm.getName().startswith("ig_"))
         rule("bank ingress at the west end", ingress_x < middle, f"last ig_* pin at x = {ingress_x:.3f} um")
-        outbound_y = max(pin_centre(block, bterm.getName())[1] for bterm in block.getBTerms()
-                         if bterm.getName().startswith(("ob_", "rb_", "obf_", "obx_", "rbf_", "rbx_")))
-        sram_y = min(microns(block, inst.getBBox().yMin()) for inst in block.getInsts() if inst.getMaster().isBlock())
-        rule("bank outbound below the SRAM row", outbound_y < sram_y,
-             f"highest outbound pin at y = {outbound_y:.3f} um, SRAMs from y = {sram_y:.3f} um")
+        outbound_y = min(pin_centre(block, bterm.getName())[1] for bterm in block.getBTerms()
+                         if bterm.getName().startswith(("ob_", "rb_")))
+        rule("bank outbound at the north end", outbound_y > microns(block, die.dy()) / 2,
+             f"lowest ob_*/rb_* pin at y = {outbound_y:.3f} um")
         check_bank_macros(block, macros)
     else:
         check_release_macros(block, macros)

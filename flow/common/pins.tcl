@@ -1,8 +1,3 @@
-# The bank's outbound group starts this far up its east and west edges, above the ingress group
-# (326 pins on every M4 track from 1 um) and ig_credit and bank_id. The release places its inputs
-# from the same figure, so that the pins face each other across the gaps.
-set ::bank_outbound_start 18.0
-
 # Port names for a list of patterns, in pattern order and bit order. A pattern that
 # matches no port stops the flow.
 proc ports_matching {patterns} {

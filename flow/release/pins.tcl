@@ -2,11 +2,10 @@ source flow/common/pins.tcl
 lassign [die_size] width height
 
 # BANK OUTBOUND AND RETURNS
-# Banks 1 and 3 face the release across the gap with their outbound groups just beside the
-# spine: each bank's own stream first and the stream of the bank beside it (0 or 2) after it,
-# at the heights of the bank pins they meet. The heights follow the top's die rule (die.tcl):
-# the die is three margins and two banks tall, the spine is one margin, and the release stands
-# centred in it.
+# Banks 1 and 3 face the release across the gap, each with its own stream at its outer end and
+# the stream of the bank beside it (0 or 2) next to it. The pins sit at the heights of the bank
+# pins they meet, from the top's die rule (die.tcl): the die is three margins and two banks tall,
+# and the release stands centred in it.
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
@@ -24,12 +23,14 @@ proc bank_group {bank} {
     ob${bank}_info* ob${bank}_seq* ob${bank}_keep* ob${bank}_data* rb${bank}_credit* rb${bank}_done rb${bank}_done_slot*]]
 }
 
-set north_row [expr {2 * $margin + $bank_height - $release_y}]
-set offset [place_pins_along [bank_group 1] left [expr {$north_row + $::bank_outbound_start}] 1 0.048]
-place_pins_along [bank_group 0] left [expr {$offset + 0.5}] 1 0.048
-set south_row_top [expr {$margin + $bank_height - $release_y}]
-set offset [place_pins_along [bank_group 3] left [expr {$south_row_top - $::bank_outbound_start}] -1 0.048]
-place_pins_along [bank_group 2] left [expr {$offset - 0.5}] -1 0.048
+set offset [expr {$die_height - $margin - $release_y - 1.0}]
+foreach bank {1 0} {
+  set offset [place_pins_along [bank_group $bank] left $offset -1]
+}
+set offset [expr {$margin - $release_y + 1.0}]
+foreach bank {3 2} {
+  set offset [place_pins_along [bank_group $bank] left $offset 1]
+}
 
 # SPINE
 # Clock, reset and scan come in at the middle of the west edge.
