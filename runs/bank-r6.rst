@@ -42,12 +42,37 @@ feedthrough's input pins stood on M4 against the hole-list SRAM (x 0 to 16.7 um,
 abutting even and odd data SRAMs (x 140 to 200 um), mostly the SRAMs' read data and repair
 nets.
 
-Fix
----
+At placement (``3_place.odb``, the same five iterations) the bank has 964 overflowed tracks
+and none at the north-west corner: they lie over the abutting even and odd data SRAMs
+(x 160 to 200 um), the SRAMs' read data and repair nets. The corner's overflow comes with
+the tree step, which adds hold and repair buffers, and which of them stand at the ``obf_*``
+pins was not looked into.
 
-The outbound group moves below the SRAM row, beside the ingress group at the spine end of
-both edges, with all crossing pins on every M4 track (commit 7e7eb60, rebuilt as
-bank-r7 beside release-r9, whose inputs move beside the spine to meet them). The run was
-left to finish its global route for comparison; it is not routed further.
+Tries
+-----
 
-Not checked: detailed route, extraction, sign-off.
+bank-r7 moved the outbound group below the SRAM row, beside the ingress group at the spine
+end of both edges, with every crossing pin on every M4 track (commit 7e7eb60). Global route
+at its placement, five iterations::
+
+  M2              768122        462731           60.24%             4 /  1 / 174
+  M3             1188935        729763           61.38%             0 /  5 / 1068
+  M4              839055        446003           53.16%             4 /  0 / 109
+  M5             1015603        304975           30.03%             0 /  5 / 726
+  M6              854034        373474           43.73%             2 /  1 / 51
+  Total          4665749       2316946           49.66%            10 / 12 / 2128
+
+2,076 of the 2,128 overflowed tracks lie in the south-west 40 um, where ``ig_*`` and
+``obf_*`` (1,450 and 1,275 of the overflow reports name them) come in on adjacent M4 tracks
+and turn up on M3 and M5. That is worse than bank-r6's 964, so the pins went back to the
+north end (commit c1831d0) and bank-r7 and release-r9 were stopped after placement and in
+their tree step.
+
+Open
+----
+
+The revised bank has no routed layout. The next tries, in order: keep the outbound pins at
+the north end and find which cells the tree step puts at the ``obf_*`` pins; leave the
+west-edge pins a channel of their own beside the hole-list SRAM; and relieve the data SRAM
+pair, where M6 is the only east-west layer. Not checked: detailed route, extraction,
+sign-off.

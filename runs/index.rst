@@ -103,6 +103,8 @@ release-r8    release  d827c63            place    +1.2    0        -7.8     n/a
 release-r8    release  d827c63            route    -103.9  n/a      -24.7    0         0       n/a      12,391    52.8%  n/a    sign-off not recorded: 23 passed, clocks 241-299 ps
 bank-r7       bank     d827c63            place    -93.0   -72.2    -6.1     n/a       n/a     115,416  15,978    50.8%  n/a    run3: outbound pins below the SRAM row
 release-r9    release  d827c63            place    -61.1   -1.23    -8.0     n/a       n/a     61,223   11,395    48.5%  n/a    run3: inputs beside the spine
+bank-r6       bank     d827c63            place    n/a     n/a      n/a      964       n/a     n/a      n/a       n/a    n/a    global route of the placement, five iterations, over the data SRAMs
+bank-r7       bank     d827c63            place    n/a     n/a      n/a      2,128     n/a     n/a      n/a       n/a    n/a    the same, 2,076 in the south-west 40 um; pins reverted, run stopped
 ============  =======  =================  =======  ======  =======  =======  ========  ======  =======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
