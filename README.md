@@ -38,23 +38,31 @@ Closed on the revised RTL:
   Workload 0.9211 payload beats a cycle, idle latency 16 cycles (runs/credits-n20.rst).
 - The sign-off groups lock, design, bench, coverage and mutants pass on the top's
   configuration; three mutants survive and are listed as open weaknesses of the bench.
+- The revised release routes and passes routing, DRC, LVS, IR drop, equivalence, gate
+  simulation and 23 checks in all in an unrecorded sign-off run (release-r8, with its inputs
+  at the north and south ends as main builds them); setup -103.9 ps and hold -28.4 ps stay
+  open.
 - CI from a clean clone of c300d05 with an empty HOME passed in 12.7 minutes (bench,
   coverage, mutants, every early run, and the floorplan check 16 of 16 on the revised bank).
 - The top routes globally with no overflow on the placed partitions' views (top-p11), every
   crossing has more than 360 ps of setup slack, and the top's clock rule now reaches its
   nets.
 - Clock trees: on the revised placements the bank's flops sit 277 to 321 ps and its SRAMs 286
-  to 318 ps after its clock pin, the release's 260 to 298 ps (clock-c3, placement
-  parasitics), clock slew at most 33 ps at the typical corner; the top's designed trunk
+  to 318 ps after its clock pin (clock-c3, placement parasitics), clock slew at most 33 ps at
+  the typical corner. The routed revised release (release-r8, extracted) has its registers at
+  241.0 to 299.4 ps and passes sign-off's clock check whole; the top's designed trunk
   reaches the partitions' pins at 237 to 255 ps and the top's flops at 534 to 583 ps
   (top-p11).
 
 Open:
 
-- The revised partitions are being routed (bank-r7 and release-r9, with the outbound pins
-  below the bank's SRAM row, after bank-r6's global route stalled on the north-west corner).
-  No revised level has a sign-off run yet, and every figure of signoff/pending except the
-  bank's size comes from the first pass.
+- The revised bank does not route yet. The flow's global route of bank-r6 ended after 61
+  minutes with congestion (GRT-0116). At placement five iterations leave 964 overflowed tracks
+  over the abutting data SRAMs; after the tree step 1,369, 646 of them where the outbound
+  feedthrough's pins meet the hole-list SRAM at the north-west corner. Moving the outbound
+  pins below the SRAM row made it worse (2,128, bank-r7) and was reverted (runs/bank-r6.rst).
+  No revised level has a recorded sign-off run; the release's rows in signoff/pending come
+  from release-r8's unrecorded run, the bank's and the top's from the first pass.
 - The top on the routed views of the revised partitions: detailed route, LVS, DRC, IR drop,
   flat timing and sign-off.
 - The release's clock branch at the top is 254.7 ps against 240 ps (top-p11).
@@ -92,7 +100,7 @@ Targets and results
 | utilization | bank 52%, release 54% | 57.3% and 59.4% placed (52% and 54% at the floorplan) | bank-r5, release-r7 | open |
 | outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r7 | met |
 | channels | at most 12 um | 1.056 to 11.736 um | top-r7 routed | met |
-| global route | no overflow | top 0 on the placed partitions' views (top-r7 20,184); revised bank 1,369 after five iterations with the outbound pins at the north end (bank-r6), rerun as bank-r7 | top-p11, bank-r6 | open |
+| global route | no overflow | top 0 on the placed partitions' views (top-r7 20,184); revised release 0 (release-r8); revised bank fails (GRT-0116 after 61 minutes; 964 overflowed tracks at placement, 1,369 after the tree step, five iterations) | top-p11, release-r8, bank-r6 | open for the bank |
 | detailed route | no violation | bank 16, all cleared by the supply ECO's strap-end trim (sign-off's routing check passes); release 0; top 6,899 after five iterations (8,678 markers in sign-off's check) | bank-r5, release-r7, top-r7 | open for the top |
 | LVS | clean | bank clean; release clean; top 68 shorts, no open, partitions traced to their pins | bank-r5, release-r7, top-r7 | open for the top |
 | DRC, the deck's sampled windows | no marker | bank and release pass; top 553 markers in 12 rules, 409 of them M6 bends | bank-r5, release-r7, top-r7 | open for the top |
