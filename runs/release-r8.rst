@@ -26,7 +26,8 @@ own clock check on the extracted layout (``make clock-tree``)::
   sram      sinks      4, unclocked 0, insertion max 291.1 min 255.1 mean 280.7 ps
 
 so the registers sit 241.0 to 299.4 ps after the release's clock pin, 9 ps early at the low
-end of the window of 250 to 320 ps.
+end of the window of 250 to 320 ps. ``make vt-mix`` and ``make hold-buffers`` on the same
+layout pass: SLVT 18.63% of 67,486 cells, hold buffers 3,749 cells, 2.21% of cell area.
 
 ================================  ======================  ======================
 figure                            release-r7 (old RTL)    release-r8
