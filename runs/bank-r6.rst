@@ -68,6 +68,20 @@ and turn up on M3 and M5. That is worse than bank-r6's 964, so the pins went bac
 north end (commit c1831d0) and bank-r7 and release-r9 were stopped after placement and in
 their tree step.
 
+A last try ran the flow's global route of bank-r6's tree database again with congestion
+allowed and ten iterations (``GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations
+10'``), to let the detailed router judge what is left::
+
+  M2              764359        427232           55.89%             3 /  0 / 90
+  M4              839055        397031           47.32%             3 /  0 / 116
+  M5             1015603        215679           21.24%             0 /  5 / 608
+  M6              854034        328927           38.51%             3 /  0 / 270
+  Total          4661986       2010435           43.12%             9 /  7 / 1096
+
+The incremental global route after the step's repair then stopped on the same congestion
+(``[ERROR GRT-0116] Global routing finished with congestion``), so the detailed router did
+not run.
+
 Open
 ----
 
