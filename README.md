@@ -42,7 +42,7 @@ Closed on the revised RTL:
   simulation and 23 checks in all in an unrecorded sign-off run (release-r8, with its inputs
   at the north and south ends as main builds them); setup -103.9 ps and hold -28.4 ps stay
   open.
-- CI from a clean clone of c300d05 with an empty HOME passed in 12.7 minutes (bench,
+- CI from a clean clone of c5cb680 with an empty HOME passed in 15.8 minutes (bench,
   coverage, mutants, every early run, and the floorplan check 16 of 16 on the revised bank).
 - The top routes globally with no overflow on the placed partitions' views (top-p11), every
   crossing has more than 360 ps of setup slack, and the top's clock rule now reaches its
@@ -119,9 +119,10 @@ make ci THREADS=8
 It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
 the top, the bank through global placement with its constraint, macro and supply checks,
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
-installing what it needs. From a clean clone of c300d05, with an empty HOME, it passed in
-12.7 minutes: bench, coverage and mutants PASS, every early run PARTIAL, the floorplan check
-16 of 16.
+installing what it needs. From a clean clone of c5cb680, with an empty HOME, it passed in
+15.8 minutes on a machine busy with flow runs: bench, coverage and mutants PASS, every early
+run PARTIAL, the floorplan check 16 of 16. The commits after it change only the README,
+runs/ and signoff/pending.
 
 Other targets:
 
