@@ -5,10 +5,10 @@ release-r8 is the first routed release of the revised RTL (d827c63: no ``rc_*``,
 requests from input 1's punt class, 6-entry class buffers for inputs 0 and 2) with the flow
 of 3854bc4 (LVT clock tree of clock-c3, outline at 0.439 of the synthesized cells, crossing
 ports at 600 ps outside). Its bank inputs stand at the north and south ends of the west
-edge, where the flow of commit 7e7eb60 and after moves them beside the spine to meet the
-bank's new outbound pins, so this layout is not the one that main builds now. It was built
+edge. Commit 7e7eb60 moved them beside the spine and c1831d0 moved them back, so main builds
+this layout again. It was built
 beside bank-r6 at 5 threads on a loaded machine and took about two hours from the tree to
-GDS. Sign-off ran without ``--record``
+GDS. Sign-off ran first without ``--record``
 (``signoff run signoff/reasm_release.toml --out build/signoff/release-r8``)::
 
   SIGNOFF FAIL reasm_release (not signed off): 23 passed; failed: clocks, goals, record;
@@ -46,6 +46,13 @@ The worst setup path is ``punt_tready`` into the punt output's clock-gate enable
 ``sr0_flow[6]`` into ``u_return``, and four scan outputs still meet logic without a port
 buffer. The die area is over its goal of 24,000 um2 because the outline keeps 1% of cell
 area for B0 under 54% and the release's height follows the revised bank.
+
+After the pending list was brought to these figures, and with main at the same release
+flow once the bank's pin move was reverted, the whole run was repeated with ``--record``
+(main at babdaa5)::
+
+  SIGNOFF OPEN reasm_release (not signed off): 24 passed; open: slack, electrical, goals;
+  not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Not checked: flat timing with the revised banks, and the release's layout with its inputs
 beside the spine.

@@ -14,21 +14,21 @@ reasm_bank,setup_slack_ns,-0.208509
 reasm_bank,synth_cells,84411
 reasm_bank,timed_endpoints,55868
 reasm_bank,wire_length_um,789139
-reasm_release,bench_accepted_beats_per_cycle,0.819
-reasm_release,bench_cycles,28915
-reasm_release,bench_idle_latency_cycles,17
-reasm_release,cell_area_um2,10716
-reasm_release,core_area_um2,19603.9
-reasm_release,die_area_um2,19638.7
+reasm_release,bench_accepted_beats_per_cycle,0.9211
+reasm_release,bench_cycles,25535
+reasm_release,bench_idle_latency_cycles,16
+reasm_release,cell_area_um2,12391.3
+reasm_release,core_area_um2,26290.7
+reasm_release,die_area_um2,26331.5
 reasm_release,excepted_endpoints,0
 reasm_release,exceptions,2
-reasm_release,hold_slack_ns,-0.089254
+reasm_release,hold_slack_ns,-0.028357
 reasm_release,period_ns,1
-reasm_release,power_mw,31.4065
-reasm_release,setup_slack_ns,-0.135929
-reasm_release,synth_cells,45001
-reasm_release,timed_endpoints,71092
-reasm_release,wire_length_um,722007
+reasm_release,power_mw,35.0242
+reasm_release,setup_slack_ns,-0.10387
+reasm_release,synth_cells,51110
+reasm_release,timed_endpoints,82934
+reasm_release,wire_length_um,833935
 reasm_top,bench_accepted_beats_per_cycle,0.819
 reasm_top,bench_cycles,28915
 reasm_top,bench_idle_latency_cycles,17

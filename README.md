@@ -38,9 +38,9 @@ Closed on the revised RTL:
   Workload 0.9211 payload beats a cycle, idle latency 16 cycles (runs/credits-n20.rst).
 - The sign-off groups lock, design, bench, coverage and mutants pass on the top's
   configuration; three mutants survive and are listed as open weaknesses of the bench.
-- The revised release routes and passes routing, DRC, LVS, IR drop, equivalence, gate
-  simulation and 23 checks in all in an unrecorded sign-off run (release-r8, with its inputs
-  at the north and south ends as main builds them); setup -103.9 ps and hold -28.4 ps stay
+- The revised release routes and its recorded sign-off run says SIGNOFF OPEN with 24 checks
+  passed, routing, DRC, LVS, IR drop, clocks, equivalence and gate simulation among them
+  (release-r8, on babdaa5); setup -103.9 ps, hold -28.4 ps, slew and its die-area goal stay
   open.
 - CI from a clean clone of c5cb680 with an empty HOME passed in 15.8 minutes (bench,
   coverage, mutants, every early run, and the floorplan check 16 of 16 on the revised bank).
@@ -50,7 +50,7 @@ Closed on the revised RTL:
 - Clock trees: on the revised placements the bank's flops sit 277 to 321 ps and its SRAMs 286
   to 318 ps after its clock pin (clock-c3, placement parasitics), clock slew at most 33 ps at
   the typical corner. The routed revised release (release-r8, extracted) has its registers at
-  241.0 to 299.4 ps and passes sign-off's clock check whole; the top's designed trunk
+  241.0 to 299.4 ps and passes sign-off's clock check whole. the top's designed trunk
   reaches the partitions' pins at 237 to 255 ps and the top's flops at 534 to 583 ps
   (top-p11).
 
@@ -61,8 +61,8 @@ Open:
   over the abutting data SRAMs; after the tree step 1,369, 646 of them where the outbound
   feedthrough's pins meet the hole-list SRAM at the north-west corner. Moving the outbound
   pins below the SRAM row made it worse (2,128, bank-r7) and was reverted (runs/bank-r6.rst).
-  No revised level has a recorded sign-off run; the release's rows in signoff/pending come
-  from release-r8's unrecorded run, the bank's and the top's from the first pass.
+  The bank's and the top's rows in signoff/pending still come from the first pass, and
+  their recorded runs in runs/signoff.csv are those of bank-r5 and top-r7.
 - The top on the routed views of the revised partitions: detailed route, LVS, DRC, IR drop,
   flat timing and sign-off.
 - The release's clock branch at the top is 254.7 ps against 240 ps (top-p11).
