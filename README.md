@@ -91,19 +91,19 @@ Targets and results
 | coverage, lines and branches | 90% each | top 99.7% and 98.9%; bank 99.6% and 98.5%; release 100% and 100% | a4e7392; bank-r2 on da0331e; release-r4 | met |
 | mutants | the command's bar | top configuration passes, 3 survivors listed (runs/credits-n20.rst); bank and release configurations not run on the revised RTL | d827c63 | met at the top |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -36.1 ps, release +1.4 ps, top -0.4 ps (placement repair) | bank-r5, release-r7, top-r7 | met |
-| setup at sign-off, slow corner | WNS 0 | bank -208.5 ps (outputs -111.5 ps); release -135.9 ps (outputs -22.9 ps); top -338.6 ps on the views; flat -338.6 ps | bank-r5, release-r7, top-r7 | open |
-| hold at sign-off | 0 | bank -82.1 ps slow, -52.7 ps fast; release -89.3 ps slow, -65.7 ps fast; top -36.1 ps slow, -122.5 ps fast on the views; flat -159.9 ps slow, -156.1 ps fast | bank-r5, release-r7, top-r7 | open |
+| setup at sign-off, slow corner | WNS 0 | bank -208.5 ps (outputs -111.5 ps); release -103.9 ps (outputs -18.0 ps; release-r8, revised RTL); top -338.6 ps on the views; flat -338.6 ps | bank-r5, release-r7, top-r7 | open |
+| hold at sign-off | 0 | bank -82.1 ps slow, -52.7 ps fast; release -28.4 ps slow, -24.7 ps fast (release-r8); top -36.1 ps slow, -122.5 ps fast on the views; flat -159.9 ps slow, -156.1 ps fast | bank-r5, release-r7, top-r7 | open |
 | clock insertion, pin to every flop and SRAM | 250 to 320 ps inside a partition, 590 ps flat | estimates on placement: bank 277.2 to 321.4 ps, release 259.6 to 297.7 ps (clock-c3); top pins 237.2 to 254.7 ps, top flops 533.6 to 582.9 ps (top-p11); routed first pass: flat 1,244.2 ps (top-r7) | clock-c3, top-p11 | open |
 | clock skew | at most 100 ps | bank 136.6 ps, release 98.1 ps; flat 523.1 ps | bank-r5, release-r7, top-r7 flat | open |
-| SLVT share | at most 32% per level | bank 8.2%, release 20.2%, top 12.8% (routed) | bank-r5, release-r7, top-r7 | met |
-| hold buffers | under 10% of cell area | bank 1.6%, release 1.6%, top 5.9% (routed) | bank-r5, release-r7, top-r7 | met |
-| utilization | bank 52%, release 54% | 57.3% and 59.4% placed (52% and 54% at the floorplan) | bank-r5, release-r7 | open |
+| SLVT share | at most 32% per level | bank 8.2%, release 18.6% (release-r8), top 12.8% (routed) | bank-r5, release-r7, top-r7 | met |
+| hold buffers | under 10% of cell area | bank 1.6%, release 2.2% (release-r8), top 5.9% (routed) | bank-r5, release-r7, top-r7 | met |
+| utilization | bank 52%, release 54% | release 52.8% routed (release-r8, revised RTL); bank 50.8% placed (bank-r6), not routed; first pass 57.3% and 59.4% placed | release-r8, bank-r6 | met in the release, open in the bank |
 | outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r7 | met |
 | channels | at most 12 um | 1.056 to 11.736 um | top-r7 routed | met |
 | global route | no overflow | top 0 on the placed partitions' views (top-r7 20,184); revised release 0 (release-r8); revised bank fails (GRT-0116 after 61 minutes; 964 overflowed tracks at placement, 1,369 after the tree step, five iterations) | top-p11, release-r8, bank-r6 | open for the bank |
 | detailed route | no violation | bank 16, all cleared by the supply ECO's strap-end trim (sign-off's routing check passes); release 0; top 6,899 after five iterations (8,678 markers in sign-off's check) | bank-r5, release-r7, top-r7 | open for the top |
-| LVS | clean | bank clean; release clean; top 68 shorts, no open, partitions traced to their pins | bank-r5, release-r7, top-r7 | open for the top |
-| DRC, the deck's sampled windows | no marker | bank and release pass; top 553 markers in 12 rules, 409 of them M6 bends | bank-r5, release-r7, top-r7 | open for the top |
+| LVS | clean | bank clean; release clean (release-r8 too); top 68 shorts, no open, partitions traced to their pins | bank-r5, release-r7, top-r7 | open for the top |
+| DRC, the deck's sampled windows | no marker | bank and release pass, release-r8 too; top 553 markers in 12 rules, 409 of them M6 bends | bank-r5, release-r7, top-r7 | open for the top |
 | static IR drop, SRAM power | 3% per rail (1.5% at the top); 2.0, 1.4, 0.9 mW | bank and release within their limits; top VSS 1.69% against 1.5%, VDD within | bank-r5, release-r7, top-r7 | open for the top |
 | cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 76,322 at sign-off (buffers and ties aside), 84,419 synthesized | bank-r5 | open |
 | scan | four chains per partition, 24 in all | every routed level flushes on all its chains, the top's 24 through the routed partitions | bank-r5, release-r7, top-r7 | met |
