@@ -97,7 +97,7 @@ Targets and results
 | clock skew | at most 100 ps | bank 136.6 ps, release 98.1 ps; flat 523.1 ps | bank-r5, release-r7, top-r7 flat | open |
 | SLVT share | at most 32% per level | bank 8.2%, release 18.6% (release-r8), top 12.8% (routed) | bank-r5, release-r7, top-r7 | met |
 | hold buffers | under 10% of cell area | bank 1.6%, release 2.2% (release-r8), top 5.9% (routed) | bank-r5, release-r7, top-r7 | met |
-| utilization | bank 52%, release 54% | release 52.8% routed (release-r8, revised RTL); bank 50.8% placed (bank-r6), not routed; first pass 57.3% and 59.4% placed | release-r8, bank-r6 | met in the release, open in the bank |
+| utilization | bank 52%, release 54% | release 52.8% routed (release-r8, revised RTL); bank 49.2% placed (bank-r6), not routed; first pass 57.3% and 59.4% placed | release-r8, bank-r6 | met in the release, open in the bank |
 | outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r7 | met |
 | channels | at most 12 um | 1.056 to 11.736 um | top-r7 routed | met |
 | global route | no overflow | top 0 on the placed partitions' views (top-r7 20,184); revised release 0 (release-r8); revised bank fails (GRT-0116 after 61 minutes; 964 overflowed tracks at placement, 1,369 after the tree step, five iterations) | top-p11, release-r8, bank-r6 | open for the bank |
