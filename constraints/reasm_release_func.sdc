@@ -32,23 +32,27 @@ set_load 5 [all_outputs]
 # PORTS
 # Every port is registered on both sides of the boundary. The bank crossings are gaps of at most
 # 12 um to bank 1 or 3, so the top keeps 600 ps of each cycle for the bank, the gap and skew,
-# which leaves 370 ps here after uncertainty. The scanner, state-return and punt ports run to
-# the die's pins, and reset and scan come from the top's own registers, so the top keeps 820 ps
-# of them and 150 ps are left here.
+# which leaves 370 ps here after uncertainty. Reset and scan come from the top's own registers,
+# so the top keeps 820 ps of them and 150 ps are left here.
+#
+# The scanner, state-return and punt ports pass through the top as wires to the die's pins,
+# which stand opposite the release's pins across one margin (at most 12 um). Their budget
+# outside is the specification's at the die pin and at least 100 ps for that wire and its
+# buffer: 550 ps on punt gives 650, and the scanner and state-return ports (400 and 450 ps)
+# take the 600 ps of a crossing. With 820 outside (release-r8) punt_tready had 150 ps here for
+# its buffer, one gate and the enable of the punt output's clock gates, whose clock pins sit
+# 68 ps ahead of the mean arrival, and missed by 103.9 ps; the scanner and punt outputs
+# missed by up to 18.0 ps.
 set crossing_inputs [get_ports {
   ob?_valid ob?_class ob?_sop ob?_eop ob?_data[*] ob?_keep[*] ob?_seq[*] ob?_slot[*] ob?_info[*]
 }]
 set crossing_outputs [get_ports {rb?_credit[*] rb?_done rb?_done_slot[*]}]
-set inputs [get_ports {
-  rst_n scan_in[*]
-  ps?_credit sr?_valid sr?_flow[*] sr?_state[*]
-  punt_tready
-}]
-set outputs [get_ports {
-  scan_out[*]
-  ps?_valid ps?_sop ps?_eop ps?_data[*] ps?_keep[*] ps?_seq[*] ps?_flow[*] ps?_state[*]
-  punt_tvalid punt_tdata[*] punt_tkeep[*] punt_tlast punt_tuser[*]
-}]
+set inputs [get_ports {rst_n scan_in[*]}]
+set outputs [get_ports {scan_out[*]}]
+set state_inputs [get_ports {ps?_credit sr?_valid sr?_flow[*] sr?_state[*]}]
+set scanner_outputs [get_ports {ps?_valid ps?_sop ps?_eop ps?_data[*] ps?_keep[*] ps?_seq[*] ps?_flow[*] ps?_state[*]}]
+set punt_inputs [get_ports {punt_tready}]
+set punt_outputs [get_ports {punt_tvalid punt_tdata[*] punt_tkeep[*] punt_tlast punt_tuser[*]}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -60,3 +64,11 @@ set_input_delay {*}$outside -max 820 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 820 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+set_input_delay {*}$outside -max 600 $state_inputs
+set_input_delay {*}$outside -min 0 $state_inputs
+set_output_delay {*}$outside -max 600 $scanner_outputs
+set_output_delay {*}$outside -min 0 $scanner_outputs
+set_input_delay {*}$outside -max 650 $punt_inputs
+set_input_delay {*}$outside -min 0 $punt_inputs
+set_output_delay {*}$outside -max 650 $punt_outputs
+set_output_delay {*}$outside -min 0 $punt_outputs

@@ -24,12 +24,23 @@ output_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Ports that run to the die's pins or along the spine, and reset and scan, keep the top 820 ps.
+# Reset and scan come from the top's own registers and keep the top 820 ps.
 [[timing.port]]
-name = ["rst_n", "scan_in*", "scan_out*", "ps*", "sr*", "punt_*"]
+name = ["rst_n", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.82]
 output_ns = [0.0, 0.82]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# The scanner, state-return and punt ports meet the die's pins across one margin: the
+# specification's budget at the die pin and at least 100 ps for the top's wire. The scanner
+# and state-return ports (400 and 450 ps at the die) take the 600 ps of a crossing above.
+[[timing.port]]
+name = ["punt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

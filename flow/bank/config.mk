@@ -33,6 +33,7 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = flow/bank/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/common/post_global_route.tcl
 
 # CLOCK TREE
 # The tree builder adds an H-tree level while a region holds more than 15 leaf clusters. At

@@ -86,8 +86,10 @@ export POST_CTS_TCL = flow/common/post_cts.tcl
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # GLOBAL ROUTE
-# Repair after global route stalled on the bank at -727 ps (bank-r1) and took an hour, so
-# the first full pass repairs only after the tree.
+# The stock repair after global route stalled on the bank at -727 ps (bank-r1) and took an
+# hour, since its setup repair is unbounded. It stays off, and the partitions repair in their
+# own hook after global route instead (flow/common/post_global_route.tcl), with setup repair
+# bounded as after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE

@@ -30,6 +30,7 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = flow/release/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/common/post_global_route.tcl
 
 # DETAILED ROUTE
 # As the bank: the router's own limit. release-r5's eight iterations ended at 14,693 on a

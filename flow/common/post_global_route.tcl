@@ -1,0 +1,31 @@
+# REPAIR AT GLOBAL ROUTE
+# The partitions repair after the tree only (SKIP_INCREMENTAL_REPAIR = 1), and the routed
+# release-r8 then missed what the tree-step estimate could not see: hold at 157 input ports by
+# up to 28.4 ps (the flow's own final report read -21.0 ps on the same path), data transitions
+# over 120 ps at 595 pins, up to 157 ps, where routed wires run longer than estimated, and
+# output setup by up to 18.0 ps. Here the flow repairs again on global-route parasitics, at
+# both corners, before the detailed router runs. Setup repair is bounded as after the tree,
+# and hold repair keeps 20 ps of margin, since hold at the ports read 7 ps worse at sign-off
+# than in the flow's final report. Only the repaired nets are routed again.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+utl::info FLW 1101 [format "before repair at global route: setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper -setup -max_iterations 300
+repair_timing -hold -hold_margin 20 -verbose
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+utl::info FLW 1102 [format "after repair at global route: setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
