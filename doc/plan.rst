@@ -886,10 +886,19 @@ about 33 um of edge. The east edge is the fullest. It holds the ingress feedthro
 
 The bank's macros take 9,130 um2. They stand along the north edge as mirrored pairs (MY on
 the west, R0 on the east), so that the pins of both, on the west edge of each in R0, face
-one shared logic channel. The pairs are the hole list (beside the ingress pins), the even
-half and the odd half, with the two link RAMs stacked back to back east of the odd pair so
-that each output reaches the other's address across the link channel. Each channel holds
-the logic that serves its pair.
+one shared logic channel. The pairs are the hole list (beside the ingress pins), the low
+128 bits of the even and odd data words, and their high 128 bits, with the two link RAMs
+stacked back to back east of the high pair so that each output reaches the other's address
+across the link channel. Each channel holds the logic that serves its pair. The writer's
+merge and compare and the reader's landing mux work byte lane by byte lane on one even and
+one odd word, so a lane meets both of its RAMs in one channel. Paired by even and odd half
+instead (bank-r6), every lane's write and read data crossed the wall of abutting RAMs
+between the data channels, where M6 is the only east-west layer, and global route at
+placement overflowed 964 tracks there; paired by word half, 52 after five iterations
+(bank-r8). A strip of rows 10.8 um wide stands between the west edge and the hole-list
+pair, so that the stream of the bank to the west (``obf_*``, ``rbx_*``, at the north end)
+lands among rows and not on a RAM's blockage: flush with the edge, that corner held 646 of
+bank-r6's 1,369 overflowed tracks after the tree.
 
 The release's inputs for banks 1 and 0 are at the north end of its west edge, bank 1's
 outermost, and those for banks 3 and 2 at the south end, each at the height of the bank
@@ -978,10 +987,13 @@ budgets (600 ps and 820 ps outside).
 
 The scanner, return and punt ports pass through the top as wires to the release, so their
 budget at the block pins covers the release's inside and the top wire together.
-``punt_tready`` needs about 190 ps inside the release (one gate before each register it
-controls, zero-wire estimate at the slow corner), more than the 150 ps of a partition port.
-It takes the difference from the top wire, which is short because the punt pins sit above
-the release.
+The die's pins for these ports stand opposite the release's pins across one margin, so the
+top needs about 100 ps of wire and buffer beyond the specification's budget at the die pin.
+The punt ports keep 650 ps outside the release (550 at the die), and the scanner and
+state-return ports the 600 ps of a crossing (400 and 450 at the die). With 820 ps outside
+(release-r8), ``punt_tready`` had 150 ps inside for its buffer, one gate and the enables of
+the punt output's clock gates, whose clock pins sit about 68 ps ahead of the mean arrival,
+and missed by 103.9 ps.
 
 The block's own ports take the budgets of the Interface document (Ports), counted from the
 mean clock arrival. Setup uncertainty is 30 ps and hold 5 ps. Transitions are at most

@@ -9,9 +9,18 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 # PAIRS
 # Each pair faces one logic channel: one macro mirrored (MY) on the west, the other in R0
 # on the east, so that both pin edges (M4, the west edge in R0) open onto the channel.
-# Hole list first, beside the ingress pins, then the even and odd data halves.
+# Hole list first, beside the ingress pins, then the data RAMs paired by word half: the low
+# 128 bits of the even and odd halves, then the high 128 bits.
+#
+# Why by word half: the writer's merge and compare and the reader's landing mux work byte
+# lane by byte lane on one even and one odd word. With the even pair in one channel and the
+# odd pair in the next (bank-r6), every lane's write data and read data crossed the wall of
+# abutting SRAMs between the channels, where M6 is the only east-west layer: global route at
+# bank-r6's placement kept 964 overflowed tracks there, and 1,160 of the nets its report names
+# are the write data of u_data_even_low and u_data_odd_high. Paired by half, a lane's logic
+# meets both of its RAMs in one channel.
 set pairs {}
-foreach pattern {*hole* *even* *odd*} {
+foreach pattern {*hole* *data_*_low* *data_*_high*} {
   set pair [macros_matching fakeram_256x128 $pattern]
   if {[llength $pair] != 2} {
     utl::error FLW 921 "macro placement: $pattern names [llength $pair] fakeram_256x128, not a pair"
@@ -90,7 +99,14 @@ set served_area {}
 foreach group $channel_groups share $channel_shares {
   lappend served_area [expr {$share * [lindex $group_area $group]}]
 }
-set open_width [expr {$core_width - 6 * $data_width - $link_width}]
+# WEST CHANNEL
+# The stream of the bank to the west (obf_*, rbx_*) comes in at the north end of the west
+# edge. With the hole-list RAM flush against that edge (bank-r6) its M4 pins stood inside the
+# RAM's blockage, their hold buffers and feedthrough registers crowded the RAM's own pins in
+# the hole channel, and global route after the tree kept 646 overflowed tracks in that
+# corner. A strip of rows between the edge and the RAMs takes them: two M5 straps wide.
+set west_channel 10.8
+set open_width [expr {$core_width - $west_channel - 6 * $data_width - $link_width}]
 set total_area [expr {[tcl::mathop::+ {*}$served_area]}]
 if {$total_area <= 0.0} {
   utl::error FLW 924 "macro placement: no cells of the classify, writer, reader, free or outbound logic"
@@ -101,7 +117,7 @@ foreach area $served_area {
 }
 
 set top [expr {$core_top - $data_height}]
-set x 0.0
+set x $west_channel
 foreach pair $pairs channel [lrange $channels 0 2] {
   lassign $pair low high
   place_on_grid $low $x $top MY
@@ -120,5 +136,5 @@ set link_x [snap_up $x 0.054]
 # The gap between the stacked link RAMs is too narrow for rows, so nothing may be placed in it.
 create_blockage -region [list $link_x [expr {$link_bottom + $link_height}] [expr {$link_x + $link_width}] $link_top]
 
-utl::info FLW 923 [format "bank: channels %s um, east channel %.2f um, SRAM row from y %.2f um" \
-  [lrange $channels 0 2] [expr {$core_width - $link_x - $link_width}] [snap_down $top 2.16]]
+utl::info FLW 923 [format "bank: west channel %.2f um, channels %s um, east channel %.2f um, SRAM row from y %.2f um" \
+  $west_channel [lrange $channels 0 2] [expr {$core_width - $link_x - $link_width}] [snap_down $top 2.16]]
