@@ -870,19 +870,26 @@ Bank pins and inside
 
 The ingress group (``ig_*``, then ``ig_credit`` and ``bank_id``) is on the west edge at
 the spine end, and the ingress feedthrough ``igf_*`` leaves the east edge at the same
-height. The outbound group is at the north end. ``ob_*`` and ``rb_*`` are on the east edge
-with ``obx_*`` and ``rbf_*`` beside them, and ``obf_*`` and ``rbx_*`` are on the west edge
-at the same height. ``clk`` is in the middle of the south edge, which faces the hub, with
-reset and scan beside it. Banks 2 and 3 are mirrored, so in them the ingress pins sit at
-the north end of the west edge, the outbound pins at the south end, and ``clk`` faces north.
+height. The outbound group stands right above it, below the SRAM row. ``ob_*`` and ``rb_*``
+are on the east edge with ``obx_*`` and ``rbf_*`` above them, and ``obf_*`` and ``rbx_*`` are
+on the west edge at the height of ``ob_*``. ``clk`` is in the middle of the south edge, which
+faces the hub, with reset and scan beside it. Banks 2 and 3 are mirrored, so in them the
+ingress pins sit at the north end of the west edge, the outbound pins above them, and
+``clk`` faces north.
 Every crossing at the top is therefore a gap of at most 12 um between two registered pins.
 These short, wide crossings are where B0 expects its fast-corner hold fixes, so A0 closes
 them with setup margin and keeps whitespace beside their registers.
 
 East and west pins are on M4, two tracks (0.096 um) apart, so a group of about 340 takes
-about 33 um of edge. The east edge is the fullest. It holds the ingress feedthrough (about
-31 um at the spine end) and the bank's own outbound group with the outbound feedthrough
-(about 67 um at the north end).
+about 33 um of edge. All of them stand below the SRAM row. The ingress groups start 1 um
+from the spine edge (``ig_*`` on the west, ``igf_*`` on the east). The outbound groups start
+34.0 um from it on both edges: the stream of the bank to the west (``obf_*``, ``rbx_*``) on the
+west edge, and at the same height on the east edge the bank's own stream (``ob_*``, ``rb_*``),
+with the stream passed through (``obx_*``, ``rbf_*``) above it, to about 101 um. At the north
+end (bank-r6, bank-r8) the 351 nets of the outbound feedthrough crossed the whole SRAM row,
+where M6 is the only east-west layer, and took the tracks that the writer's nets between the
+data channels need: after the tree those went round under the RAM wall on M2 and M3, and one
+select net took 591 ps of wire (bank-r8).
 
 The bank's macros take 9,130 um2. They stand along the north edge as mirrored pairs (MY on
 the west, R0 on the east), so that the pins of both, on the west edge of each in R0, face
@@ -895,14 +902,11 @@ one odd word, so a lane meets both of its RAMs in one channel. Paired by even an
 instead (bank-r6), every lane's write and read data crossed the wall of abutting RAMs
 between the data channels, where M6 is the only east-west layer, and global route at
 placement overflowed 964 tracks there; paired by word half, 52 after five iterations
-(bank-r8). A strip of rows 10.8 um wide stands between the west edge and the hole-list
-pair, so that the stream of the bank to the west (``obf_*``, ``rbx_*``, at the north end)
-lands among rows and not on a RAM's blockage: flush with the edge, that corner held 646 of
-bank-r6's 1,369 overflowed tracks after the tree.
+(bank-r8).
 
-The release's inputs for banks 1 and 0 are at the north end of its west edge, bank 1's
-outermost, and those for banks 3 and 2 at the south end, each at the height of the bank
-pins it meets. ``clk`` is in the middle of the west edge, facing the hub, with reset and
+The release's inputs for banks 1 and 0 rise on its west edge from 34.0 um above the top of
+the spine, bank 1's first, and those for banks 3 and 2 fall from 34.0 um below its bottom,
+each at the height of the bank pins it meets. ``clk`` is in the middle of the west edge, facing the hub, with reset and
 scan beside it. The scanner and return pins are on the east edge and the punt pins on the
 north edge. Its four state RAMs stand in one column against the east edge, in two abutting
 pairs, one at each end, with their pins facing west: banks 0 and 1 in the north-east
@@ -926,7 +930,7 @@ crossing                                       nets             gap
 top to banks 0 and 2 (``ig_*``)                325 shared, two  west strip, at the spine
                                                valids
 bank 0 to 1 and 2 to 3 (``igf_*``)             326              channel, at the spine end
-bank 0 to 1 and 2 to 3 (``ob_*``, ``rb_*``)    340 and 11       channel, at the outer end
+bank 0 to 1 and 2 to 3 (``ob_*``, ``rb_*``)    340 and 11       channel, beside ``igf_*``
 bank 1 or 3 to the release                     2 x 351          gap before the release
 =============================================  ===============  ===========================
 

@@ -99,14 +99,7 @@ set served_area {}
 foreach group $channel_groups share $channel_shares {
   lappend served_area [expr {$share * [lindex $group_area $group]}]
 }
-# WEST CHANNEL
-# The stream of the bank to the west (obf_*, rbx_*) comes in at the north end of the west
-# edge. With the hole-list RAM flush against that edge (bank-r6) its M4 pins stood inside the
-# RAM's blockage, their hold buffers and feedthrough registers crowded the RAM's own pins in
-# the hole channel, and global route after the tree kept 646 overflowed tracks in that
-# corner. A strip of rows between the edge and the RAMs takes them: two M5 straps wide.
-set west_channel 10.8
-set open_width [expr {$core_width - $west_channel - 6 * $data_width - $link_width}]
+set open_width [expr {$core_width - 6 * $data_width - $link_width}]
 set total_area [expr {[tcl::mathop::+ {*}$served_area]}]
 if {$total_area <= 0.0} {
   utl::error FLW 924 "macro placement: no cells of the classify, writer, reader, free or outbound logic"
@@ -117,7 +110,7 @@ foreach area $served_area {
 }
 
 set top [expr {$core_top - $data_height}]
-set x $west_channel
+set x 0.0
 foreach pair $pairs channel [lrange $channels 0 2] {
   lassign $pair low high
   place_on_grid $low $x $top MY
@@ -136,5 +129,5 @@ set link_x [snap_up $x 0.054]
 # The gap between the stacked link RAMs is too narrow for rows, so nothing may be placed in it.
 create_blockage -region [list $link_x [expr {$link_bottom + $link_height}] [expr {$link_x + $link_width}] $link_top]
 
-utl::info FLW 923 [format "bank: west channel %.2f um, channels %s um, east channel %.2f um, SRAM row from y %.2f um" \
-  $west_channel [lrange $channels 0 2] [expr {$core_width - $link_x - $link_width}] [snap_down $top 2.16]]
+utl::info FLW 923 [format "bank: channels %s um, east channel %.2f um, SRAM row from y %.2f um" \
+  [lrange $channels 0 2] [expr {$core_width - $link_x - $link_width}] [snap_down $top 2.16]]

@@ -1,3 +1,9 @@
+# OUTBOUND HEIGHT
+# A bank's outbound groups start this far above its spine edge (0 in the bank's own frame), on
+# both of its long edges, and the release's inputs for banks 1 and 3 stand at the same heights.
+# The ingress groups below them (329 and 326 pins at 0.096 um from 1.0 um) end at 32.6 um.
+set ::outbound_offset 34.0
+
 # Port names for a list of patterns, in pattern order and bit order. A pattern that
 # matches no port stops the flow.
 proc ports_matching {patterns} {

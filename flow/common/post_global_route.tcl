@@ -18,13 +18,26 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Hold repair is bounded too: on the first run with this hook (release-r10) it spent 40
+# minutes on one scan input that it could not mend. Setup, met after its first repair there,
+# read -83.7 ps once hold buffers were in and the nets routed again, so setup is repaired a
+# second time last.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper -setup -max_iterations 300
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 20 -max_iterations 1500 -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+utl::info FLW 1103 [format "after hold repair at global route: setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+global_route -start_incremental
+repair_timing_helper -setup -max_iterations 150
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
 estimate_parasitics -global_routing
 utl::info FLW 1102 [format "after repair at global route: setup %.1f ps, hold %.1f ps" \

@@ -2,8 +2,9 @@ source flow/common/pins.tcl
 lassign [die_size] width height
 
 # BANK OUTBOUND AND RETURNS
-# Banks 1 and 3 face the release across the gap, each with its own stream at its outer end and
-# the stream of the bank beside it (0 or 2) next to it. The pins sit at the heights of the bank
+# Banks 1 and 3 face the release across the gap, each with its own stream just below its SRAM
+# row, above its ingress feedthrough, and the stream of the bank beside it (0 or 2) next to it,
+# further from the spine. The pins sit at the heights of the bank
 # pins they meet, from the top's die rule (die.tcl): the die is three margins and two banks tall,
 # and the release stands centred in it.
 proc snap_up {value step} {
@@ -23,13 +24,16 @@ proc bank_group {bank} {
     ob${bank}_info* ob${bank}_seq* ob${bank}_keep* ob${bank}_data* rb${bank}_credit* rb${bank}_done rb${bank}_done_slot*]]
 }
 
-set offset [expr {$die_height - $margin - $release_y - 1.0}]
+# Bank 1 stands in R0 with its spine edge at the top of the spine, so its groups rise from
+# there; bank 3 is mirrored (MX) below the spine, so its groups fall from its spine edge. In
+# each bank the stream it passes through (bank 0's or 2's) follows its own.
+set offset [expr {$die_height - $margin - $bank_height + $::outbound_offset - $release_y}]
 foreach bank {1 0} {
-  set offset [place_pins_along [bank_group $bank] left $offset -1]
-}
-set offset [expr {$margin - $release_y + 1.0}]
-foreach bank {3 2} {
   set offset [place_pins_along [bank_group $bank] left $offset 1]
+}
+set offset [expr {$margin + $bank_height - $::outbound_offset - $release_y}]
+foreach bank {3 2} {
+  set offset [place_pins_along [bank_group $bank] left $offset -1]
 }
 
 # SPINE
