@@ -105,6 +105,11 @@ bank-r7       bank     d827c63            place    -93.0   -72.2    -6.1     n/a
 release-r9    release  d827c63            place    -61.1   -1.23    -8.0     n/a       n/a     61,223   11,395    48.5%  n/a    run3: inputs beside the spine
 bank-r6       bank     d827c63            place    n/a     n/a      n/a      964       n/a     n/a      n/a       n/a    n/a    global route of the placement, five iterations, over the data SRAMs
 bank-r7       bank     d827c63            place    n/a     n/a      n/a      2,128     n/a     n/a      n/a       n/a    n/a    the same, 2,076 in the south-west 40 um; pins reverted, run stopped
+bank-r8       bank     d827c63            place    -73.3   -43.5    n/a      52        n/a     n/a      n/a       n/a    n/a    data RAMs paired by word half; five iterations
+bank-r8       bank     d827c63            CTS      -90.6   n/a      -25.8    n/a       n/a     n/a      n/a       n/a    n/a    2,781 hold buffers
+bank-r8       bank     d827c63            GRT      -308.1  n/a      -83.3    0         n/a     n/a      n/a       n/a    n/a    16 iterations; writer nets under the RAM wall; stopped
+release-r10   release  d827c63            CTS      +0.5    n/a      -15.2    n/a       n/a     n/a      n/a       n/a    n/a    die-facing budgets; 4,945 hold buffers
+release-r10   release  d827c63            GRT      -83.7   n/a      -15.4    0         n/a     n/a      n/a       n/a    n/a    after the hook's hold repair; stopped in route
 ============  =======  =================  =======  ======  =======  =======  ========  ======  =======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
