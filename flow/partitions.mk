@@ -188,3 +188,5 @@ release-image:
 
 release-clean:
 	$(RELEASE_ORFS) clean_all
+
+include flow/eco.mk

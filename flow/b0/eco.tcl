@@ -1,9 +1,17 @@
-# The B0 constraints are read in place of the copy that the flow wrote with A0.
+# The B0 constraints are read in place of the copy that the flow wrote with A0. The port
+# budgets count from the mean clock arrival of the built tree, so the SDC is read with the tree
+# marked as built and after the routed parasitics: read before them and with ideal clocks
+# (the first run on release-r8), port hold read +16 ps where sign-off found -28.4 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set ::clock_tree_built 1
 read_sdc $::env(B0_SDC)
+set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
@@ -186,7 +194,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
         lappend clock_drivers $inst
-        if {![$inst isDoNotTouch]} {
+        # A clock gate stays free: its scan-enable pin is a data load that repair_design must be
+        # able to buffer (RSZ-3006 stopped the first run on release-r8), and the ICG masters are
+        # dont-use below, so that it is never resized.
+        if {![$inst isDoNotTouch] && ![string match ICG* [[$inst getMaster] getName]]} {
           $inst setDoNotTouch 1
           lappend held_insts $inst
         }
@@ -202,13 +213,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
 
-  # After an ECO route the global routes of some changed nets no longer reach every pin
-  # (RSZ-0074 in the second round), so later rounds repair on placement estimates.
-  if {$round == 1} {
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
+  # Repair works on the extracted parasitics read above (the routed database's in the first
+  # round, each round's own extraction after it); the resizer estimates only the nets that it
+  # makes or changes. On global-route estimates the first run on release-r8 found 24 of the 595
+  # transitions over the limit that sign-off found on the extracted layout.
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
@@ -325,8 +333,41 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
   # The router's guide updates are kept in the database: without them, the next round's router
   # found guides that reach no pin on nets of this round, and stopped.
-  detailed_route -output_drc $::env(REPORTS_DIR)/b0_round${round}_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -save_guide_updates -verbose 1 {*}$args
+  # The router can stop on a pin with no access point (DRT-1231) on a net whose wires were
+  # kept (the first run on release-r8, on a register's scan-enable pin). The wires of each
+  # such pin's net are destroyed too and the router runs again, at most three more times.
+  set route_log $::env(REPORTS_DIR)/b0_round${round}_route.log
+  set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/b0_round${round}_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -save_guide_updates -verbose 1 {*}$args]
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -file $route_log $route_command} message]
+    if {!$failed} break
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt > 3 || ![llength $pins]} {
+      error "B0 round $round: detailed route failed ($message)"
+    }
+    foreach {- name} $pins {
+      # The router names the pin as the database does, brackets escaped.
+      set cut [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$cut + 1}] end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "B0 round $round: detailed route stopped on pin $name, which the database does not name"
+      }
+      set net [$iterm getNet]
+      if {[$net getSigType] eq "CLOCK"} {
+        error "B0 round $round: detailed route stopped on clock pin $name"
+      }
+      utl::warn FLW 1209 "B0 round $round: no access point at $name, net [$net getName] routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set rerouted [$net getName] $net
+    }
+  }
 
   filler_placement $::env(FILL_CELLS)
   global_connect
