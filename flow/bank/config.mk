@@ -35,10 +35,11 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export PRE_GLOBAL_ROUTE_TCL = flow/bank/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/post_global_route.tcl
 # The bank's setup misses at global route are logic depth (the writer's compare into the
-# reader's task clock gates, about 30 levels) that repair does not mend, and each iteration of
-# setup repair took about 20 s there (bank-r9: -218 ps before it, -259 ps after 15 iterations),
-# so the bank bounds it at 30.
-export REASM_GRT_SETUP_ITERATIONS = 30
+# reader's task clock gates, about 30 levels) that repair does not mend. Setup repair there took
+# about 20 s an iteration (bank-r9: -218 ps before it, -259 ps after 15), and its iteration
+# bound did not stop it (81 at 30), so the bank repairs only transitions and hold after
+# global route.
+export REASM_GRT_SETUP_ITERATIONS = 0
 
 # CLOCK TREE
 # The tree builder adds an H-tree level while a region holds more than 15 leaf clusters. At

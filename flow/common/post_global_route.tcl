@@ -22,14 +22,16 @@ global_route -end_incremental -allow_congestion \
 # minutes on one scan input that it could not mend. Setup, met after its first repair there,
 # read -83.7 ps once hold buffers were in and the nets routed again, so setup is repaired a
 # second time last.
-# REASM_GRT_SETUP_ITERATIONS bounds each setup repair (default 300).
+# REASM_GRT_SETUP_ITERATIONS bounds each setup repair (default 300); 0 skips setup repair here.
 set setup_iterations 300
 if {[info exists ::env(REASM_GRT_SETUP_ITERATIONS)]} {
   set setup_iterations $::env(REASM_GRT_SETUP_ITERATIONS)
 }
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing_helper -setup -max_iterations $setup_iterations
+if {$setup_iterations > 0} {
+  repair_timing_helper -setup -max_iterations $setup_iterations
+}
 repair_timing -hold -hold_margin 20 -max_iterations 1500 -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion \
@@ -38,11 +40,13 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 utl::info FLW 1103 [format "after hold repair at global route: setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-global_route -start_incremental
-repair_timing_helper -setup -max_iterations [expr {min(150, $setup_iterations)}]
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
+if {$setup_iterations > 0} {
+  global_route -start_incremental
+  repair_timing_helper -setup -max_iterations [expr {min(150, $setup_iterations)}]
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
+}
 
 estimate_parasitics -global_routing
 utl::info FLW 1102 [format "after repair at global route: setup %.1f ps, hold %.1f ps" \
