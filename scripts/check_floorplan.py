@@ -369,10 +369,24 @@ def check_partition(block, name, label, path):
         ingress_x = max(pin_centre(block, bterm.getName())[0] for bterm in block.getBTerms()
                         if bterm.getName().startswith("ig_"))
         rule("bank ingress at the west end", ingress_x < middle, f"last ig_* pin at x = {ingress_x:.3f} um")
-        outbound_y = min(pin_centre(block, bterm.getName())[1] for bterm in block.getBTerms()
-                         if bterm.getName().startswith(("ob_", "rb_")))
-        rule("bank outbound at the north end", outbound_y > microns(block, die.dy()) / 2,
-             f"lowest ob_*/rb_* pin at y = {outbound_y:.3f} um")
+        # The outbound groups stand above both ingress groups; the bank's own stream and the
+        # stream from the west (obf_*) stand below the SRAM row, where the west edge has rows,
+        # and meet at the same heights. The stream passed through (obx_*, rbf_*) follows above
+        # the bank's own on the east edge, beside the east channel.
+        def heights(prefixes):
+            return [pin_centre(block, bterm.getName())[1] for bterm in block.getBTerms()
+                    if bterm.getName().startswith(prefixes)]
+        ingress_top = max(heights(("ig_", "igf_", "bank_id")))
+        outbound = heights(("ob_", "rb_", "obx_", "rbf_", "obf_", "rbx_"))
+        crossing = heights(("ob_", "rb_", "obf_", "rbx_"))
+        sram_row = min((microns(block, inst.getBBox().yMin()) for inst in macros), default=0.0)
+        rule("bank outbound between the ingress groups and the SRAM row",
+             min(outbound) > ingress_top and max(crossing) < sram_row,
+             f"outbound pins from y = {min(outbound):.3f} um, ob_*/rb_*/obf_*/rbx_* to "
+             f"{max(crossing):.3f} um, ingress to {ingress_top:.3f} um, SRAM row from {sram_row:.3f} um")
+        own, west = heights(("ob_",)), heights(("obf_",))
+        rule("bank outbound straight across", sorted(own) == sorted(west),
+             f"ob_* from y = {min(own):.3f} um, obf_* from y = {min(west):.3f} um")
         check_bank_macros(block, macros)
     else:
         check_release_macros(block, macros)
