@@ -46,3 +46,20 @@ The bound did not hold (the repair's own iteration count passed 81 at a bound of
 -245.3 ps), so the step was stopped again and restarted with setup repair off at global route
 for the bank (``REASM_GRT_SETUP_ITERATIONS = 0``): the hook then repairs transitions and hold
 only.
+
+With setup repair off, the hook's hold repair did not stop at its bound either: after 2,010 of
+its iterations (bound 1,500) it had inserted 2,086 buffers (+0.6% area) and stood at
+-35.0 ps on one scan input (``u_classify.rebuild_bound[5]``, SI) that it could not mend, so
+the step was stopped a third time at 23:24. The bounds that ``repair_timing`` takes
+(``-max_iterations``) do not limit the loop that its log counts; a bound by buffer share or
+a hold margin that leaves scan inputs out is for the next run.
+
+To learn whether the revised bank routes in detail, the step then ran once more without the
+hook (``FLOW_ARGS=POST_GLOBAL_ROUTE_TCL=``, not the committed configuration) into detailed
+route. The router's violations after each iteration (``5_2_route.log``, 52 minutes at 8
+threads)::
+
+  46011 7960 6874 512 301 299 287 286 282 271 255 254 242 237 236 98 19 34 8 7
+
+so the revised bank routes in detail to 7 violations after 20 iterations (bank-r5, the old RTL,
+was left with 16, all cleared by the supply ECO). FINISH_RESULT

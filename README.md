@@ -42,11 +42,14 @@ Closed on the revised RTL:
   passed, routing, DRC, LVS, IR drop, clocks, equivalence and gate simulation among them
   (release-r8, on babdaa5); setup -103.9 ps, hold -28.4 ps, slew and its die-area goal stay
   open.
-- CI from a clean clone of c5cb680 with an empty HOME passed in 15.8 minutes (bench,
-  coverage, mutants, every early run, and the floorplan check 16 of 16 on the revised bank).
-- The top routes globally with no overflow on the placed partitions' views (top-p11), every
-  crossing has more than 360 ps of setup slack, and the top's clock rule now reaches its
-  nets.
+- CI from a clean clone of 46e2d07 with an empty HOME passed in 11.1 minutes (bench,
+  coverage, mutants, every early run, and the floorplan check 17 of 17 on the revised bank).
+- The revised bank routes globally with no overflow, at placement and after the tree
+  (bank-r9: data RAMs paired by word half, outbound groups below the SRAM row; bank-r6 had
+  964 and 1,369 overflowed tracks and never finished global route).
+- The top routes globally with no overflow on the tree-step views of the moved pins
+  (top-p12) as on the placed views before (top-p11), every crossing keeps more than 248 ps of
+  setup slack, and the top's clock rule reaches its nets.
 - Clock trees: on the revised placements the bank's flops sit 277 to 321 ps and its SRAMs 286
   to 318 ps after its clock pin (clock-c3, placement parasitics), clock slew at most 33 ps at
   the typical corner. The routed revised release (release-r8, extracted) has its registers at
@@ -56,16 +59,24 @@ Closed on the revised RTL:
 
 Open:
 
-- The revised bank does not route yet. The flow's global route of bank-r6 ended after 61
-  minutes with congestion (GRT-0116). At placement five iterations leave 964 overflowed tracks
-  over the abutting data SRAMs; after the tree step 1,369, 646 of them where the outbound
-  feedthrough's pins meet the hole-list SRAM at the north-west corner. Moving the outbound
-  pins below the SRAM row made it worse (2,128, bank-r7) and was reverted (runs/bank-r6.rst).
-  The bank's and the top's rows in signoff/pending still come from the first pass, and
-  their recorded runs in runs/signoff.csv are those of bank-r5 and top-r7.
+- The revised bank now routes globally: with the data RAMs paired by word half (bank-r8:
+  964 overflowed tracks at placement became 52) and the outbound groups below the SRAM row
+  (bank-r9: none at placement, none after the tree in eight iterations), see
+  runs/bank-r8.rst and runs/bank-r9.rst. Its setup is open at -218 ps at global route: the
+  writer's compare steers the reader's task clock gates through about 30 levels of logic in
+  one cycle, an RTL pipeline fault that this layout work does not touch. BANK_RESULT_LINE
+- The release with its die-facing port budgets (punt 650 ps outside, scanner and state
+  return 600): setup met after the tree (release-r10). RELEASE_RESULT_LINE
+- The bank's and the top's rows in signoff/pending still come from the first pass where no
+  recorded run of the revised level exists, and their recorded runs in runs/signoff.csv are
+  those of bank-r5 and top-r7.
 - The top on the routed views of the revised partitions: detailed route, LVS, DRC, IR drop,
-  flat timing and sign-off.
-- The release's clock branch at the top is 254.7 ps against 240 ps (top-p11).
+  flat timing and sign-off. On the tree-step views of the moved pins it routes globally with
+  no overflow and every crossing keeps over 248 ps of setup slack (top-p12).
+- The release's clock branch at the top is 254.3 ps against 240 ps (top-p12).
+- The scripted timing ECO on a routed partition (flow/eco.mk) has not helped yet: on
+  release-r8's layout one round cut hold TNS by 97% but took setup from -48 to -252 ps
+  (runs/eco-t1.rst), so no build uses it.
 - Die areas: the revised bank is 258.336 x 157.680 um (40,734 um2) and the release about
   26,300 um2 at the outlines that keep 1% of cell area for B0 under 52% and 54%, against
   the goals of 37,000 and 24,000 um2; the goals assumed about 6% more cells, while the 20-beat
@@ -100,7 +111,7 @@ Targets and results
 | utilization | bank 52%, release 54% | release 52.8% routed (release-r8, revised RTL); bank 49.2% placed (bank-r6), not routed; first pass 57.3% and 59.4% placed | release-r8, bank-r6 | met in the release, open in the bank |
 | outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r7 | met |
 | channels | at most 12 um | 1.056 to 11.736 um | top-r7 routed | met |
-| global route | no overflow | top 0 on the placed partitions' views (top-r7 20,184); revised release 0 (release-r8); revised bank fails (GRT-0116 after 61 minutes; 964 overflowed tracks at placement, 1,369 after the tree step, five iterations) | top-p11, release-r8, bank-r6 | open for the bank |
+| global route | no overflow | revised bank 0 after eight iterations (bank-r9; bank-r6 failed with GRT-0116); revised release 0 (release-r11); top 0 on the tree-step views (top-p12; top-r7 20,184) | bank-r9, release-r11, top-p12 | met |
 | detailed route | no violation | bank 16, all cleared by the supply ECO's strap-end trim (sign-off's routing check passes); release 0; top 6,899 after five iterations (8,678 markers in sign-off's check) | bank-r5, release-r7, top-r7 | open for the top |
 | LVS | clean | bank clean; release clean (release-r8 too); top 68 shorts, no open, partitions traced to their pins | bank-r5, release-r7, top-r7 | open for the top |
 | DRC, the deck's sampled windows | no marker | bank and release pass, release-r8 too; top 553 markers in 12 rules, 409 of them M6 bends | bank-r5, release-r7, top-r7 | open for the top |
@@ -119,10 +130,11 @@ make ci THREADS=8
 It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
 the top, the bank through global placement with its constraint, macro and supply checks,
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
-installing what it needs. From a clean clone of c5cb680, with an empty HOME, it passed in
-15.8 minutes on a machine busy with flow runs: bench, coverage and mutants PASS, every early
-run PARTIAL, the floorplan check 16 of 16. The commits after it change only the README,
-runs/ and signoff/pending.
+installing what it needs. From a clean clone of 46e2d07, with an empty HOME, it passed in
+11.1 minutes on a machine busy with flow runs: bench, coverage and mutants PASS, every early
+run PARTIAL, the floorplan check 17 of 17 (18 of 18 on a placed bank, whose check of the
+outbound pins' height fails on bank-r8's placement). The commits after it change only the
+README, runs/ and signoff/pending.
 
 Other targets:
 
@@ -131,7 +143,7 @@ Other targets:
 | `make sim` | the twelve bench runs in Verilator, one verdict line each |
 | `make model` | the two Murphi models (outside CI, about 7 minutes at 4 threads; needs the Debian package `rumur`) |
 | `make -f flow/partitions.mk bank-place` | bank synthesis, floorplan and placement (likewise `release-place`) |
-| `make -f flow/partitions.mk bank-cts bank-grt bank-route bank-final bank-supply-eco` | the bank's later steps one at a time (likewise for the release); `bank-clock-eco` is the scripted ECO stage that bank-r4e ran on a database built before the trunk rule's minimum width |
+| `make -f flow/partitions.mk bank-cts bank-grt bank-route bank-final bank-supply-eco` | the bank's later steps one at a time (likewise for the release); `bank-clock-eco` is the scripted ECO stage that bank-r4e ran on a database built before the trunk rule's minimum width; `bank-timing-eco` and `release-timing-eco` repair a routed partition's last misses in rounds (runs/eco-t1.rst; not yet used by any build) |
 | `make -f flow/top.mk bank-abstract release-abstract top-place` | partition views and the top through placement, then `top-cts`, `top-grt`, `top-route`, `top-final` and `top-supply-eco` |
 | `make reset-xcheck`, `make scan-flush`, `make vt-mix`, `make hold-buffers`, `make clock-tree` | the project's own checks of what the sign-off command does not measure |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the project's own checks, flat timing included; the top's run peaks at about 44 GB, so a machine of 47 GB needs swap for it |
