@@ -62,4 +62,7 @@ threads)::
   46011 7960 6874 512 301 299 287 286 282 271 255 254 242 237 236 98 19 34 8 7
 
 so the revised bank routes in detail to 7 violations after 20 iterations (bank-r5, the old RTL,
-was left with 16, all cleared by the supply ECO). FINISH_RESULT
+was left with 16, all cleared by the supply ECO). The flow's final report on the routed layout (``6_finish.rpt``,
+its own extraction): setup -237.3 ps (TNS -360.5 ns), ``u_writer.differ_a[20]`` into
+``u_reader.g_task[0]``'s clock-gate enable, and hold -38.3 ps, ``scan_in[3]`` into
+``u_classify.rebuild_bound[5]``'s scan input. No sign-off run was made of this layout.

@@ -110,6 +110,12 @@ bank-r8       bank     d827c63            CTS      -90.6   n/a      -25.8    n/a
 bank-r8       bank     d827c63            GRT      -308.1  n/a      -83.3    0         n/a     n/a      n/a       n/a    n/a    16 iterations; writer nets under the RAM wall; stopped
 release-r10   release  d827c63            CTS      +0.5    n/a      -15.2    n/a       n/a     n/a      n/a       n/a    n/a    die-facing budgets; 4,945 hold buffers
 release-r10   release  d827c63            GRT      -83.7   n/a      -15.4    0         n/a     n/a      n/a       n/a    n/a    after the hook's hold repair; stopped in route
+bank-r9       bank     d827c63            place    -112.8  -100.0   n/a      0         n/a     n/a      n/a       n/a    n/a    outbound groups below the SRAM row; five iterations
+bank-r9       bank     d827c63            GRT      -218.0  n/a      -35.0    0         n/a     n/a      n/a       n/a    n/a    eight iterations; writer compare into reader task gates
+bank-r9       bank     d827c63            route    -237.3  -360.5   -38.3    0         7       n/a      n/a       n/a    n/a    run without the repair hook; flow's final report
+release-r11   release  d827c63            GRT      +0.4    n/a      -14.7    0         n/a     n/a      n/a       n/a    n/a    inputs at the moved bank pins; after the hook
+release-r11   release  d827c63            route    -31.5   n/a      -19.9    0         1,540   n/a      12,603    n/a    n/a    sign-off FAIL: routing, DRC, LVS in the input pin field
+top-p12       top      d827c63            GRT      -48.9   -0.25    -44.7    0         n/a     n/a      n/a       n/a    n/a    tree-step views of bank-r9 and release-r11
 ============  =======  =================  =======  ======  =======  =======  ========  ======  =======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of

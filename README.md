@@ -10,7 +10,7 @@ an AXI4-Stream punt port. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) wi
 OpenROAD-flow-scripts and the project's own floorplan, pin, macro, power-grid and scan
 scripts.
 
-![The revised top at global route, run top-p11: four banks (blue), the release (green), the top's own cells in the west strip and repeaters along the spine and the channel (orange)](runs/pictures/top-p11.png)
+![The revised top at global route, run top-p12: four banks (blue), the release (green), the top's own cells in the west strip and repeaters along the spine and the channel (orange)](runs/pictures/top-p12.png)
 
 The specification is doc/plan.rst, the ports and rules are in doc/interface.rst, the review
 table is doc/design_review.rst and the run records are in runs/.
@@ -25,7 +25,9 @@ edges, 16,884 on M6) and flat clock insertion (1,244 ps against 590). Every wide
 ran along a top channel now passes through the neighbouring bank in a registered
 feedthrough, the ingress buffer moved into the banks with 20 credits shared by the whole
 block, and config for the release travels through bank 1's punt class (review rows R21 to
-R23). Figures of the first pass below name their run; they are of the old RTL.
+R23). Figures of the first pass below name their run; they are of the old RTL. The figures
+of the revised RTL come from runs built from the flow of commits up to 46e2d07 (bank-r9,
+release-r11, top-p12); each names its run.
 
 Closed on the revised RTL:
 
@@ -38,10 +40,10 @@ Closed on the revised RTL:
   Workload 0.9211 payload beats a cycle, idle latency 16 cycles (runs/credits-n20.rst).
 - The sign-off groups lock, design, bench, coverage and mutants pass on the top's
   configuration; three mutants survive and are listed as open weaknesses of the bench.
-- The revised release routes and its recorded sign-off run says SIGNOFF OPEN with 24 checks
-  passed, routing, DRC, LVS, IR drop, clocks, equivalence and gate simulation among them
-  (release-r8, on babdaa5); setup -103.9 ps, hold -28.4 ps, slew and its die-area goal stay
-  open.
+- The revised release with its inputs at the ends of its west edge routed clean and its
+  recorded sign-off run said SIGNOFF OPEN with 24 checks passed (release-r8, on babdaa5).
+  With the die-facing budgets and the repair after global route, release-r11 passes clocks,
+  IR drop, equivalence, gate simulation and mutants, and output setup (see Open).
 - CI from a clean clone of 46e2d07 with an empty HOME passed in 11.1 minutes (bench,
   coverage, mutants, every early run, and the floorplan check 17 of 17 on the revised bank).
 - The revised bank routes globally with no overflow, at placement and after the tree
@@ -64,9 +66,16 @@ Open:
   (bank-r9: none at placement, none after the tree in eight iterations), see
   runs/bank-r8.rst and runs/bank-r9.rst. Its setup is open at -218 ps at global route: the
   writer's compare steers the reader's task clock gates through about 30 levels of logic in
-  one cycle, an RTL pipeline fault that this layout work does not touch. BANK_RESULT_LINE
+  one cycle, an RTL pipeline fault that this layout work does not touch. Run once without the
+  repair hook, bank-r9 routed in detail to 7 violations after 20 iterations (52 minutes), with
+  setup -237.3 ps and hold -38.3 ps in the flow's final report; no sign-off run of it exists.
 - The release with its die-facing port budgets (punt 650 ps outside, scanner and state
-  return 600): setup met after the tree (release-r10). RELEASE_RESULT_LINE
+  return 600): setup met after the tree (release-r10). release-r11, with its inputs at the
+  moved bank pins, has its recorded sign-off run (build tree at 46e2d07): SIGNOFF FAIL, 21
+  passed; setup -31.5 ps (release-r8 -103.9), hold -19.8 ps (-28.4), output setup passes,
+  slew 511 pins; routing (1,540 router violations), DRC and LVS (114 shorts) fail in the west
+  edge's input pin field, where the moved inputs now enter beside the crossbar's band
+  (runs/release-r11.rst). release-r8's layout (inputs at the ends) routed clean.
 - The bank's and the top's rows in signoff/pending still come from the first pass where no
   recorded run of the revised level exists, and their recorded runs in runs/signoff.csv are
   those of bank-r5 and top-r7.
@@ -102,8 +111,8 @@ Targets and results
 | coverage, lines and branches | 90% each | top 99.7% and 98.9%; bank 99.6% and 98.5%; release 100% and 100% | a4e7392; bank-r2 on da0331e; release-r4 | met |
 | mutants | the command's bar | top configuration passes, 3 survivors listed (runs/credits-n20.rst); bank and release configurations not run on the revised RTL | d827c63 | met at the top |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -36.1 ps, release +1.4 ps, top -0.4 ps (placement repair) | bank-r5, release-r7, top-r7 | met |
-| setup at sign-off, slow corner | WNS 0 | bank -208.5 ps (outputs -111.5 ps); release -103.9 ps (outputs -18.0 ps; release-r8, revised RTL); top -338.6 ps on the views; flat -338.6 ps | bank-r5, release-r7, top-r7 | open |
-| hold at sign-off | 0 | bank -82.1 ps slow, -52.7 ps fast; release -28.4 ps slow, -24.7 ps fast (release-r8); top -36.1 ps slow, -122.5 ps fast on the views; flat -159.9 ps slow, -156.1 ps fast | bank-r5, release-r7, top-r7 | open |
+| setup at sign-off, slow corner | WNS 0 | bank -208.5 ps (outputs -111.5 ps; revised bank-r9 -237.3 ps in the flow's final report, not signed off); release -31.5 ps, outputs pass (release-r11); top -338.6 ps on the views; flat -338.6 ps | bank-r5, bank-r9, release-r11, top-r7 | open |
+| hold at sign-off | 0 | bank -82.1 ps slow, -52.7 ps fast (revised bank-r9 -38.3 ps in the flow's report); release -19.8 ps slow, -19.9 ps fast (release-r11); top -36.1 ps slow, -122.5 ps fast on the views; flat -159.9 ps slow, -156.1 ps fast | bank-r5, release-r7, top-r7 | open |
 | clock insertion, pin to every flop and SRAM | 250 to 320 ps inside a partition, 590 ps flat | estimates on placement: bank 277.2 to 321.4 ps, release 259.6 to 297.7 ps (clock-c3); top pins 237.2 to 254.7 ps, top flops 533.6 to 582.9 ps (top-p11); routed first pass: flat 1,244.2 ps (top-r7) | clock-c3, top-p11 | open |
 | clock skew | at most 100 ps | bank 136.6 ps, release 98.1 ps; flat 523.1 ps | bank-r5, release-r7, top-r7 flat | open |
 | SLVT share | at most 32% per level | bank 8.2%, release 18.6% (release-r8), top 12.8% (routed) | bank-r5, release-r7, top-r7 | met |
@@ -112,9 +121,9 @@ Targets and results
 | outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r7 | met |
 | channels | at most 12 um | 1.056 to 11.736 um | top-r7 routed | met |
 | global route | no overflow | revised bank 0 after eight iterations (bank-r9; bank-r6 failed with GRT-0116); revised release 0 (release-r11); top 0 on the tree-step views (top-p12; top-r7 20,184) | bank-r9, release-r11, top-p12 | met |
-| detailed route | no violation | bank 16, all cleared by the supply ECO's strap-end trim (sign-off's routing check passes); release 0; top 6,899 after five iterations (8,678 markers in sign-off's check) | bank-r5, release-r7, top-r7 | open for the top |
-| LVS | clean | bank clean; release clean (release-r8 too); top 68 shorts, no open, partitions traced to their pins | bank-r5, release-r7, top-r7 | open for the top |
-| DRC, the deck's sampled windows | no marker | bank and release pass, release-r8 too; top 553 markers in 12 rules, 409 of them M6 bends | bank-r5, release-r7, top-r7 | open for the top |
+| detailed route | no violation | revised bank 7 after 20 iterations (bank-r9, run without the repair hook); revised release 0 with inputs at the ends (release-r8), 1,540 with the moved inputs (release-r11); top 6,899 after five iterations (top-r7) | bank-r9, release-r8, release-r11, top-r7 | open |
+| LVS | clean | bank clean (bank-r5); release clean (release-r8), 114 shorts with the moved inputs (release-r11); top 68 shorts, no open, partitions traced to their pins | bank-r5, release-r8, release-r11, top-r7 | open |
+| DRC, the deck's sampled windows | no marker | bank and release pass (bank-r5, release-r8); release-r11 6 rules in its input pin field; top 553 markers in 12 rules, 409 of them M6 bends | bank-r5, release-r8, release-r11, top-r7 | open |
 | static IR drop, SRAM power | 3% per rail (1.5% at the top); 2.0, 1.4, 0.9 mW | bank and release within their limits; top VSS 1.69% against 1.5%, VDD within | bank-r5, release-r7, top-r7 | open for the top |
 | cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 76,322 at sign-off (buffers and ties aside), 84,419 synthesized | bank-r5 | open |
 | scan | four chains per partition, 24 in all | every routed level flushes on all its chains, the top's 24 through the routed partitions | bank-r5, release-r7, top-r7 | met |
