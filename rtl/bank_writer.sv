@@ -514,13 +514,24 @@ module bank_writer #(
   logic [31:0] differ_a_landing;
   logic [31:0] differ_b_landing;
 
+  // Whether a cell has any differing byte is registered beside its mask: the write decision,
+  // the step control and the alert read it, and the 32-bit reduction behind the mask's flops
+  // started the writer's longest path (u_writer.differ_a into the RAM controls and the
+  // reader's task gates, bank-r9).
+  logic differ_a_any;
+  logic differ_b_any;
+
   always_ff @(posedge clk) begin
     if (compare_phase == 3'd0) begin
       differ_a <= '0;
       differ_b <= '0;
+      differ_a_any <= 1'b0;
+      differ_b_any <= 1'b0;
     end else if (compare_phase == 3'd1) begin
       differ_a <= differ_a_landing;
       differ_b <= differ_b_landing;
+      differ_a_any <= (differ_a_landing != '0);
+      differ_b_any <= (differ_b_landing != '0);
     end
   end
 
@@ -631,9 +642,9 @@ module bank_writer #(
   assign cell_b_any = beat_last && beat_flags.before_last && (!shape.one_beat || shape.masks_meet)
                       && !(compare_mode && job.store_none);
   assign cell_a_write = ((store_mode || cut_mode) && cell_a_any)
-                        || (compare_mode && last_wins && (differ_a != '0) && !conflict_seen);
+                        || (compare_mode && last_wins && differ_a_any && !conflict_seen);
   assign cell_b_write = (keep_last && cell_b_any && (store_mode || cut_mode))
-                        || (compare_mode && last_wins && (differ_b != '0) && !conflict_seen);
+                        || (compare_mode && last_wins && differ_b_any && !conflict_seen);
   assign cell_a_store = cell_a_write && cell_a_any;
   assign out_needed = (job.action == ACTION_PUNT) || cut_mode;
   // A beat is offered to the outbound port only when nothing else holds it, as a granted beat must go.
@@ -1066,7 +1077,7 @@ module bank_writer #(
   logic        alert_clk;
 
   assign alert_valid = (step == STEP_BEATS) && compare_mode
-                       && (((compare_phase == 3'd2) && (differ_a != '0)) || ((compare_phase == 3'd3) && (differ_b != '0)));
+                       && (((compare_phase == 3'd2) && differ_a_any) || ((compare_phase == 3'd3) && differ_b_any));
   assign alert_sent = alert_valid && out_ready;
 
   reasm_clock_gate u_gate_alert (.clk(clk), .enable(alert_sent || !reset_n), .test_enable(scan_en), .gated_clk(alert_clk));
@@ -1226,12 +1237,12 @@ module bank_writer #(
           end
           3'd1: compare_phase <= 3'd2;
           3'd2: begin
-            if (differ_a == '0 || out_ready) begin
+            if (!differ_a_any || out_ready) begin
               compare_phase <= 3'd3;
             end
           end
           3'd3: begin
-            if (differ_b == '0 || out_ready) begin
+            if (!differ_b_any || out_ready) begin
               compare_phase <= candidate ? 3'd5 : 3'd4;
             end
           end

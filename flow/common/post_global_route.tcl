@@ -32,7 +32,10 @@ global_route -start_incremental
 if {$setup_iterations > 0} {
   repair_timing_helper -setup -max_iterations $setup_iterations
 }
-repair_timing -hold -hold_margin 20 -max_iterations 1500 -verbose
+# -max_iterations did not bound that loop either (bank-r9: 2,010 iterations at a bound of 1,500,
+# 2,086 buffers, all for one scan input hung straight on its port, which now has a buffer of its
+# own: flow/common/scan_stitch.tcl), so the buffers it may add are capped too.
+repair_timing -hold -hold_margin 20 -max_iterations 1500 -max_buffer_percent 1.5 -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

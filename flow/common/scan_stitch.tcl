@@ -172,6 +172,49 @@ for {set chain 0} {$chain < 4} {incr chain} {
   }
 }
 close $order
+
+# PORT BUFFERS
+# The flow buffers the ports before global placement, when the scan ports have no load yet,
+# so each chain's ends get a buffer of their own here, beside the port: scan_in[i] drives
+# only the buffer, and scan_out[i] is driven only by one. Without them the first flop's scan
+# input hung straight on the port, where hold repair inserts nothing, and its hold missed at
+# every corner (bank-r9 -38.3 ps on scan_in[3], release-r11 -19.8 ps on scan_in[1]); and
+# sign-off counted the ports as meeting logic unbuffered.
+proc port_buffer {block port_name side} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  set label [string map {[ "" ] ""} $port_name]
+  set buffer [odb::dbInst_create $block $master "${label}_port_buffer"]
+  set inner [odb::dbNet_create $block "${label}_buffered"]
+  if {$side eq "in"} {
+    # The port keeps its net; the loads move to the buffer's output.
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  # Beside the port, inside the core; detailed placement legalizes it.
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+for {set chain 0} {$chain < 4} {incr chain} {
+  port_buffer $block "scan_in\[$chain\]" in
+  port_buffer $block "scan_out\[$chain\]" out
+}
+utl::info FLW 953 "scan stitch: a buffer beside each of the 8 scan ports"
 utl::info FLW 952 "scan stitch: $count flops of [dict size $groups] clock nets in four chains, order in $::env(RESULTS_DIR)/scan_chains.txt"
 
 # SUPPLY

@@ -27,6 +27,10 @@ export PDN_M5_OFFSET = 1.65
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
+# Global placement leaves half the rows free beside the input pin fields, and the hook after it
+# lifts that hold before it stitches the chains.
+export PRE_GLOBAL_PLACE_TCL = flow/release/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/release/post_global_place.tcl
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = flow/release/pre_global_route.tcl
