@@ -914,6 +914,11 @@ corner, banks 2 and 3 in the south-east. Down the middle, the column took 17 of 
 of width over 172 um of the height, where the bank inputs' run heads meet the crossbar and
 the punt heads pass north. Global route with the bank's reserves then overflowed 10,020
 tiles in that band, and none with the RAMs in the corners (runs release-r5 and release-r6).
+Beside the spine the input pins meet rows that placement fills as densely as the rest of the
+release (60 to 75% in release-r11), and the router left 1,540 violations among the pin escapes
+of the upper field. Global placement is therefore held to half the rows within 8 um of the edge
+over both pin fields. The detailed placer treats a partial blockage as a full one, so the hold
+is lifted once global placement ends.
 
 Routing tracks
 ~~~~~~~~~~~~~~
