@@ -33,8 +33,10 @@ set_load 5 [all_outputs]
 # Every port is registered on both sides of the boundary. A crossing to the neighbouring bank,
 # the release or the top's ingress register is a gap of at most 12 um, so the top keeps 600 ps
 # of each cycle for the far partition, the gap and skew, which leaves 370 ps here after
-# uncertainty. ig_credit runs along the spine to the top's west strip, and reset and scan come
-# from the top's own registers, so they keep the top 820 ps and 150 ps here.
+# uncertainty. ig_credit runs along the spine to the top's west strip, and reset comes from the
+# top's own registers, so they keep the top 820 ps and 150 ps here. Scan takes the budget of a
+# crossing: a scan flop's SI needs about 170 ps of setup at the slow corner, so with 150 ps here
+# the first flop of a chain had no room for the delay that its hold needs (release-r12).
 set crossing_inputs [get_ports {
   ig_valid ig_sop ig_eop ig_tag[*] ig_desc[*] ig_data[*]
   rb_credit[*] rb_done rb_done_slot[*]
@@ -47,8 +49,10 @@ set crossing_outputs [get_ports {
   obx_valid obx_class obx_sop obx_eop obx_data[*] obx_keep[*] obx_seq[*] obx_slot[*] obx_info[*]
   rbx_credit[*] rbx_done rbx_done_slot[*]
 }]
-set inputs [get_ports {rst_n scan_in[*] bank_id[*]}]
-set outputs [get_ports {scan_out[*] ig_credit}]
+set inputs [get_ports {rst_n bank_id[*]}]
+set outputs [get_ports {ig_credit}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -60,3 +64,7 @@ set_input_delay {*}$outside -max 820 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 820 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+set_input_delay {*}$outside -max 600 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 600 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -990,9 +990,11 @@ pass did, put the feedthrough registers of a 258 um wide bank out of reach: at p
 revised bank the paths from ``obf_*`` and ``ig_*`` into them failed by up to 142 ps (run1,
 placement), because the SRAM row keeps logic away from the pins at the north end. A crossing
 that runs along the spine (``ig_credit`` of banks 1 and 3 to the top's west strip) and the
-reset and scan ports keep 150 ps inside each partition and 450 ps for the top wire and its
-buffers (788 ps with 5% OCV). The partition constraints hold these figures as their port
-budgets (600 ps and 820 ps outside).
+reset ports keep 150 ps inside each partition and 450 ps for the top wire and its buffers
+(788 ps with 5% OCV). The scan ports take the budget of a crossing: a scan flop's SI needs
+about 170 ps of setup at the slow corner, so with 150 ps inside, the first flop of a chain had
+no room for the delay its hold needs (release-r12). The partition constraints hold these
+figures as their port budgets (600 ps and 820 ps outside).
 
 The scanner, return and punt ports pass through the top as wires to the release, so their
 budget at the block pins covers the release's inside and the top wire together.

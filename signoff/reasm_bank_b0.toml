@@ -25,9 +25,10 @@ output_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Ports that run to the die's pins or along the spine, and reset and scan, keep the top 820 ps.
+# Ports that run to the die's pins or along the spine, and reset, keep the top 820 ps. Scan
+# takes a crossing's 600 ps above, since a scan flop's SI needs about 170 ps of setup.
 [[timing.port]]
-name = ["rst_n", "scan_in*", "scan_out*", "bank_id*", "ig_credit"]
+name = ["rst_n", "bank_id*", "ig_credit"]
 modes = ["func"]
 input_ns = [0.0, 0.82]
 output_ns = [0.0, 0.82]

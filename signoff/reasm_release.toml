@@ -24,9 +24,10 @@ output_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Reset and scan come from the top's own registers and keep the top 820 ps.
+# Reset comes from the top's own registers and keeps the top 820 ps. Scan takes a crossing's
+# 600 ps above, since a scan flop's SI needs about 170 ps of setup.
 [[timing.port]]
-name = ["rst_n", "scan_in*", "scan_out*"]
+name = ["rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.82]
 output_ns = [0.0, 0.82]

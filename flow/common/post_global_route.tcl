@@ -33,9 +33,14 @@ if {$setup_iterations > 0} {
   repair_timing_helper -setup -max_iterations $setup_iterations
 }
 # -max_iterations did not bound that loop either (bank-r9: 2,010 iterations at a bound of 1,500,
-# 2,086 buffers, all for one scan input hung straight on its port, which now has a buffer of its
-# own: flow/common/scan_stitch.tcl), so the buffers it may add are capped too.
-repair_timing -hold -hold_margin 20 -max_iterations 1500 -max_buffer_percent 1.5 -verbose
+# 2,086 buffers, all for one scan input that it could not mend), so the buffers it may add are
+# capped too. Reaching the cap stops the command with an error (RSZ-0060); the buffers it
+# inserted stay, and what is left is mended by hand below.
+if {[catch {repair_timing -hold -hold_margin 20 -max_iterations 1500 -max_buffer_percent 1.5 -verbose} message]} {
+  utl::warn FLW 1106 "hold repair at global route stopped: $message"
+}
+source flow/common/mend_hold.tcl
+mend_hold grt
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
