@@ -96,15 +96,36 @@ module bank_reader #(
   task_t      current;
 
   // The run's bounds are worked out on the way in, so that the walk compares its position only.
-  assign task_arriving = task_t'(task_in);
+  // The writer's task is registered on its way in. Its push came out of about 30 levels of the
+  // writer's step control, too late for the clock-gate enables of the task queue (bank-r9 and
+  // bank-r10: -194 and -168 ps at u_reader.g_task[*].u_gate). The queue's space counts the task
+  // in this register too, so the writer sees the same space as before, and the flushes in hand
+  // count it as it is pushed.
+  logic                 task_taken;
+  logic [TASK_BITS-1:0] task_held;
+  logic [2:0]           task_claim;
+  task_t                task_pushed;
+
+  assign task_pushed = task_t'(task_in);
+
+  always_ff @(posedge clk) begin
+    task_held <= task_in;
+    if (!reset_n) begin
+      task_taken <= 1'b0;
+    end else begin
+      task_taken <= task_push;
+    end
+  end
+
+  assign task_arriving = task_t'(task_held);
   assign arriving_end = task_arriving.start + 32'(task_arriving.length);
   assign reach_arriving.first_after = task_arriving.start[31:5] + 27'd1;
   assign reach_arriving.last_after = {arriving_end[31:5] - 27'(arriving_end[4:0] == 5'd0), 5'd0} + 32'd32;
   assign reach_arriving.end_low = arriving_end[4:0];
   assign current_free = (task_fill == 3'd0) || task_pop;
   assign wait_pop = current_free && (wait_fill != 2'd0);
-  assign current_load = wait_pop || (current_free && task_push);
-  assign wait_push = task_push && !(current_free && wait_fill == 2'd0);
+  assign current_load = wait_pop || (current_free && task_taken);
+  assign wait_push = task_taken && !(current_free && wait_fill == 2'd0);
 
   for (genvar i = 0; i < WAIT_DEPTH; i++) begin : g_task
     logic   task_clk;
@@ -137,6 +158,7 @@ module bank_reader #(
       wait_read <= 2'd0;
       wait_fill <= 2'd0;
       task_fill <= 3'd0;
+      task_claim <= 3'd0;
     end else begin
       if (wait_push) begin
         wait_write <= (wait_write == 2'(WAIT_DEPTH - 1)) ? 2'd0 : wait_write + 2'd1;
@@ -145,11 +167,12 @@ module bank_reader #(
         wait_read <= (wait_read == 2'(WAIT_DEPTH - 1)) ? 2'd0 : wait_read + 2'd1;
       end
       wait_fill <= wait_fill + 2'(wait_push) - 2'(wait_pop);
-      task_fill <= task_fill + 3'(task_push) - 3'(task_pop);
+      task_fill <= task_fill + 3'(task_taken) - 3'(task_pop);
+      task_claim <= task_claim + 3'(task_push) - 3'(task_pop);
     end
   end
 
-  assign task_space = (task_fill != 3'(TASK_DEPTH));
+  assign task_space = (task_claim != 3'(TASK_DEPTH));
 
   // OUTPUT QUEUE
   typedef struct packed {
@@ -474,7 +497,7 @@ module bank_reader #(
       flush_tasks <= 3'd0;
       flush_beats <= 2'd0;
     end else begin
-      flush_tasks <= flush_tasks + 3'(task_push && (task_arriving.flush || task_arriving.replay))
+      flush_tasks <= flush_tasks + 3'(task_push && (task_pushed.flush || task_pushed.replay))
                      - 3'(flush_finish || (run_done && current.replay));
       flush_beats <= flush_beats + 2'(landing && !landing_label.run) - 2'(queue_take && !label_head.run);
     end
