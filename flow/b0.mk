@@ -39,7 +39,7 @@ define b0_level
 	$(4) run RUN_SCRIPT=flow/b0/eco.tcl RUN_LOG_NAME_STEM=b0_eco B0_ROUNDS=$(B0_ROUNDS) \
 	  B0_FOLDER=$(B0_WORK)/$(1)/rounds B0_A0_SPEF=$(B0_WORK)/$(1)/rounds/a0.spef B0_SDC=constraints/$(2)_b0_func.sdc
 	$(4) do-gds
-	-column -t -s $$'\t' $(B0_WORK)/$(1)/rounds/rounds.tsv
+	-column -t -s "$$(printf '\t')" $(B0_WORK)/$(1)/rounds/rounds.tsv
 endef
 
 define b0_clean

@@ -19,7 +19,7 @@ define timing_eco
 	  B0_FOLDER=$(1)/eco B0_A0_SPEF=$(1)/eco/routed.spef B0_SDC=constraints/$(2)_func.sdc B0_MOVED_SHARE=1.0
 	$(4) do-gds
 	$(4) run RUN_SCRIPT=flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=eco_spef
-	-column -t -s $$'\t' $(1)/eco/rounds.tsv
+	-column -t -s "$$(printf '\t')" $(1)/eco/rounds.tsv
 endef
 
 .PHONY: bank-timing-eco release-timing-eco

@@ -13,6 +13,13 @@ set ::clock_tree_built 1
 read_sdc $::env(B0_SDC)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
+
+# The flow's dont-use list is set by each step's script, and read_db sets none. Without it the
+# first run on release-r8 repaired with the HB*xp67 delay cells: 499 HB4xp67 hold buffers and
+# 111 HB1xp67 repeaters on long nets, which drove a 436 ps transition after routing.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
 set_thread_count $::env(NUM_CORES)
@@ -213,10 +220,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
 
-  # Repair works on the extracted parasitics read above (the routed database's in the first
-  # round, each round's own extraction after it); the resizer estimates only the nets that it
-  # makes or changes. On global-route estimates the first run on release-r8 found 24 of the 595
-  # transitions over the limit that sign-off found on the extracted layout.
+  # Nets that the repair leaves alone are timed on the extraction (the routed database's in the
+  # first round, each round's own after it), and nets that it makes or changes on a placement
+  # estimate, so the whole block is estimated and the extraction read over it. With no estimate
+  # the resizer times its own nets without wire (EST-0027): on release-r8 it read +0.6 ps of
+  # setup after repair, and the routed round -252 ps. The estimate must follow remove_fillers,
+  # or repair_design stops with EST-0104. On estimates alone only 24 of the 595 transitions over
+  # the limit on the extracted layout showed.
+  estimate_parasitics -placement
+  read_parasitics $::env(RESULTS_DIR)/6_final.spef
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
@@ -303,8 +315,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # ECO ROUTE
-  # A Vt swap keeps the footprint and pins, so only nets on added, resized or moved cells are
-  # routed again.
+  # A Vt swap keeps the footprint and pins, so only nets on added, resized or moved cells lose
+  # their wires. The detailed router still routes every net again from its guide: on release-r8
+  # 13,102 nets that kept their pins changed capacitance by more than 0.5%.
   set rerouted [dict create]
   foreach name [concat $added $resized $moved] {
     foreach net [signal_nets [$block findInst $name]] {
@@ -336,10 +349,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # The router can stop on a pin with no access point (DRT-1231) on a net whose wires were
   # kept (the first run on release-r8, on a register's scan-enable pin). The wires of each
   # such pin's net are destroyed too and the router runs again, at most three more times.
-  set route_log $::env(REPORTS_DIR)/b0_round${round}_route.log
+  set access_nets {}
   set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/b0_round${round}_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -save_guide_updates -verbose 1 {*}$args]
   for {set attempt 1} {1} {incr attempt} {
+    set route_log $::env(REPORTS_DIR)/b0_round${round}_route$attempt.log
     set failed [catch {tee -file $route_log $route_command} message]
     if {!$failed} break
     set channel [open $route_log]
@@ -366,6 +380,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         odb::dbWire_destroy [$net getWire]
       }
       dict set rerouted [$net getName] $net
+      lappend access_nets [$net getName]
     }
   }
 
@@ -466,6 +481,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     $moved_since_a0 $a0_count [expr {100.0 * $moved_since_a0 / $a0_count}] [expr {100 * $moved_share}]]
   puts $report [format "nets routed again in this round: %d of %d signal nets (%.2f%%)" \
     [dict size $rerouted] $signal_nets [expr {100.0 * [dict size $rerouted] / max(1, $signal_nets)}]]
+  puts $report "detailed route attempts: $attempt, nets routed again for DRT-1231: [llength $access_nets] $access_nets"
+  puts $report "cells moved in this round: [lrange $moved 0 49][expr {[llength $moved] > 50 ? " ..." : ""}]"
   puts $report ""
   puts $report [format "extraction: %d nets against %d signal nets (%.2f%% covered)" \
     [dict size $b0_totals] $signal_nets [expr {100.0 * [dict size $b0_totals] / max(1, $signal_nets)}]]
