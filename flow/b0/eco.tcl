@@ -231,6 +231,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   read_parasitics $::env(RESULTS_DIR)/6_final.spef
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  # RSZ-0064 left 19.8 ps on scan inputs (eco-t2): those get a hold buffer at their pin.
+  source flow/common/mend_hold.tcl
+  mend_hold eco$round
 
   # SETUP
   set setup_repair [expr {[info exists ::env(B0_SETUP_REPAIR)] ? $::env(B0_SETUP_REPAIR) : 1}]
