@@ -33,10 +33,11 @@ set_load 5 [all_outputs]
 # Every port is registered on both sides of the boundary. A crossing to the neighbouring bank,
 # the release or the top's ingress register is a gap of at most 12 um, so the top keeps 600 ps
 # of each cycle for the far partition, the gap and skew, which leaves 370 ps here after
-# uncertainty. ig_credit runs along the spine to the top's west strip, and reset comes from the
-# top's own registers, so they keep the top 820 ps and 150 ps here. Scan takes the budget of a
-# crossing: a scan flop's SI needs about 170 ps of setup at the slow corner, so with 150 ps here
-# the first flop of a chain had no room for the delay that its hold needs (release-r12).
+# uncertainty. ig_credit runs along the spine to the top's west strip, so it keeps the top
+# 820 ps and 150 ps here. Reset and scan come from the top's own registers beside the bank and
+# take the budget of a crossing: with 150 ps here the first flop of a scan chain (SI setup about
+# 170 ps at the slow corner) and a reset register clocked ahead of the mean had no room for the
+# delay that their hold needs (release-r12 and release-r13).
 set crossing_inputs [get_ports {
   ig_valid ig_sop ig_eop ig_tag[*] ig_desc[*] ig_data[*]
   rb_credit[*] rb_done rb_done_slot[*]
@@ -49,9 +50,9 @@ set crossing_outputs [get_ports {
   obx_valid obx_class obx_sop obx_eop obx_data[*] obx_keep[*] obx_seq[*] obx_slot[*] obx_info[*]
   rbx_credit[*] rbx_done rbx_done_slot[*]
 }]
-set inputs [get_ports {rst_n bank_id[*]}]
+set inputs [get_ports {bank_id[*]}]
 set outputs [get_ports {ig_credit}]
-set scan_inputs [get_ports {scan_in[*]}]
+set scan_inputs [get_ports {rst_n scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 source /opt/signoff/sdc.tcl

@@ -32,10 +32,11 @@ set_load 5 [all_outputs]
 # PORTS
 # Every port is registered on both sides of the boundary. The bank crossings are gaps of at most
 # 12 um to bank 1 or 3, so the top keeps 600 ps of each cycle for the bank, the gap and skew,
-# which leaves 370 ps here after uncertainty. Reset comes from the top's own registers, so the
-# top keeps 820 ps of it and 150 ps are left here. Scan takes the budget of a crossing: a scan
-# flop's SI needs about 170 ps of setup at the slow corner, so with 150 ps here the first flop
-# of a chain had no room for the delay that its hold needs (release-r12).
+# which leaves 370 ps here after uncertainty. Reset and scan come from the top's own registers
+# beside the release and take the same budget. With 150 ps here, as first planned, the first
+# flop of a scan chain (SI setup about 170 ps at the slow corner) and the reset register (its
+# clock 38 ps ahead of the mean) had no room for the delay that their hold needs (release-r12
+# and release-r13).
 #
 # The scanner, state-return and punt ports pass through the top as wires to the die's pins,
 # which stand opposite the release's pins across one margin (at most 12 um). Their budget
@@ -49,8 +50,7 @@ set crossing_inputs [get_ports {
   ob?_valid ob?_class ob?_sop ob?_eop ob?_data[*] ob?_keep[*] ob?_seq[*] ob?_slot[*] ob?_info[*]
 }]
 set crossing_outputs [get_ports {rb?_credit[*] rb?_done rb?_done_slot[*]}]
-set inputs [get_ports {rst_n}]
-set scan_inputs [get_ports {scan_in[*]}]
+set scan_inputs [get_ports {rst_n scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set state_inputs [get_ports {ps?_credit sr?_valid sr?_flow[*] sr?_state[*]}]
 set scanner_outputs [get_ports {ps?_valid ps?_sop ps?_eop ps?_data[*] ps?_keep[*] ps?_seq[*] ps?_flow[*] ps?_state[*]}]
@@ -63,8 +63,6 @@ set_input_delay {*}$outside -max 600 $crossing_inputs
 set_input_delay {*}$outside -min 0 $crossing_inputs
 set_output_delay {*}$outside -max 600 $crossing_outputs
 set_output_delay {*}$outside -min 0 $crossing_outputs
-set_input_delay {*}$outside -max 820 $inputs
-set_input_delay {*}$outside -min 0 $inputs
 set_input_delay {*}$outside -max 600 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 600 $scan_outputs

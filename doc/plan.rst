@@ -989,12 +989,13 @@ with 5% OCV, which the margin of the uncertainty covers. Keeping 150 ps inside, 
 pass did, put the feedthrough registers of a 258 um wide bank out of reach: at placement of the
 revised bank the paths from ``obf_*`` and ``ig_*`` into them failed by up to 142 ps (run1,
 placement), because the SRAM row keeps logic away from the pins at the north end. A crossing
-that runs along the spine (``ig_credit`` of banks 1 and 3 to the top's west strip) and the
-reset ports keep 150 ps inside each partition and 450 ps for the top wire and its buffers
-(788 ps with 5% OCV). The scan ports take the budget of a crossing: a scan flop's SI needs
-about 170 ps of setup at the slow corner, so with 150 ps inside, the first flop of a chain had
-no room for the delay its hold needs (release-r12). The partition constraints hold these
-figures as their port budgets (600 ps and 820 ps outside).
+that runs along the spine (``ig_credit`` of banks 1 and 3 to the top's west strip) keeps
+150 ps inside each partition and 450 ps for the top wire and its buffers (788 ps with 5% OCV).
+The reset and scan ports come from the top's registers beside each partition and take the
+budget of a crossing. With 150 ps inside, a scan flop's SI (about 170 ps of setup at the slow
+corner) and a reset register clocked 38 ps ahead of the mean had no room for the delay their
+hold needs (release-r12 and release-r13). The partition constraints hold these figures as
+their port budgets (600 ps and 820 ps outside).
 
 The scanner, return and punt ports pass through the top as wires to the release, so their
 budget at the block pins covers the release's inside and the top wire together.

@@ -25,10 +25,11 @@ output_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Ports that run to the die's pins or along the spine, and reset, keep the top 820 ps. Scan
-# takes a crossing's 600 ps above, since a scan flop's SI needs about 170 ps of setup.
+# Ports that run to the die's pins or along the spine keep the top 820 ps. Reset and scan take a
+# crossing's 600 ps above: a scan flop's SI needs about 170 ps of setup, and a reset register
+# may be clocked ahead of the mean.
 [[timing.port]]
-name = ["rst_n", "bank_id*", "ig_credit"]
+name = ["bank_id*", "ig_credit"]
 modes = ["func"]
 input_ns = [0.0, 0.82]
 output_ns = [0.0, 0.82]

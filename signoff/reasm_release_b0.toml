@@ -16,22 +16,13 @@ name = "shift"
 sdc = ["constraints/reasm_release_b0_shift.sdc"]
 
 # Each port is registered at both ends. A crossing to bank 1 or 3 is a gap of at most 12 um, so the
-# top keeps 600 ps of the cycle for the bank, the gap and skew.
+# top keeps 600 ps of the cycle for the bank, the gap and skew. Reset and scan come from the
+# top's registers beside the release and take the same budget.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.60]
 output_ns = [0.0, 0.60]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-# Reset comes from the top's own registers and keeps the top 820 ps. Scan takes a crossing's
-# 600 ps above, since a scan flop's SI needs about 170 ps of setup.
-[[timing.port]]
-name = ["rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.82]
-output_ns = [0.0, 0.82]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
