@@ -87,7 +87,7 @@ module bank_reader #(
   logic [1:0] wait_write;
   logic [1:0] wait_read;
   logic [1:0] wait_fill;
-  logic [2:0] task_fill;
+  logic       current_valid;
   logic       task_pop;
   logic       current_free;
   logic       current_load;
@@ -122,7 +122,10 @@ module bank_reader #(
   assign reach_arriving.first_after = task_arriving.start[31:5] + 27'd1;
   assign reach_arriving.last_after = {arriving_end[31:5] - 27'(arriving_end[4:0] == 5'd0), 5'd0} + 32'd32;
   assign reach_arriving.end_low = arriving_end[4:0];
-  assign current_free = (task_fill == 3'd0) || task_pop;
+  // The current register loads in the cycle after its task pops, not in the same one: the pop
+  // comes out of the walk, the RAM grants and the writer's yield, and steered the task queue's
+  // clock-gate enables through about 30 levels (bank-r11: -191.5 ps after the tree).
+  assign current_free = !current_valid;
   assign wait_pop = current_free && (wait_fill != 2'd0);
   assign current_load = wait_pop || (current_free && task_taken);
   assign wait_push = task_taken && !(current_free && wait_fill == 2'd0);
@@ -157,7 +160,7 @@ module bank_reader #(
       wait_write <= 2'd0;
       wait_read <= 2'd0;
       wait_fill <= 2'd0;
-      task_fill <= 3'd0;
+      current_valid <= 1'b0;
       task_claim <= 3'd0;
     end else begin
       if (wait_push) begin
@@ -167,7 +170,11 @@ module bank_reader #(
         wait_read <= (wait_read == 2'(WAIT_DEPTH - 1)) ? 2'd0 : wait_read + 2'd1;
       end
       wait_fill <= wait_fill + 2'(wait_push) - 2'(wait_pop);
-      task_fill <= task_fill + 3'(task_taken) - 3'(task_pop);
+      if (current_load) begin
+        current_valid <= 1'b1;
+      end else if (task_pop) begin
+        current_valid <= 1'b0;
+      end
       task_claim <= task_claim + 3'(task_push) - 3'(task_pop);
     end
   end
@@ -482,7 +489,7 @@ module bank_reader #(
   logic send_wanted;
 
   assign send_wanted = !sent && (current.flush || (current.length != '0));
-  assign idle_done = (walk == WALK_IDLE) && (task_fill != 3'd0) && (current.free_count == 10'd0 || freed) && !send_wanted;
+  assign idle_done = (walk == WALK_IDLE) && current_valid && (current.free_count == 10'd0 || freed) && !send_wanted;
   assign task_pop = ((run_done || ((walk == WALK_FLUSH_NEXT) && flush_last)) && (current.free_count == 10'd0)) || idle_done;
   assign flush_finish = (walk == WALK_FLUSH_NEXT) && flush_last;
 
@@ -565,12 +572,12 @@ module bank_reader #(
         WALK_IDLE: begin
           emitted <= 1'b0;
           started <= 1'b0;
-          if (task_fill != 3'd0 && !send_wanted && current.free_count != 10'd0 && !freed) begin
+          if (current_valid && !send_wanted && current.free_count != 10'd0 && !freed) begin
             walk <= WALK_FREE;
             link_held <= current.free_head;
             free_left <= current.free_count;
             position <= {26'd0, current.free_half, 5'd0};
-          end else if (task_fill != 3'd0 && send_wanted) begin
+          end else if (current_valid && send_wanted) begin
             if (current.flush) begin
               walk <= WALK_FLUSH_DATA;
               link_held <= snapshot.start_link;
