@@ -14,21 +14,21 @@ reasm_bank,setup_slack_ns,-0.208509
 reasm_bank,synth_cells,84411
 reasm_bank,timed_endpoints,55868
 reasm_bank,wire_length_um,789139
-reasm_release,bench_accepted_beats_per_cycle,0.9211
-reasm_release,bench_cycles,25535
+reasm_release,bench_accepted_beats_per_cycle,0.9179
+reasm_release,bench_cycles,25583
 reasm_release,bench_idle_latency_cycles,16
-reasm_release,cell_area_um2,12603
+reasm_release,cell_area_um2,12545.2
 reasm_release,core_area_um2,26290.7
 reasm_release,die_area_um2,26331.5
 reasm_release,excepted_endpoints,0
 reasm_release,exceptions,2
-reasm_release,hold_slack_ns,-0.019886
+reasm_release,hold_slack_ns,-0.015801
 reasm_release,period_ns,1
-reasm_release,power_mw,34.8454
-reasm_release,setup_slack_ns,-0.031541
+reasm_release,power_mw,34.738
+reasm_release,setup_slack_ns,-0.031575
 reasm_release,synth_cells,51110
-reasm_release,timed_endpoints,82848
-reasm_release,wire_length_um,786896
+reasm_release,timed_endpoints,82914
+reasm_release,wire_length_um,757692
 reasm_top,bench_accepted_beats_per_cycle,0.819
 reasm_top,bench_cycles,28915
 reasm_top,bench_idle_latency_cycles,17
