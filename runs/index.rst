@@ -116,6 +116,15 @@ bank-r9       bank     d827c63            route    -237.3  -360.5   -38.3    0  
 release-r11   release  d827c63            GRT      +0.4    n/a      -14.7    0         n/a     n/a      n/a       n/a    n/a    inputs at the moved bank pins; after the hook
 release-r11   release  d827c63            route    -31.5   n/a      -19.9    0         1,540   n/a      12,603    n/a    n/a    sign-off FAIL: routing, DRC, LVS in the input pin field
 top-p12       top      d827c63            GRT      -48.9   -0.25    -44.7    0         n/a     n/a      n/a       n/a    n/a    tree-step views of bank-r9 and release-r11
+bank-r10      bank     b636d7d            place    -124.5  -76.2    +7.2     n/a       n/a     111,346  15,421    49.0%  n/a    compare flag registered
+bank-r10      bank     b636d7d            CTS      -167.7  n/a      -17.4    n/a       n/a     n/a      n/a       n/a    n/a    reader task gates worst; stopped
+release-r12   release  b636d7d            place    +4.8    0        +3.0     n/a       n/a     59,740   11,210    47.7%  20.7%  pin fields held to 50% in global placement
+release-r12   release  b636d7d            GRT      n/a     n/a      -15.2    0         n/a     n/a      n/a       n/a    n/a    hold repair capped on a scan input (RSZ-0060); stopped
+bank-r11      bank     52b3b5a            place    -61.2   -15.8    +7.1     n/a       n/a     112,212  15,575    49.1%  8.2%   writer's task registered into the reader
+bank-r11      bank     52b3b5a            GRT      -201.5  n/a      -16.8    0         n/a     n/a      n/a       n/a    n/a    task gates through the reader's pop; stopped in route
+release-r13   release  1998c00            place    +6.6    0        +3.7     n/a       n/a     59,673   11,207    47.7%  n/a    scan ports at 600 ps outside
+release-r13   release  1998c00            route    -31.6   -0.60    -15.8    0         0       70,385   12,545    n/a    n/a    sign-off: routing, DRC, LVS, clocks pass; reset fanout
+bank-r12      bank     ca893ec            place    -143.0  -120.3   +7.1     n/a       n/a     112,424  15,554    49.3%  7.9%   current task flag; 5 threads, placement differs
 ============  =======  =================  =======  ======  =======  =======  ========  ======  =======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
