@@ -26,8 +26,12 @@ ran along a top channel now passes through the neighbouring bank in a registered
 feedthrough, the ingress buffer moved into the banks with 20 credits shared by the whole
 block, and config for the release travels through bank 1's punt class (review rows R21 to
 R23). Figures of the first pass below name their run; they are of the old RTL. The figures
-of the revised RTL come from runs built from the flow of commits up to 46e2d07 (bank-r9,
-release-r11, top-p12); each names its run.
+of the revised RTL come from runs built from the flow of commits up to ca893ec (bank-r12,
+release-r13, top-p12); each names its run and commit. Since bank-r9 the bank's RTL has three
+timing changes that keep its cycle behaviour except where noted: the writer registers
+whether a cell differs beside its byte mask, the reader registers the writer's task on its
+way in, and the reader's current task loads in the cycle after a pop (one cycle more per
+task, workload 0.9211 to 0.9179 beats a cycle).
 
 Closed on the revised RTL:
 
@@ -37,13 +41,21 @@ Closed on the revised RTL:
 - All twelve bench runs pass, with new cases for one bank alone at one beat a cycle through
   a feedthrough, resets with beats in the feedthroughs, config through a feedthrough,
   continuation beats of another bank and 40 release config reads behind a punt stall (R21).
-  Workload 0.9211 payload beats a cycle, idle latency 16 cycles (runs/credits-n20.rst).
+  Workload 0.9179 payload beats a cycle, idle latency 16 cycles (sign-off's bench at
+  ca893ec; 0.9211 at d827c63, runs/credits-n20.rst).
 - The sign-off groups lock, design, bench, coverage and mutants pass on the top's
-  configuration; three mutants survive and are listed as open weaknesses of the bench.
-- The revised release with its inputs at the ends of its west edge routed clean and its
-  recorded sign-off run said SIGNOFF OPEN with 24 checks passed (release-r8, on babdaa5).
-  With the die-facing budgets and the repair after global route, release-r11 passes clocks,
-  IR drop, equivalence, gate simulation and mutants, and output setup (see Open).
+  configuration at ca893ec; the same three mutants survive and are listed as open weaknesses
+  of the bench. The four-state reset check passes at 52b3b5a.
+- The revised release routes clean with its inputs beside the spine (release-r13: 0 router
+  violations after 11 iterations, where release-r11 left 1,540): global placement is held to
+  half the rows over its input pin fields. Its recorded sign-off run passes routing, DRC,
+  LVS, clocks (skew 44.9 ps), IR drop, equivalence, gate simulation and mutants.
+- The scripted timing ECO on a routed partition now helps: one round on release-r8 took
+  setup from -48.2 to -41.2 ps, hold TNS from -2,428 to -22 ps and transitions over the
+  limit from 595 to 77 (runs/eco-t2.rst; eco-t1 had lost 204 ps of setup to delay cells
+  that it timed without wire).
+- With the die-facing budgets and the repair after global route, the release passes output
+  setup (release-r11 and release-r13).
 - CI from a clean clone of 46e2d07 with an empty HOME passed in 11.1 minutes (bench,
   coverage, mutants, every early run, and the floorplan check 17 of 17 on the revised bank).
 - The revised bank routes globally with no overflow, at placement and after the tree
@@ -61,21 +73,22 @@ Closed on the revised RTL:
 
 Open:
 
-- The revised bank now routes globally: with the data RAMs paired by word half (bank-r8:
-  964 overflowed tracks at placement became 52) and the outbound groups below the SRAM row
-  (bank-r9: none at placement, none after the tree in eight iterations), see
-  runs/bank-r8.rst and runs/bank-r9.rst. Its setup is open at -218 ps at global route: the
-  writer's compare steers the reader's task clock gates through about 30 levels of logic in
-  one cycle, an RTL pipeline fault that this layout work does not touch. Run once without the
-  repair hook, bank-r9 routed in detail to 7 violations after 20 iterations (52 minutes), with
-  setup -237.3 ps and hold -38.3 ps in the flow's final report; no sign-off run of it exists.
-- The release with its die-facing port budgets (punt 650 ps outside, scanner and state
-  return 600): setup met after the tree (release-r10). release-r11, with its inputs at the
-  moved bank pins, has its recorded sign-off run (build tree at 46e2d07): SIGNOFF FAIL, 21
-  passed; setup -31.5 ps (release-r8 -103.9), hold -19.8 ps (-28.4), output setup passes,
-  slew 511 pins; routing (1,540 router violations), DRC and LVS (114 shorts) fail in the west
-  edge's input pin field, where the moved inputs now enter beside the crossbar's band
-  (runs/release-r11.rst). release-r8's layout (inputs at the ends) routed clean.
+- BANK SETUP. The revised bank routes globally with no overflow (bank-r9 to bank-r12), and
+  bank-r9 routed in detail to 7 violations. Its setup is open: -164.8 ps after the tree and
+  -248.3 ps at global route (bank-r12, ca893ec). The registered compare flag, task and current
+  task took the reader's task gates off the worst paths (runs/bank-r10.rst to bank-r12.rst);
+  what is left is the writer's one-cycle compare landing (RAM read, beat rotation, byte
+  compare and reduction), its RAM write path and the free list's early queue, all at about
+  25 levels. They need pipeline stages in the writer, with the bench run again. Placements at
+  different thread counts differed by 82 ps (bank-r11 at 8 threads -61.2 ps, bank-r12 at 5
+  threads -143.0 ps). No sign-off run of the revised bank exists.
+- RELEASE. release-r13's recorded sign-off (build tree at ca893ec, layout of 1998c00): SIGNOFF
+  FAIL, 21 passed, failing routing, DRC and LVS only because their pending rows said they
+  would (those rows are removed); setup -31.6 ps on the release's reset, whose one register
+  drives every synchronous reset in the release (848 ps of buffered wire); hold -15.8 ps fast
+  on rst_n into that register, which had 150 ps inside when the layout was built (reset and
+  scan now take a crossing's 600 ps outside, commit e5ac12a); slew over 120 ps on 337 pins
+  (runs/release-r13.rst). A copy of the reset register per input is the next RTL change.
 - The bank's and the top's rows in signoff/pending still come from the first pass where no
   recorded run of the revised level exists, and their recorded runs in runs/signoff.csv are
   those of bank-r5 and top-r7.
@@ -83,9 +96,8 @@ Open:
   flat timing and sign-off. On the tree-step views of the moved pins it routes globally with
   no overflow and every crossing keeps over 248 ps of setup slack (top-p12).
 - The release's clock branch at the top is 254.3 ps against 240 ps (top-p12).
-- The scripted timing ECO on a routed partition (flow/eco.mk) has not helped yet: on
-  release-r8's layout one round cut hold TNS by 97% but took setup from -48 to -252 ps
-  (runs/eco-t1.rst), so no build uses it.
+- The scripted timing ECO (flow/eco.mk) is not part of ``make signoff`` yet; its round on
+  release-r13 is recorded in runs/release-r13.rst.
 - Die areas: the revised bank is 258.336 x 157.680 um (40,734 um2) and the release about
   26,300 um2 at the outlines that keep 1% of cell area for B0 under 52% and 54%, against
   the goals of 37,000 and 24,000 um2; the goals assumed about 6% more cells, while the 20-beat
