@@ -117,14 +117,14 @@ Targets and results
 
 | target | limit | measured | run or commit | state |
 |---|---|---|---|---|
-| accepted payload beats a cycle (workload) | at least 0.781 | 0.9211 | bench, d827c63 | met |
-| idle first-beat latency | at most 24 cycles | 16 | bench, d827c63 | met |
-| bench runs | all pass | 12 of 12, one bank alone at 1.000 beats a cycle | bench, d827c63 | met |
+| accepted payload beats a cycle (workload) | at least 0.781 | 0.9179 | bench, ca893ec | met |
+| idle first-beat latency | at most 24 cycles | 16 | bench, ca893ec | met |
+| bench runs | all pass | 12 of 12, one bank alone at 1.000 beats a cycle | bench, ca893ec | met |
 | coverage, lines and branches | 90% each | top 99.7% and 98.9%; bank 99.6% and 98.5%; release 100% and 100% | a4e7392; bank-r2 on da0331e; release-r4 | met |
-| mutants | the command's bar | top configuration passes, 3 survivors listed (runs/credits-n20.rst); bank and release configurations not run on the revised RTL | d827c63 | met at the top |
+| mutants | the command's bar | top configuration passes, 3 survivors listed (runs/credits-n20.rst); release passes (release-r13, 93.3%); bank configuration not run on the revised RTL | ca893ec | met at the top and the release |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -36.1 ps, release +1.4 ps, top -0.4 ps (placement repair) | bank-r5, release-r7, top-r7 | met |
-| setup at sign-off, slow corner | WNS 0 | bank -208.5 ps (outputs -111.5 ps; revised bank-r9 -237.3 ps in the flow's final report, not signed off); release -31.5 ps, outputs pass (release-r11); top -338.6 ps on the views; flat -338.6 ps | bank-r5, bank-r9, release-r11, top-r7 | open |
-| hold at sign-off | 0 | bank -82.1 ps slow, -52.7 ps fast (revised bank-r9 -38.3 ps in the flow's report); release -19.8 ps slow, -19.9 ps fast (release-r11); top -36.1 ps slow, -122.5 ps fast on the views; flat -159.9 ps slow, -156.1 ps fast | bank-r5, release-r7, top-r7 | open |
+| setup at sign-off, slow corner | WNS 0 | bank -208.5 ps (outputs -111.5 ps; revised bank -248.3 ps at global route, bank-r12, not routed); release -31.6 ps on its reset fanout, outputs pass (release-r13); top -338.6 ps on the views; flat -338.6 ps | bank-r5, bank-r12, release-r13, top-r7 | open |
+| hold at sign-off | 0 | bank -82.1 ps slow, -52.7 ps fast (revised bank-r9 -38.3 ps in the flow's report); release -5.4 ps slow, -15.8 ps fast, one endpoint (release-r13); top -36.1 ps slow, -122.5 ps fast on the views; flat -159.9 ps slow, -156.1 ps fast | bank-r5, release-r13, top-r7 | open |
 | clock insertion, pin to every flop and SRAM | 250 to 320 ps inside a partition, 590 ps flat | estimates on placement: bank 277.2 to 321.4 ps, release 259.6 to 297.7 ps (clock-c3); top pins 237.2 to 254.7 ps, top flops 533.6 to 582.9 ps (top-p11); routed first pass: flat 1,244.2 ps (top-r7) | clock-c3, top-p11 | open |
 | clock skew | at most 100 ps | bank 136.6 ps, release 98.1 ps; flat 523.1 ps | bank-r5, release-r7, top-r7 flat | open |
 | SLVT share | at most 32% per level | bank 8.2%, release 18.6% (release-r8), top 12.8% (routed) | bank-r5, release-r7, top-r7 | met |
@@ -132,10 +132,10 @@ Targets and results
 | utilization | bank 52%, release 54% | release 52.8% routed (release-r8, revised RTL); bank 49.2% placed (bank-r6), not routed; first pass 57.3% and 59.4% placed | release-r8, bank-r6 | met in the release, open in the bank |
 | outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r7 | met |
 | channels | at most 12 um | 1.056 to 11.736 um | top-r7 routed | met |
-| global route | no overflow | revised bank 0 after eight iterations (bank-r9; bank-r6 failed with GRT-0116); revised release 0 (release-r11); top 0 on the tree-step views (top-p12; top-r7 20,184) | bank-r9, release-r11, top-p12 | met |
-| detailed route | no violation | revised bank 7 after 20 iterations (bank-r9, run without the repair hook); revised release 0 with inputs at the ends (release-r8), 1,540 with the moved inputs (release-r11); top 6,899 after five iterations (top-r7) | bank-r9, release-r8, release-r11, top-r7 | open |
-| LVS | clean | bank clean (bank-r5); release clean (release-r8), 114 shorts with the moved inputs (release-r11); top 68 shorts, no open, partitions traced to their pins | bank-r5, release-r8, release-r11, top-r7 | open |
-| DRC, the deck's sampled windows | no marker | bank and release pass (bank-r5, release-r8); release-r11 6 rules in its input pin field; top 553 markers in 12 rules, 409 of them M6 bends | bank-r5, release-r8, release-r11, top-r7 | open |
+| global route | no overflow | revised bank 0 (bank-r9 to bank-r12; bank-r6 failed with GRT-0116); revised release 0 (release-r13); top 0 on the tree-step views (top-p12; top-r7 20,184) | bank-r12, release-r13, top-p12 | met |
+| detailed route | no violation | revised bank 7 after 20 iterations (bank-r9, run without the repair hook); revised release 0 with its inputs beside the spine (release-r13; release-r11 1,540); top 6,899 after five iterations (top-r7) | bank-r9, release-r13, top-r7 | met in the release, open elsewhere |
+| LVS | clean | bank clean (bank-r5, first pass); release clean (release-r13); top 68 shorts, no open, partitions traced to their pins | bank-r5, release-r13, top-r7 | open at the top |
+| DRC, the deck's sampled windows | no marker | bank passes (bank-r5, first pass); release passes (release-r13); top 553 markers in 12 rules, 409 of them M6 bends | bank-r5, release-r13, top-r7 | open at the top |
 | static IR drop, SRAM power | 3% per rail (1.5% at the top); 2.0, 1.4, 0.9 mW | bank and release within their limits; top VSS 1.69% against 1.5%, VDD within | bank-r5, release-r7, top-r7 | open for the top |
 | cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 76,322 at sign-off (buffers and ties aside), 84,419 synthesized | bank-r5 | open |
 | scan | four chains per partition, 24 in all | every routed level flushes on all its chains, the top's 24 through the routed partitions | bank-r5, release-r7, top-r7 | met |
@@ -151,8 +151,8 @@ make ci THREADS=8
 It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
 the top, the bank through global placement with its constraint, macro and supply checks,
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
-installing what it needs. From a clean clone of 46e2d07, with an empty HOME, it passed in
-11.1 minutes on a machine busy with flow runs: bench, coverage and mutants PASS, every early
+installing what it needs. From a clean clone of cb22788, with an empty HOME, it passed in
+16.7 minutes on a machine busy with flow runs: bench, coverage and mutants PASS, every early
 run PARTIAL, the floorplan check 17 of 17 (18 of 18 on a placed bank, whose check of the
 outbound pins' height fails on bank-r8's placement). The commits after it change only the
 README, runs/ and signoff/pending.
