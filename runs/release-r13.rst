@@ -62,3 +62,30 @@ synchronous reset of the whole release through 848 ps of buffered wire, and reac
 punt buffer of input 2 31.6 ps late. The hold miss is ``rst_n`` into that register, which the
 constraints now give room to mend. Both are for the next release run, along with a copy of
 the reset register per input (an RTL change that needs the bench).
+
+Timing ECO round
+----------------
+
+One round of the fixed ECO script (``make -f flow/partitions.mk release-timing-eco
+ECO_ROUNDS=1`` at 4 threads, ``B0_MAX_DISPLACEMENT=20`` as in eco-t2, build tree at ca893ec, so
+reset and scan at 600 ps outside) ran on a copy of the routed database after the supply ECO.
+Its own figures (``rounds.tsv``, extraction after the round)::
+
+  figure                     before      after
+  setup WNS, slow            -31.6 ps    -19.1 ps
+  setup TNS, slow            -0.60 ns    -0.029 ns
+  hold WNS, fast             -15.9 ps    +7.1 ps
+  hold WNS, slow             -5.3 ps     +39.8 ps
+  transitions over 120 ps    337         34 (worst 168 ps)
+  cells added / resized      135 / 2, 12 Vt swaps, no A0 cell moved
+
+The router did not finish it. It stopped twice on pins with no access point (DRT-1231, a D
+and an SE pin of input buffer entries, whose nets the ECO had not changed) and routed again
+each time, and its third attempt stayed at 1,540 violations from its fifth iteration to its
+twentieth: shorts and end-of-line spacing on M2 to M4, most of them at y 140 to 200 um and x 40
+to 60 um, on the new repeaters' nets (``gen_state[0].u_port/net48455`` and its neighbours),
+in the band where the crossbar meets the scanner ports. So the round's timing is what the
+release can reach by repair, but its layout is not usable, and no sign-off was run on it.
+Not looked into: why the repeaters' nets could not be routed in that band (the ECO legalizes
+new cells only, with the rest locked, and the router's incremental pass), and whether a
+displacement of 5 um, the script's default, routes.
