@@ -96,8 +96,10 @@ Open:
   flat timing and sign-off. On the tree-step views of the moved pins it routes globally with
   no overflow and every crossing keeps over 248 ps of setup slack (top-p12).
 - The release's clock branch at the top is 254.3 ps against 240 ps (top-p12).
-- The scripted timing ECO (flow/eco.mk) is not part of ``make signoff`` yet; its round on
-  release-r13 is recorded in runs/release-r13.rst.
+- The scripted timing ECO (flow/eco.mk) is not part of ``make signoff``. A round on
+  release-r13 took setup to -19.1 ps, met hold at both corners and left 34 transitions over
+  the limit, but the router left 1,540 violations on its new repeaters in the crossbar band,
+  so that layout was not signed off (runs/release-r13.rst).
 - Die areas: the revised bank is 258.336 x 157.680 um (40,734 um2) and the release about
   26,300 um2 at the outlines that keep 1% of cell area for B0 under 52% and 54%, against
   the goals of 37,000 and 24,000 um2; the goals assumed about 6% more cells, while the 20-beat
