@@ -106,10 +106,22 @@ module reasm_release (
 );
 
   // RESET
-  logic reset_n;
+  // One register per unit, all loaded from rst_n in the same cycle, so that each drives only its
+  // own unit's resets. A single register fanned out over the whole release through 848 ps of
+  // buffered wire and missed setup by 31.6 ps (release-r13). Kept apart in synthesis, which
+  // would merge equal registers. The inputs and state ports have theirs in their loops.
+  (* keep *) logic       reset_return_n;
+  (* keep *) logic       reset_queue_n;
+  (* keep *) logic       reset_crossbar_n;
+  (* keep *) logic       reset_config_n;
+  (* keep *) logic       reset_punt_n;
 
   always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_return_n <= rst_n;
+    reset_queue_n <= rst_n;
+    reset_crossbar_n <= rst_n;
+    reset_config_n <= rst_n;
+    reset_punt_n <= rst_n;
   end
 
   assign scan_out = 4'b0;
@@ -202,9 +214,15 @@ module reasm_release (
   for (genvar k = 0; k < 4; k++) begin : gen_input
     localparam int DEPTH = k % 2 == 0 ? reasm_pkg::OB_CREDITS_FAR : reasm_pkg::OB_CREDITS_NEAR;
 
+    (* keep *) logic reset_unit_n;
+
+    always_ff @(posedge clk) begin
+      reset_unit_n <= rst_n;
+    end
+
     release_bank_input #(.DEPTH(DEPTH)) u_input (
       .clk(clk),
-      .reset_n(reset_n),
+      .reset_n(reset_unit_n),
       .scan_en(scan_en),
       .ob_valid(ob_valid[k]),
       .ob_class(ob_class[k]),
@@ -250,7 +268,7 @@ module reasm_release (
 
   release_return u_return (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(reset_return_n),
     .scan_en(scan_en),
     .sr0_valid(sr0_valid),
     .sr0_flow(sr0_flow),
@@ -277,7 +295,7 @@ module reasm_release (
 
   release_state_queue u_queue (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(reset_queue_n),
     .scan_en(scan_en),
     .accept_a(accept_a),
     .accept_b(accept_b),
@@ -300,9 +318,15 @@ module reasm_release (
   logic [3:0]   run_bind;
 
   for (genvar k = 0; k < 4; k++) begin : gen_state
+    (* keep *) logic reset_unit_n;
+
+    always_ff @(posedge clk) begin
+      reset_unit_n <= rst_n;
+    end
+
     release_state_port u_port (
       .clk(clk),
-      .reset_n(reset_n),
+      .reset_n(reset_unit_n),
       .scan_en(scan_en),
       .start_valid(start_valid[k]),
       .start_slot(start_slot[k]),
@@ -374,7 +398,7 @@ module reasm_release (
 
   release_crossbar u_crossbar (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(reset_crossbar_n),
     .scan_en(scan_en),
     .head_valid(run_valid),
     .head_eop(run_eop),
@@ -434,7 +458,7 @@ module reasm_release (
 
   release_config u_config (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(reset_config_n),
     .scan_en(scan_en),
     .config_valid(config_valid),
     .config_write(config_write),
@@ -457,7 +481,7 @@ module reasm_release (
   // PUNT
   release_punt u_punt (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(reset_punt_n),
     .scan_en(scan_en),
     .head_valid(punt_valid),
     .head_eop(punt_eop),

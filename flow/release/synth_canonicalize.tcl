@@ -7,3 +7,7 @@ opt_clean
 memory_collect
 memory_map
 opt_clean
+
+# RESET COPIES
+# The release's reset registers are equal by design, one per unit; synthesis would merge them.
+setattr -set keep 1 reasm_release/w:*reset_*_n %ci1 reasm_release/t:\$dff %i
