@@ -88,7 +88,9 @@ Open:
   drives every synchronous reset in the release (848 ps of buffered wire); hold -15.8 ps fast
   on rst_n into that register, which had 150 ps inside when the layout was built (reset and
   scan now take a crossing's 600 ps outside, commit e5ac12a); slew over 120 ps on 337 pins
-  (runs/release-r13.rst). A copy of the reset register per input is the next RTL change.
+  (runs/release-r13.rst). Commit 459b710 gives each unit of the release its own reset
+  register, all loaded from ``rst_n`` in the same cycle and kept apart in synthesis (the bench
+  passes and the release synthesizes with its 13 copies); no layout of it exists yet.
 - The bank's and the top's rows in signoff/pending still come from the first pass where no
   recorded run of the revised level exists, and their recorded runs in runs/signoff.csv are
   those of bank-r5 and top-r7.
