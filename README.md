@@ -44,7 +44,7 @@ Closed on the revised RTL:
   Workload 0.9179 payload beats a cycle, idle latency 16 cycles (sign-off's bench at
   ca893ec; 0.9211 at d827c63, runs/credits-n20.rst).
 - The sign-off groups lock, design, bench, coverage and mutants pass on the top's
-  configuration at ca893ec; the same three mutants survive and are listed as open weaknesses
+  configuration at ca893ec and 459b710; the same three mutants survive and are listed as open weaknesses
   of the bench. The four-state reset check passes at 52b3b5a.
 - The revised release routes clean with its inputs beside the spine (release-r13: 0 router
   violations after 11 iterations, where release-r11 left 1,540): global placement is held to
