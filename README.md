@@ -155,7 +155,7 @@ make ci THREADS=8
 It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
 the top, the bank through global placement with its constraint, macro and supply checks,
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
-installing what it needs. From a clean clone of cb22788, with an empty HOME, it passed in
+installing what it needs. From a clean clone of 459b710, with an empty HOME, it passed in
 16.7 minutes on a machine busy with flow runs: bench, coverage and mutants PASS, every early
 run PARTIAL, the floorplan check 17 of 17 (18 of 18 on a placed bank, whose check of the
 outbound pins' height fails on bank-r8's placement). The commits after it change only the
