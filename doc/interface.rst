@@ -141,25 +141,28 @@ bits     field    meaning
 33:18    tag      returned in the answer, bits 11:0 only
 =======  =======  ==============================================================
 
-The write data is ``in_data[31:0]`` of the beat. Data, open, close and reserved kinds go to
-bank ``flow[9:8]``, and config packets to their target. Config packets with target 4 to 7
+The write data is ``in_data[31:0]`` of the beat. Bits that a config packet does not use are
+ignored. Data, open, close and reserved kinds go to bank ``flow[9:8]``, and config packets
+to their target. Config packets with target 4 to 7
 all go to the release, which answers 5 to 7 with status 2.
 
 Credits
 ~~~~~~~
 
-After reset the block pulses ``in_credit`` 20 times in consecutive cycles, the first
-within 16 cycles of ``rst_n`` rising (3 in this design). After that it gives one pulse for
-every beat that a bank takes out of its input buffer. The tracker sends a beat only with a
-credit in hand, and a beat sent without one is undefined. The credits are shared by the
-whole block, so the tracker keeps one count for all banks and the release, and may spend
-all 20 on beats for one bank.
+After reset the block pulses ``in_credit`` 20 times in consecutive cycles. The first pulse
+is sampled at most 16 cycles after the first cycle that samples ``rst_n`` high (3 cycles in
+this design). After that it gives one pulse for every beat that a bank takes out of its
+input buffer. The tracker sends a beat only with a credit in hand, and a beat sent without
+one is undefined. The credits are shared by the whole block, so the tracker keeps one count
+for all banks and the release, and may spend all 20 on beats for one bank.
 
-A beat that its bank can take at once gives its pulse 8 cycles after it was at the pins,
-or 9 for banks 1 and 3. The tracker's part of the credit loop (from ``in_credit`` sampled
-to the next beat at the pins) is at most 6 cycles. The block's part is at most 13 cycles,
-including the wait of a packet's later beats for its header, so 20 credits sustain one beat a
-cycle even when every beat goes to one bank.
+A bank takes a header only on every second cycle. A beat that its bank can take at once
+therefore gives its pulse 8 or 9 cycles after it was at the pins (9 or 10 for banks 1 and 3),
+by the phase of that cycle. The tracker's part of the credit loop (from ``in_credit``
+sampled to the next beat at the pins) is at most 6 cycles. For beats that their bank can take
+at once, the block's part is at most 13 cycles, including the wait of a packet's later beats
+for its header, so 20 credits sustain one beat a cycle even when every beat goes to one bank.
+Later beats of a punted segment may wait longer for the release's punt class.
 
 Each bank buffers the beats steered to it, up to 20, and config packets for the release
 are buffered by bank 1. A bank that can't take its next beat holds up only its own beats,
@@ -217,10 +220,18 @@ then taken and the one on port 1 dropped and counted.
 
 At most ``RUN_CAP`` = 16 runs of one bank await their return at a time, counted until the
 returned state has been stored. The block holds further run starts of that bank until one
-returns. At a bank's highest segment rate (one new segment every second cycle, each a run
-of one or two beats) the scanner may take up to 23 cycles from a run's last beat to its
-return at the pins without slowing the bank. A slower scanner lowers that bank's run rate
-but loses nothing.
+returns. At the cap the bank stops taking beats at a segment that would start a run, once
+the few run starts that the bank and the release can queue are waiting, until a run of the
+bank returns. With every credit spent on that bank, ingress stops as it does behind a held
+punt port.
+
+At a bank's highest segment rate (one new segment every second cycle, each a run of one or
+two beats) the scanner may take up to 23 cycles from a run's last beat to its return at the
+pins without slowing the bank. One busy flow keeps up with returns after up to 23 cycles
+too, in every bank, with 64-byte segments at 0.781 beats a cycle and with evenly spaced
+full-size segments at 0.742. Its bytes wait in cells while its run is out, so with returns
+after 60 to 100 cycles it runs out of cells and turns slow (NO_CELL). A slower scanner
+lowers that bank's run rate but loses nothing, except that it can turn such a flow slow.
 
 Punt port
 ---------
@@ -258,8 +269,9 @@ code    name        used when
 0       CONFIG      answer to a config packet
 1       WINDOW      a data segment's last byte lies past the window
 2       HOLES       a data segment would open one hole more than ``HOLES``
-3       NO_CELL     a data segment finds no free cell
-4       WALK        a data segment overlaps buffered bytes deeper than ``WALK_LIMIT``
+3       NO_CELL     a data segment finds too few free cells
+4       WALK        a data segment overlaps buffered bytes deeper than ``WALK_LIMIT``,
+                    or an overlap that can't be compared (see "Overlap")
 5       SLOW        a data segment for a flow that is already slow
 6       FLUSH       buffered bytes of a flow that has just turned slow
 7       CLOSED      a data segment for a slot that is not open, or buffered bytes
@@ -279,21 +291,21 @@ on the last beat, where it marks bytes 0 to (length-1) mod 32. ``seq`` is the se
 seq plus 32 times the beat number. ``punt_tlast`` is on the last beat.
 
 Flushed bytes (reason 6, and reason 7 after a close or re-open) leave as one packet per
-flush, one beat per 32-byte cell, in sequence order. Their ``port`` is 0, because the bytes
-of one flush may have come in on several ports. ``seq`` is the cell base (a multiple
-of 32), byte j of the beat has sequence number base + j, and ``punt_tkeep`` marks the
-buffered bytes of that cell, which need not be contiguous. A flush with no buffered bytes
-makes no packet.
+flush, one beat per 32-byte cell that holds buffered bytes, in sequence order. Their
+``port`` is 0, because the bytes of one flush may have come in on several ports. ``seq`` is
+the cell base (a multiple of 32), byte j of the beat has sequence number base + j, and
+``punt_tkeep`` marks the buffered bytes of that cell, which need not be contiguous. A flush
+with no buffered bytes makes no packet.
 
-An alert record is one beat for each arriving cell whose overlap differs from the stored
-copy. ``punt_tdata`` holds the arriving bytes at their cell positions, ``punt_tkeep``
-marks the bytes that differ, and ``seq`` is the cell base.
+Each alert is a packet of one beat, made for each arriving cell whose overlap differs from
+the stored copy. ``punt_tdata`` holds the arriving bytes at their cell positions,
+``punt_tkeep`` marks the bytes that differ, and ``seq`` is the cell base.
 
 A config answer is one beat with reason 0. ``punt_tdata[31:0]`` is the read data, or for a
 write the value now in the register. ``punt_tdata[33:32]`` holds the status, which is 0
 when done, 1 for an unknown address (read 0, write ignored) and 2 when there is no such
-target. Address and tag are returned in ``punt_tuser[58:51]`` and ``[70:59]``. The other
-bits of ``punt_tdata`` are 0, and ``punt_tkeep`` is not defined on an answer.
+target (data 0). Address and tag are returned in ``punt_tuser[58:51]`` and ``[70:59]``.
+The other bits of ``punt_tdata`` are 0, and ``punt_tkeep`` is not defined on an answer.
 
 Bytes with ``punt_tkeep`` low are don't-care in every kind of packet.
 
@@ -301,12 +313,12 @@ Order and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Records of one bank leave in the order the bank made them. A punted segment comes before
-the flush that it causes. The order of a segment's alert records relative to its own punt
-record is free. The release's answers leave in the order of their config packets. A
-release answer is made after every record that bank 1 made for packets ahead of its config
-packet on the link, and leaves after them. Its order against bank 1's later records, and
-against the records of the other banks, is free. Records of different banks may leave in
-any order.
+the flush that it causes. The order of a segment's alerts against its own punt record and
+the FLUSH that follows is free. The release's answers leave in the order of their config
+packets. A release answer is made after every record that bank 1 made for packets ahead of
+its config packet on the link, and leaves after them. Its order against bank 1's later
+records, and against the records of the other banks, is free. Records of different banks
+may leave in any order.
 
 ``punt_tready`` may be held low for any time. Records then wait in the block and nothing
 is lost. A bank that can't send a record stops taking beats out of its input buffer, and a
@@ -368,7 +380,8 @@ sequence number when the 32-bit difference is negative as a signed number.
 
 Packets of one bank are handled in link order. For the bytes of every slot, the outcome is
 that of handling each packet completely before the next, whatever the spacing between
-packets of one slot (a same-slot segment may follow two cycles behind the one before).
+packets of one slot (a same-slot segment may follow two cycles behind the one before). The
+one exception is the NO_CELL test within a few cells of the limit (see "Cells").
 Packets of different banks are independent.
 
 Open and close
@@ -403,7 +416,8 @@ no run out and no unsent bytes, and ends at or before the flow's first buffered 
 sent through as received. A segment that reaches into a buffered island is stored and
 merged by its port's policy like any other overlap, and the run then reads its bytes from
 the cells, so a first-wins port never shows the scanner bytes that differ from the stored
-ones. Otherwise, too, the run reads its bytes from the buffer.
+ones. Otherwise, too, the run reads its bytes from the buffer. We call a run of the first
+case straight-through and every other run stored.
 
 The latency of the first case, from the cycle ``in_sop`` is sampled to the cycle the first
 ``psN_valid`` of its run is high, is at most 24 cycles when there is no other traffic and
@@ -414,7 +428,8 @@ Window and holes
 
 Offsets count from the expected sequence number and are O bits wide, 16 at ``HOLES`` = 3.
 A segment whose last byte lies at offset 2^O or more (65536, a 64 KB window) is punted with
-reason WINDOW. A flow also holds at most 2^O - 1 in-order bytes not yet sent,
+reason WINDOW. A segment with bytes on both sides of the expected sequence number plus
+2^31 is undefined. A flow also holds at most 2^O - 1 in-order bytes not yet sent,
 and an in-order segment that would take it past that is punted with reason WINDOW as well.
 At ``HOLES`` = 3 the cell pool (16 KB a bank) runs out first, so that case ends in NO_CELL.
 
@@ -427,23 +442,48 @@ Cells
 
 Bytes are buffered in 32-byte cells aligned to 32 in sequence space. A cell whose base is
 an even multiple of 32 lives in the even half, otherwise in the odd half. Each half has 256
-cells. The last 16 free cells of each half are kept for in-order data, which here means a
-segment that starts at or before the expected sequence number. A segment that needs more
-new cells in a half than that half has free (less 16 if it is out of order) is punted with
-reason NO_CELL. A cell is freed once its last byte has been sent and the run that sent it
-has returned. A partly filled last cell is freed at that return too when every byte it
-received has been sent. The flow's next segment then starts in a new cell, and the merge
-register drops its copy of the freed cell. Only a cell that still holds unsent bytes stays
-in the chain, so idle flows hold no cells. ``FREE_EVEN`` and ``FREE_ODD`` count the cells neither held by a flow nor
-set aside for a segment in flight, so they give the free cells exactly when the bank is
-idle.
+cells.
+
+A data segment is charged, in each half, half the cells it spans, rounded up, the cells
+that its flow already holds included. The last 16 free cells of each half are kept for
+in-order data, which here means a segment that starts at or before the expected sequence
+number. A segment is punted NO_CELL when a half has fewer free cells than half the cells it
+spans, rounded up, plus 16 if it is out of order. A segment without new bytes is never
+punted NO_CELL, except a conflict candidate. That is a segment that starts before the
+release point and reaches into the bytes sent by a straight-through run that is out, on a
+last-wins port, or on any port while a ``POLICY`` write to its bank is still in flight in
+the bank. Its beats are copied into cells, so its charge is doubled when it also has new
+bytes, the reserve does not apply to it, and it is punted NO_CELL when a half has fewer free
+cells than its charge.
+
+The charge counts as used from the segment's classification until the bank has written it,
+and the cells it did not use then come back. Within a few cells of the limit, the verdict
+therefore depends on how closely a segment follows the bank's other segments, those of its
+own slot included.
+
+A cell is freed once its last byte has been sent and the run that sent it has returned. A
+partly filled last cell is freed at that return too when every byte it received has been
+sent. The flow's next segment then starts in a new cell, and the merge register drops its
+copy of the freed cell. A stored run takes each cell out of its chain as it reads it, and
+the cell counts as held until the bank takes the run's return. The kept cells of a returned
+straight-through run come free only as the bank frees them, at most one a cycle, behind the
+bank's runs and flushes that are already queued, the flow's next run included. Until then
+``FREE_EVEN``, ``FREE_ODD`` and the NO_CELL test count them as held. The cells of a flush
+come free as the flush reads them, before its record leaves the punt port. Apart from the
+kept cells of a straight-through run, only a cell that still holds unsent bytes stays in the
+chain, so idle flows hold no cells.
+
+``FREE_EVEN`` and ``FREE_ODD`` count the cells neither held by a flow nor charged to a
+segment in flight. They give the free cells exactly when the bank is idle, its freeing of
+kept cells included, which can go on for a cycle per kept cell after its pins fall quiet.
 
 Overlap
 ~~~~~~~
 
 Bytes that arrive again while the block still holds a copy are compared with it. That
-covers unsent bytes and bytes sent by the run that is out (kept until its return). The
-segment's ``port`` selects the policy from bit ``port`` of the bank's ``POLICY``:
+covers unsent bytes and bytes sent by a straight-through run that is out (kept until its
+return). The segment's ``port`` selects the policy from bit ``port`` of the bank's
+``POLICY``:
 
 - first-wins (0) keeps the stored bytes
 - last-wins (1) replaces stored bytes that are not yet sent with the new ones
@@ -457,25 +497,41 @@ carries the buffered bytes as they were before it, and its own bytes leave only 
 record. Identical bytes are dropped silently. The new bytes of a partly overlapping segment
 are buffered as usual.
 
+A segment is compared with one region, either the bytes held before the expected sequence
+number or one island. A segment that overlaps two regions (two islands, or the bytes
+before the expected sequence number and an island), or that has new bytes on both sides of
+the island it overlaps, is punted WALK.
+
 Overlapped cells are found by following the flow's chain, which links its buffered cells
-in sequence order with the holes skipped. The walk starts at the cell before the nearest
-hole that starts at or before the first overlapped byte, or at the chain head if there is
-none. The chain head is the oldest cell the flow holds, a cell of the run out included.
-Cells of a run that was out when the slot was re-opened belong to no chain. The walk
-follows one link a cycle to the cell of the first overlapped byte while the bank's input
-waits, and from there keeps step with the segment's beats. If that cell lies more than
-``WALK_LIMIT`` = 8 links plus the segment's beats (ceil(length / 32)) past the start of
-the walk, the segment is punted with reason WALK. A retransmission of B beats therefore
-holds the bank's input for at most B + 8 cycles beyond its own beats, and an ordinary
-full-size retransmission into a long island is compared rather than punted.
+in sequence order with the holes skipped. The walk is counted in links from a start that
+depends on the region:
+
+- an island, one link before the island's first cell
+- the bytes before the expected sequence number, the first cell that the run out has sent,
+  or the release point when no run is out
+
+A stored run has taken the cells it has sent out of the chain, but they still count. With a
+stored run out, a segment that starts before the release point therefore counts its walk
+from the release point plus the cells that run has sent. A run that was out when the slot
+was re-opened counts as no run. The walk follows one link a cycle to the cell of the first
+overlapped byte while the bank's input waits, and from there keeps step with the segment's
+beats. If that cell lies more than ``WALK_LIMIT`` = 8 links plus the segment's beats
+(ceil(length / 32)) past the start of the walk, the segment is punted with reason WALK. A
+retransmission of B beats therefore holds the bank's input for at most B + 8 cycles beyond
+its own beats, and an ordinary full-size retransmission into a long island is compared
+rather than punted.
 
 Stale bytes
 ~~~~~~~~~~~
 
-Bytes before the expected sequence number that the block no longer holds (sent by a run
-whose state has already returned) are dropped and counted in ``STALE_BYTES`` without a
-comparison. A segment made only of such bytes leaves no output. This is a limitation of the
-design. A changed retransmission of bytes that the scanner has finished raises no alert.
+Bytes before the expected sequence number that the block no longer holds are dropped and
+counted in ``STALE_BYTES`` without a comparison. A stored run takes each cell out of its
+flow's chain as it reads it, so the bytes it has sent are stale even while it is out. A
+straight-through run keeps its cells until its return, and its bytes are stale from then
+on. A segment made only of stale bytes leaves no output. Bytes of a punted segment,
+CONFLICT included, are not counted. This is a limitation of the design. A changed
+retransmission of bytes that a stored run has sent, or that the scanner has finished,
+raises no alert.
 
 Slow flows
 ~~~~~~~~~~
@@ -495,7 +551,7 @@ A data segment is checked in this order, and the first test that holds decides i
 3. last byte past the window (WINDOW)
 4. more than ``HOLES`` holes after the segment (HOLES)
 5. not enough free cells (NO_CELL)
-6. walk deeper than ``WALK_LIMIT`` (WALK)
+6. walk deeper than ``WALK_LIMIT``, or an overlap that can't be compared (WALK)
 7. last-wins port and a differing byte already sent (CONFLICT)
 
 Alerts are made for a segment that reaches the compare, CONFLICT included. A segment

@@ -124,9 +124,10 @@ credits owed to the tracker, which is ``INGRESS_CREDITS`` (20) in reset and give
 ``in_credit`` pulse a cycle while it is not zero. Each bank's ``ig_credit`` is registered at
 the top (four flops), and every registered pulse adds one credit owed, up to four a cycle.
 ``in_credit`` is high in a cycle when the count is not zero or a registered pulse is there,
-and the count takes the pulses in and the ``in_credit`` pulse out. The first pulse is at the
-pins 3 cycles after ``rst_n`` rises, and the 20 come in consecutive cycles. A bank returns a
-credit when it takes a beat out of its input buffer (see "Credit loops and buffers").
+and the count takes the pulses in and the ``in_credit`` pulse out. The first pulse is
+sampled 3 cycles after the first cycle that samples ``rst_n`` high, and the 20 come in
+consecutive cycles. A bank returns a credit when it takes a beat out of its input buffer
+(see "Credit loops and buffers").
 
 ``rst_n`` goes through one common flop and then one flop per destination (``reset_top``,
 ``reset_bank[k]``, ``reset_release``), each placed near its partition. Every partition
@@ -411,16 +412,14 @@ on one side of the region, so the usual append, prepend, fill and join apply to 
 segment with no new bytes leaves the entry as it was. Bytes before the release point are
 counted in ``STALE_BYTES``.
 
-The walk limit counts links from the oldest cell the region's chain holds to the first
-overlapped cell. For an island the count starts at the cell before its hole, one link before
-the island's first cell. For unsent bytes it starts at the first cell that the run out has
-sent (``held_cells`` cells before the release point), unless that run was started before the
-slot was re-opened. A segment whose first overlapped cell lies more than ``WALK_LIMIT`` plus
-its own beats from there (the limit is formed in the RAM access cycle, so classify compares
-against a register), that overlaps two regions, or that has new bytes on both sides of the
-region is punted WALK after the cell check (R18). A segment that starts before the release
-point counts from the release point, so it may be punted a little earlier than the rule
-states when the run out holds more cells than the limit.
+The walk is counted from the start that the Interface document gives (Overlap). For an
+island classify takes the first overlapped cell's distance from the island's first cell.
+For the bytes before the expected sequence number it takes the distance from the first
+cell of the region, which starts at the first byte that a straight-through run out has
+sent, else at the release point, and adds ``held_cells`` while a stored run is out.
+``WALK_LIMIT`` plus the segment's beats is formed in the RAM access cycle, so classify
+compares against a register. A segment over the limit, one that overlaps two regions and
+one with new bytes on both sides of its island are punted WALK after the cell check (R18).
 
 The writer starts a compare job with a walk from the region's first cell, one link a cycle,
 into a ring of eight cell indices. As in the reader, the link RAM's read data drives the next
@@ -756,7 +755,7 @@ The cap also sets the scanner latency that full rate allows. A run counts from i
 every second cycle per bank, 16 runs cover 32 cycles, so 3 + L + S + 4 must stay within 32
 for runs of L beats and a scanner latency S from the last beat to the return at the pins.
 For runs of one or two beats S may be up to 23 cycles. A scanner that takes longer lowers
-that bank's run rate and loses nothing.
+that bank's run rate, and it can turn one busy flow slow (Interface, State return).
 
 The scanner's credit loop is the scanner's part plus 5 cycles in the block. A credit at the
 pins in cycle 0 passes ``RESET_DELAY`` flops and the counter and can be spent on a beat that
@@ -1084,30 +1083,9 @@ bytes, which must not be punted WALK. At the end of ``pool`` one island holds 22
 each half of bank 2, so the free search of a half reaches its upper groups with every cell
 below them taken.
 
-- A conflict candidate is punted NO_CELL when fewer cells than its promise are free in a
-  half, because its beats are copied into cells. The rule lets a segment without new bytes
-  pass whatever the pool holds, and a candidate with new bytes promises twice the cells it
-  spans, so it is punted while the new bytes alone would still fit.
 - A candidate stops issue in its bank until its compare ends, which takes six cycles a beat.
   A candidate on a first-wins port behind a ``POLICY`` write that has not reached the writer
   is held and copied too, although the writer's verdict is exact.
-- The kept cells of a returned straight-through run count as free only as the reader frees
-  them, one a cycle after the flow's next run or flush. The bank is busy for that long with
-  no activity at its pins, so ``FREE_EVEN`` and ``FREE_ODD`` read low when they are read
-  soon after the return of a long straight-through run. In scratch traces, a read 64 quiet
-  cycles after the return gave 256 after a 1,460-byte segment but 253 after 3,000 bytes and
-  50 after 16,000. The ``pool`` run therefore waits one more cycle for each kept cell before
-  it reads them. Without that wait its 16,000-byte case reads 50.
-- Only a straight-through run keeps its sent cells until its return. A stored run's cells
-  are freed by the reader as it reads them (see "SRAM access budget"), so bytes sent by a
-  stored run that is still out are counted in ``STALE_BYTES`` without a comparison.
-- A segment that overlaps two regions (two islands, or bytes before the expected sequence
-  number and an island), or that has new bytes on both sides of the one it overlaps, is
-  punted WALK instead of compared.
-- A segment that starts before the release point counts its walk from the release point
-  plus the run's held cells, so it may be punted WALK a little earlier than the rule states.
-- The NO_CELL test of an overlapping segment counts every cell it spans, not only the new
-  ones, so it may punt slightly early when the pool is nearly empty.
 - Only ``HOLES`` = 3 elaborates (see Hole-list entry).
 - The bank does not elaborate in Icarus, so the reset X-check can't run. The classify stage
   selects fields of the packed island array with loop indices, and ``reasm_bank`` connects
@@ -1123,9 +1101,10 @@ below them taken.
 Limitations
 -----------
 
-- Bytes before the expected sequence number that are older than the last returned run
-  have left the block. They are dropped and counted in ``STALE_BYTES`` without a
-  comparison, so a changed retransmission of them raises no alert.
+- Bytes that a stored run has sent, even while it is out, and bytes of a straight-through
+  run that has returned have left the block. They are dropped and counted in
+  ``STALE_BYTES`` without a comparison, so a changed retransmission of them raises no
+  alert.
 - A punt port held off long enough stops ingress for the whole block through the credits.
   This is flow control and nothing is lost, but the slow path must drain.
 - ``POLICY`` is per bank. A port's policy is set by writing all four banks.

@@ -110,11 +110,12 @@ Open:
   on placed databases or a small design; no B0 run exists.
 - ``signoff/pending`` lists every miss with its figure.
 
-Limitations of the design, as the specification states them: bytes that a returned run has
-already sent are dropped and counted without a comparison, three or more alternating
-misaligned flows in one bank fall to about 0.5 beats a cycle, a punt port held off long
-enough stops ingress for the whole block through the credits, and ``FREE_EVEN`` and
-``FREE_ODD`` read low for one cycle per kept cell after a long straight-through run returns.
+Limitations of the design, as the specification states them: bytes that a stored run has
+sent, or a straight-through run once it has returned, are dropped and counted without a
+comparison, three or more alternating misaligned flows in one bank fall to about 0.5 beats
+a cycle, a punt port held off long enough stops ingress for the whole block through the
+credits, and ``FREE_EVEN`` and ``FREE_ODD`` read low for one cycle per kept cell after a
+long straight-through run returns.
 
 Targets and results
 -------------------
