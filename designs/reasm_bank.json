@@ -47,7 +47,13 @@
       "+test=sameslot",
       "+test=returns",
       "+test=config",
-      "+test=order"
+      "+test=order",
+      "+test=hang",
+      "+test=relinked",
+      "+test=segments",
+      "+test=slowreturns",
+      "+test=oddpackets",
+      "+test=stale"
     ]
   },
   "spec": "doc/plan.rst",

@@ -26,6 +26,11 @@
 #                                          a named window is reported as a phase and gives no figure
 #   latency                                report the idle latency of every run start
 #   gaps PERCENT                           idle cycles between ingress beats at random
+#   rate_packets | rate_beats NAME MILLI   steady packets or beats per cycle of the window, at least MILLI/1000
+#   rate_compare NAME                      the last such window runs no slower than window NAME
+#   mark                                   cycle 0 for 'at'
+#   at CYCLE                               the next packet's first beat is at the pins CYCLE cycles after the mark
+#   watch CYCLES                           a beat may wait at most CYCLES for an ingress credit with punt_tready high
 #   timing free                            run timing is left open: outcomes follow runs that start and return
 #                                          at once, and the trace must keep clear of timing-dependent cases
 # Byte i of a segment is byte_value(flow, seq + i), XORed where the segment says so.
@@ -228,10 +233,11 @@ class Block:
                 if p not in held and not inside:
                     holes += 1
                 inside = p not in held
+        # a punted segment leaves whole, so none of its bytes counts as stale
         if holes > HOLES:
             punt("HOLES")
             self.turn_slow(flow, records)
-            return records, alerts, stale
+            return records, alerts, (0, 0)
 
         # cells for the new bytes
         occupied = flow.occupied()
@@ -245,7 +251,7 @@ class Block:
             if needed[half] > limit:
                 punt("NO_CELL")
                 self.turn_slow(flow, records)
-                return records, alerts, stale
+                return records, alerts, (0, 0)
 
         # overlap walk from the nearest hole before the overlapped bytes, else from the chain head;
         # past the first overlapped cell the walk keeps step with the beats, so only the links before it count
@@ -265,7 +271,7 @@ class Block:
             if depth > limit:
                 punt("WALK")
                 self.turn_slow(flow, records)
-                return records, alerts, stale
+                return records, alerts, (0, 0)
 
         # compare
         differing = [p for p in overlap if flow.buffer[p] != values[p]]
@@ -282,7 +288,7 @@ class Block:
         if last_wins and any(p < flow.release for p in differing):
             punt("CONFLICT")
             self.turn_slow(flow, records)
-            return records, alerts, stale
+            return records, alerts, (0, 0)
         if last_wins:
             for p in differing:
                 flow.buffer[p] = values[p]
@@ -498,7 +504,7 @@ class Model:
             self.stale_high = [0] * 4
             self.strays = 1
         elif op in ("gaps", "reset", "idle", "credits", "tready", "beats", "runs", "rate_begin", "rate_end",
-                    "latency"):
+                    "latency", "rate_packets", "rate_beats", "rate_compare", "mark", "at", "watch"):
             pass
         else:
             raise Ambiguous(f"unknown command {op}")

@@ -401,6 +401,22 @@ module reasm_tb;
   longint      punted_data_beats = 0;    // beats of data segments sent back on the punt port
   longint      last_progress = 0;
   int          gap_percent = 0;          // chance of an idle cycle before a beat
+  longint      window_packets = 0;       // packets sent, each counted at its first beat
+  longint      steady_beat_cycle = -1;   // first beat past the window's fill, and its counts
+  longint      steady_beats = 0;
+  longint      steady_packet_cycle = -1;
+  longint      steady_packets = 0;
+  longint      last_beat_cycle = 0;
+  longint      last_sop_cycle = 0;
+  real         window_rate[string];      // steady rates of named windows
+  string       last_window = "";
+  longint      last_window_span = 0;
+
+  // PLACEMENT AND HANG WATCH
+  longint      at_origin = 0;            // cycle 0 of the placed sequence
+  longint      at_target = -1;           // cycle at which the next packet's first beat must be at the pins
+  longint      watch_limit = 0;          // cycles a beat may wait for an ingress credit with punt_tready high
+  longint      watch_count = 0;
 
   function automatic logic [63:0] make_desc(input int flow, input logic [31:0] seq, input int length,
                                              input int kind, input int port);
@@ -907,6 +923,9 @@ module reasm_tb;
           rate_start_sent = beats_sent;
           rate_waits = 0;
           rate_fill_waits = 0;
+          window_packets = 0;
+          steady_beat_cycle = -1;
+          steady_packet_cycle = -1;
         end
         "rate_end": begin
           real rate;
@@ -936,6 +955,58 @@ module reasm_tb;
             fail($sformatf("accepted %0.4f beats per cycle%s, at least %0.3f expected", judged,
                            named ? {" in ", command.word} : "", least), 1'b1);
           end
+        end
+        "rate_packets", "rate_beats": begin
+          real rate;
+          real least;
+          longint span;
+          longint count;
+          string unit;
+          // Steady rate from the first beat past the window's first 2 x INGRESS_CREDITS beats, which
+          // carry the credits already held and the bank's start-up, to the window's last beat.
+          unit = command.op == "rate_packets" ? "packets" : "beats";
+          least = real'(command.arg[1]) / 1000.0;
+          if (command.op == "rate_packets") begin
+            span = last_sop_cycle - steady_packet_cycle;
+            count = window_packets - steady_packets;
+          end else begin
+            span = last_beat_cycle - steady_beat_cycle;
+            count = beats_sent - steady_beats;
+          end
+          if (steady_beat_cycle < 0 || steady_packet_cycle < 0 || span < 1000) begin
+            fail($sformatf("rate %s: steady part of the window shorter than 1000 cycles", command.word), 1'b1);
+            span = span < 1 ? 1 : span;
+          end
+          rate = real'(count) / real'(span);
+          $display("rate %s %0.4f %s per cycle over %0d cycles past the fill (%0d beats, %0d packets, %0d cycles in the window), %s %0.3f",
+                   command.word, rate, unit, span, beats_sent - rate_start_sent, window_packets, cycle - rate_start_cycle,
+                   rate >= least ? "holds" : "below", least);
+          if (rate < least) fail($sformatf("%s: %0.4f %s per cycle, at least %0.3f expected", command.word, rate, unit, least), 1'b1);
+          window_rate[command.word] = rate;
+          last_window = command.word;
+          last_window_span = span;
+        end
+        "rate_compare": begin
+          // one beat or packet of the later window is its own end's rounding
+          if (!window_rate.exists(command.word) || !window_rate.exists(last_window)) begin
+            fail($sformatf("rate_compare %s: no such window", command.word), 1'b1);
+          end else begin
+            $display("rate %s %0.4f against %s %0.4f", last_window, window_rate[last_window], command.word,
+                     window_rate[command.word]);
+            if (window_rate[last_window] + 1.0 / real'(last_window_span) < window_rate[command.word]) begin
+              fail($sformatf("%s runs at %0.4f, slower than %s at %0.4f", last_window, window_rate[last_window],
+                             command.word, window_rate[command.word]), 1'b1);
+            end
+          end
+        end
+        "mark": at_origin = cycle + 1;
+        "at": begin
+          at_target = at_origin + command.arg[0];
+          if (cycle + 1 < at_target) player_state = "at";
+        end
+        "watch": begin
+          watch_limit = command.arg[0];
+          watch_count = 0;
         end
         "latency": latency_mode = 1'b1;
         "double": double_state[int'(command.arg[0])] = command.arg[1];
@@ -1250,6 +1321,26 @@ module reasm_tb;
         end
         beats_sent++;
         if (packet_is_data) data_beats_sent++;
+        last_beat_cycle = cycle;
+        if (steady_beat_cycle < 0 && beats_sent - rate_start_sent > 2 * INGRESS_CREDITS) begin
+          steady_beat_cycle = cycle;
+          steady_beats = beats_sent;
+        end
+        if (packet_beat == 0) begin
+          window_packets++;
+          last_sop_cycle = cycle;
+          if (steady_packet_cycle < 0 && beats_sent - rate_start_sent > 2 * INGRESS_CREDITS) begin
+            steady_packet_cycle = cycle;
+            steady_packets = window_packets;
+          end
+          // a packet held back by the credits or the one before is sent late, and the run says so
+          if (at_target >= 0) begin
+            if (cycle + 1 != at_target) begin
+              $display("cycle %0d: packet for cycle %0d of the sequence at the pins at %0d", cycle + 1, at_target - at_origin, cycle + 1 - at_origin);
+            end
+            at_target = -1;
+          end
+        end
         if (packet_beat == 0) segment_sop_cycle[packet_flow] = cycle + 1;
         data = segment_beat(packet_flow, packet_seq, packet_length, packet_beat, packet_xor, packet_xor_start, packet_xor_length);
         if (packet_beats == 1 && !packet_is_data && packet_length == 0) data[31:0] = packet_wdata;
@@ -1261,6 +1352,8 @@ module reasm_tb;
         last_progress = cycle;
         packet_beat++;
         if (packet_beat == packet_beats) player_state = "next";
+      end else if (player_state == "at") begin
+        if (cycle + 2 >= at_target) player_state = "next";
       end else if (player_state == "idle") begin
         if (wait_count > 0) wait_count--;
         else player_state = "next";
@@ -1308,8 +1401,23 @@ module reasm_tb;
       end
     end
 
+    // HANG WATCH
+    // A beat that waits this long for a credit with the punt port ready finds its bank stopped, which
+    // the interface allows only behind a held punt port.
+    if (watch_limit > 0 && rst_n) begin
+      if (player_state == "send" && tracker_credits == 0 && punt_tready) watch_count++;
+      else watch_count = 0;
+      if (watch_count >= watch_limit) begin
+        fail($sformatf("hang: a beat for bank %0d waited %0d cycles for an ingress credit with punt_tready high (trace line %0d, %0d beats sent, %0d scanner beats, %0d punt beats)",
+                       packet_tag, watch_count, pc, beats_sent, scanner_beats, punt_beats), 1'b1);
+        check_complete();
+        $display("BENCH FAIL (%0d errors)", errors);
+        $finish;
+      end
+    end
+
     // WATCHDOG
-    if ((cycle - last_progress > STALL_CYCLES && player_state != "idle") || cycle > MAX_CYCLES) begin
+    if ((cycle - last_progress > STALL_CYCLES && player_state != "idle" && player_state != "at") || cycle > MAX_CYCLES) begin
       fail($sformatf("stuck at trace line %0d (%s %s %0d %0d), player %s, %0d ingress credits, %0d beats sent, %0d scanner beats, %0d punt beats, scanner credits %0d %0d",
                      pc, commands[pc > 0 ? pc - 1 : 0].op, commands[pc > 0 ? pc - 1 : 0].word, commands[pc > 0 ? pc - 1 : 0].arg[0],
                      commands[pc > 0 ? pc - 1 : 0].arg[1], player_state, tracker_credits, beats_sent, scanner_beats, punt_beats,

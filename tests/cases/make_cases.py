@@ -1520,11 +1520,230 @@ def order():
     t.read_bank(1, 10)
     return t
 
+# BANK HANG
+# A return that meets an island of its flow in classify while the writer finishes the job before.
+# Every beat is placed at its cycle of the sequence, returns come 16 cycles after a run's last beat
+# and scanner credits come back at once.
+def hang(return_cycles=16, lead=0):
+    t = Trace()
+    t.add("returns", return_cycles - 1, 0)
+    t.add("credits", 0)
+    t.add("watch", 1000)
+    if lead:
+        t.add("idle", lead)
+    t.add("mark")
+    first, second = flow(3, 2), flow(3, 1)
+    placed = [
+        (76, "open", first, 0xAA7D8E66, 0, 0),
+        (1405, "open", second, 0x7F738400, 0, 0),
+        (1448, "data", second, 0x7F7389F4, 531, 2),
+        (1609, "data", second, 0x7F738400, 14, 1),
+        (1651, "data", second, 0x7F73840E, 32, 3),
+        (1683, "data", first, 0xAA7DD3BA, 39, 1),
+        (1685, "data", second, 0x7F7385C0, 15, 3),
+        (1686, "data", first, 0xAA7DB108, 1414, 3),
+    ]
+    for at, kind, f, seq, length, port in placed:
+        t.add("at", at)
+        if kind == "open":
+            t.open(f, seq)
+        else:
+            t.data(f, seq, length, port)
+    t.add("sync")
+    t.read_bank(3, 1)
+    t.read(4, 3, 20)
+    for f in (first, second):
+        t.close(f)
+    t.add("sync")
+    t.read(3, 6, 30)
+    t.read(3, 7, 31)
+    return t
+
+
+# FREED TAIL CELL
+# A straight-through run's partly filled last cell is freed at its return while a queued job of the
+# same flow still links from it, and an island of another flow takes the cell in between.
+def relinked(return_cycles=16, lead=0):
+    t = Trace()
+    t.add("returns", return_cycles - 1, 0)
+    t.add("credits", 0)
+    t.add("watch", 1000)
+    if lead:
+        t.add("idle", lead)
+    t.add("mark")
+    a, b, c = flow(2, 0), flow(2, 1), flow(2, 2)
+    placed = [
+        (2287, "open", a, 0x9C44C18D, 0), (2481, "data", b, 0x40F95D4C, 40), (2855, "data", b, 0x40F96373, 23),
+        (2861, "data", b, 0x40F97014, 11), (2882, "open", c, 0x3B38E221, 0), (2886, "data", c, 0x3B38E519, 25),
+        (2888, "data", c, 0x3B38E221, 33), (3167, "data", c, 0x3B38E242, 46), (3170, "data", c, 0x3B38EAD4, 64),
+        (3418, "data", b, 0x40F95B9C, 400), (3446, "data", c, 0x3B38E270, 18), (3448, "data", a, 0x9C44CFFA, 19),
+        (4009, "open", b, 0xA0904E70, 0), (4010, "data", b, 0xA0904E70, 455), (4025, "data", c, 0x3B38E282, 673),
+        (4047, "data", c, 0x3B38E532, 60), (4051, "data", c, 0x3B38E56E, 1394), (4151, "open", a, 0x8350F15B, 0),
+        (4153, "data", a, 0x8350F15B, 17), (4157, "data", b, 0xA0905037, 481), (4221, "data", a, 0x8350F16C, 17),
+        (4222, "data", c, 0x3B3902CE, 282), (4231, "data", b, 0xA09063A6, 313),
+    ]
+    for index, (at, kind, f, seq, length) in enumerate(placed):
+        t.add("at", at)
+        if kind == "open":
+            t.open(f, seq)
+        else:
+            t.data(f, seq, length, index % 4)
+    t.add("sync")
+    for f in (a, b, c):
+        t.close(f)
+    t.add("sync")
+    t.read_bank(2, 1)
+    return t
+
+# SEGMENT RATE OF ONE BANK
+# 48 flows of bank 0 send 32-byte segments in turn, each straight through as a run of its own,
+# with returns 1 cycle after a run's last beat. The bank must take a segment every second cycle.
+def rate_flows(bank=0, count=48):
+    flows = [flow(bank, 100 + i) for i in range(count)]
+    return flows, {f: 4096 * (f & 255) for f in flows}
+
+
+def rate_window(t, flows, position, length, rounds):
+    t.add("rate_begin")
+    for _ in range(rounds):
+        for f in flows:
+            t.data(f, position[f], length)
+            position[f] += length
+
+
+def segments():
+    t = Trace()
+    t.add("timing free")
+    flows, position = rate_flows()
+    for f in flows:
+        t.open(f, position[f])
+    t.add("sync")
+    t.add("returns", 0, 0)
+    rate_window(t, flows, position, 32, 42)
+    t.add("rate_packets", "prompt", 500)
+    t.add("sync")
+    for f in flows:
+        t.close(f)
+    t.add("sync")
+    t.read_bank(0, 1)
+    return t
+
+
+# RETURNS LATE BY 23 CYCLES
+# The same traffic with returns 1 and then 23 cycles after a run's last beat, in 32-byte and
+# 64-byte segments. The later returns must not slow the bank.
+def slowreturns():
+    t = Trace()
+    t.add("timing free")
+    flows, position = rate_flows()
+    for f in flows:
+        t.open(f, position[f])
+    t.add("sync")
+    for length, rounds in ((32, 42), (64, 25)):
+        for delay in (1, 23):
+            t.add("returns", delay - 1, 0)
+            rate_window(t, flows, position, length, rounds)
+            name = f"returns{delay}_{length}"
+            t.add("rate_packets", name, 0 if delay == 1 else 500)
+            if delay == 23:
+                t.add("rate_compare", f"returns1_{length}")
+            t.add("sync")
+    for f in flows:
+        t.close(f)
+    t.add("sync")
+    t.read_bank(0, 1)
+    return t
+
+
+# PACKETS OF AN ODD NUMBER OF BEATS
+# Back-to-back packets of 2, 3 and 5 beats for bank 0, with the tracker answering credits in 6
+# cycles. Reserved kinds are dropped, and the data segments are wholly stale, so nothing leaves the
+# bank and only its input limits the rate, which must be a beat a cycle.
+def oddpackets():
+    t = Trace()
+    t.add("returns", 10, 0)
+    dropped, stale = flow(0, 10), flow(0, 11)
+    t.open(stale, 0)
+    for start in range(0, 16060, 1460):
+        t.data(stale, start, 1460)
+    t.add("sync")
+    t.add("credits", "tracker", 6)
+    for beats, count in ((2, 1000), (3, 700), (5, 420)):
+        t.add("rate_begin")
+        for _ in range(count):
+            t.add("raw", 5, dropped, 0, 32 * beats, 0)
+        t.add("rate_beats", f"reserved{beats}", 1000)
+        t.add("sync")
+    for beats, count in ((3, 700), (5, 420)):
+        t.add("rate_begin")
+        for i in range(count):
+            t.data(stale, (32 * beats * i) % 15360, 32 * beats)
+        t.add("rate_beats", f"stale{beats}", 1000)
+        t.add("sync")
+    t.add("credits", "tracker", 1)
+    t.close(stale)
+    t.add("sync")
+    t.read_bank(0, 1)
+    return t
+
+
+# STALE BYTES OF PUNTED SEGMENTS
+# Segments that start in bytes already sent and returned and are then punted NO_CELL or CONFLICT
+# leave whole on the punt port, so their stale bytes must not count. A wholly stale segment counts.
+def stale():
+    t = Trace()
+    t.write(0, 0, 1, 0b0010)
+    t.add("returns", 10, 0)
+    counted, starved, conflict = flow(0, 1), flow(0, 2), flow(0, 5)
+    holders = [flow(0, 3), flow(0, 4)]
+    for f in [counted, starved, conflict] + holders:
+        t.open(f, 0)
+    t.add("sync")
+    t.data(counted, 0, 500)
+    t.add("sync")
+    t.data(counted, 100, 20)
+    t.add("sync")
+    t.read(0, 4, 2)
+
+    # two other flows hold 240 cells each in islands, so 16 cells a half are left
+    t.data(starved, 0, 200)
+    t.add("sync")
+    for f in holders:
+        for start in range(32, 7712, 1024):
+            t.data(f, start, min(1024, 7712 - start))
+    t.add("sync")
+    t.read(0, 6, 3)
+    t.read(0, 7, 4)
+    t.data(starved, 150, 1330)
+    t.add("sync")
+    t.read(0, 4, 5)
+    for f in holders + [starved]:
+        t.close(f)
+    t.add("sync")
+
+    # a last-wins retransmission over a straight-through run still out, one sent byte changed
+    t.data(conflict, 0, 500, 1)
+    t.add("sync")
+    t.add("returns", "hold")
+    t.data(conflict, 500, 100, 1)
+    t.add("sync")
+    t.data(conflict, 450, 200, 1, 0x33, 60, 1)
+    t.add("sync")
+    t.add("returns", 10, 0)
+    t.add("sync")
+    t.read(0, 4, 6)
+    t.close(counted)
+    t.close(conflict)
+    t.add("sync")
+    t.read_bank(0, 10)
+    return t
+
 
 CASES = {
     "workload": workload, "latency": latency, "reset": reset_case, "overlap": overlap, "holes": holes,
     "pool": pool, "reopen": reopen, "onebank": onebank, "sameslot": sameslot, "returns": returns,
-    "config": config, "order": order,
+    "config": config, "order": order, "hang": hang, "relinked": relinked,
+    "segments": segments, "slowreturns": slowreturns, "oddpackets": oddpackets, "stale": stale,
 }
 
 
