@@ -1374,6 +1374,7 @@ module bank_classify #(
             new_entry = base_entry;
             new_entry.held_kept = base_entry.held_kept && !consume;
             count_punt = 1'b1;
+            stale_bytes = 32'd0;
             new_job.action = ACTION_PUNT;
             set_slow = 1'b1;
             new_job.flush = (base_entry.unsent != '0) || base_entry.tail_valid || r_used[0];
@@ -1521,6 +1522,7 @@ module bank_classify #(
   assign resolve_taken = rebuild_valid && (rebuild_kind == OP_RESOLVE);
 
   logic policy_classified;
+  logic [31:0] candidate_stale;       // counted only once the writer finds no conflict
 
   assign policy_classified = rebuild_valid && (rebuild_kind == KIND_CONFIG_WRITE) && !rebuild_forward
                              && (rebuild_desc[CONFIG_ADDRESS_LSB +: 8] == BANK_POLICY);
@@ -1533,6 +1535,7 @@ module bank_classify #(
     end
     if (hold_set) begin
       hold_slot <= rebuild_slot;
+      candidate_stale <= stale_bytes;
     end
   end
 
@@ -1706,7 +1709,12 @@ module bank_classify #(
       returned_late[1] <= cells_returned[1];
       freed_late[0] <= cells_freed[0];
       freed_late[1] <= cells_freed[1];
-      stale_late <= rebuild_valid ? stale_bytes : 32'd0;
+      stale_late <= 32'd0;
+      if (rebuild_valid && !new_job.conflict) begin
+        stale_late <= stale_bytes;
+      end else if (verdict_valid && !verdict_conflict) begin
+        stale_late <= candidate_stale;
+      end
       held_half_late <= base_entry.held_kept ? tail_position_base[5] : base_entry.held_half;
       held_cells_late <= (rebuild_valid && consume) ? kept_or_held + 10'(tail_freed) : 10'd0;
       tail_free <= rebuild_valid && consume && tail_freed;
