@@ -1685,8 +1685,6 @@ module bank_classify #(
     flag_write_slot <= rebuild_slot;
     flag_write_value <= new_flags;
     flag_write_consume <= consume;
-    tail_free_half <= tail_position_base[5];
-    tail_free_cell <= base_entry.tail_cell;
     take_late[0] <= rebuild_valid ? take_even : 2'd0;
     take_late[1] <= rebuild_valid ? take_odd : 2'd0;
     if (!reset_n) begin
@@ -1695,7 +1693,6 @@ module bank_classify #(
       freed_late[0] <= 1'b0;
       freed_late[1] <= 1'b0;
       held_cells_late <= 10'd0;
-      tail_free <= 1'b0;
       stale_late <= 32'd0;
       flag_write_valid <= 1'b0;
       promise_late[0] <= 9'd0;
@@ -1715,14 +1712,62 @@ module bank_classify #(
       end else if (verdict_valid && !verdict_conflict) begin
         stale_late <= candidate_stale;
       end
-      held_half_late <= base_entry.held_kept ? tail_position_base[5] : base_entry.held_half;
-      held_cells_late <= (rebuild_valid && consume) ? kept_or_held + 10'(tail_freed) : 10'd0;
-      tail_free <= rebuild_valid && consume && tail_freed;
+      held_half_late <= base_entry.held_half;
+      held_cells_late <= (rebuild_valid && consume) ? kept_or_held : 10'd0;
       promise_late[0] <= rebuild_valid ? promise[0] : 9'd0;
       promise_late[1] <= rebuild_valid ? promise[1] : 9'd0;
       count_segment_late <= rebuild_valid && count_segment;
       count_punt_late <= rebuild_valid && count_punt;
       count_dropped_late <= rebuild_valid && count_dropped;
+    end
+  end
+
+  // TAIL CELLS FREED AT A RETURN
+  // A job of the flow classified before the return may still wait in the writer and link from the
+  // tail cell. The cell therefore goes back to the pool, and counts free, only once every job pushed
+  // before the freeing one has left the writer. Issue keeps the jobs in flight and in the writer to
+  // four, so four places are enough.
+  localparam int TAIL_DEPTH = 4;
+
+  logic [7:0] tail_queue_cell [TAIL_DEPTH];
+  logic       tail_queue_half [TAIL_DEPTH];
+  logic [3:0] tail_queue_mark [TAIL_DEPTH];   // jobs pushed before the freeing one
+  logic [1:0] tail_write;
+  logic [1:0] tail_read;
+  logic [2:0] tail_fill;
+  logic [3:0] jobs_pushed;
+  logic [3:0] jobs_since_mark;
+  logic [2:0] writer_jobs;
+  logic       tail_push;
+  logic       tail_ready;
+
+  assign tail_push = rebuild_valid && consume && tail_freed;
+  assign writer_jobs = 3'd4 - job_space;
+  assign jobs_since_mark = jobs_pushed - tail_queue_mark[tail_read];
+  // The writer's jobs leave in order, so it holds none from before the mark once it holds no more
+  // than were pushed since.
+  assign tail_ready = (tail_fill != 3'd0) && ({1'b0, writer_jobs} <= jobs_since_mark);
+
+  always_ff @(posedge clk) begin
+    if (tail_push) begin
+      tail_queue_cell[tail_write] <= base_entry.tail_cell;
+      tail_queue_half[tail_write] <= tail_position_base[5];
+      tail_queue_mark[tail_write] <= jobs_pushed + 4'(job_valid);
+    end
+    tail_free_cell <= tail_queue_cell[tail_read];
+    tail_free_half <= tail_queue_half[tail_read];
+    if (!reset_n) begin
+      jobs_pushed <= 4'd0;
+      tail_write <= 2'd0;
+      tail_read <= 2'd0;
+      tail_fill <= 3'd0;
+      tail_free <= 1'b0;
+    end else begin
+      jobs_pushed <= jobs_pushed + 4'(job_valid);
+      tail_write <= tail_write + 2'(tail_push);
+      tail_read <= tail_read + 2'(tail_ready);
+      tail_fill <= tail_fill + 3'(tail_push) - 3'(tail_ready);
+      tail_free <= tail_ready;
     end
   end
 
@@ -1781,7 +1826,8 @@ module bank_classify #(
       available[1] <= 9'd256;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        available[h] <= available[h] + returned_late[h] + 9'(freed_late[h]) - promise_late[h] + held_free[h];
+        available[h] <= available[h] + returned_late[h] + 9'(freed_late[h]) - promise_late[h] + held_free[h]
+                        + 9'(tail_free && tail_free_half == 1'(h));
       end
     end
   end
