@@ -142,36 +142,53 @@ module bank_classify #(
   logic [255:0] slot_first;
 
   // DONE QUEUE
+  // A return is marked on its slot and queued. The slot's next data segment acts on it in its own
+  // classify cycle. A return still marked at the head is issued on its own when no segment waits
+  // (a config packet goes after it, so register reads see it acted on), once it is 224 to 256
+  // cycles old, or when the queue is nearly full. Busy flows that take turns keep their returns
+  // for up to one turn, and those must not take a segment's issue slot. The age counts from the
+  // arrival, through marks of the write position every DONE_STEP cycles, so the kept cells come
+  // free and a flow without further segments resumes.
+  localparam int DONE_DEPTH = 128;                // the fill limit leaves room for the runs out
+  localparam int DONE_STEP = 32;
+  localparam int DONE_MARKS = 8;
+
   logic       done_in_valid;
   logic [7:0] done_in_slot;
-  logic [7:0] done_queue [16];
-  logic [3:0] done_write;
-  logic [3:0] done_read;
-  logic [4:0] done_fill;
+  logic [7:0] done_queue [DONE_DEPTH];
+  logic [8:0] done_write;           // entries pushed and popped, modulo 512
+  logic [8:0] done_read;
+  logic [7:0] done_fill;
   logic       done_issue;
   logic       done_drop;
   logic       done_ready;
   logic       done_urgent;
-  logic [3:0] done_age;
+  logic       done_old;             // the head came before the oldest mark
+  logic [8:0] done_mark [DONE_MARKS];   // done_write at each of the last steps
+  logic [4:0] done_step;
+  logic [8:0] done_behind;
+  logic       header_config;
+  logic [2:0] tail_fill;            // tail cells on their way back, see below
   logic [255:0] done_pending;       // a state return not yet acted on
   logic       done_queue_push;
   logic [7:0] done_head;            // the entry at done_read, kept in a register
   logic [7:0] done_after;           // the entry behind it
-  logic [3:0] done_read_next;
+  logic [8:0] done_read_next;
   logic       done_pop;
 
   // A return for a slot without a run out is ignored.
   assign done_queue_push = done_in_valid && slot_busy[done_in_slot];
 
   assign done_pop = done_issue || done_drop;
-  assign done_read_next = done_read + 4'd1;
-  assign done_after = done_queue[done_read_next];
+  assign done_read_next = done_read + 9'd1;
+  assign done_after = done_queue[done_read_next[6:0]];
+  assign done_behind = done_mark[DONE_MARKS-1] - done_read;
 
   always_ff @(posedge clk) begin
     done_in_valid <= done_valid & reset_n;
     done_in_slot <= done_slot;
     if (done_queue_push) begin
-      done_queue[done_write] <= done_in_slot;
+      done_queue[done_write[6:0]] <= done_in_slot;
     end
     if (done_pop) begin
       done_head <= (done_queue_push && done_write == done_read_next) ? done_in_slot : done_after;
@@ -179,21 +196,34 @@ module bank_classify #(
       done_head <= done_in_slot;
     end
     if (!reset_n) begin
-      done_write <= 4'd0;
-      done_read <= 4'd0;
-      done_fill <= 5'd0;
-      done_age <= 4'd0;
-    end else begin
-      done_write <= done_write + 4'(done_queue_push);
-      done_read <= done_read + 4'(done_pop);
-      done_fill <= done_fill + 5'(done_queue_push) - 5'(done_pop);
-      if (done_issue || done_drop || !done_ready) begin
-        done_age <= 4'd0;
-      end else if (!done_urgent) begin
-        done_age <= done_age + 4'd1;
+      done_write <= 9'd0;
+      done_read <= 9'd0;
+      done_fill <= 8'd0;
+      done_step <= 5'd0;
+      done_old <= 1'b0;
+      for (int k = 0; k < DONE_MARKS; k++) begin
+        done_mark[k] <= 9'd0;
       end
+    end else begin
+      done_write <= done_write + 9'(done_queue_push);
+      done_read <= done_read + 9'(done_pop);
+      done_fill <= done_fill + 8'(done_queue_push) - 8'(done_pop);
+      done_step <= done_step + 5'd1;
+      if (done_step == 5'(DONE_STEP - 1)) begin
+        done_mark[0] <= done_write;
+        for (int k = 1; k < DONE_MARKS; k++) begin
+          done_mark[k] <= done_mark[k-1];
+        end
+      end
+      // The head is old while the oldest mark lies past it. The two lie within 256 entries of each
+      // other either way, so the sign of the difference tells.
+      done_old <= !done_pop && (done_fill != 8'd0) && (done_behind != 9'd0) && !done_behind[8];
     end
   end
+
+  assign done_ready = (done_fill != 8'd0) && done_pending[done_head];
+  assign done_drop = (done_fill != 8'd0) && !done_pending[done_head];
+  assign done_urgent = done_old || (done_fill >= 8'(DONE_DEPTH - 32));
 
   // ISSUE ON EVEN CYCLES
   logic [1:0]  flush_count;
@@ -202,12 +232,6 @@ module bank_classify #(
   logic        issue;
   logic [2:0]  issue_kind;
   logic [60:0] issue_desc;
-
-  // A return is usually taken up by the slot's next segment. Its own operation waits for a free
-  // issue slot, but not longer than a few cycles, so a flow without new segments still resumes.
-  assign done_ready = (done_fill != 5'd0) && done_pending[done_head];
-  assign done_drop = (done_fill != 5'd0) && !done_pending[done_head];
-  assign done_urgent = (done_age == 4'd8) || done_fill[4] || done_fill[3];
 
   // CONFLICT HOLD
   // Issue stops behind a conflict candidate until the writer's verdict. The one operation issued
@@ -263,12 +287,21 @@ module bank_classify #(
     end
   end
 
+  // A config packet waits for the returns ahead of it and for the tail cells they free, so that
+  // its register reads count them.
+  logic header_ready;
+
+  assign header_config = (header_desc[DESC_KIND_LSB +: 3] == KIND_CONFIG_WRITE)
+                         || (header_desc[DESC_KIND_LSB +: 3] == KIND_CONFIG_READ);
+  assign header_ready = header_valid && !(header_config && ((in_flight != 2'd0) || (tail_fill != 3'd0)));
+
   // Two operations may be between issue and the writer's queue, and each may need a flush snapshot.
   assign issue = reset_n && !phase && (job_space > 3'(in_flight)) && (flush_count == 2'd0)
-                 && (!hold || resolve_pending) && (resolve_pending || retry_valid || done_ready || header_valid);
+                 && (!hold || resolve_pending) && (resolve_pending || retry_valid || done_ready || header_ready);
   assign resolve_issue = issue && resolve_pending;
   assign retry_issue = issue && !resolve_pending && retry_valid;
-  assign done_issue = issue && !resolve_pending && !retry_valid && done_ready && (!header_valid || done_urgent);
+  assign done_issue = issue && !resolve_pending && !retry_valid && done_ready
+                      && (!header_ready || header_config || done_urgent);
   assign header_take = issue && !resolve_pending && !retry_valid && !done_issue;
 
   always_ff @(posedge clk) begin
@@ -1734,7 +1767,6 @@ module bank_classify #(
   logic [3:0] tail_queue_mark [TAIL_DEPTH];   // jobs pushed before the freeing one
   logic [1:0] tail_write;
   logic [1:0] tail_read;
-  logic [2:0] tail_fill;
   logic [3:0] jobs_pushed;
   logic [3:0] jobs_since_mark;
   logic [2:0] writer_jobs;
