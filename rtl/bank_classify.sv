@@ -142,36 +142,53 @@ module bank_classify #(
   logic [255:0] slot_first;
 
   // DONE QUEUE
+  // A return is marked on its slot and queued. The slot's next data segment acts on it in its own
+  // classify cycle. A return still marked at the head is issued on its own when no segment waits
+  // (a config packet goes after it, so register reads see it acted on), once it is 224 to 256
+  // cycles old, or when the queue is nearly full. Busy flows that take turns keep their returns
+  // for up to one turn, and those must not take a segment's issue slot. The age counts from the
+  // arrival, through marks of the write position every DONE_STEP cycles, so the kept cells come
+  // free and a flow without further segments resumes.
+  localparam int DONE_DEPTH = 128;                // the fill limit leaves room for the runs out
+  localparam int DONE_STEP = 32;
+  localparam int DONE_MARKS = 8;
+
   logic       done_in_valid;
   logic [7:0] done_in_slot;
-  logic [7:0] done_queue [16];
-  logic [3:0] done_write;
-  logic [3:0] done_read;
-  logic [4:0] done_fill;
+  logic [7:0] done_queue [DONE_DEPTH];
+  logic [8:0] done_write;           // entries pushed and popped, modulo 512
+  logic [8:0] done_read;
+  logic [7:0] done_fill;
   logic       done_issue;
   logic       done_drop;
   logic       done_ready;
   logic       done_urgent;
-  logic [3:0] done_age;
+  logic       done_old;             // the head came before the oldest mark
+  logic [8:0] done_mark [DONE_MARKS];   // done_write at each of the last steps
+  logic [4:0] done_step;
+  logic [8:0] done_behind;
+  logic       header_config;
+  logic [2:0] tail_fill;            // tail cells on their way back, see below
   logic [255:0] done_pending;       // a state return not yet acted on
   logic       done_queue_push;
   logic [7:0] done_head;            // the entry at done_read, kept in a register
   logic [7:0] done_after;           // the entry behind it
-  logic [3:0] done_read_next;
+  logic [8:0] done_read_next;
   logic       done_pop;
 
   // A return for a slot without a run out is ignored.
   assign done_queue_push = done_in_valid && slot_busy[done_in_slot];
 
   assign done_pop = done_issue || done_drop;
-  assign done_read_next = done_read + 4'd1;
-  assign done_after = done_queue[done_read_next];
+  assign done_read_next = done_read + 9'd1;
+  assign done_after = done_queue[done_read_next[6:0]];
+  assign done_behind = done_mark[DONE_MARKS-1] - done_read;
 
   always_ff @(posedge clk) begin
     done_in_valid <= done_valid & reset_n;
     done_in_slot <= done_slot;
     if (done_queue_push) begin
-      done_queue[done_write] <= done_in_slot;
+      done_queue[done_write[6:0]] <= done_in_slot;
     end
     if (done_pop) begin
       done_head <= (done_queue_push && done_write == done_read_next) ? done_in_slot : done_after;
@@ -179,21 +196,34 @@ module bank_classify #(
       done_head <= done_in_slot;
     end
     if (!reset_n) begin
-      done_write <= 4'd0;
-      done_read <= 4'd0;
-      done_fill <= 5'd0;
-      done_age <= 4'd0;
-    end else begin
-      done_write <= done_write + 4'(done_queue_push);
-      done_read <= done_read + 4'(done_pop);
-      done_fill <= done_fill + 5'(done_queue_push) - 5'(done_pop);
-      if (done_issue || done_drop || !done_ready) begin
-        done_age <= 4'd0;
-      end else if (!done_urgent) begin
-        done_age <= done_age + 4'd1;
+      done_write <= 9'd0;
+      done_read <= 9'd0;
+      done_fill <= 8'd0;
+      done_step <= 5'd0;
+      done_old <= 1'b0;
+      for (int k = 0; k < DONE_MARKS; k++) begin
+        done_mark[k] <= 9'd0;
       end
+    end else begin
+      done_write <= done_write + 9'(done_queue_push);
+      done_read <= done_read + 9'(done_pop);
+      done_fill <= done_fill + 8'(done_queue_push) - 8'(done_pop);
+      done_step <= done_step + 5'd1;
+      if (done_step == 5'(DONE_STEP - 1)) begin
+        done_mark[0] <= done_write;
+        for (int k = 1; k < DONE_MARKS; k++) begin
+          done_mark[k] <= done_mark[k-1];
+        end
+      end
+      // The head is old while the oldest mark lies past it. The two lie within 256 entries of each
+      // other either way, so the sign of the difference tells.
+      done_old <= !done_pop && (done_fill != 8'd0) && (done_behind != 9'd0) && !done_behind[8];
     end
   end
+
+  assign done_ready = (done_fill != 8'd0) && done_pending[done_head];
+  assign done_drop = (done_fill != 8'd0) && !done_pending[done_head];
+  assign done_urgent = done_old || (done_fill >= 8'(DONE_DEPTH - 32));
 
   // ISSUE ON EVEN CYCLES
   logic [1:0]  flush_count;
@@ -202,12 +232,6 @@ module bank_classify #(
   logic        issue;
   logic [2:0]  issue_kind;
   logic [60:0] issue_desc;
-
-  // A return is usually taken up by the slot's next segment. Its own operation waits for a free
-  // issue slot, but not longer than a few cycles, so a flow without new segments still resumes.
-  assign done_ready = (done_fill != 5'd0) && done_pending[done_head];
-  assign done_drop = (done_fill != 5'd0) && !done_pending[done_head];
-  assign done_urgent = (done_age == 4'd8) || done_fill[4] || done_fill[3];
 
   // CONFLICT HOLD
   // Issue stops behind a conflict candidate until the writer's verdict. The one operation issued
@@ -263,12 +287,21 @@ module bank_classify #(
     end
   end
 
+  // A config packet waits for the returns ahead of it and for the tail cells they free, so that
+  // its register reads count them.
+  logic header_ready;
+
+  assign header_config = (header_desc[DESC_KIND_LSB +: 3] == KIND_CONFIG_WRITE)
+                         || (header_desc[DESC_KIND_LSB +: 3] == KIND_CONFIG_READ);
+  assign header_ready = header_valid && !(header_config && ((in_flight != 2'd0) || (tail_fill != 3'd0)));
+
   // Two operations may be between issue and the writer's queue, and each may need a flush snapshot.
   assign issue = reset_n && !phase && (job_space > 3'(in_flight)) && (flush_count == 2'd0)
-                 && (!hold || resolve_pending) && (resolve_pending || retry_valid || done_ready || header_valid);
+                 && (!hold || resolve_pending) && (resolve_pending || retry_valid || done_ready || header_ready);
   assign resolve_issue = issue && resolve_pending;
   assign retry_issue = issue && !resolve_pending && retry_valid;
-  assign done_issue = issue && !resolve_pending && !retry_valid && done_ready && (!header_valid || done_urgent);
+  assign done_issue = issue && !resolve_pending && !retry_valid && done_ready
+                      && (!header_ready || header_config || done_urgent);
   assign header_take = issue && !resolve_pending && !retry_valid && !done_issue;
 
   always_ff @(posedge clk) begin
@@ -1374,6 +1407,7 @@ module bank_classify #(
             new_entry = base_entry;
             new_entry.held_kept = base_entry.held_kept && !consume;
             count_punt = 1'b1;
+            stale_bytes = 32'd0;
             new_job.action = ACTION_PUNT;
             set_slow = 1'b1;
             new_job.flush = (base_entry.unsent != '0) || base_entry.tail_valid || r_used[0];
@@ -1521,6 +1555,7 @@ module bank_classify #(
   assign resolve_taken = rebuild_valid && (rebuild_kind == OP_RESOLVE);
 
   logic policy_classified;
+  logic [31:0] candidate_stale;       // counted only once the writer finds no conflict
 
   assign policy_classified = rebuild_valid && (rebuild_kind == KIND_CONFIG_WRITE) && !rebuild_forward
                              && (rebuild_desc[CONFIG_ADDRESS_LSB +: 8] == BANK_POLICY);
@@ -1533,6 +1568,7 @@ module bank_classify #(
     end
     if (hold_set) begin
       hold_slot <= rebuild_slot;
+      candidate_stale <= stale_bytes;
     end
   end
 
@@ -1682,8 +1718,6 @@ module bank_classify #(
     flag_write_slot <= rebuild_slot;
     flag_write_value <= new_flags;
     flag_write_consume <= consume;
-    tail_free_half <= tail_position_base[5];
-    tail_free_cell <= base_entry.tail_cell;
     take_late[0] <= rebuild_valid ? take_even : 2'd0;
     take_late[1] <= rebuild_valid ? take_odd : 2'd0;
     if (!reset_n) begin
@@ -1692,7 +1726,6 @@ module bank_classify #(
       freed_late[0] <= 1'b0;
       freed_late[1] <= 1'b0;
       held_cells_late <= 10'd0;
-      tail_free <= 1'b0;
       stale_late <= 32'd0;
       flag_write_valid <= 1'b0;
       promise_late[0] <= 9'd0;
@@ -1706,15 +1739,67 @@ module bank_classify #(
       returned_late[1] <= cells_returned[1];
       freed_late[0] <= cells_freed[0];
       freed_late[1] <= cells_freed[1];
-      stale_late <= rebuild_valid ? stale_bytes : 32'd0;
-      held_half_late <= base_entry.held_kept ? tail_position_base[5] : base_entry.held_half;
-      held_cells_late <= (rebuild_valid && consume) ? kept_or_held + 10'(tail_freed) : 10'd0;
-      tail_free <= rebuild_valid && consume && tail_freed;
+      stale_late <= 32'd0;
+      if (rebuild_valid && !new_job.conflict) begin
+        stale_late <= stale_bytes;
+      end else if (verdict_valid && !verdict_conflict) begin
+        stale_late <= candidate_stale;
+      end
+      held_half_late <= base_entry.held_half;
+      held_cells_late <= (rebuild_valid && consume) ? kept_or_held : 10'd0;
       promise_late[0] <= rebuild_valid ? promise[0] : 9'd0;
       promise_late[1] <= rebuild_valid ? promise[1] : 9'd0;
       count_segment_late <= rebuild_valid && count_segment;
       count_punt_late <= rebuild_valid && count_punt;
       count_dropped_late <= rebuild_valid && count_dropped;
+    end
+  end
+
+  // TAIL CELLS FREED AT A RETURN
+  // A job of the flow classified before the return may still wait in the writer and link from the
+  // tail cell. The cell therefore goes back to the pool, and counts free, only once every job pushed
+  // before the freeing one has left the writer. Issue keeps the jobs in flight and in the writer to
+  // four, so four places are enough.
+  localparam int TAIL_DEPTH = 4;
+
+  logic [7:0] tail_queue_cell [TAIL_DEPTH];
+  logic       tail_queue_half [TAIL_DEPTH];
+  logic [3:0] tail_queue_mark [TAIL_DEPTH];   // jobs pushed before the freeing one
+  logic [1:0] tail_write;
+  logic [1:0] tail_read;
+  logic [3:0] jobs_pushed;
+  logic [3:0] jobs_since_mark;
+  logic [2:0] writer_jobs;
+  logic       tail_push;
+  logic       tail_ready;
+
+  assign tail_push = rebuild_valid && consume && tail_freed;
+  assign writer_jobs = 3'd4 - job_space;
+  assign jobs_since_mark = jobs_pushed - tail_queue_mark[tail_read];
+  // The writer's jobs leave in order, so it holds none from before the mark once it holds no more
+  // than were pushed since.
+  assign tail_ready = (tail_fill != 3'd0) && ({1'b0, writer_jobs} <= jobs_since_mark);
+
+  always_ff @(posedge clk) begin
+    if (tail_push) begin
+      tail_queue_cell[tail_write] <= base_entry.tail_cell;
+      tail_queue_half[tail_write] <= tail_position_base[5];
+      tail_queue_mark[tail_write] <= jobs_pushed + 4'(job_valid);
+    end
+    tail_free_cell <= tail_queue_cell[tail_read];
+    tail_free_half <= tail_queue_half[tail_read];
+    if (!reset_n) begin
+      jobs_pushed <= 4'd0;
+      tail_write <= 2'd0;
+      tail_read <= 2'd0;
+      tail_fill <= 3'd0;
+      tail_free <= 1'b0;
+    end else begin
+      jobs_pushed <= jobs_pushed + 4'(job_valid);
+      tail_write <= tail_write + 2'(tail_push);
+      tail_read <= tail_read + 2'(tail_ready);
+      tail_fill <= tail_fill + 3'(tail_push) - 3'(tail_ready);
+      tail_free <= tail_ready;
     end
   end
 
@@ -1773,7 +1858,8 @@ module bank_classify #(
       available[1] <= 9'd256;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        available[h] <= available[h] + returned_late[h] + 9'(freed_late[h]) - promise_late[h] + held_free[h];
+        available[h] <= available[h] + returned_late[h] + 9'(freed_late[h]) - promise_late[h] + held_free[h]
+                        + 9'(tail_free && tail_free_half == 1'(h));
       end
     end
   end
