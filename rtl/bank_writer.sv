@@ -626,6 +626,7 @@ module bank_writer #(
   logic       pending_write;
   logic       pending_forced;
   logic [1:0] other_link;
+  logic [1:0] finish_link;          // links written in the finish step's last cycle
 
   // A job without boundary reads starts on its first beat in the cycle it reaches the head. A job
   // that makes records waits for the reader's flushes, which classify made before it.
@@ -770,7 +771,8 @@ module bank_writer #(
 
   assign task_wanted = job.flush || (job.run && (store_mode || job.action == ACTION_DONE)) || (job.free_count != 10'd0)
                        || candidate;
-  assign finish_done = !task_wanted || (task_space && !slot_dirty_after && (!pending_valid || pending_write));
+  assign finish_done = !task_wanted || (task_space && !slot_dirty_after
+                                        && (!pending_valid || (pending_write && !finish_link[pending_half])));
   assign finish_inline = !defer_b && !(right_link && right_clash) && finish_done && !(task_wanted && slot_dirty);
   assign finishing = (beat_done && held_eop && finish_inline) || ((step == STEP_FINISH) && finish_done);
 
@@ -854,15 +856,27 @@ module bank_writer #(
   // second link waits in a register for a cycle in which its link RAM is free, and is written
   // before the flow's next reader task or compare walk, the only reads that can reach it.
 
+  // A finish that hands over a task waits for the pending link, so its own links must not hold
+  // the pending link off. They are written a cycle later when both fall in one link RAM.
+  always_comb begin
+    finish_link = 2'b00;
+    if (step == STEP_FINISH && deferred_link) begin
+      finish_link[deferred_half] = 1'b1;
+    end
+    if (step == STEP_FINISH && last_new && job.right_cell[8] && last_written) begin
+      finish_link[last_half] = 1'b1;
+    end
+  end
+
   always_comb begin
     other_link = 2'b00;
     if (beat_done && link_a) begin
       other_link[link_a_half] = 1'b1;
     end
-    if (step == STEP_FINISH && deferred_link) begin
-      other_link[deferred_half] = 1'b1;
+    if (!task_wanted) begin
+      other_link = other_link | finish_link;
     end
-    if (right_link) begin
+    if (right_link && step != STEP_FINISH) begin
       other_link[last_half] = 1'b1;
     end
     if (walk_issue) begin
