@@ -100,22 +100,29 @@ module bank_input (
   end
 
   // POINTERS
-  logic header_here;
-  logic header_skip;
-
-  // The header pointer stops on every start beat until the header is taken, then walks the body.
-  assign header_here = (header_ahead < filled);
-  assign header_valid = header_here && entry_sop[header_pointer];
-  assign header_desc = entry_desc[header_pointer];
-  assign header_skip = header_here && (!entry_sop[header_pointer] || header_take);
-
-  assign beat_valid = (header_ahead != '0);
-  assign beat_eop = entry_eop[data_pointer];
-  assign beat_data = entry_data[data_pointer];
+  logic                    header_here;
+  logic                    header_skip;
+  logic [POINTER_BITS-1:0] header_after;    // next entry after the header pointer
+  logic                    header_double;
 
   function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
     next_pointer = pointer == POINTER_BITS'(DEPTH - 1) ? '0 : pointer + 1'b1;
   endfunction
+
+  // The header pointer stops on every start beat until the header is taken, then walks the body.
+  // It may pass two entries a cycle when the second is a body beat. Headers are taken on even
+  // cycles only, so a pointer held a cycle at each packet of an odd number of beats would
+  // otherwise never catch up.
+  assign header_here = (header_ahead < filled);
+  assign header_valid = header_here && entry_sop[header_pointer];
+  assign header_desc = entry_desc[header_pointer];
+  assign header_skip = header_here && (!entry_sop[header_pointer] || header_take);
+  assign header_after = next_pointer(header_pointer);
+  assign header_double = header_skip && (header_ahead + 1'b1 < filled) && !entry_sop[header_after];
+
+  assign beat_valid = (header_ahead != '0);
+  assign beat_eop = entry_eop[data_pointer];
+  assign beat_data = entry_data[data_pointer];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -129,14 +136,17 @@ module bank_input (
       if (in_take) begin
         write_pointer <= next_pointer(write_pointer);
       end
-      if (header_skip) begin
-        header_pointer <= next_pointer(header_pointer);
+      if (header_double) begin
+        header_pointer <= next_pointer(header_after);
+      end else if (header_skip) begin
+        header_pointer <= header_after;
       end
       if (beat_take) begin
         data_pointer <= next_pointer(data_pointer);
       end
       filled <= filled + (POINTER_BITS + 1)'(in_take) - (POINTER_BITS + 1)'(beat_take);
-      header_ahead <= header_ahead + (POINTER_BITS + 1)'(header_skip) - (POINTER_BITS + 1)'(beat_take);
+      header_ahead <= header_ahead + (POINTER_BITS + 1)'(header_skip) + (POINTER_BITS + 1)'(header_double)
+                      - (POINTER_BITS + 1)'(beat_take);
       ig_credit <= beat_take;
     end
   end
