@@ -374,9 +374,12 @@ A straight-through run writes every cell and link of its segment as a stored seg
 and its cells stay in the chain until its return (R9). Classify marks them kept and records
 the first of them and the bytes sent (``held_kept``, ``held_head``, ``held_bytes``). The
 classify cycle that takes the return gives its job the kept cells, and the writer hands them
-to the reader with that job's task. The reader walks them from ``held_head``, one link a
-cycle, puts each back in the bitmap and counts it free. It does this after the task's run or
-flush, because the flow's next run would otherwise wait a cycle for every kept cell. A
+to the reader with that job's task. The reader keeps them in a free queue of four entries,
+apart from its runs and flushes, so a return does not wait for the reader's tasks. It walks
+them from ``held_head``, one link a cycle, puts each back in the bitmap and counts it free.
+It does this while it holds no run or flush, because the flow's next run would otherwise
+wait a cycle for every kept cell, and it goes on to the next entry without an idle cycle, so
+that it keeps up with a return every second cycle. A
 stored run's cells are still put back in the bitmap by the reader as it reads them, and only
 the count keeps the pool from lending them out before the return. Keeping them too would
 take a second walk of every stored cell at the return, which the link RAMs can't carry at

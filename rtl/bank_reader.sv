@@ -68,9 +68,11 @@ module bank_reader #(
 
   // TASK QUEUE
   // The current task sits in its own register, so that the walk starts from flops, and three
-  // more tasks wait behind it.
+  // more tasks wait behind it. Only a task with a run or a flush enters. Its kept cells go to
+  // the free queue, as do those of a task that has nothing else.
   localparam int TASK_DEPTH = 4;
   localparam int WAIT_DEPTH = TASK_DEPTH - 1;
+  localparam int FREE_DEPTH = 4;
 
   typedef struct packed {
     logic [26:0]   first_after;     // cell number after the run's first cell
@@ -104,7 +106,11 @@ module bank_reader #(
   logic                 task_taken;
   logic [TASK_BITS-1:0] task_held;
   logic [2:0]           task_claim;
+  logic [2:0]           free_claim;
   task_t                task_pushed;
+  logic                 arriving_send;
+  logic                 arriving_free;
+  logic                 free_pop;
 
   assign task_pushed = task_t'(task_in);
 
@@ -118,6 +124,8 @@ module bank_reader #(
   end
 
   assign task_arriving = task_t'(task_held);
+  assign arriving_send = task_arriving.flush || (task_arriving.length != '0);
+  assign arriving_free = (task_arriving.free_count != 10'd0);
   assign arriving_end = task_arriving.start + 32'(task_arriving.length);
   assign reach_arriving.first_after = task_arriving.start[31:5] + 27'd1;
   assign reach_arriving.last_after = {arriving_end[31:5] - 27'(arriving_end[4:0] == 5'd0), 5'd0} + 32'd32;
@@ -127,8 +135,8 @@ module bank_reader #(
   // clock-gate enables through about 30 levels (bank-r11: -191.5 ps after the tree).
   assign current_free = !current_valid;
   assign wait_pop = current_free && (wait_fill != 2'd0);
-  assign current_load = wait_pop || (current_free && task_taken);
-  assign wait_push = task_taken && !(current_free && wait_fill == 2'd0);
+  assign current_load = wait_pop || (current_free && task_taken && arriving_send);
+  assign wait_push = task_taken && arriving_send && !(current_free && wait_fill == 2'd0);
 
   for (genvar i = 0; i < WAIT_DEPTH; i++) begin : g_task
     logic   task_clk;
@@ -162,6 +170,7 @@ module bank_reader #(
       wait_fill <= 2'd0;
       current_valid <= 1'b0;
       task_claim <= 3'd0;
+      free_claim <= 3'd0;
     end else begin
       if (wait_push) begin
         wait_write <= (wait_write == 2'(WAIT_DEPTH - 1)) ? 2'd0 : wait_write + 2'd1;
@@ -175,11 +184,47 @@ module bank_reader #(
       end else if (task_pop) begin
         current_valid <= 1'b0;
       end
-      task_claim <= task_claim + 3'(task_push) - 3'(task_pop);
+      // Both claims count a task as it is pushed and drop it a cycle later where it has no part.
+      task_claim <= task_claim + 3'(task_push) - 3'(task_pop) - 3'(task_taken && !arriving_send);
+      free_claim <= free_claim + 3'(task_push) - 3'(free_pop) - 3'(task_taken && !arriving_free);
     end
   end
 
-  assign task_space = (task_claim != 3'(TASK_DEPTH));
+  assign task_space = (task_claim != 3'(TASK_DEPTH)) && (free_claim != 3'(FREE_DEPTH));
+
+  // FREE QUEUE
+  // Kept cells to free, as first cell, its half and count. The walk frees them when no run or
+  // flush is in hand, one after the other without a cycle between them.
+  typedef struct packed {
+    logic [7:0] head;
+    logic       half;
+    logic [9:0] count;
+  } free_t;
+
+  free_t      free_queue [FREE_DEPTH];
+  logic [1:0] free_write;
+  logic [1:0] free_read;
+  logic [2:0] free_fill;
+  free_t      free_first;
+  free_t      free_second;
+
+  always_ff @(posedge clk) begin
+    if (task_taken && arriving_free) begin
+      free_queue[free_write] <= {task_arriving.free_head, task_arriving.free_half, task_arriving.free_count};
+    end
+    if (!reset_n) begin
+      free_write <= 2'd0;
+      free_read <= 2'd0;
+      free_fill <= 3'd0;
+    end else begin
+      free_write <= free_write + 2'(task_taken && arriving_free);
+      free_read <= free_read + 2'(free_pop);
+      free_fill <= free_fill + 3'(task_taken && arriving_free) - 3'(free_pop);
+    end
+  end
+
+  assign free_first = free_queue[free_read];
+  assign free_second = free_queue[free_read + 2'd1];
 
   // OUTPUT QUEUE
   typedef struct packed {
@@ -268,9 +313,7 @@ module bank_reader #(
   logic [7:0]  link_held;
   logic        emitted;
   logic [7:0]  cell_now;
-  logic [9:0]  free_left;          // kept cells of a returned run still to free
-  logic        freed;              // the current task's kept cells are free
-  logic        sent;               // the current task's run or flush is done
+  logic [9:0]  free_left;          // kept cells of the free queue's first entry still to free
 
   // The link read data drives the next read address directly, so runs follow one link a cycle.
   assign cell_now = link_fresh ? link_read_next[link_fresh_half] : link_held;
@@ -403,13 +446,16 @@ module bank_reader #(
   assign flush_data_issue = (walk == WALK_FLUSH_DATA) && data_free[half] && (room != 2'd0);
   assign flush_link_issue = (walk == WALK_FLUSH_LINK) && link_free[half];
 
-  // The cells a straight-through run sent are freed when its state returns, one link a cycle, after
-  // the task's run or flush. Freed first, they would hold the flow's next run back a cycle per cell.
+  // The cells a straight-through run sent are freed when its state returns, one link a cycle, while
+  // no run or flush is in hand. Freed first, they would hold the flow's next run back a cycle per cell.
   logic free_issue;
   logic free_link;
+  logic free_next;                 // the next entry follows at once
 
   assign free_link = (free_left != 10'd1);
   assign free_issue = (walk == WALK_FREE) && (!free_link || link_free[half]);
+  assign free_pop = free_issue && !free_link;
+  assign free_next = !current_valid && (wait_fill == 2'd0) && !(task_taken && arriving_send) && (free_fill >= 3'd2);
 
   assign waiting = (room != 2'd0) && (((walk == WALK_RUN) && !run_issue) || ((walk == WALK_FLUSH_DATA) && !flush_data_issue)
                                        || ((walk == WALK_FLUSH_LINK) && !flush_link_issue)
@@ -484,14 +530,8 @@ module bank_reader #(
 
   assign run_done = run_issue && started && run_last_cell;
   assign flush_last = !next_found_held;
-  // A task ends once its run or flush is sent and its kept cells are free.
-  logic idle_done;
-  logic send_wanted;
-
-  assign send_wanted = !sent && (current.flush || (current.length != '0));
-  assign idle_done = (walk == WALK_IDLE) && current_valid && (current.free_count == 10'd0 || freed) && !send_wanted;
-  assign task_pop = ((run_done || ((walk == WALK_FLUSH_NEXT) && flush_last)) && (current.free_count == 10'd0)) || idle_done;
   assign flush_finish = (walk == WALK_FLUSH_NEXT) && flush_last;
+  assign task_pop = run_done || flush_finish;
 
   // FLUSHES IN HAND
   // The writer holds its own records back while this is set, so a bank's records leave in the
@@ -555,29 +595,16 @@ module bank_reader #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walk <= WALK_IDLE;
-      freed <= 1'b0;
-      sent <= 1'b0;
       landing <= 1'b0;
       link_fresh <= 1'b0;
     end else begin
       landing <= landing_now;
       link_fresh <= (run_issue && link_needed) || flush_link_issue || (free_issue && free_link);
-      if (task_pop) begin
-        freed <= 1'b0;
-        sent <= 1'b0;
-      end else if (run_done || flush_finish) begin
-        sent <= 1'b1;
-      end
       case (walk)
         WALK_IDLE: begin
           emitted <= 1'b0;
           started <= 1'b0;
-          if (current_valid && !send_wanted && current.free_count != 10'd0 && !freed) begin
-            walk <= WALK_FREE;
-            link_held <= current.free_head;
-            free_left <= current.free_count;
-            position <= {26'd0, current.free_half, 5'd0};
-          end else if (current_valid && send_wanted) begin
+          if (current_valid) begin
             if (current.flush) begin
               walk <= WALK_FLUSH_DATA;
               link_held <= snapshot.start_link;
@@ -587,6 +614,11 @@ module bank_reader #(
               link_held <= current.head;
               position <= {current.start[31:5], 5'd0};
             end
+          end else if (free_fill != 3'd0) begin
+            walk <= WALK_FREE;
+            link_held <= free_first.head;
+            free_left <= free_first.count;
+            position <= {26'd0, free_first.half, 5'd0};
           end
         end
 
@@ -636,10 +668,13 @@ module bank_reader #(
           if (free_issue) begin
             position <= position + 32'd32;
             free_left <= free_left - 10'd1;
-            if (!free_link) begin
-              walk <= WALK_IDLE;
-              freed <= 1'b1;
-            end
+          end
+          if (free_pop && free_next) begin
+            link_held <= free_second.head;
+            free_left <= free_second.count;
+            position <= {26'd0, free_second.half, 5'd0};
+          end else if (free_pop) begin
+            walk <= WALK_IDLE;
           end
         end
 
