@@ -5,8 +5,15 @@ set_clock_uncertainty -hold 5 [get_clocks clk]
 set_max_transition -clock_path 60 [get_clocks clk]
 
 # MODE
-# Scan enable is held high so that the chains are timed here. Functional paths have their own mode.
-set_case_analysis 1 [get_ports scan_en]
+# The synthesized netlist has no scan flops yet, so it is read with scan_en free.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+  # Scan enable is high for the whole mode. It is held on the scan flops' own SE pins, not on
+  # the port: held there it reached every clock gate's test enable too, the timer then passes no
+  # clock edge through a gate, and every register behind a gate went untimed. At the gates
+  # scan_en is timed like any other input.
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -25,7 +32,7 @@ set_load 5 [all_outputs]
 # PORTS
 # The chains shift at a tenth of the functional rate, and every port gets 3.0 ns outside.
 set inputs [get_ports {
-  rst_n scan_in[*]
+  rst_n scan_en scan_in[*]
   ob?_valid ob?_class ob?_sop ob?_eop ob?_data[*] ob?_keep[*] ob?_seq[*] ob?_slot[*] ob?_info[*]
   ps?_credit sr?_valid sr?_flow[*] sr?_state[*]
   punt_tready

@@ -18,8 +18,20 @@ set_max_transition 120 [current_design]
 set_max_transition -clock_path 60 [get_clocks clk]
 
 # SCAN
-# Shift mode: scan_en is high for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
+# The synthesized netlist has no scan flops yet, so it is read with scan_en free. Read flat, the
+# partitions' scan flops are held too.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+  # Scan enable is high for the whole mode. It is held on the scan flops' own SE pins, not on
+  # the port: held there it reached every clock gate's test enable too, the timer then passes no
+  # clock edge through a gate, and every register behind a gate went untimed. At the gates
+  # scan_en is timed like any other input.
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  # Read flat, the unused feedthroughs of banks 0 and 2 have their gates' enables tied low by
+  # the top, and the timer holds a gate shut on a low enable whatever its test enable. Every
+  # gate is open in shift, so the gates' functional enables are taken as don't-care.
+  set_logic_dc [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]

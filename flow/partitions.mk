@@ -20,8 +20,8 @@ RELEASE_ORFS = $(PARTITION_ORFS) DESIGN_CONFIG=flow/release/config.mk WORK_HOME=
 BANK_RESULTS = $(BANK_WORK)/results/asap7/reasm_bank/base
 RELEASE_RESULTS = $(RELEASE_WORK)/results/asap7/reasm_release/base
 
-# The flow stops on a constraint that names nothing, in either mode, and on an
-# unconstrained endpoint in the functional mode.
+# The flow stops on a constraint that names nothing and on an unconstrained endpoint, in
+# either mode.
 CHECK_SDC = run RUN_SCRIPT=flow/common/check_sdc.tcl
 
 # Macros must be legal and every supply pin and strap connected.
@@ -74,11 +74,11 @@ bank-place: bank-floorplan
 
 bank-check-func:
 	$(BANK_ORFS) $(CHECK_SDC) RUN_LOG_NAME_STEM=check_sdc_func CHECK_SDC=constraints/reasm_bank_func.sdc \
-	  CHECK_DATABASE=$(BANK_CHECK_DB) CHECK_ENDPOINTS=1
+	  CHECK_DATABASE=$(BANK_CHECK_DB)
 
 bank-check-shift:
 	$(BANK_ORFS) $(CHECK_SDC) RUN_LOG_NAME_STEM=check_sdc_shift CHECK_SDC=constraints/reasm_bank_shift.sdc \
-	  CHECK_DATABASE=$(BANK_CHECK_DB) CHECK_ENDPOINTS=0
+	  CHECK_DATABASE=$(BANK_CHECK_DB)
 
 bank-check-place:
 	$(BANK_ORFS) $(CHECK_PLACE) CHECK_DATABASE=$(BANK_CHECK_DB)
@@ -154,11 +154,11 @@ release-place: release-floorplan
 
 release-check-func:
 	$(RELEASE_ORFS) $(CHECK_SDC) RUN_LOG_NAME_STEM=check_sdc_func CHECK_SDC=constraints/reasm_release_func.sdc \
-	  CHECK_DATABASE=$(RELEASE_CHECK_DB) CHECK_ENDPOINTS=1
+	  CHECK_DATABASE=$(RELEASE_CHECK_DB)
 
 release-check-shift:
 	$(RELEASE_ORFS) $(CHECK_SDC) RUN_LOG_NAME_STEM=check_sdc_shift CHECK_SDC=constraints/reasm_release_shift.sdc \
-	  CHECK_DATABASE=$(RELEASE_CHECK_DB) CHECK_ENDPOINTS=0
+	  CHECK_DATABASE=$(RELEASE_CHECK_DB)
 
 release-check-place:
 	$(RELEASE_ORFS) $(CHECK_PLACE) CHECK_DATABASE=$(RELEASE_CHECK_DB)

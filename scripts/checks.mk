@@ -49,7 +49,7 @@ flat-timing:
 	  BANK_NETLIST=$(FLAT_BANK_RESULTS)/6_final.v BANK_SPEF=$(FLAT_BANK_RESULTS)/6_final.spef \
 	  RELEASE_NETLIST=$(FLAT_RELEASE_RESULTS)/6_final.v RELEASE_SPEF=$(FLAT_RELEASE_RESULTS)/6_final.spef \
 	  sta -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_$${mode}_$$corner.log 2>&1; \
-	  status=$$?; grep -E "^$$mode $$corner|^shift mode|^missing|^no |^cannot|^parasitics|^loaded|^the annotation|^expected|^PASS|^FAIL" \
+	  status=$$?; grep -E "^$$mode $$corner|^missing|^no |^cannot|^parasitics|^loaded|^the annotation|^expected|^PASS|^FAIL" \
 	    $(CHECKS_DIR)/flat_timing_$${mode}_$$corner.log; \
 	  [ $$status -eq 0 ] || fail=1; \
 	done; done; exit $$fail

@@ -62,24 +62,6 @@ set ::clock_tree_built 1
 read_sdc [need_file constraints/reasm_top_${mode}.sdc]
 set_propagated_clock [all_clocks]
 
-# In shift mode scan_en holds every clock gate's test enable high, and the timer then passes
-# no clock edge through the gates (57,356 registers unclocked on top-r2). The gates' test
-# enables are set low here instead, with their functional enables left free, so that each
-# gated register is clocked through its gate as it is when the gate is open. The scan flops'
-# own scan enables keep the mode's value.
-if {$mode eq "shift"} {
-  set gate_enables {}
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    lappend gate_enables [get_pins [get_full_name $gate]/SE]
-  }
-  if {$gate_enables eq ""} {
-    puts "no clock gate found for shift mode"
-    finish 0
-  }
-  set_case_analysis 0 $gate_enables
-  puts [format "shift mode: test enables of %d clock gates set low" [llength $gate_enables]]
-}
-
 # Every loaded net must carry extracted parasitics, or the figures below mean nothing. A driver
 # with no load (the tree's dummy loads, unused SRAM outputs) has no wire, so it has none.
 sta::redirect_string_begin

@@ -21,13 +21,9 @@ foreach line [split $messages \n] {
     lappend failures $line
   }
 }
-# In shift, OpenSTA passes no edge through a clock gate whose test enable is held at 1, so
-# the gated registers read as unclocked there. Endpoints are judged in the functional mode.
-if {$::env(CHECK_ENDPOINTS)} {
-  foreach line [split $setup \n] {
-    if {[regexp {[Ww]arning} $line]} {
-      lappend failures $line
-    }
+foreach line [split $setup \n] {
+  if {[regexp {[Ww]arning} $line]} {
+    lappend failures $line
   }
 }
 if {[llength $failures]} {

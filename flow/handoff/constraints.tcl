@@ -26,7 +26,7 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
 
 # CONSTRAINTS
 # The flow reads the functional SDC with scan_en free. The hand-off gives each mode as
-# sign-off reads it, so scan_en is held by case analysis here.
+# sign-off reads it, with the mode's case analysis.
 unset -nocomplain ::env(REASM_SCAN_FREE)
 set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_sdc $::env(HANDOFF_SDC)
