@@ -69,13 +69,17 @@ ci-top: top-netlist
 
 # FULL BUILD AND SIGN-OFF
 # Every level from a clean checkout to GDS, the partitions' views one corner a session, then the
-# sign-off command on each level and the project's own checks. A failing step stops nothing
-# after it, so that one run gives every figure, and the target fails at the end.
+# sign-off command on each level and the project's own checks, for A0 and then for B0's ECO on
+# A0's routed levels (flow/b0.mk). A failing step stops nothing after it, so that one run gives
+# every figure, and the target fails at the end.
 BANK_FINAL = $(BANK_RESULTS)/6_final.odb
 RELEASE_FINAL = $(RELEASE_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
+B0_BANK_RESULTS = $(B0_WORK)/bank/results/asap7/reasm_bank/base
+B0_RELEASE_RESULTS = $(B0_WORK)/release/results/asap7/reasm_release/base
+B0_TOP_RESULTS = $(B0_WORK)/top/results/asap7/reasm_top/base
 
-.PHONY: build-levels signoff-runs own-checks
+.PHONY: build-levels signoff-runs own-checks own-checks-a0 own-checks-b0
 build-levels:
 	$(MAKE) -f flow/partitions.mk bank-place release-place THREADS=$(THREADS)
 	$(MAKE) -f flow/partitions.mk bank-final release-final THREADS=$(THREADS)
@@ -90,28 +94,46 @@ signoff-runs:
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || fail=1; \
 	done; exit $$fail
 
+# The checks of one revision's final databases: $(1) checks folder, $(2) bank, $(3) release and
+# $(4) top results, $(5) the revision's part of the constraint names (reasm_LEVEL$(5)_MODE.sdc).
+define level_checks
+	@fail=0; \
+	for db in $(2)/6_final.odb $(3)/6_final.odb $(4)/6_final.odb; do \
+	  $(MAKE) --no-print-directory vt-mix DB=$$db CHECKS_DIR=$(1) || fail=1; \
+	  $(MAKE) --no-print-directory hold-buffers DB=$$db CHECKS_DIR=$(1) || fail=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-flush DB=$(2)/6_final.odb CHECKS_DIR=$(1) || fail=1; \
+	$(MAKE) --no-print-directory scan-flush DB=$(3)/6_final.odb CHECKS_DIR=$(1) || fail=1; \
+	$(MAKE) --no-print-directory scan-flush DB=$(4)/6_final.odb PARTITION_DBS="$(2)/6_final.odb $(3)/6_final.odb" \
+	  CHECKS_DIR=$(1) || fail=1; \
+	$(MAKE) --no-print-directory clock-tree DB=$(2)/6_final.odb SDC=constraints/reasm_bank$(5)_func.sdc \
+	  SPEF=$(2)/6_final.spef INSERTION_LIMIT=320 CHECKS_DIR=$(1) || fail=1; \
+	$(MAKE) --no-print-directory clock-tree DB=$(3)/6_final.odb SDC=constraints/reasm_release$(5)_func.sdc \
+	  SPEF=$(3)/6_final.spef INSERTION_LIMIT=320 CHECKS_DIR=$(1) || fail=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_BANK_RESULTS=$(2) FLAT_RELEASE_RESULTS=$(3) FLAT_TOP_RESULTS=$(4) \
+	  FLAT_CONSTRAINTS=constraints/reasm_top$(5) CHECKS_DIR=$(1) || fail=1; \
+	exit $$fail
+endef
+
 own-checks:
 	@fail=0; \
-	for db in $(BANK_FINAL) $(RELEASE_FINAL) $(TOP_FINAL); do \
-	  $(MAKE) --no-print-directory vt-mix DB=$$db || fail=1; \
-	  $(MAKE) --no-print-directory hold-buffers DB=$$db || fail=1; \
-	done; \
-	$(MAKE) --no-print-directory scan-flush DB=$(BANK_FINAL) || fail=1; \
-	$(MAKE) --no-print-directory scan-flush DB=$(RELEASE_FINAL) || fail=1; \
-	$(MAKE) --no-print-directory scan-flush DB=$(TOP_FINAL) PARTITION_DBS="$(BANK_FINAL) $(RELEASE_FINAL)" || fail=1; \
-	$(MAKE) --no-print-directory clock-tree DB=$(BANK_FINAL) SDC=constraints/reasm_bank_func.sdc \
-	  SPEF=$(BANK_RESULTS)/6_final.spef INSERTION_LIMIT=320 || fail=1; \
-	$(MAKE) --no-print-directory clock-tree DB=$(RELEASE_FINAL) SDC=constraints/reasm_release_func.sdc \
-	  SPEF=$(RELEASE_RESULTS)/6_final.spef INSERTION_LIMIT=320 || fail=1; \
+	$(MAKE) --no-print-directory own-checks-a0 || fail=1; \
 	$(MAKE) --no-print-directory reset-xcheck || fail=1; \
-	$(MAKE) --no-print-directory flat-timing || fail=1; \
 	$(MAKE) --no-print-directory -f flow/top.mk top-check TOP_CHECK_DB=$(TOP_FINAL) BANK_CHECK_DB=$(BANK_FINAL) \
 	  RELEASE_CHECK_DB=$(RELEASE_FINAL) || fail=1; \
 	exit $$fail
 
+own-checks-a0:
+	$(call level_checks,$(CHECKS_DIR),$(BANK_RESULTS),$(RELEASE_RESULTS),$(TOP_RESULTS),)
+
+own-checks-b0:
+	$(call level_checks,$(CHECKS_DIR)/b0,$(B0_BANK_RESULTS),$(B0_RELEASE_RESULTS),$(B0_TOP_RESULTS),_b0)
+
 signoff: build-levels
 	@fail=0; $(MAKE) --no-print-directory signoff-runs || fail=1; \
-	$(MAKE) --no-print-directory own-checks || fail=1; exit $$fail
+	$(MAKE) --no-print-directory own-checks || fail=1; \
+	$(MAKE) --no-print-directory -f flow/b0.mk b0-signoff THREADS=$(THREADS) || fail=1; \
+	$(MAKE) --no-print-directory own-checks-b0 || fail=1; exit $$fail
 
 clean-build:
 	rm -rf build/*

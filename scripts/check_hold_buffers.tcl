@@ -21,8 +21,10 @@ if {$block eq "NULL"} {
 
 # AREAS
 # repair_timing names each buffer it adds for hold holdN, behind the module path when the netlist
-# keeps its hierarchy. Taps, fill and decaps are left out of the total, as are macros.
-set pattern {(^|/)hold[0-9]+$}
+# keeps its hierarchy. The hold mending after it (flow/common/mend_hold.tcl) names its delay
+# cells hold_mend_TAG_N, and insert_buffer appends a count of its own to N. Taps, fill and
+# decaps are left out of the total, as are macros.
+set pattern {(^|/)hold([0-9]+|_mend_[A-Za-z0-9]+_[0-9]+)$}
 set cells 0
 set cell_area 0.0
 set buffers 0

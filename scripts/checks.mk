@@ -36,15 +36,17 @@ scan-flush:
 
 # FLAT TIMING
 # The top's final netlist with both partitions' final netlists below it, each instance with its
-# own partition's extraction, in both modes at both corners.
+# own partition's extraction, in both modes at both corners, under the revision's top
+# constraints (FLAT_CONSTRAINTS_MODE.sdc).
 FLAT_BANK_RESULTS ?= build/bank/results/asap7/reasm_bank/base
 FLAT_RELEASE_RESULTS ?= build/release/results/asap7/reasm_release/base
 FLAT_TOP_RESULTS ?= build/top/results/asap7/reasm_top/base
+FLAT_CONSTRAINTS ?= constraints/reasm_top
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)
 	@fail=0; for mode in func shift; do for corner in slow fast; do \
-	  CORNER=$$corner MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
+	  CORNER=$$corner MODE=$$mode TOP_SDC=$(FLAT_CONSTRAINTS)_$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
 	  TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
 	  BANK_NETLIST=$(FLAT_BANK_RESULTS)/6_final.v BANK_SPEF=$(FLAT_BANK_RESULTS)/6_final.spef \
 	  RELEASE_NETLIST=$(FLAT_RELEASE_RESULTS)/6_final.v RELEASE_SPEF=$(FLAT_RELEASE_RESULTS)/6_final.spef \

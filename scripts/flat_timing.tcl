@@ -25,6 +25,7 @@ proc need_file {path} {
 # netlists below link as hierarchy.
 set corner [setting CORNER]
 set mode [setting MODE]
+set constraints [need_file [setting TOP_SDC]]
 set corner_tag [dict get {slow SS fast FF} $corner]
 set nldm [setting FLOW_HOME]/platforms/asap7/lib/NLDM
 set groups {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
@@ -59,7 +60,7 @@ read_spef -path u_release [need_file [setting RELEASE_SPEF]]
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc [need_file constraints/reasm_top_${mode}.sdc]
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 # Every loaded net must carry extracted parasitics, or the figures below mean nothing. A driver

@@ -535,9 +535,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 # DATABASE
-# The DEF and SDC are written in every case: the GDS and the views are made from them.
+# The DEF, netlist and SDC are written in every case: the GDS, the views and flat timing are
+# made from them.
 if {$clean} {
   write_list $folder/clean [list $round]
 }
 write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc

@@ -171,7 +171,7 @@ Other targets:
 | `make -f flow/partitions.mk bank-cts bank-grt bank-route bank-final bank-supply-eco` | the bank's later steps one at a time (likewise for the release); `bank-clock-eco` is the scripted ECO stage that bank-r4e ran on a database built before the trunk rule's minimum width; `bank-timing-eco` and `release-timing-eco` repair a routed partition's last misses in rounds (runs/eco-t1.rst; not yet used by any build) |
 | `make -f flow/top.mk bank-abstract release-abstract top-place` | partition views and the top through placement, then `top-cts`, `top-grt`, `top-route`, `top-final` and `top-supply-eco` |
 | `make reset-xcheck`, `make scan-flush`, `make vt-mix`, `make hold-buffers`, `make clock-tree` | the project's own checks of what the sign-off command does not measure |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the project's own checks, flat timing included; the top's run peaks at about 44 GB, so a machine of 47 GB needs swap for it |
+| `make signoff` | every level from a clean checkout to GDS and B0's ECO on each (flow/b0.mk), the sign-off command on every level of both and the project's own checks on each, flat timing included; the top's run peaks at about 44 GB, so a machine of 47 GB needs swap for it |
 | `make flat-timing` | the top's and both partitions' final netlists and extractions read flat in sta, both modes at both corners, with insertion and skew |
 
 Tools
