@@ -17,17 +17,18 @@ if {[llength $::partition_masters] != 2} {
 }
 
 # CLOCK RULE
-# With the double-width rule on the clock nets, the router relaxed it net by net in rounds
-# of extra iterations. Without it on the leaf nets it still had not finished after another
-# 15 minutes, so the first full pass routes the top's clock nets at single width.
-set relaxed 0
+# The clock nets keep the double spacing that post_cts.tcl gave them, the only rule at the top
+# (the tree builder adds none). post_global_route.tcl counts them again after the router.
+set ::clock_rule_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr relaxed
+    incr ::clock_rule_nets
   }
 }
-utl::info FLW 972 "clock rule: taken off $relaxed clock nets"
+if {$::clock_rule_nets < 10} {
+  utl::error FLW 972 "clock rule: only $::clock_rule_nets nets carry it before global route"
+}
+utl::info FLW 973 "clock rule: $::clock_rule_nets clock nets at double spacing before global route"
 
 # CONGESTION
 # The flow's incremental route after power recovery does not pass -allow_congestion, so it

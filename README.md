@@ -62,8 +62,8 @@ Closed on the revised RTL:
   (bank-r9: data RAMs paired by word half, outbound groups below the SRAM row; bank-r6 had
   964 and 1,369 overflowed tracks and never finished global route).
 - The top routes globally with no overflow on the tree-step views of the moved pins
-  (top-p12) as on the placed views before (top-p11), every crossing keeps more than 248 ps of
-  setup slack, and the top's clock rule reaches its nets.
+  (top-p12) as on the placed views before (top-p11), and every crossing keeps more than 248 ps
+  of setup slack. The top's clock rule reaches its nets after the tree (59 nets, top-p11).
 - Clock trees: on the revised placements the bank's flops sit 277 to 321 ps and its SRAMs 286
   to 318 ps after its clock pin (clock-c3, placement parasitics), clock slew at most 33 ps at
   the typical corner. The routed revised release (release-r8, extracted) has its registers at
@@ -98,6 +98,8 @@ Open:
   flat timing and sign-off. On the tree-step views of the moved pins it routes globally with
   no overflow and every crossing keeps over 248 ps of setup slack (top-p12).
 - The release's clock branch at the top is 254.3 ps against 240 ps (top-p12).
+- No top run has been routed with its clock rule: top-p11 and top-p12 took it off at global
+  route, which the flow no longer does.
 - The scripted timing ECO (flow/eco.mk) is not part of ``make signoff``. A round on
   release-r13 took setup to -19.1 ps, met hold at both corners and left 34 transitions over
   the limit, but the router left 1,540 violations on its new repeaters in the crossbar band,
