@@ -62,8 +62,8 @@ Closed on the revised RTL:
   (bank-r9: data RAMs paired by word half, outbound groups below the SRAM row; bank-r6 had
   964 and 1,369 overflowed tracks and never finished global route).
 - The top routes globally with no overflow on the tree-step views of the moved pins
-  (top-p12) as on the placed views before (top-p11), every crossing keeps more than 248 ps of
-  setup slack, and the top's clock rule reaches its nets.
+  (top-p12) as on the placed views before (top-p11), and every crossing keeps more than 248 ps
+  of setup slack. The top's clock rule reaches its nets after the tree (59 nets, top-p11).
 - Clock trees: on the revised placements the bank's flops sit 277 to 321 ps and its SRAMs 286
   to 318 ps after its clock pin (clock-c3, placement parasitics), clock slew at most 33 ps at
   the typical corner. The routed revised release (release-r8, extracted) has its registers at
@@ -98,6 +98,8 @@ Open:
   flat timing and sign-off. On the tree-step views of the moved pins it routes globally with
   no overflow and every crossing keeps over 248 ps of setup slack (top-p12).
 - The release's clock branch at the top is 254.3 ps against 240 ps (top-p12).
+- No top run has been routed with its clock rule: top-p11 and top-p12 took it off at global
+  route, which the flow no longer does.
 - The scripted timing ECO (flow/eco.mk) is not part of ``make signoff``. A round on
   release-r13 took setup to -19.1 ps, met hold at both corners and left 34 transitions over
   the limit, but the router left 1,540 violations on its new repeaters in the crossbar band,
@@ -172,7 +174,7 @@ Other targets:
 | `make -f flow/partitions.mk bank-cts bank-grt bank-route bank-final bank-supply-eco` | the bank's later steps one at a time (likewise for the release); `bank-clock-eco` is the scripted ECO stage that bank-r4e ran on a database built before the trunk rule's minimum width; `bank-timing-eco` and `release-timing-eco` repair a routed partition's last misses in rounds (runs/eco-t1.rst; not yet used by any build) |
 | `make -f flow/top.mk bank-abstract release-abstract top-place` | partition views and the top through placement, then `top-cts`, `top-grt`, `top-route`, `top-final` and `top-supply-eco` |
 | `make reset-xcheck`, `make scan-flush`, `make vt-mix`, `make hold-buffers`, `make clock-tree` | the project's own checks of what the sign-off command does not measure |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level and the project's own checks, flat timing included; the top's run peaks at about 44 GB, so a machine of 47 GB needs swap for it |
+| `make signoff` | every level from a clean checkout to GDS and B0's ECO on each (flow/b0.mk), the sign-off command on every level of both and the project's own checks on each, flat timing included; the top's run peaks at about 44 GB, so a machine of 47 GB needs swap for it |
 | `make flat-timing` | the top's and both partitions' final netlists and extractions read flat in sta, both modes at both corners, with insertion and skew |
 
 Tools
