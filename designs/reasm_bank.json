@@ -47,13 +47,7 @@
       "+test=sameslot",
       "+test=returns",
       "+test=config",
-      "+test=order",
-      "+test=hang",
-      "+test=relinked",
-      "+test=segments",
-      "+test=slowreturns",
-      "+test=oddpackets",
-      "+test=stale"
+      "+test=order"
     ]
   },
   "spec": "doc/plan.rst",

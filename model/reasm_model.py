@@ -19,6 +19,7 @@
 #   reset DELAY LOW FLOW [CHECK]           rst_n low DELAY cycles from now for LOW cycles, stray return for FLOW after;
 #                                          CHECK 1: everything expected before it must have been seen by then
 #   after_reset                            commands from here on follow the reset; those before it may be cut short
+#   part NAME                              the next part of the run, from a reset of the block and of every setting
 #   stray FLOW STATE                       state return for a flow with no run out
 #   beats N                                each scanner port took exactly N beats since 'credits hold'
 #   runs RUNS RETURNS                      runs started and returns given since the last reset
@@ -503,6 +504,12 @@ class Model:
             self.stale_low = [0] * 4
             self.stale_high = [0] * 4
             self.strays = 1
+        elif op == "part":
+            self.end_epoch()
+            epoch, output = self.epoch + 1, self.output
+            self.__init__()
+            self.epoch = epoch
+            self.output = output + [f"epoch {epoch}"]
         elif op in ("gaps", "reset", "idle", "credits", "tready", "beats", "runs", "rate_begin", "rate_end",
                     "latency", "rate_packets", "rate_beats", "rate_compare", "mark", "at", "watch"):
             pass

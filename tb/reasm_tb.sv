@@ -76,7 +76,7 @@ module reasm_tb;
     return (state ^ {56'd0, value}) * 64'h0000_0100_0000_01B3;
   endfunction
 
-  logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+  logic [63:0] random_state;
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 7);
@@ -86,7 +86,7 @@ module reasm_tb;
 
   // FAILURES
   int errors = 0;
-  int shown = 0;
+  int shown;
   longint cycle = 0;
   string test_name = "workload";
   logic verbose = 1'b0;          // +verbose prints every run start and punt packet
@@ -197,6 +197,7 @@ module reasm_tb;
                         command.arg[3], command.arg[4], command.arg[5], command.arg[6], command.arg[7]);
       end
       commands.push_back(command);
+      if (command.op == "part") part_names.push_back(command.word);
     end
     $fclose(fd);
 
@@ -304,18 +305,18 @@ module reasm_tb;
   int          credit_pending[2];
   longint      credit_due[int][$];
   int          beats_since_hold[2];
-  logic        credits_free = 1'b1;
-  int          credit_latency = CREDIT_LATENCY;
+  logic        credits_free;
+  int          credit_latency;
   int          initial_credits[2];
 
   return_t     return_queue[$];
   return_t     stray_queue[$];
-  string       return_mode = "latency";
-  int          return_latency = 8;
-  int          return_jitter = 0;
-  int          return_limit = -1;       // returns left before holding, -1 for no limit
+  string       return_mode;
+  int          return_latency;
+  int          return_jitter;
+  int          return_limit;            // returns left before holding, -1 for no limit
   int          return_delay[int];       // extra return latency of one flow
-  int          return_port = 0;         // port that a single return takes first
+  int          return_port;             // port that a single return takes first
   logic [63:0] double_state[int];       // next return of the flow also on sr1, with this state
   logic [63:0] echo_state[int];         // next return of the flow repeated a cycle later, with this state
   int          echo_port[int];
@@ -324,12 +325,12 @@ module reasm_tb;
   longint      runs_started = 0;
   longint      returns_given = 0;
   longint      scanner_beats = 0;
-  int          worst_latency = 0;
-  logic        latency_mode = 1'b0;
+  int          worst_latency;
+  logic        latency_mode;
 
   // INGRESS STATE
   int          tracker_credits = 0;
-  int          tracker_latency = 1;      // from in_credit sampled to the beat it allows at the pins
+  int          tracker_latency;          // from in_credit sampled to the beat it allows at the pins
   longint      tracker_due[$];           // credits seen but not yet usable
   int          pin_tag[8];               // target tag of the beat sampled k cycles ago, -1 for none
   logic        pin_credit[8];            // in_credit sampled k cycles ago
@@ -346,8 +347,8 @@ module reasm_tb;
   longint      data_beats_sent = 0;
 
   // PUNT STATE
-  string       tready_mode = "1";
-  longint      tready_until = 0;         // back to ready after this cycle
+  string       tready_mode;
+  longint      tready_until;             // back to ready after this cycle
   logic        stall_check = 1'b0;       // ingress must stop before punt_tready rises again
   longint      stall_start = 0;
   longint      stall_beats = 0;
@@ -366,8 +367,8 @@ module reasm_tb;
 
   // RESET STATE
   int          epoch = 0;
-  longint      reset_timer = -1;
-  int          reset_low_cycles = 10;
+  longint      reset_timer;
+  int          reset_low_cycles;
   int          reset_stray_flow = 0;
   logic [63:0] reset_stray_state;
   logic        reset_checks_epoch = 1'b0;
@@ -375,6 +376,7 @@ module reasm_tb;
   int          shift_age = 0;         // cycles since scan_en was last high
   logic        reset_done = 1'b0;
   logic        reset_in_flight = 1'b0;  // the reset must meet beats of banks 1 and 3 in the feedthroughs
+  logic        reset_starts_part = 1'b1;  // a part starts as a run does, with scan_en raised and no stray return
 
   // PLAYER STATE
   int          pc = 0;
@@ -392,31 +394,39 @@ module reasm_tb;
   int          packet_xor_length;
   logic [31:0] packet_wdata;
   logic        packet_is_data;
-  longint      rate_start_cycle = 0;
-  longint      rate_start_beats = 0;
-  longint      rate_start_punted = 0;
-  longint      rate_start_sent = 0;
-  longint      rate_waits = 0;           // cycles a beat waited for a credit in the window
-  longint      rate_fill_waits = 0;      // those before the window's first 2 x INGRESS_CREDITS beats
+  longint      rate_start_cycle;
+  longint      rate_start_beats;
+  longint      rate_start_punted;
+  longint      rate_start_sent;
+  longint      rate_waits;               // cycles a beat waited for a credit in the window
+  longint      rate_fill_waits;          // those before the window's first 2 x INGRESS_CREDITS beats
   longint      punted_data_beats = 0;    // beats of data segments sent back on the punt port
   longint      last_progress = 0;
-  int          gap_percent = 0;          // chance of an idle cycle before a beat
-  longint      window_packets = 0;       // packets sent, each counted at its first beat
-  longint      steady_beat_cycle = -1;   // first beat past the window's fill, and its counts
-  longint      steady_beats = 0;
-  longint      steady_packet_cycle = -1;
-  longint      steady_packets = 0;
-  longint      last_beat_cycle = 0;
-  longint      last_sop_cycle = 0;
+  int          gap_percent;              // chance of an idle cycle before a beat
+  longint      window_packets;           // packets sent, each counted at its first beat
+  longint      steady_beat_cycle;        // first beat past the window's fill, and its counts
+  longint      steady_beats;
+  longint      steady_packet_cycle;
+  longint      steady_packets;
+  longint      last_beat_cycle;
+  longint      last_sop_cycle;
   real         window_rate[string];      // steady rates of named windows
-  string       last_window = "";
-  longint      last_window_span = 0;
+  string       last_window;
+  longint      last_window_span;
 
   // PLACEMENT AND HANG WATCH
-  longint      at_origin = 0;            // cycle 0 of the placed sequence
-  longint      at_target = -1;           // cycle at which the next packet's first beat must be at the pins
-  longint      watch_limit = 0;          // cycles a beat may wait for an ingress credit with punt_tready high
-  longint      watch_count = 0;
+  longint      at_origin;                // cycle 0 of the placed sequence
+  longint      at_target;                // cycle at which the next packet's first beat must be at the pins
+  longint      watch_limit;              // cycles a beat may wait for an ingress credit with punt_tready high
+  longint      watch_count;
+
+  // PARTS
+  string       part_names[$];            // the run's own part, then one for each 'part' command
+  int          part = 0;
+  longint      part_start_cycle = 0;
+  int          part_start_errors = 0;
+  longint      part_start_beats = 0;
+  string       part_next = "";           // set by a 'part' command until the part before has ended
 
   function automatic logic [63:0] make_desc(input int flow, input logic [31:0] seq, input int length,
                                              input int kind, input int port);
@@ -728,6 +738,52 @@ module reasm_tb;
     returns_given = 0;
   endtask
 
+  // SETTINGS
+  // Every setting that a trace command changes, as a run starts with it, and a rate window that opens
+  // now. Each part starts from these again.
+  task automatic start_settings();
+    random_state = 64'h2545_F491_4F6C_DD1D;
+    shown = 0;
+    credits_free = 1'b1;
+    credit_latency = CREDIT_LATENCY;
+    for (int port = 0; port < 2; port++) beats_since_hold[port] = 0;
+    return_mode = "latency";
+    return_latency = 8;
+    return_jitter = 0;
+    return_limit = -1;
+    return_delay.delete();
+    return_port = 0;
+    stray_queue.delete();
+    latency_mode = 1'b0;
+    worst_latency = 0;
+    tracker_latency = 1;
+    tready_mode = "1";
+    tready_until = 0;
+    gap_percent = 0;
+    rate_start_cycle = cycle;
+    rate_start_beats = data_beats_sent;
+    rate_start_punted = punted_data_beats;
+    rate_start_sent = beats_sent;
+    rate_waits = 0;
+    rate_fill_waits = 0;
+    window_packets = 0;
+    steady_beat_cycle = -1;
+    steady_beats = 0;
+    steady_packet_cycle = -1;
+    steady_packets = 0;
+    last_beat_cycle = cycle;
+    last_sop_cycle = cycle;
+    window_rate.delete();
+    last_window = "";
+    last_window_span = 0;
+    at_origin = 0;
+    at_target = -1;
+    watch_limit = 0;
+    watch_count = 0;
+    reset_timer = -1;
+    reset_low_cycles = 10;
+  endtask
+
   // RESET IN FLIGHT
   // rst_n is sampled low in the next cycle, so pin_tag[k] is then k + 1 cycles past the pins
   task automatic reset_coverage();
@@ -782,6 +838,57 @@ module reasm_tb;
     for (int s = 0; s < 5; s++) begin
       if (answer_queue[s].size() != 0) fail($sformatf("%0d config answers from source %0d not seen", answer_queue[s].size(), s), 1'b1);
     end
+  endtask
+
+  // PARTS
+  task automatic finish_part();
+    check_complete();
+    if (latency_mode) begin
+      $display("FIGURE idle_latency_cycles %0d", worst_latency);
+      if (worst_latency > 24) fail($sformatf("idle latency %0d cycles, at most 24 allowed", worst_latency), 1'b1);
+      if (worst_latency == 0) fail("no run start measured for the latency figure", 1'b1);
+    end
+    $display("part %s: %0d cycles, %0d beats sent, %0d errors", part_names[part], cycle - part_start_cycle,
+             beats_sent - part_start_beats, errors - part_start_errors);
+  endtask
+
+  // The next part starts as a run does: the pins as at time 0, every setting as it starts, rst_n
+  // low from the next cycle for as long as the first reset, and the player going on in the first
+  // cycle after it. The cycle, error and beat counts of the run go on.
+  task automatic start_part();
+    part++;
+    part_start_cycle = cycle;
+    part_start_errors = errors;
+    part_start_beats = beats_sent;
+    $display("part %s from cycle %0d", part_next, cycle);
+    part_next = "";
+    start_settings();
+    epoch++;
+    load_epoch(epoch);
+    neighbours_reset();
+    in_desc <= '0;
+    in_data <= '0;
+    ps0_credit <= 1'b0;
+    ps1_credit <= 1'b0;
+    sr0_valid <= 1'b0;
+    sr0_flow <= '0;
+    sr0_state <= '0;
+    sr1_valid <= 1'b0;
+    sr1_flow <= '0;
+    sr1_state <= '0;
+    punt_tready <= 1'b0;
+    rst_n <= 1'b0;
+    low_count = 0;
+    shift_age = 0;
+    reset_starts_part = 1'b1;
+    reset_done = 1'b0;
+    last_progress = cycle;
+    player_state = "next";
+  endtask
+
+  // a run that stops early names the parts it never reached
+  task automatic parts_not_run();
+    for (int i = part + 1; i < part_names.size(); i++) fail($sformatf("part %s not run", part_names[i]), 1'b1);
   endtask
 
   function automatic logic block_quiet();
@@ -1038,6 +1145,12 @@ module reasm_tb;
           reset_in_flight = command.arg[4] != 0;
         end
         "after_reset": player_state = reset_done ? "next" : "wait_reset";
+        "part": begin
+          // the part before ends as a run does, once the block is quiet
+          part_next = command.word;
+          player_state = "end";
+          quiet_count = 0;
+        end
         default: fail($sformatf("unknown trace command %s", command.op));
       endcase
     end
@@ -1056,11 +1169,13 @@ module reasm_tb;
     string text;
     if ($value$plusargs("test=%s", text)) test_name = text;
     verbose = $test$plusargs("verbose");
+    part_names.push_back(test_name);
+    start_settings();
     load_files();
     load_epoch(0);
     neighbours_reset();
-    $display("test %s: %0d commands, %0d scanner pieces, %0d punt records, %0d answers, %0d epochs",
-             test_name, commands.size(), pieces.size(), records.size(), answers.size(), epoch_count);
+    $display("test %s: %0d commands, %0d scanner pieces, %0d punt records, %0d answers, %0d epochs, %0d parts",
+             test_name, commands.size(), pieces.size(), records.size(), answers.size(), epoch_count, part_names.size());
   end
 
   // CYCLE
@@ -1102,9 +1217,10 @@ module reasm_tb;
         if (punt_tvalid) fail("punt_tvalid high in reset");
       end
 
-      // The first reset opens every clock gate through scan_en for two cycles, the only time a run
-      // raises it. The internal reset is then low for several more cycles, so nothing of it remains.
-      scan_en <= epoch == 0 && low_count >= 4 && low_count < 6;
+      // The reset at the start of each part opens every clock gate through scan_en for two cycles, the
+      // only time a run raises it. The internal reset is then low for several more cycles, so nothing
+      // of it remains.
+      scan_en <= reset_starts_part && low_count >= 4 && low_count < 6;
     end else begin
       // INGRESS CREDITS
       if (in_credit) begin
@@ -1265,12 +1381,13 @@ module reasm_tb;
         initial_credits[port] = SCANNER_DEPTH - 1;
         credit_pending[port] = 1;
       end
-      if (epoch > 0) begin
+      if (!reset_starts_part) begin
         sr0_valid <= 1'b1;
         sr0_flow <= reset_stray_flow[9:0];
         sr0_state <= reset_stray_state;
       end
       reset_done = 1'b1;
+      reset_starts_part = 1'b0;
     end
 
     // RESET TIMER
@@ -1289,9 +1406,13 @@ module reasm_tb;
       epoch++;
       load_epoch(epoch);
       neighbours_reset();
-      // skip to the commands after the reset, unless the player already waits there
+      // skip to the commands after the reset, unless the player already waits there, but never into
+      // the next part
       if (player_state != "wait_reset") begin
-        while (pc < commands.size() && commands[pc].op != "after_reset") pc++;
+        while (pc < commands.size() && commands[pc].op != "after_reset" && commands[pc].op != "part") pc++;
+        if (pc == commands.size() || commands[pc].op == "part") begin
+          fail($sformatf("a reset in part %s has no after_reset, so the rest of the part was skipped", part_names[part]), 1'b1);
+        end
         player_state = "next";
       end
     end
@@ -1381,15 +1502,16 @@ module reasm_tb;
           quiet_without_credits = 0;
           if (player_state == "sync") begin
             player_state = "next";
+          end else if (part_next != "") begin
+            finish_part();
+            start_part();
           end else begin
-            check_complete();
+            finish_part();
+            if (epoch + 1 != epoch_count) begin
+              fail($sformatf("the expectations hold %0d epochs and the trace played %0d", epoch_count, epoch + 1), 1'b1);
+            end
             $display("cycles %0d, beats sent %0d, scanner beats %0d, punt beats %0d, runs %0d, returns %0d",
                      cycle, beats_sent, scanner_beats, punt_beats, runs_started, returns_given);
-            if (latency_mode) begin
-              $display("FIGURE idle_latency_cycles %0d", worst_latency);
-              if (worst_latency > 24) fail($sformatf("idle latency %0d cycles, at most 24 allowed", worst_latency), 1'b1);
-              if (worst_latency == 0) fail("no run start measured for the latency figure", 1'b1);
-            end
             $display("FIGURE cycles %0d", cycle);
             if (errors == 0) $display("BENCH PASS");
             else $display("BENCH FAIL (%0d errors)", errors);
@@ -1411,6 +1533,7 @@ module reasm_tb;
         fail($sformatf("hang: a beat for bank %0d waited %0d cycles for an ingress credit with punt_tready high (trace line %0d, %0d beats sent, %0d scanner beats, %0d punt beats)",
                        packet_tag, watch_count, pc, beats_sent, scanner_beats, punt_beats), 1'b1);
         check_complete();
+        parts_not_run();
         $display("BENCH FAIL (%0d errors)", errors);
         $finish;
       end
@@ -1423,6 +1546,7 @@ module reasm_tb;
                      commands[pc > 0 ? pc - 1 : 0].arg[1], player_state, tracker_credits, beats_sent, scanner_beats, punt_beats,
                      credits_held_by_dut[0], credits_held_by_dut[1]), 1'b1);
       check_complete();
+      parts_not_run();
       $display("BENCH FAIL (%0d errors)", errors);
       $finish;
     end
