@@ -161,13 +161,38 @@ therefore gives its pulse 8 or 9 cycles after it was at the pins (9 or 10 for ba
 by the phase of that cycle. The tracker's part of the credit loop (from ``in_credit``
 sampled to the next beat at the pins) is at most 6 cycles. For beats that their bank can take
 at once, the block's part is at most 13 cycles, including the wait of a packet's later beats
-for its header, so 20 credits sustain one beat a cycle even when every beat goes to one bank.
-Later beats of a punted segment may wait longer for the release's punt class.
+for its header, so 20 credits keep the link at one beat a cycle even when every beat goes to
+one bank. Whether the bank takes its beats that fast is given in "Bank rate". Later beats of a
+punted segment may wait longer for the release's punt class.
 
 Each bank buffers the beats steered to it, up to 20, and config packets for the release
 are buffered by bank 1. A bank that can't take its next beat holds up only its own beats,
 and beats for the other banks go on. It stops ingress for the whole block only when all
 20 credits sit in front of it, in its buffer or on their way to it.
+
+Bank rate
+~~~~~~~~~
+
+A bank is meant to take one beat a cycle, with a new segment every second cycle. With
+full-size segments it comes close (bank 0 alone takes 0.9217 data beats a cycle in the bench's
+``onebank`` run), but short segments of many flows fall short. The bench sends 48 flows of
+bank 0 in-order segments in turn, each sent straight through as a run of its own, and measures
+these segment rates, against 0.5:
+
+=======  ======================  =======================  =============================
+segment  returns after 1 cycle   returns after 23 cycles  bench runs
+=======  ======================  =======================  =============================
+32 B     0.4445                  0.4842                   ``segments``, ``slowreturns``
+64 B     0.3751                  0.3752                   ``slowreturns``
+=======  ======================  =======================  =============================
+
+Two limits in the release set these figures. The DFA state RAM of a bank has one port, and
+every run needs a read at its start and a write at its return. Writes go first, and a run start
+can't follow the one before in the next cycle, so about one start in four loses a cycle to a
+write (503 of the 2016 starts in ``segments``). At 64 bytes the outbound credits bind first. A
+run's first beat waits two cycles in the release for its state, so bank 0 spends its 6 credits
+in 8 cycles and sends 0.75 beats a cycle. Bank 2 has the same credits, and banks 1 and 3 have
+4, which gives 4 beats in 6 cycles for such runs. Longer runs pay that wait once per run.
 
 Scanner ports
 -------------
@@ -212,25 +237,41 @@ State return
 After a run's last beat the scanner returns ``srN_valid``, ``srN_flow`` and ``srN_state``
 exactly once per run, on either return port, whichever port carried the run. A return
 can't be held off and is taken in the cycle it is sampled. The flow's next run starts only
-after its return has been taken, and starts from the returned state.
+after its bank has acted on the return, and starts from the returned state.
 
 A return whose flow has no run out is dropped and counted in ``DROPPED_RETURNS``. Two
 returns for the same flow in one cycle break the once-per-run rule. The one on port 0 is
 then taken and the one on port 1 dropped and counted.
 
-At most ``RUN_CAP`` = 16 runs of one bank await their return at a time, counted until the
-returned state has been stored. The block holds further run starts of that bank until one
-returns. At the cap the bank stops taking beats at a segment that would start a run, once
-the few run starts that the bank and the release can queue are waiting, until a run of the
-bank returns. With every credit spent on that bank, ingress stops as it does behind a held
-punt port.
+The release stores the returned state, 4 cycles after the return is at the pins at the
+earliest, and passes the return on to the flow's bank. The bank acts on it later. It then
+clears busy, frees the run's cells and starts the flow's next run if bytes are waiting. Until
+then the run counts as out everywhere in this note. The bank acts on a return at the first
+of:
 
-At a bank's highest segment rate (one new segment every second cycle, each a run of one or
-two beats) the scanner may take up to 23 cycles from a run's last beat to its return at the
-pins without slowing the bank. One busy flow keeps up with returns after up to 23 cycles
-too, in every bank, with 64-byte segments at 0.781 beats a cycle and with evenly spaced
-full-size segments at 0.742. Its bytes wait in cells while its run is out, so with returns
-after 60 to 100 cycles it runs out of cells and turns slow (NO_CELL). A slower scanner
+- the slot's next data segment, unless that is punted CLOSED or SLOW or is wholly stale
+- a cycle in which the bank could take a packet and none waits, or the next packet is a
+  config packet
+- a cycle in which the bank could take a packet, once the return has waited 224 to 256 cycles
+  in the bank or 96 returns of the bank are waiting
+
+On a bank that has a packet waiting whenever it could take one, a flow whose bytes wait for
+its return, and that sends nothing more, therefore starts its next run up to about 256 cycles
+after the return.
+
+At most ``RUN_CAP`` = 16 runs of one bank await their return at a time, counted from the start
+until the release has stored the returned state, whether or not the bank has acted on it. The
+block holds further run starts of that bank until one returns. At the cap the bank stops
+taking beats at a segment that would start a run, once the few run starts that the bank and
+the release can queue are waiting, until a run of the bank returns. With every credit spent on
+that bank, ingress stops as it does behind a held punt port.
+
+A scanner may take up to 23 cycles from a run's last beat to its return at the pins without
+slowing a bank whose runs have one or two beats. The bench's ``slowreturns`` run measures no
+loss at 23 cycles against 1 (see "Bank rate"). One busy flow keeps up with returns after up to
+23 cycles too, in every bank, with 64-byte segments at 0.781 beats a cycle and with evenly
+spaced full-size segments at 0.742. Its bytes wait in cells while its run is out, so with
+returns after 60 to 100 cycles it runs out of cells and turns slow (NO_CELL). A slower scanner
 lowers that bank's run rate but loses nothing, except that it can turn such a flow slow.
 
 Punt port
@@ -459,23 +500,26 @@ cells than its charge.
 The charge counts as used from the segment's classification until the bank has written it,
 and the cells it did not use then come back. Within a few cells of the limit, the verdict
 therefore depends on how closely a segment follows the bank's other segments, those of its
-own slot included.
+own slot included, and on when the bank acts on returns.
 
-A cell is freed once its last byte has been sent and the run that sent it has returned. A
-partly filled last cell is freed at that return too when every byte it received has been
-sent. The flow's next segment then starts in a new cell, and the merge register drops its
-copy of the freed cell. A stored run takes each cell out of its chain as it reads it, and
-the cell counts as held until the bank takes the run's return. The kept cells of a returned
-straight-through run come free only as the bank frees them, at most one a cycle, behind the
-bank's runs and flushes that are already queued, the flow's next run included. Until then
-``FREE_EVEN``, ``FREE_ODD`` and the NO_CELL test count them as held. The cells of a flush
-come free as the flush reads them, before its record leaves the punt port. Apart from the
-kept cells of a straight-through run, only a cell that still holds unsent bytes stays in the
-chain, so idle flows hold no cells.
+A cell is freed once its last byte has been sent and the bank has acted on the return of the
+run that sent it (see "State return"). A stored run takes each cell out of its chain as it
+reads it, and the cell counts as held until then. A partly filled last cell is freed by that
+return too when every byte it received has been sent, and the flow's next segment then starts
+in a new cell. It comes free once the bank has written every segment it took before the
+return. The kept cells of a straight-through run come free after the return, one a cycle,
+while the bank reads no stored run or flush. The cells of a flush come free as the flush
+reads them, before its record leaves the punt port. Until a cell comes free, ``FREE_EVEN``,
+``FREE_ODD`` and the NO_CELL test count it as held. Apart from the kept cells of a
+straight-through run, only a cell that still holds unsent bytes stays in the chain, so idle
+flows hold no cells.
 
 ``FREE_EVEN`` and ``FREE_ODD`` count the cells neither held by a flow nor charged to a
-segment in flight. They give the free cells exactly when the bank is idle, its freeing of
-kept cells included, which can go on for a cycle per kept cell after its pins fall quiet.
+segment in flight. A config packet is taken only after its bank has acted on the returns
+waiting ahead of it and the partly filled cells they free have come free, so a read counts
+them. The kept cells of those returns may still be on their way back, a cycle per cell. On
+a bank whose pins have been quiet, the two registers give the free cells exactly once that
+is done.
 
 Overlap
 ~~~~~~~
@@ -575,8 +619,8 @@ re-open while a run is out                  unsent bytes flushed CLOSED, data bu
                                             the return, next run from state 0
 same-slot segments 2 or 3 cycles apart      as if handled one after the other
 two returns for one bank in one cycle       both taken, no state lost
-return and next run start of one slot       the run starts after the return is taken and
-                                            carries the returned state
+return and next run start of one slot       the run starts after the bank acts on the
+                                            return and carries the returned state
 run on one port, return on the other        taken as on the same port
 two returns for one flow in one cycle       port 0 taken, port 1 dropped and counted
 stray return (no run out)                   dropped, counted in ``DROPPED_RETURNS``

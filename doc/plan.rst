@@ -65,9 +65,30 @@ that its last beat can leave empty. A quarter more for read-modify-write and con
 gives 977 MHz, so we run at 1.0 GHz and the workload must reach 0.781 payload beats a cycle.
 
 The segment rate is bounded the same way. The shortest frame takes 84 bytes of wire, so the
-block sees at most 0.30 segments a cycle. A bank takes a new segment every second cycle at
-most (its hole list is read and written once per segment), which covers the whole block's
-segment rate even when every flow lands in one bank.
+block sees at most 0.30 segments a cycle. A bank was planned to take one beat a cycle with a
+new segment every second cycle (its hole list is read and written once per segment), which
+would cover the whole block's beat and segment rates even when every flow lands in one bank.
+
+The RTL does not meet that per-bank figure for short segments. The bench sends 48 flows of
+bank 0 in-order segments in turn, each a straight-through run of its own, and measures
+(segments a cycle, against 0.5):
+
+=======  ======================  =======================  =============================
+segment  returns after 1 cycle   returns after 23 cycles  bench runs
+=======  ======================  =======================  =============================
+32 B     0.4445                  0.4842                   ``segments``, ``slowreturns``
+64 B     0.3751                  0.3752                   ``slowreturns``
+=======  ======================  =======================  =============================
+
+There are two causes, both in the release. The DFA state RAM has one port, and each run needs
+a read and a write. Return writes go first, and a run start can't follow the one before in the
+next cycle, so about one start cycle in four is lost to writes (503 of the 2016 starts in
+``segments`` waited for one, see "SRAM access budget"). At 64 bytes the outbound credits bind
+first. Bank 0 sends 6 beats per 8 cycles on its 6 credits, 0.75 beats a cycle, where this plan
+had 0.86 on a 7-cycle loop (see "Credit loops and buffers"). These rates still exceed what
+200 Gb/s of such segments brings to one bank, 0.23 segments a cycle at 32 bytes and 0.18 at 64
+by the count above, and full-size segments reach 0.9217 beats a cycle in bank 0 alone
+(``onebank``).
 
 Data flow
 ---------
@@ -232,11 +253,20 @@ the entry. This is the bank's critical loop. SRAM outputs are registered before 
 because the macros' 218 ps clock-to-output (typical view, 10% derate, estimate) leaves too
 little of the cycle. The link RAMs are the one exception.
 
-Per-slot flags live in flops (open, busy, slow and first-run). A state return is queued
-and marked on its slot. The slot's next data segment acts on it in its own classify cycle,
-clearing busy and possibly starting a stored run, so most returns need no hole-list access
-of their own. Otherwise a return takes an issue slot of its own when no header waits, after
-8 cycles, or when 8 returns are queued.
+Per-slot flags live in flops (open, busy, slow and first-run). A state return is marked on
+its slot and queued in a done queue of 128 entries. The slot's next data segment acts on it in
+its own classify cycle, clearing busy and possibly starting a stored run, so most returns need
+no hole-list access of their own. An entry whose mark a segment has cleared is dropped at the
+head. A marked head takes an issue slot of its own when no header waits or the waiting header
+is a config packet, and ahead of a data header only once it is 224 to 256 cycles old or 96
+returns are queued. With 48 busy flows of one bank in turn a flow comes back about every 96
+cycles, so a shorter wait would spend an issue slot on nearly every return. The age comes
+from marks of the queue's write position taken every 32 cycles. The fill limit leaves room
+for the ``RUN_CAP`` runs out and the jobs in flight.
+
+A config packet is issued only after the returns queued ahead of it, with nothing in flight
+and the tail queue (see "Runs") empty, so its register reads see those returns acted on and
+their tail cells free. It does not wait for the reader's frees of kept cells.
 
 A return changes the hole-list entry only through this pipeline, in the classify cycle of
 its slot's next data segment or in an issue slot of its own, so the result-register bypass
@@ -310,8 +340,8 @@ that classify takes from the index queues. The writer takes the cells in between
 promises ceil(cells spanned / 2) cells of each half, and the writer returns what it did not
 use when the job ends. 16 cells of each half are kept for in-order data, so an out-of-order
 segment is punted NO_CELL when fewer than its promise plus 16 are free in either half.
-``FREE_EVEN`` and ``FREE_ODD`` report the free cells not promised to a segment in flight
-and not held by a run out.
+``FREE_EVEN`` and ``FREE_ODD`` report the free cells not promised to a segment in flight,
+not held by a run out and not waiting to be freed (tail queue and kept cells, see "Runs").
 
 Each free-cell unit fetches indices ahead into a queue of four for classify and a queue of
 one for the writer's middle cells. When its bitmap is empty, the writer's queue takes the
@@ -331,10 +361,10 @@ needs no read. The trailing cell of a job that hands the reader no task is kept 
 entry (dirty) and is not written to the RAM yet. It is written when its way is reused (into
 the RAM slot that the new trailing cell leaves free), when the flow's next reader task is
 handed over, or before a compare job of the flow reads its cells. Every other write to a
-cell held in an entry, and a tail cell freed at a return, drops the entry's copy. A trailing
-cell of a job that starts a run or a flush is written through, as the reader may read it at
-once. A new entry takes the way that holds the cell, else a free or clean way, else the
-dirty ways in turn.
+cell held in an entry, and the release of a tail cell from the tail queue, drops the entry's
+copy. A trailing cell of a job that starts a run or a flush is written through, as the reader
+may read it at once. A new entry takes the way that holds the cell, else a free or clean way,
+else the dirty ways in turn.
 
 The last beat of a segment also sets the link to the trailing cell, in the link RAM that its
 first link does not use, so that beat would occupy both link RAMs. That second link waits
@@ -359,22 +389,32 @@ compared and merged first, and the run then reads the joined bytes from the cell
 first-wins port therefore never shows the scanner new bytes that differ from the stored
 ones.
 
-A return taken when the flow has nothing unsent also frees the partly filled last cell
-(``tail_cell``), unless island 0 starts in that cell. Classify decides this in the
-classify cycle of the return, clears ``tail_valid`` so that the segment in the same cycle
-starts a new cell, adds the cell to the held cells it counts free, and puts it back in the
-bitmap through a fourth release port of the free-cell unit (R17). No job of the flow can
-still write that cell, because the run that sent its bytes was issued after the job that
-wrote it.
+A return acted on when the flow has nothing unsent also frees the partly filled last cell
+(``tail_cell``), unless island 0 starts in that cell (R17). Classify decides this in the
+classify cycle of the return and clears ``tail_valid``, so the segment in the same cycle
+starts a new cell. A job of the flow classified before that cycle, while the run was out, may
+still wait in the writer. Such a job is an island or a compare that starts at or past the
+expected sequence number, since a job that stores in-order bytes makes ``unsent`` non-zero
+and the return then frees nothing. It can link from the tail cell as its left cell, and a
+compare can walk to the cell and read it.
 
-The cells that a run sends count as held until its state returns. When the run starts,
-classify records in the entry how many cells it covers up to the release point and the
-half of the first.
+The cell therefore waits in a tail queue of four in classify, marked with the count of jobs
+pushed to the writer before the freeing one. It is released once the writer holds no more
+jobs than were pushed since the mark, so every earlier job has left it. The release puts it
+back in the bitmap through a fourth release port of the free-cell unit, drops the writer's
+merge entry for it and counts it free. Issue keeps the jobs in flight and in the writer to
+four, so the queue can't overflow. The reader's frees need no such wait, because the writer
+hands the reader a task only after every job ahead has finished and its pending link is
+written.
+
+The cells that a run sends count as held until the bank acts on its return. When the run
+starts, classify records in the entry how many cells it covers up to the release point and
+the half of the first.
 
 A straight-through run writes every cell and link of its segment as a stored segment would,
 and its cells stay in the chain until its return (R9). Classify marks them kept and records
 the first of them and the bytes sent (``held_kept``, ``held_head``, ``held_bytes``). The
-classify cycle that takes the return gives its job the kept cells, and the writer hands them
+classify cycle that acts on the return gives its job the kept cells, and the writer hands them
 to the reader with that job's task. The reader keeps them in a free queue of four entries,
 apart from its runs and flushes, so a return does not wait for the reader's tasks. It walks
 them from ``held_head``, one link a cycle, puts each back in the bitmap and counts it free.
@@ -403,17 +443,18 @@ Overlaps
 
 Classify compares the segment with the bytes it still holds before the expected sequence
 number and with every island. The bytes before the expected sequence number are the unsent
-ones and, while a straight-through run is out, the bytes it has sent. A segment that
-overlaps exactly one of these regions goes to the writer as a compare job. It carries the
-compare range, the region's first cell (``held_head`` while a straight-through run is out,
-else the head cell for bytes before the expected sequence number, the island's first cell
-otherwise) and that cell's position. A straight-through run that ended on a cell boundary
-leaves no tail cell, but its last cell stays in the chain until the return. While such a run
+ones and, while a straight-through run is out, the bytes it has sent. A segment that overlaps
+exactly one of these regions goes to the writer as a compare job. It carries the compare
+range, the region's first cell (``held_head`` while a straight-through run is out, else the
+head cell for bytes before the expected sequence number, the island's first cell otherwise)
+and that cell's position. A straight-through run that ended on a cell boundary leaves no tail
+cell, but its last cell stays in the chain until the bank acts on the return. While such a run
 is out, the flow's next new cell is linked from that last cell, so a compare walks from the
-sent bytes on into the unsent ones. The entry takes only the new bytes, and these must lie
-on one side of the region, so the usual append, prepend, fill and join apply to them. A
-segment with no new bytes leaves the entry as it was. Bytes before the release point are
-counted in ``STALE_BYTES``.
+sent bytes on into the unsent ones. The entry takes only the new bytes, and these must lie on
+one side of the region, so the usual append, prepend, fill and join apply to them. A segment
+with no new bytes leaves the entry as it was. Bytes before the release point are counted in
+``STALE_BYTES`` unless the segment is punted, those of a conflict candidate only once the
+writer's verdict finds no conflict.
 
 The walk is counted from the start that the Interface document gives (Overlap). For an
 island classify takes the first overlapped cell's distance from the island's first cell.
@@ -626,6 +667,11 @@ state RAM (release)    1 read per run start that is not a first run,     1.00
                        1 write per accepted return
 =====================  ================================================  ==========
 
+A return uses a hole-list access of its own only in an issue slot that no packet uses,
+ahead of a config packet, or once it is 224 to 256 cycles old or 96 returns are queued (see
+"Bank"). Otherwise it rides in the access of its slot's next segment, so at full rate returns
+add nothing to the hole list's figure.
+
 For the data halves, in-order cells alternate halves, so at 0.781 beats a cycle each half
 sees about 0.39 cell writes and at most 0.39 run reads a cycle. Straight-through runs need
 no read. The writer has priority, and a reader refused for two cycles stalls the writer for
@@ -665,8 +711,11 @@ of 60 to 100 cycles and a segment of each flow every 5 cycles, that is one write
 segments.
 
 The state RAM sees at most one run start and one return per segment of its bank, one access
-a cycle on average. Writes go first, and when both scanners return flows of one bank back to
-back the queue takes the excess.
+a cycle on average at a segment every second cycle. Writes go first, and when both scanners
+return flows of one bank back to back the queue takes the excess. The port does not reach
+that average. It takes a run start only once the run before has been bound to a scanner port,
+two cycles after that run's own start, and a write in that cycle puts the start off by one.
+With a straight-through run per segment that costs about one start in four (see "Rate").
 
 Credit loops and buffers
 ------------------------
@@ -699,9 +748,14 @@ t+15   beat can be taken
 =====  ==================================================================
 
 The loop is 15 cycles for banks 1 and 3 and 14 for banks 0 and 2 while beats of one packet
-follow each other. At the start of a packet it is longer: the header is taken at once, but
-the packet's other beats wait until the writer takes its job, about four cycles later, so
-the beats behind them stay in the buffer for those cycles. A packet of bank 1 or 3 thus
+follow each other. The header pointer stops on a start beat until classify takes the header,
+which it does on even cycles only, and passes up to two entries a cycle when the second is a
+body beat already written. It thus catches up after each wait, and packets of an odd number
+of beats still pass a beat a cycle (the bench's ``oddpackets`` run, 3 and 5 beats).
+
+At the start of a packet the loop is longer: the header is taken at once, but the packet's
+other beats wait until the writer takes its job, about four cycles later, so the beats behind
+them stay in the buffer for those cycles. A packet of bank 1 or 3 thus
 holds up to 19 credits. The tracker gets ``INGRESS_CREDITS`` = N = 20 credits after reset,
 so one bank alone can take a beat a cycle with one credit to spare. The bench's ``onebank``
 run measures it at the tracker's slowest (6 cycles) with two long packets for bank 1 and then
@@ -712,24 +766,26 @@ Every bank's input buffer holds N beats, not a share of them, because all N cred
 spent on beats for one bank. A bank that stops taking beats therefore holds up the others
 only when every credit is spent on beats waiting for it.
 
-The outbound loop of banks 1 and 3 is 5 cycles. A beat at the release pins in cycle 0
-leaves its class buffer in cycle 2 at the earliest, its credit is at the bank pins in cycle
-3, feeds the bank's counter directly, and the next beat on that credit is at the release
-pins in cycle 5. Banks 0 and 2 add one cycle each way through bank 1 or 3 (``obx_*`` out,
-``rbx_*`` back), so their loop is 7 cycles.
+The outbound loop of banks 1 and 3 is 4 cycles. A beat at the release pins in cycle 0 is in
+the edge register in cycle 1 and, while its class buffer is empty, leaves from there at once.
+Its credit is at the bank pins in cycle 2, feeds the bank's counter directly, and the next
+beat on that credit is at the release pins in cycle 4. Banks 0 and 2 add one cycle each way
+through bank 1 or 3 (``obx_*`` out, ``rbx_*`` back), so their loop is 6 cycles. A run's first
+beat that finds no run start queued ahead of it waits two more cycles, one for its state read
+and one to bind a port, and the beats behind it wait with it.
 
-=============  ====  =====================  ===================
-bank           loop  entries per class      beats a cycle
-=============  ====  =====================  ===================
-0 and 2        7     ``OB_CREDITS_FAR`` 6   0.86
-1 and 3        5     ``OB_CREDITS_NEAR`` 4  0.80
-=============  ====  =====================  ===================
+=============  ====  =========  =====================  ==========================
+bank           loop  with wait  entries per class      beats a cycle, short runs
+=============  ====  =========  =====================  ==========================
+0 and 2        6     8          ``OB_CREDITS_FAR`` 6   0.75
+1 and 3        4     6          ``OB_CREDITS_NEAR`` 4  0.67
+=============  ====  =========  =====================  ==========================
 
 Each class buffer of a release input holds as many beats as its bank has credits for that
-class. Both rates are above the 0.781 of the whole block, and one entry less would fall
-below it (0.71 and 0.60). One bank alone can't push a beat a cycle of either class through
-the release. One more entry per class buffer would, at about 2,600 more flops in the
-release.
+class. The credits cover the loop without the wait, and long runs pay the wait once per run.
+Runs of one or two beats arrive in bursts that pay it every time, so a bank sends at most the
+last column's rate, below the 0.781 planned for one bank. The bench measures the far case
+only (see "Rate"). Two more entries per class buffer would cover the wait.
 
 A config request for the release needs no credit of its own for its answer. It waits at
 the head of input 1's punt buffer until the release's 2-entry answer queue has room, and
@@ -757,8 +813,11 @@ The cap also sets the scanner latency that full rate allows. A run counts from i
 (cycle 1 of the release) until its write, 4 cycles after its return at the pins. At one run
 every second cycle per bank, 16 runs cover 32 cycles, so 3 + L + S + 4 must stay within 32
 for runs of L beats and a scanner latency S from the last beat to the return at the pins.
-For runs of one or two beats S may be up to 23 cycles. A scanner that takes longer lowers
-that bank's run rate, and it can turn one busy flow slow (Interface, State return).
+For runs of one or two beats S may be up to 23 cycles. The count falls at the state write,
+before the bank acts on the return. The ``slowreturns`` run finds 23-cycle returns no slower
+than 1-cycle ones, though the bank stays below a run every second cycle (see "Rate"). A
+scanner that takes longer lowers that bank's run rate, and it can turn one busy flow slow
+(Interface, State return).
 
 The scanner's credit loop is the scanner's part plus 5 cycles in the block. A credit at the
 pins in cycle 0 passes ``RESET_DELAY`` flops and the counter and can be spent on a beat that
@@ -1076,7 +1135,8 @@ Status of the RTL
 The bank RTL does not yet do everything the Interface document asks. In ``make sim`` the
 ``workload`` run measures the accepted rate (``FIGURE accepted_beats_per_cycle``) and the
 ``latency`` run the idle latency (``FIGURE idle_latency_cycles``). On the RTL of this revision
-every run of ``make sim`` passes, with 0.9211 beats a cycle and 16 cycles. The ``overlap`` run also covers a last-wins retransmission over sent
+every run of ``make sim`` passes except ``segments`` and ``slowreturns``, with 0.9170 beats a
+cycle and 16 cycles. The ``overlap`` run also covers a last-wins retransmission over sent
 bytes that brings new bytes and a retransmission over a straight-through run that ended on a
 cell boundary, and the ``pool`` run reads the free counts of an open flow that has sent
 everything. At its end ``overlap`` also sends changed bytes over a straight-through run out
@@ -1086,6 +1146,9 @@ bytes, which must not be punted WALK. At the end of ``pool`` one island holds 22
 each half of bank 2, so the free search of a half reaches its upper groups with every cell
 below them taken.
 
+- ``segments`` and ``slowreturns`` fail. One bank does not take a segment every second
+  cycle from many flows of one- or two-beat runs, because of the release's single-port state
+  RAM and the far banks' outbound credits (see "Rate").
 - A candidate stops issue in its bank until its compare ends, which takes six cycles a beat.
   A candidate on a first-wins port behind a ``POLICY`` write that has not reached the writer
   is held and copied too, although the writer's verdict is exact.
