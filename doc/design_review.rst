@@ -181,8 +181,9 @@ fix as it stands now.
        bank holds 256 even cells, and the next 100 in-order bytes of any flow are punted
        NO_CELL.
      - medium
-     - A partly filled last cell is freed when its run returns if every byte it received
-       has been sent. The flow's next segment starts a new cell.
+     - A partly filled last cell is freed when the bank acts on its run's return if every
+       byte it received has been sent, once the writer holds no job taken before that
+       return. The flow's next segment starts a new cell.
      - ``pool``, 256 idle flows, ``FREE_EVEN`` read back, then 100 in-order bytes
    * - R18
      - The walk limit sent flows with ordinary retransmissions to the slow path. With 1000

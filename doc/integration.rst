@@ -145,13 +145,14 @@ scanner N     given by the scanner       buffer depth after reset, at most 63
                                          outstanding, at least 5 more than its own
                                          part of the loop for a beat a cycle
 state return  none, can't be held off    up to 23 cycles from a run's last beat to its
-                                         return keeps a bank at full run rate
+                                         return costs a bank no run rate
 ============  =========================  =============================================
 
 The first ``in_credit`` pulse comes 3 cycles after ``rst_n`` rises, and the twenty come in
 consecutive cycles. The tracker keeps one count for the whole block and may spend every
 credit on one bank. The block's part of the ingress loop is at most 13 cycles, so with the
-tracker at 6 cycles the 20 credits keep one bank alone at one beat a cycle.
+tracker at 6 cycles the 20 credits keep the link at one beat a cycle. One bank alone takes
+less than that with short segments (Interface, "Bank rate").
 
 The punt port is AXI4-Stream, and ``punt_tready`` may be held low for any time. Nothing is
 lost, but records back up into the banks, config requests for the release wait in bank 1,
