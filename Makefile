@@ -13,7 +13,7 @@ include flow/b0.mk
 include scripts/checks.mk
 
 # SIMULATION
-TESTS = workload latency reset overlap holes pool reopen onebank sameslot returns config order hang relinked segments slowreturns oddpackets stale
+TESTS = workload latency reset overlap holes pool reopen onebank sameslot returns config order hang relinked segments slowreturns oddpackets stale keptcells
 SIM_DIR = build/sim
 
 $(SIM_DIR)/Vreasm_tb: rtl/*.sv tb/*.sv tb/models/*.sv

@@ -50,7 +50,8 @@
       "+test=segments",
       "+test=slowreturns",
       "+test=oddpackets",
-      "+test=stale"
+      "+test=stale",
+      "+test=keptcells"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1739,11 +1739,50 @@ def stale():
     return t
 
 
+# KEPT CELLS AT A PACED SEGMENT RATE
+# In each bank in turn, 48 flows send 96-byte segments straight through on a fixed schedule, 2
+# every 9 cycles (0.667 beats a cycle), with returns 1, 8, 16 and 23 cycles after a run's last
+# beat and the tracker answering credits in 6 cycles. That pace lies below the bank's segment
+# rate and below 0.781 beats a cycle, so the bank must take every segment on time. Each return
+# leaves three kept cells to free, and the bank keeps the pace only if it goes from one return's
+# cells to the next without an idle cycle. A window may fall 0.005 beats a cycle short of the
+# pace for the rounding of its ends.
+def keptcells():
+    t = Trace()
+    t.add("timing free")
+    t.add("credits", "tracker", 6)
+    length, segments, cycles, count = 96, 2, 9, 400
+    pace = 1000 * (length // 32) * segments // cycles
+    for bank in range(4):
+        flows, position = rate_flows(bank)
+        for f in flows:
+            t.open(f, position[f])
+        t.add("sync")
+        for delay in (1, 8, 16, 23):
+            t.add("returns", delay - 1, 0)
+            t.add("mark")
+            t.add("rate_begin")
+            for i in range(count):
+                f = flows[i % len(flows)]
+                t.add("at", 10 + i * cycles // segments)
+                t.data(f, position[f], length)
+                position[f] += length
+            t.add("rate_beats", f"bank{bank}_returns{delay}", pace - 5)
+            t.add("sync")
+        for f in flows:
+            t.close(f)
+        t.add("sync")
+        t.read_bank(bank, 10 * bank + 1)
+    t.add("credits", "tracker", 1)
+    return t
+
+
 CASES = {
     "workload": workload, "latency": latency, "reset": reset_case, "overlap": overlap, "holes": holes,
     "pool": pool, "reopen": reopen, "onebank": onebank, "sameslot": sameslot, "returns": returns,
     "config": config, "order": order, "hang": hang, "relinked": relinked,
     "segments": segments, "slowreturns": slowreturns, "oddpackets": oddpackets, "stale": stale,
+    "keptcells": keptcells,
 }
 
 
