@@ -507,8 +507,8 @@ run that sent it (see "State return"). A stored run takes each cell out of its c
 reads it, and the cell counts as held until then. A partly filled last cell is freed by that
 return too when every byte it received has been sent, and the flow's next segment then starts
 in a new cell. It comes free once the bank has written every segment it took before the
-return. The kept cells of a straight-through run come free after the return, one a cycle,
-while the bank reads no stored run or flush. The cells of a flush come free as the flush
+return. The kept cells of a straight-through run come free after the return, at most one a
+cycle, while the bank reads no stored run or flush. The cells of a flush come free as the flush
 reads them, before its record leaves the punt port. Until a cell comes free, ``FREE_EVEN``,
 ``FREE_ODD`` and the NO_CELL test count it as held. Apart from the kept cells of a
 straight-through run, only a cell that still holds unsent bytes stays in the chain, so idle
@@ -517,7 +517,7 @@ flows hold no cells.
 ``FREE_EVEN`` and ``FREE_ODD`` count the cells neither held by a flow nor charged to a
 segment in flight. A config packet is taken only after its bank has acted on the returns
 waiting ahead of it and the partly filled cells they free have come free, so a read counts
-them. The kept cells of those returns may still be on their way back, a cycle per cell. On
+them. The kept cells of those returns may still be on their way back, at most one a cycle. On
 a bank whose pins have been quiet, the two registers give the free cells exactly once that
 is done.
 

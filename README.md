@@ -116,7 +116,7 @@ Limitations of the design, as the specification states them: bytes that a stored
 sent, or a straight-through run once it has returned, are dropped and counted without a
 comparison, three or more alternating misaligned flows in one bank fall to about 0.5 beats
 a cycle, a punt port held off long enough stops ingress for the whole block through the
-credits, and ``FREE_EVEN`` and ``FREE_ODD`` read low for one cycle per kept cell after a
+credits, and ``FREE_EVEN`` and ``FREE_ODD`` read low for at least a cycle per kept cell after a
 long straight-through run returns.
 
 Targets and results
