@@ -125,6 +125,10 @@ bank-r11      bank     52b3b5a            GRT      -201.5  n/a      -16.8    0  
 release-r13   release  1998c00            place    +6.6    0        +3.7     n/a       n/a     59,673   11,207    47.7%  n/a    scan ports at 600 ps outside
 release-r13   release  1998c00            route    -31.6   -0.60    -15.8    0         0       70,385   12,545    n/a    n/a    sign-off: routing, DRC, LVS, clocks pass; reset fanout
 bank-r12      bank     ca893ec            place    -143.0  -120.3   +7.1     n/a       n/a     112,424  15,554    49.3%  7.9%   current task flag; 5 threads, placement differs
+release-r14   release  323f91b            route    -25.8   -0.11    +1.6     0         0       69,180   12,462    n/a    18.0%  sign-off: reset copies; hold met; routing, DRC, LVS pass
+bank-r13      bank     323f91b            place    -83.0   -40.2    n/a      n/a       n/a     n/a      n/a       n/a    n/a    mended writer, classify, input; 8 threads
+bank-r13      bank     323f91b            route    -185.6  -126.4   +1.7     0         42      124,809  17,568    n/a    8.9%   sign-off: 12 shorts to VSS at west pins; rtl check fails
+top-r8        top      323f91b            route    -22.5   -0.04    -14.9    0         18      4,039    527       n/a    14.6%  routed views of bank-r13 and release-r14; clock rule kept
 ============  =======  =================  =======  ======  =======  =======  ========  ======  =======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of

@@ -1,34 +1,34 @@
 name,figure,value
-reasm_bank,bench_accepted_beats_per_cycle,0.819
-reasm_bank,bench_cycles,28915
-reasm_bank,bench_idle_latency_cycles,17
-reasm_bank,cell_area_um2,13347.3
-reasm_bank,core_area_um2,31208.9
-reasm_bank,die_area_um2,31333.2
+reasm_bank,bench_accepted_beats_per_cycle,0.917
+reasm_bank,bench_cycles,25611
+reasm_bank,bench_idle_latency_cycles,16
+reasm_bank,cell_area_um2,17567.7
+reasm_bank,core_area_um2,42826.9
+reasm_bank,die_area_um2,42970.2
 reasm_bank,excepted_endpoints,0
 reasm_bank,exceptions,2
-reasm_bank,hold_slack_ns,-0.082063
+reasm_bank,hold_slack_ns,0.001698
 reasm_bank,period_ns,1
-reasm_bank,power_mw,51.3297
-reasm_bank,setup_slack_ns,-0.208509
-reasm_bank,synth_cells,84411
-reasm_bank,timed_endpoints,55868
-reasm_bank,wire_length_um,789139
-reasm_release,bench_accepted_beats_per_cycle,0.9179
-reasm_release,bench_cycles,25583
+reasm_bank,power_mw,62.0311
+reasm_bank,setup_slack_ns,-0.18556
+reasm_bank,synth_cells,104633
+reasm_bank,timed_endpoints,82747
+reasm_bank,wire_length_um,1.08005e+06
+reasm_release,bench_accepted_beats_per_cycle,0.917
+reasm_release,bench_cycles,25611
 reasm_release,bench_idle_latency_cycles,16
-reasm_release,cell_area_um2,12545.2
-reasm_release,core_area_um2,26290.7
-reasm_release,die_area_um2,26331.5
+reasm_release,cell_area_um2,12462.4
+reasm_release,core_area_um2,26328
+reasm_release,die_area_um2,26367.9
 reasm_release,excepted_endpoints,0
 reasm_release,exceptions,2
-reasm_release,hold_slack_ns,-0.015801
+reasm_release,hold_slack_ns,0.001573
 reasm_release,period_ns,1
-reasm_release,power_mw,34.738
-reasm_release,setup_slack_ns,-0.031575
-reasm_release,synth_cells,51110
-reasm_release,timed_endpoints,82914
-reasm_release,wire_length_um,757692
+reasm_release,power_mw,34.7299
+reasm_release,setup_slack_ns,-0.025784
+reasm_release,synth_cells,51134
+reasm_release,timed_endpoints,84664
+reasm_release,wire_length_um,776380
 reasm_top,bench_accepted_beats_per_cycle,0.819
 reasm_top,bench_cycles,28915
 reasm_top,bench_idle_latency_cycles,17
