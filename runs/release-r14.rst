@@ -67,3 +67,14 @@ The project's own checks on the routed database (same tree)::
   scan flush: four chains of 4,772 to 4,774 flops, 256 bits each  PASS
 
 The hold-buffer check now also counts the mending's delay cells (6,567 buffers in all).
+
+Timing ECO (not finished)
+-------------------------
+
+One round of ``release-timing-eco`` (flow/eco.mk, 4 threads, default displacement) ran on a
+copy of the routed database. Its repair inserted 161 buffers on 115 nets over the slew limit,
+11 hold buffers, and 3 buffers and 6 resizes on the 9 setup endpoints. Its incremental
+detailed route stopped three times on DRT-1231 (a pin without access point: the SE or SI pin
+of a punt-buffer flop beside a new buffer); each time the script destroyed that net's wires
+and routed again, and the fourth attempt was still running at the end of the session. No
+figure of it is used.

@@ -19,7 +19,7 @@ Status
 ------
 
 The design is **not signed off**. The figures below come from the layouts of commit 323f91b
-(bank-r13, release-r14 and top-r8, built and signed off on this machine's `signoff` 1.6d);
+(bank-r13, release-r14 and top-r8, each judged by a recorded run of `signoff` 1.6d);
 later commits change only documents, run records and signoff/pending. Older figures name
 their run. This revision of the bank's RTL mends a hang in the writer (a finish that waited
 for a link RAM it kept busy itself), a freed tail cell that a queued job of its flow could
@@ -35,8 +35,9 @@ the top's clock nets keep their double spacing through routing (58 nets in top-r
 Closed:
 
 - Eleven of the twelve bench runs pass. Workload 0.9170 payload beats a cycle, idle latency
-  16 cycles (sign-off's bench at 323f91b). The hang, relinked, oddpackets, keptcells and stale
-  parts fail on the RTL of 021b79d and pass now.
+  16 cycles (sign-off's bench at 323f91b). The hang, relinked, oddpackets and stale parts fail
+  on the RTL of 021b79d and pass now, and keptcells fails with the reader's free chaining term
+  inverted by hand.
 - The release (release-r14) routes clean and passes routing, DRC, LVS, IR drop (0.44%),
   clocks (skew 55.6 ps, port skew 27.1 ps), equivalence and crossings, and meets hold at
   every corner, with a reset register per unit (release-r13's single one missed setup by
