@@ -70,7 +70,8 @@ Open:
 - RELEASE. Setup -25.8 ps on 9 endpoints (u_queue into u_return's set_valid), after global
   route ended at +1.7 ps; slew over 120 ps on 529 pins. A timing ECO round on it was run and
   its router retried after DRT-1231 (runs/release-r14.rst).
-- TOP (top-r8). See runs/top-r8.rst and signoff/pending for its recorded sign-off. Setup
+- TOP (top-r8). Its sign-off run had judged everything but DRC when these figures were taken,
+  so its verdict and record rows are missing (runs/top-r8.rst, signoff/pending). Setup
   -22.5 ps (scan_in into the release), hold -14.9 ps at the fast corner on the release's
   state-return inputs (96 endpoints), the release's clock pin at 258.9 ps against 240, two
   unconstrained feedthrough inputs (u_bank1/obf_info[7] and u_bank3/obf_info[7]), and the IR
@@ -110,11 +111,11 @@ Targets and results
 | channels | at most 12 um | 1.056 to 11.736 um | top-r7 routed | met |
 | global route | no overflow | bank 0, release 0, top 0 on the routed partitions | bank-r13, release-r14, top-r8 | met |
 | detailed route | no violation | bank 42 after 20 iterations, all at west-edge pins against VSS; release 0; top 18 after five iterations | bank-r13, release-r14, top-r8 | met in the release, open elsewhere |
-| LVS | clean | bank 12 shorts to VSS at west-edge pins; release clean; top: see top-r8 | bank-r13, release-r14, top-r8 | open |
-| DRC, the deck's sampled windows | no marker | bank and release pass; top: see top-r8 | bank-r13, release-r14, top-r8 | met in the partitions |
+| LVS | clean | bank 12 shorts to VSS at west-edge pins; release clean; top 1 short through the router's V6 shorts beside bank 0 | bank-r13, release-r14, top-r8 | open |
+| DRC, the deck's sampled windows | no marker | bank and release pass; top-r8's check was still running when these figures were taken (top-r7: 553 markers) | bank-r13, release-r14, top-r8 | met in the partitions |
 | static IR drop, SRAM power | 3% per rail (1.5% at the top); 2.0, 1.4, 0.9 mW | bank and release pass (release 0.44%); the top's check stops on a feed point that lies off its new grid | bank-r13, release-r14, top-r8 | open for the top |
 | cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 104,641 synthesized, within sign-off's size bar; release 51,134 synthesized | bank-r13, release-r14 | met by the size check |
-| scan | four chains per partition, 24 in all | every routed level flushes on all its chains, the top's 24 through the routed partitions | bank-r13, release-r14, top-r8 | met |
+| scan | four chains per partition, 24 in all | bank-r13 and release-r14 flush on all four chains; top-r8's flush of its 24 chains through them was still building when these figures were taken (top-r7 flushed all 24) | bank-r13, release-r14 | met in the partitions |
 | reset | no control output unknown after reset | Icarus four-state check passes | 323f91b | met |
 
 Test command
