@@ -155,7 +155,7 @@ module bank_classify #(
 
   logic       done_in_valid;
   logic [7:0] done_in_slot;
-  logic [7:0] done_queue [DONE_DEPTH];
+  logic [DONE_DEPTH-1:0][7:0] done_queue;
   logic [8:0] done_write;           // entries pushed and popped, modulo 512
   logic [8:0] done_read;
   logic [7:0] done_fill;
@@ -164,7 +164,7 @@ module bank_classify #(
   logic       done_ready;
   logic       done_urgent;
   logic       done_old;             // the head came before the oldest mark
-  logic [8:0] done_mark [DONE_MARKS];   // done_write at each of the last steps
+  logic [DONE_MARKS-1:0][8:0] done_mark;   // done_write at each of the last steps
   logic [4:0] done_step;
   logic [8:0] done_behind;
   logic       header_config;
@@ -868,8 +868,8 @@ module bank_classify #(
   end
 
   // free cells not yet promised, per half
-  logic [8:0] available [2];
-  logic [8:0] promise_late [2];     // promise of the last segment, taken from available a cycle later
+  logic [1:0][8:0] available;
+  logic [1:0][8:0] promise_late;     // promise of the last segment, taken from available a cycle later
   logic [8:0] available_now [2];
   logic [1:0] short_in_order;
   logic [1:0] short_out_of_order;
@@ -1704,8 +1704,8 @@ module bank_classify #(
   // These take the rebuild results a cycle later; stage 2 reads the newest flags from result_flags.
   logic [3:0]  flag_write_value;
   logic [1:0]  take_late [2];
-  logic [8:0]  returned_late [2];
-  logic        freed_late [2];
+  logic [1:0][8:0] returned_late;
+  logic [1:0] freed_late;
   logic        count_segment_late;
   logic        count_punt_late;
   logic        count_dropped_late;
@@ -1762,9 +1762,9 @@ module bank_classify #(
   // four, so four places are enough.
   localparam int TAIL_DEPTH = 4;
 
-  logic [7:0] tail_queue_cell [TAIL_DEPTH];
-  logic       tail_queue_half [TAIL_DEPTH];
-  logic [3:0] tail_queue_mark [TAIL_DEPTH];   // jobs pushed before the freeing one
+  logic [TAIL_DEPTH-1:0][7:0] tail_queue_cell;
+  logic [TAIL_DEPTH-1:0] tail_queue_half;
+  logic [TAIL_DEPTH-1:0][3:0] tail_queue_mark;   // jobs pushed before the freeing one
   logic [1:0] tail_write;
   logic [1:0] tail_read;
   logic [3:0] jobs_pushed;

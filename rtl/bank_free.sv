@@ -21,7 +21,7 @@ module bank_free (
   localparam int EARLY_DEPTH = 4;
 
   logic [255:0] bitmap;
-  logic [7:0]   early_queue [EARLY_DEPTH];
+  logic [EARLY_DEPTH-1:0][7:0] early_queue;
   logic [2:0]   early_fill;
   logic [7:0]   late_queue;
   logic         late_fill;

@@ -30,11 +30,11 @@ module bank_outbound (
 );
 
   // CREDITS AND LOCKS
-  logic [2:0] credits [2];     // without the credit registered at the port this cycle
+  logic [1:0][2:0] credits;     // without the credit registered at the port this cycle
   logic [1:0] credit_back;     // returned credits, registered at the port
   logic       credit_left [2];
-  logic       locked [2];
-  logic       owner [2];
+  logic [1:0] locked;
+  logic [1:0] owner;
   logic       allowed [2];
   logic       eligible [2];
   logic       favour;

@@ -201,7 +201,7 @@ module bank_reader #(
     logic [9:0] count;
   } free_t;
 
-  free_t      free_queue [FREE_DEPTH];
+  free_t [FREE_DEPTH-1:0] free_queue;
   logic [1:0] free_write;
   logic [1:0] free_read;
   logic [2:0] free_fill;

@@ -292,7 +292,7 @@ module bank_writer #(
   logic [7:0]  deferred_to;
   logic        deferred_half;
   logic [7:0]  previous_index;
-  logic [8:0]  middle_taken [2];
+  logic [1:0][8:0] middle_taken;
   logic        last_written;
 
   // segment geometry
@@ -345,7 +345,7 @@ module bank_writer #(
   logic [7:0]   entry_slot [4];
   logic [7:0]   entry_index [4];
   logic [255:0] entry_data [4];
-  logic         entry_next [2];     // way to reuse next when both are dirty
+  logic [1:0] entry_next;     // way to reuse next when both are dirty
   logic [3:0]   holds_first;        // entry holds the head job's first or last cell, valid or not
   logic [3:0]   holds_last;
   logic [1:0]   first_hit;
@@ -468,7 +468,7 @@ module bank_writer #(
   // OVERLAP COMPARE
   // Cells that overlap the stored bytes are read one beat at a time, compared, and rewritten where
   // the policy takes the new bytes. Their indices come from the walk along the region's chain.
-  logic [7:0]  walk_table [8];
+  logic [7:0][7:0] walk_table;
   logic        cell_a_compare;
   logic        cell_b_compare;
   logic [31:0] compare_a_mask;

@@ -27,6 +27,9 @@ export PRE_FLOORPLAN_TCL = flow/bank/floorplan.tcl
 export FOOTPRINT_TCL = flow/bank/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/bank/macros.tcl
 export PDN_TCL = flow/common/pdn.tcl
+# At the default 0.3 um the west edge's M4 pins ran into the first straps' via stacks: every
+# one of bank-r13's 42 router violations (12 shorts to VSS at x 0.25 to 0.30 um).
+export PDN_M5_OFFSET = 1.65
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
