@@ -6,6 +6,7 @@ THREADS ?= 8
 all: ci
 
 include flow/partitions.mk
+include flow/vt_eco.mk
 include flow/top.mk
 include flow/handoff.mk
 include flow/b0.mk
