@@ -42,7 +42,9 @@ Closed:
   clocks (skew 55.6 ps, port skew 27.1 ps), equivalence and crossings, and meets hold at
   every corner, with a reset register per unit (release-r13's single one missed setup by
   31.6 ps). The own checks pass on it: SLVT 18.0%, hold buffers 3.8% of cell area,
-  insertion 242.5 to 314.4 ps, scan flush on all four chains.
+  insertion 242.5 to 314.4 ps, scan flush on all four chains. After the Vt ECO
+  (release-r14v) it meets setup at the slow corner by 13.0 ps, and DRC and LVS pass on the
+  new GDS.
 - The bank (bank-r13) passes DRC, IR drop, clocks, size and hold at every corner; its own
   checks pass for the Vt mix (8.9% SLVT), hold buffers (1.2%) and scan flush.
 - The top on the routed partitions (top-r8) routes globally with no overflow and in detail to
@@ -67,9 +69,10 @@ Open:
   pipeline stages in the writer. Insertion reaches 349.5 ps against the partition's 320.
 - BANK ROUTING. The router left 42 violations after 20 iterations, all between VSS and pins
   on the bank's west edge (x 0.25 to 0.30 um), and LVS finds those 12 shorts.
-- RELEASE. Setup -25.8 ps on 9 endpoints (u_queue into u_return's set_valid), after global
-  route ended at +1.7 ps; slew over 120 ps on 529 pins. A timing ECO round on it was run and
-  its router retried after DRT-1231 (runs/release-r14.rst).
+- RELEASE. Slew over 120 ps on 529 pins. The -25.8 ps of setup on 9 endpoints is closed by
+  the Vt ECO (release-r14v, 81 cells one flavour faster), but only slack, electrical, DRC and
+  LVS were judged on it, and its views, the top and flat timing are not rebuilt from it
+  (runs/release-r14v.rst).
 - TOP (top-r8). Its sign-off run had judged everything but DRC when these figures were taken,
   so its verdict and record rows are missing (runs/top-r8.rst, signoff/pending). Setup
   -22.5 ps (scan_in into the release), hold -14.9 ps at the fast corner on the release's
@@ -100,7 +103,7 @@ Targets and results
 | coverage, lines and branches | 90% each | not judged while a bench run fails; top 99.7% and 98.9% at 8af4bfe's bench of twelve runs (before the rate parts) | 8af4bfe | open |
 | mutants | the command's bar | not judged while a bench run fails; a scratch draw without the two rate parts caught 25 of 30 and 20 of 20 in control logic, three older survivors listed | 323f91b | open |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -83.0 ps, release 0.0 ps (placement repair) | bank-r13, release-r14 | open in the bank |
-| setup at sign-off, slow corner | WNS 0 | bank -185.6 ps (outputs -83.2 ps); release -25.8 ps on 9 endpoints; top -22.5 ps on 6 (outputs -1.4 ps); first-pass flat -338.6 ps (top-r7) | bank-r13, release-r14, top-r8 | open |
+| setup at sign-off, slow corner | WNS 0 | bank -185.6 ps (outputs -83.2 ps); release +13.0 ps after the Vt ECO (release-r14 -25.8 ps on 9 endpoints); top -22.5 ps on 6 (outputs -1.4 ps); first-pass flat -338.6 ps (top-r7) | bank-r13, release-r14v, top-r8 | open |
 | hold at sign-off | 0 | bank and release met at every corner; top -14.9 ps at the fast corner on the release's state-return inputs (96 endpoints) | bank-r13, release-r14, top-r8 | open at the top |
 | clock insertion, pin to every flop and SRAM | 250 to 320 ps inside a partition, 590 ps flat | routed and extracted: bank 258.7 to 349.5 ps, release 242.5 to 314.4 ps (own check); the top's trunk at the banks' pins 238.3 to 239.1 ps and the release's 258.9 ps, top flops 535.9 to 597.8 ps after the tree (flow estimate); flat not measured on this revision | bank-r13, release-r14, top-r8 | open |
 | clock skew | at most 100 ps | bank 90.8 ps, release 71.9 ps (own check); sign-off's clock checks pass in the bank and the release (release skew 55.6 ps) | bank-r13, release-r14 | met in the partitions, flat not measured |
@@ -142,6 +145,7 @@ Other targets:
 | `make model` | the two Murphi models (outside CI, about 7 minutes at 4 threads; needs the Debian package `rumur`) |
 | `make -f flow/partitions.mk bank-place` | bank synthesis, floorplan and placement (likewise `release-place`) |
 | `make -f flow/partitions.mk bank-cts bank-grt bank-route bank-final bank-supply-eco` | the bank's later steps one at a time (likewise for the release); `bank-clock-eco` is the scripted ECO stage that bank-r4e ran on a database built before the trunk rule's minimum width; `bank-timing-eco` and `release-timing-eco` repair a routed partition's last misses in rounds (runs/eco-t1.rst; not yet used by any build) |
+| `make release-vt-eco` | the routed release's failing setup paths one Vt flavour faster, in place, then its GDS and extraction again (likewise `bank-vt-eco`; runs/release-r14v.rst) |
 | `make -f flow/top.mk bank-abstract release-abstract top-place` | partition views and the top through placement, then `top-cts`, `top-grt`, `top-route`, `top-final` and `top-supply-eco` |
 | `make reset-xcheck`, `make scan-flush`, `make vt-mix`, `make hold-buffers`, `make clock-tree` | the project's own checks of what the sign-off command does not measure |
 | `make signoff` | every level from a clean checkout to GDS and B0's ECO on each (flow/b0.mk), the sign-off command on every level of both and the project's own checks on each, flat timing included; the top's run peaks at about 44 GB, so a machine of 47 GB needs swap for it |
