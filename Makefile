@@ -85,6 +85,7 @@ build-levels:
 	$(MAKE) -f flow/partitions.mk bank-place release-place THREADS=$(THREADS)
 	$(MAKE) -f flow/partitions.mk bank-final release-final THREADS=$(THREADS)
 	$(MAKE) -f flow/partitions.mk bank-supply-eco release-supply-eco
+	$(MAKE) bank-vt-eco release-vt-eco THREADS=$(THREADS)
 	$(MAKE) -f flow/top.mk bank-abstract release-abstract THREADS=$(THREADS)
 	$(MAKE) -f flow/top.mk top-place THREADS=$(THREADS)
 	$(MAKE) -f flow/top.mk top-final THREADS=$(THREADS)

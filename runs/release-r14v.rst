@@ -4,8 +4,8 @@ release-r14v: release-r14 after the Vt ECO
 release-r14v is release-r14's routed database after ``make release-vt-eco THREADS=4``
 (flow/vt_eco.mk, flow/common/vt_eco.tcl). The ECO moves the cells on the failing setup paths
 to the next faster flavour of the same footprint (R to L, L to SL), so no cell moves and no
-wire changes. The GDS is streamed again and the parasitics are extracted again. The stage is
-not part of ``make signoff``.
+wire changes. The GDS is streamed again and the parasitics are extracted again. ``make signoff``
+runs the stage on both partitions after the supply ECO.
 
 Cause and fix
 -------------
