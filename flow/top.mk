@@ -80,7 +80,7 @@ TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
 BANK_CHECK_DB ?= $(BANK_RESULTS)/3_place.odb
 RELEASE_CHECK_DB ?= $(RELEASE_RESULTS)/3_place.odb
 
-.PHONY: top-check top-early top-report top-image top-feed-points
+.PHONY: top-check top-early top-report top-image top-feed-points top-feed-points-toml
 top-check:
 	openroad -python -no_splash -exit scripts/check_floorplan.py --top $(TOP_CHECK_DB) --bank $(BANK_CHECK_DB) \
 	  --release $(RELEASE_CHECK_DB)
@@ -98,9 +98,22 @@ top-report:
 top-image:
 	openroad -python -no_splash -exit flow/common/layout_image.py $(TOP_CHECK_DB) build/reasm_top_place.png
 
-# Feed points for signoff's power.sources, printed as TOML for signoff/reasm_top.toml.
+# Feed points for signoff's power.sources from any top database with the grid (FEED_DB), printed
+# as TOML. top-feed-points-toml replaces the [power] block at the end of signoff/reasm_top.toml.
+FEED_DB ?= $(TOP_RESULTS)/2_floorplan.odb
 top-feed-points:
-	@openroad -python -no_splash -exit flow/top/feed_points.py $(TOP_RESULTS)/2_floorplan.odb 2>/dev/null | sed -n '/^\[power\]/,$$p'
+	@test -f $(FEED_DB) || { echo "no database $(FEED_DB)"; exit 1; }
+	@mkdir -p build
+	@openroad -python -no_splash -exit flow/top/feed_points.py $(FEED_DB) >build/feed_points.log 2>&1 || \
+	  { tail -3 build/feed_points.log; exit 1; }
+	@sed -n '/^\[power\]/,$$p' build/feed_points.log
+
+top-feed-points-toml:
+	$(MAKE) --no-print-directory -f flow/top.mk top-feed-points FEED_DB=$(FEED_DB) >build/feed_points.toml
+	@grep -q '^sources.VSS' build/feed_points.toml || { echo "no feed points from $(FEED_DB)"; exit 1; }
+	sed -i '/^\[power\]/,$$d' signoff/reasm_top.toml
+	cat build/feed_points.toml >>signoff/reasm_top.toml
+	signoff validate signoff/reasm_top.toml
 
 # One flow step without its prerequisites (STEP = cts, grt, route or finish), for a change
 # that the earlier steps do not read.
