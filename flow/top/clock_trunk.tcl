@@ -54,6 +54,38 @@ proc run_path {input points} {
   return $net
 }
 
+# Buffers spread evenly along a branch to a partition's pin, the pin driven over the last
+# segment. With the last buffer at the pin (as run_path places it) the release's branch had three
+# 94 um segments and a stub, and its pin came 259 ps after the die's pin against the 240 ps that
+# the partitions' views were built for.
+proc run_branch {input points} {
+  set legs {}
+  set length 0.0
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend legs [list $x0 $y0 $x1 $y1 $leg]
+    set length [expr {$length + $leg}]
+  }
+  set count [expr {max(1, int(ceil($length / double($::segment))))}]
+  set net $input
+  for {set step 1} {$step <= $count} {incr step} {
+    set distance [expr {$length * $step / double($count + 1)}]
+    foreach leg $legs {
+      lassign $leg x0 y0 x1 y1 leg_length
+      if {$distance <= $leg_length && $leg_length > 0} {
+        set fraction [expr {$distance / $leg_length}]
+        set net [add_buffer $::trunk_master $net [expr {$x0 + ($x1 - $x0) * $fraction}] \
+          [expr {$y0 + ($y1 - $y0) * $fraction}]]
+        break
+      }
+      set distance [expr {$distance - $leg_length}]
+    }
+  }
+  return $net
+}
+
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -77,7 +109,7 @@ set ::branch_ends {}
 foreach name $::partition_clock_pins {
   set pin [[$block findInst $name] findITerm clk]
   lassign [centre [$pin getBBox]] pin_x pin_y
-  set end [run_path $hub [list [list $port_x $hub_y] [list $pin_x $hub_y] [list $pin_x $pin_y]]]
+  set end [run_branch $hub [list [list $port_x $hub_y] [list $pin_x $hub_y] [list $pin_x $pin_y]]]
   $pin connect $end
   dict set ::branch_ends $name $end
 }
