@@ -78,4 +78,42 @@ if {$stage eq "3_place"} {
   puts -nonewline $model $text
   close $model
 }
+# TIED OUTPUTS
+# An output that synthesis ties to a constant has no arc in the view, so the top saw a clockless
+# driver on it: u_bank0/ob_info[7] (bit 7 of source_info is never set) reached u_bank1/obf_info[7]
+# as an unlisted asynchronous crossing and left that pin unconstrained. The view gives such a pin
+# its constant as a function, so that the top's timer propagates it as it does a tie cell.
+set tied {}
+set ports [[sta::top_instance] pin_iterator]
+while {[$ports has_next]} {
+  set pin [$ports next]
+  if {[sta::pin_direction $pin] ne "output"} {
+    continue
+  }
+  set value [sta::pin_sim_logic_value $pin]
+  if {$value in {0 1}} {
+    lappend tied [list [get_full_name $pin] $value]
+  }
+}
+$ports finish
+if {[llength $tied]} {
+  set model [open $folder/${design}_$corner.lib]
+  set text [read $model]
+  close $model
+  foreach entry $tied {
+    lassign $entry name value
+    set start [string first "pin(\"$name\")" $text]
+    set at [string first "direction : output;" $text $start]
+    if {$start < 0 || $at < 0} {
+      utl::error FLW 1023 "abstract: no output pin $name in $folder/${design}_$corner.lib"
+    }
+    set at [expr {$at + [string length "direction : output;"]}]
+    set text "[string range $text 0 [expr {$at - 1}]]\n      function : \"$value\";[string range $text $at end]"
+  }
+  set model [open $folder/${design}_$corner.lib w]
+  puts -nonewline $model $text
+  close $model
+}
+utl::info FLW 1024 "abstract: [llength $tied] tied outputs written as constants: [join [lmap entry $tied {join $entry =}] {, }]"
+
 write_abstract_lef -bloat_occupied_layers $folder/$design.lef
