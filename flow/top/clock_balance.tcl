@@ -16,8 +16,6 @@ proc update_timing {} {
   sta::find_timing
 }
 
-# A partition pin's own arrival includes its abstract's clock tree path, so the arrival at the
-# output of the buffer that drives it is read instead, a few um away.
 proc driver_pin {name} {
   foreach iterm [[[[[ord::get_db_block] findInst $name] findITerm clk] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -27,11 +25,19 @@ proc driver_pin {name} {
   utl::error FLW 1060 "clock balance: no driver of $name/clk"
 }
 
+# The branches' last buffers stand up to a segment away from the pins, so the arrival is read at
+# the pin. Its driver's output bounds it: a pin more than 30 ps later would carry the abstract's
+# own insertion.
 proc partition_arrivals {} {
   update_timing
   set arrivals {}
   foreach name $::partition_clock_pins {
-    dict set arrivals $name [arrival [driver_pin $name]]
+    set driven [arrival [driver_pin $name]]
+    set value [arrival [get_pins $name/clk]]
+    if {$value - $driven > 30.0} {
+      utl::error FLW 1064 [format "clock balance: %s/clk at %.1f ps, %.1f ps after its driver" $name $value [expr {$value - $driven}]]
+    }
+    dict set arrivals $name $value
   }
   return $arrivals
 }

@@ -54,33 +54,34 @@ proc run_path {input points} {
   return $net
 }
 
-# Buffers spread evenly along a branch to a partition's pin, the pin driven over the last
-# segment. With the last buffer at the pin (as run_path places it) the release's branch had three
-# 94 um segments and a stub, and its pin came 259 ps after the die's pin against the 240 ps that
-# the partitions' views were built for.
-proc run_branch {input points} {
-  set legs {}
+# Length of a path of corner points.
+proc path_length {points} {
   set length 0.0
   foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
     lassign $start x0 y0
     lassign $end x1 y1
-    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    lappend legs [list $x0 $y0 $x1 $y1 $leg]
-    set length [expr {$length + $leg}]
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
   }
-  set count [expr {max(1, int(ceil($length / double($::segment))))}]
+  return $length
+}
+
+# A branch to a partition's pin: count buffers spread evenly along the path, the pin driven over
+# the last segment.
+proc run_branch {input points count} {
+  set length [path_length $points]
   set net $input
   for {set step 1} {$step <= $count} {incr step} {
     set distance [expr {$length * $step / double($count + 1)}]
-    foreach leg $legs {
-      lassign $leg x0 y0 x1 y1 leg_length
-      if {$distance <= $leg_length && $leg_length > 0} {
-        set fraction [expr {$distance / $leg_length}]
-        set net [add_buffer $::trunk_master $net [expr {$x0 + ($x1 - $x0) * $fraction}] \
-          [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+      set leg [path_length [list $start $end]]
+      if {$distance <= $leg && $leg > 0} {
+        lassign $start x0 y0
+        lassign $end x1 y1
+        set net [add_buffer $::trunk_master $net [expr {$x0 + ($x1 - $x0) * $distance / $leg}] \
+          [expr {$y0 + ($y1 - $y0) * $distance / $leg}]]
         break
       }
-      set distance [expr {$distance - $leg_length}]
+      set distance [expr {$distance - $leg}]
     }
   }
   return $net
@@ -105,12 +106,23 @@ set hub_y [expr {([$north yMin] + [$south yMax]) / 2}]
 
 set start [add_buffer $::trunk_master $port_net $port_x $port_y]
 set hub [run_path $start [list [list $port_x $port_y] [list $port_x $hub_y]]]
-set ::branch_ends {}
+# PARTITION BRANCHES
+# Every branch gets the buffers that the longest one needs to keep its segments within one
+# segment length, and the pin is driven over the last segment. With the last buffer at the pin,
+# as run_path places it, the release's branch had three 94 um segments and a stub, and its pin
+# came 259 ps after the die's pin against the 240 ps that the partitions' views were built for.
+set branches {}
 foreach name $::partition_clock_pins {
   set pin [[$block findInst $name] findITerm clk]
   lassign [centre [$pin getBBox]] pin_x pin_y
-  set end [run_branch $hub [list [list $port_x $hub_y] [list $pin_x $hub_y] [list $pin_x $pin_y]]]
-  $pin connect $end
+  dict set branches $name [list [list $port_x $hub_y] [list $pin_x $hub_y] [list $pin_x $pin_y]]
+}
+set longest [tcl::mathfunc::max {*}[lmap points [dict values $branches] {path_length $points}]]
+set branch_buffers [expr {max(1, int(ceil($longest / double($::segment))) - 1)}]
+set ::branch_ends {}
+dict for {name points} $branches {
+  set end [run_branch $hub $points $branch_buffers]
+  [[$block findInst $name] findITerm clk] connect $end
   dict set ::branch_ends $name $end
 }
 
