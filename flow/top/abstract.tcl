@@ -78,6 +78,7 @@ if {$stage eq "3_place"} {
   puts -nonewline $model $text
   close $model
 }
+
 # TIED OUTPUTS
 # An output that synthesis ties to a constant has no arc in the view, so the top saw a clockless
 # driver on it: u_bank0/ob_info[7] (bit 7 of source_info is never set) reached u_bank1/obf_info[7]

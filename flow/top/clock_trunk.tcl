@@ -54,7 +54,7 @@ proc run_path {input points} {
   return $net
 }
 
-# Length of a path of corner points.
+# Length of a path of corner points
 proc path_length {points} {
   set length 0.0
   foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
@@ -106,6 +106,7 @@ set hub_y [expr {([$north yMin] + [$south yMax]) / 2}]
 
 set start [add_buffer $::trunk_master $port_net $port_x $port_y]
 set hub [run_path $start [list [list $port_x $port_y] [list $port_x $hub_y]]]
+
 # PARTITION BRANCHES
 # Every branch gets the buffers that the longest one needs to keep its segments within one
 # segment length, and the pin is driven over the last segment. With the last buffer at the pin,
