@@ -63,8 +63,16 @@ The worst setup path now runs from ``gen_input[2]``'s punt buffer ``select[6]`` 
 ``u_punt/u_output/punt_beat[269]``. The transitions over the limit are the same pins as
 before, which the ECO does not address.
 
-Not checked
------------
+Full sign-off
+-------------
 
-The other sign-off groups were not run on release-r14v. The release's timing views, the top
-and flat timing were not rebuilt from the edited database.
+``signoff run signoff/reasm_release.toml -j 4 --record`` on the same database::
+
+  SIGNOFF OPEN reasm_release (not signed off): 21 passed; open: bench, coverage, mutants,
+  gatesim, electrical, goals
+
+Every check passes but those on pending rows: the bench's rate parts (and with them coverage,
+mutants and gate simulation), the 529 slow-corner transitions and the die-area goal. Setup
++13.0 ps and hold +1.6 ps at sign-off, 84,664 timed endpoints. The record rows are in
+runs/signoff.csv. The release's timing views for the next top run are written from this
+database.

@@ -24,8 +24,8 @@ reasm_release,excepted_endpoints,0
 reasm_release,exceptions,2
 reasm_release,hold_slack_ns,0.001573
 reasm_release,period_ns,1
-reasm_release,power_mw,34.7299
-reasm_release,setup_slack_ns,-0.025784
+reasm_release,power_mw,34.7313
+reasm_release,setup_slack_ns,0.013047
 reasm_release,synth_cells,51134
 reasm_release,timed_endpoints,84664
 reasm_release,wire_length_um,776380
