@@ -173,26 +173,21 @@ and beats for the other banks go on. It stops ingress for the whole block only w
 Bank rate
 ~~~~~~~~~
 
-A bank is meant to take one beat a cycle, with a new segment every second cycle. With
-full-size segments it comes close (bank 0 alone takes 0.9217 data beats a cycle in the bench's
-``onebank`` run), but short segments of many flows fall short. The bench sends 48 flows of
-bank 0 in-order segments in turn, each sent straight through as a run of its own, and measures
-these segment rates, against 0.5:
+A bank takes one beat a cycle, with a new segment every second cycle. Full-size segments
+come close (bank 0 alone takes 0.9602 data beats a cycle in the bench's ``onebank`` run). For
+short segments the bench sends 48 flows of bank 0 in-order segments in turn, each sent
+straight through as a run of its own, and measures these segment rates, against 0.5:
 
 =======  ======================  =======================  =============================
 segment  returns after 1 cycle   returns after 23 cycles  bench runs
 =======  ======================  =======================  =============================
-32 B     0.4445                  0.4842                   ``segments``, ``slowreturns``
-64 B     0.3751                  0.3752                   ``slowreturns``
+32 B     0.5000                  0.5000                   ``segments``, ``slowreturns``
+64 B     0.5000                  0.5000                   ``slowreturns``
 =======  ======================  =======================  =============================
 
-Two limits in the release set these figures. The DFA state RAM of a bank has one port, and
-every run needs a read at its start and a write at its return. Writes go first, and a run start
-can't follow the one before in the next cycle, so about one start in four loses a cycle to a
-write (503 of the 2016 starts in ``segments``). At 64 bytes the outbound credits bind first. A
-run's first beat waits two cycles in the release for its state, so bank 0 spends its 6 credits
-in 8 cycles and sends 0.75 beats a cycle. Bank 2 has the same credits, and banks 1 and 3 have
-4, which gives 4 beats in 6 cycles for such runs. Longer runs pay that wait once per run.
+At this rate the bank's DFA state RAM in the release is busy in every cycle, with a read at
+each run start and a write at each return. The beats of such runs also wait two cycles in the
+release for their state and their scanner port, which the bank's outbound credits cover.
 
 Scanner ports
 -------------

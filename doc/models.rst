@@ -7,7 +7,8 @@ model (``model/reasm_messages.m``) follows packets, config requests, runs, state
 release and two scanners, with close, re-open and a reset of the block. The hole-list model
 (``model/reasm_holelist.m``) runs the bank's hole-list pipeline cycle by cycle, with its
 read phase, result register bypass and overlap walk. Both are explicit-state models checked
-by rumur, at the smallest sizes at which requests collide.
+by rumur, at the smallest sizes at which requests collide. A third model, a search in C,
+sizes the release's state queue.
 
 ``make model`` builds and runs them. It is not part of CI. It needs the Debian package
 ``rumur``, compiles each generated verifier with ``cc -O2 -mcx16`` and runs it on 4 threads
@@ -156,7 +157,7 @@ What the messages model leaves out:
   cycle are two steps in some order.
 - timing. The model has no cycles, so the ingress and outbound loops, the latency and the
   return queue's drain rate are not checked. ``INGRESS_CREDITS`` is 2, not 16,
-  ``ANSWER_DEPTH`` 1, not the specification's 2, ``OB_CREDITS`` 1, not 4 or 6, and
+  ``ANSWER_DEPTH`` 1, not the specification's 2, ``OB_CREDITS`` 1, not 4 to 8, and
   ``RUN_CAP`` 1 or 2, not 16.
 - the specification's return queue inside the bank. A return there is marked on its slot
   and acted on in the slot's next classify cycle. In the model ``rb_done`` clears busy when
@@ -387,3 +388,40 @@ ingress credits, a punt output register and two opens for each slot was still ru
 its read registers was still running after 400 s and 28.5 million states. At 6 bytes for
 both slots it passed every assertion (36,743,930 states, 1,111 s), and we then cut it to the
 sizes above.
+
+State queue model
+-----------------
+
+The state queue model (``model/reasm_state_queue.c``) tries every pattern of run starts and
+accepted returns in the four banks against the release's shared queue of returned states,
+and finds the most states that wait at the end of a cycle. ``make model-state-queue``, which
+is part of ``make model``, compiles it with ``cc -O2`` and runs it with ``ENTRIES`` read
+from the RTL. It fails when more states can wait than the queue holds, or when no depth is
+found.
+
+Each bank is its count of waiting states, its runs started and not yet accepted, and whether
+it started a run in the cycle before. A bank may start a run when it started none in the
+cycle before, has at most one state waiting and counts fewer than ``RUN_CAP`` runs. The start
+is either a read, which puts the bank's write off by a cycle, or a first run, which leaves
+the RAM to the write. A bank with a waiting state otherwise writes one. Up to two returns are
+accepted a cycle, each for a run of its bank that has not returned. Banks are alike, so a
+block state is kept with its banks sorted, and the search runs breadth first from reset.
+
+===========================  ============  ======  ============  ======  ===========
+check                        block states  cycles  most waiting  time    peak memory
+===========================  ============  ======  ============  ======  ===========
+state queue, 12 entries      12,371,849    50      12            38 s    57 MB
+===========================  ============  ======  ============  ======  ===========
+
+The row is from one run of ``make model-state-queue`` (gcc 12.4). At a depth of 11 the same
+search fails. A copy of the search in which no run starts while a state of its bank waits
+gives 9 for one bank and 10 for four, the figures derived by hand for that rule.
+
+What the state queue model leaves out:
+
+- scanner latency. A return may be accepted in the cycle after its start, which covers
+  every latency.
+- slots. A start never reads a slot whose state waits, because the bank sends no run of a
+  flow before its ``rb_done``, and the messages model checks that order.
+- port binding and the bank's run starts. A start may come in any cycle that the rule allows.
+- reset

@@ -69,26 +69,24 @@ block sees at most 0.30 segments a cycle. A bank was planned to take one beat a 
 new segment every second cycle (its hole list is read and written once per segment), which
 would cover the whole block's beat and segment rates even when every flow lands in one bank.
 
-The RTL does not meet that per-bank figure for short segments. The bench sends 48 flows of
-bank 0 in-order segments in turn, each a straight-through run of its own, and measures
-(segments a cycle, against 0.5):
+The bench checks that per-bank figure with short segments. It sends 48 flows of bank 0
+in-order segments in turn, each a straight-through run of its own, and measures (segments a
+cycle, against 0.5):
 
 =======  ======================  =======================  =============================
 segment  returns after 1 cycle   returns after 23 cycles  bench runs
 =======  ======================  =======================  =============================
-32 B     0.4445                  0.4842                   ``segments``, ``slowreturns``
-64 B     0.3751                  0.3752                   ``slowreturns``
+32 B     0.5000                  0.5000                   ``segments``, ``slowreturns``
+64 B     0.5000                  0.5000                   ``slowreturns``
 =======  ======================  =======================  =============================
 
-There are two causes, both in the release. The DFA state RAM has one port, and each run needs
-a read and a write. Return writes go first, and a run start can't follow the one before in the
-next cycle, so about one start cycle in four is lost to writes (503 of the 2016 starts in
-``segments`` waited for one, see "SRAM access budget"). At 64 bytes the outbound credits bind
-first. Bank 0 sends 6 beats per 8 cycles on its 6 credits, 0.75 beats a cycle, where this plan
-had 0.86 on a 7-cycle loop (see "Credit loops and buffers"). These rates still exceed what
-200 Gb/s of such segments brings to one bank, 0.23 segments a cycle at 32 bytes and 0.18 at 64
-by the count above, and full-size segments reach 0.9217 beats a cycle in bank 0 alone
-(``onebank``).
+Two parts of the release are sized for it. The DFA state RAM has one port, and each run needs
+a read and a write, so at this rate the port is busy in every cycle. Run starts are at least
+two cycles apart, and a start goes ahead of a bank's single waiting write, which takes the
+next cycle (see "SRAM access budget"). A run's beats also wait two cycles in the release for
+the state read and the port binding, so the run class of each bank has ``OB_RUN_WAIT`` = 2
+more outbound credits than the punt class (see "Credit loops and buffers"). Full-size
+segments reach 0.9602 beats a cycle in bank 0 alone (``onebank``).
 
 Data flow
 ---------
@@ -552,8 +550,10 @@ Outbound
 
 ``ob_*`` carries one beat a cycle to the release in two classes, scanner runs (0) and punt
 records (1), each with its own credits on ``rb_credit``. A stalled punt port therefore
-never holds up scanner runs. Both class counters start at ``OB_CREDITS_FAR`` (6) in banks 0
-and 2 and at ``OB_CREDITS_NEAR`` (4) in banks 1 and 3, chosen by ``bank_id[0]``. A source keeps the port from its first beat to its last.
+never holds up scanner runs. The punt counter starts at ``OB_CREDITS_FAR`` (6) in banks 0
+and 2 and at ``OB_CREDITS_NEAR`` (4) in banks 1 and 3, chosen by ``bank_id[0]``, and the run
+counter at ``OB_RUN_WAIT`` (2) more. Both counters are 4 bits. A source keeps the port from its
+first beat to its last.
 Records of one bank must leave in the order classify made them, and a flush is made before
 the jobs behind it on the link, though the reader sends it after the writer has moved on. The
 writer therefore starts no punt, compare or answer job while the reader holds a flush task, a
@@ -568,9 +568,10 @@ Release
 ==================  ========================  ==============================================
 unit                instance                  contents
 ==================  ========================  ==============================================
-bank input          ``gen_input[k].u_input``  steering edge register, two class buffers of
-                                              6 beats (inputs 0 and 2) or 4 (inputs 1 and
-                                              3), run-start queue, ``rb_credit``
+bank input          ``gen_input[k].u_input``  steering edge register, run buffer of 8
+                                              beats (inputs 0 and 2) or 6 (inputs 1 and 3),
+                                              punt buffer of 6 or 4, run-start queue,
+                                              ``rb_credit``
 state port          ``gen_state[k].u_port``   run-start read, RAM access, ``RUN_CAP``
                                               counter, ``rb_done``
 state queue         ``u_queue``               returned states waiting for their RAM write
@@ -595,8 +596,8 @@ cycle  run stage
 
 The class buffers sample the pins directly, and the edge register keeps only the steering
 fields, so every beat is registered once at the edge. The state read is issued when the
-state port is idle, no returned state of that bank waits for its write, and fewer than
-``RUN_CAP`` runs of the bank are counted. A first run takes state 0 and no RAM access, in
+state port is idle, at most one returned state of that bank waits for its write, and fewer
+than ``RUN_CAP`` runs of the bank are counted. A first run takes state 0 and no RAM access, in
 the same two cycles. The state port reads one run ahead, so the next run of a bank is ready
 while the current one streams. Runs of one bank stay in order and are on at most one port
 at a time. Two-beat runs of one bank follow back to back, and a one-beat run followed by
@@ -616,9 +617,11 @@ cycle  return stage
 1      delay flop (no reset)
 2      delay flop, search of the runs-out table
 3      delay flop, accept or drop, accepted state into the queue
-4      RAM write of bank k (writes take the port before reads)
+4      RAM write of bank k, unless an older state of the bank or a run start
+       takes the port (see "SRAM access budget")
 5      ``rbK_done`` and slot at the pins of bank k, or of bank 1 or 3 for
-       banks 0 and 2, which see it one cycle later through the return feedthrough
+       banks 0 and 2, which see it one cycle later through the return feedthrough,
+       in the cycle after the write
 =====  ==========================================================================
 
 The three delay stages match ``RESET_DELAY``. Runs out are kept in a table of ``RUN_CAP``
@@ -711,11 +714,13 @@ of 60 to 100 cycles and a segment of each flow every 5 cycles, that is one write
 segments.
 
 The state RAM sees at most one run start and one return per segment of its bank, one access
-a cycle on average at a segment every second cycle. Writes go first, and when both scanners
-return flows of one bank back to back the queue takes the excess. The port does not reach
-that average. It takes a run start only once the run before has been bound to a scanner port,
-two cycles after that run's own start, and a write in that cycle puts the start off by one.
-With a straight-through run per segment that costs about one start in four (see "Rate").
+a cycle on average at a segment every second cycle, so the port can't give up a cycle. It
+takes a run start only once the run before has been bound to a scanner port, two cycles after
+that run's own start, so starts of a bank are at least two cycles apart. A start goes ahead of
+the bank's write when that write's state is the only one of the bank waiting, and the write
+takes the next cycle, in which no start can come. With two or more states waiting, writes go
+first and no run of the bank starts, and when both scanners return flows of one bank back to
+back the queue takes the excess.
 
 Credit loops and buffers
 ------------------------
@@ -772,50 +777,58 @@ Its credit is at the bank pins in cycle 2, feeds the bank's counter directly, an
 beat on that credit is at the release pins in cycle 4. Banks 0 and 2 add one cycle each way
 through bank 1 or 3 (``obx_*`` out, ``rbx_*`` back), so their loop is 6 cycles. A run's first
 beat that finds no run start queued ahead of it waits two more cycles, one for its state read
-and one to bind a port, and the beats behind it wait with it.
+and one to bind a port, and the beats behind it wait with it. At a run every second cycle
+every beat of one- and two-beat runs waits that long.
 
-=============  ====  =========  =====================  ==========================
-bank           loop  with wait  entries per class      beats a cycle, short runs
-=============  ====  =========  =====================  ==========================
-0 and 2        6     8          ``OB_CREDITS_FAR`` 6   0.75
-1 and 3        4     6          ``OB_CREDITS_NEAR`` 4  0.67
-=============  ====  =========  =====================  ==========================
+=============  ====  =========  =====================  ===========  ======================
+bank           loop  with wait  punt entries           run entries  beats a cycle, short
+                                                                    runs
+=============  ====  =========  =====================  ===========  ======================
+0 and 2        6     8          ``OB_CREDITS_FAR`` 6   8            1.00
+1 and 3        4     6          ``OB_CREDITS_NEAR`` 4  6            1.00
+=============  ====  =========  =====================  ===========  ======================
 
 Each class buffer of a release input holds as many beats as its bank has credits for that
-class. The credits cover the loop without the wait, and long runs pay the wait once per run.
-Runs of one or two beats arrive in bursts that pay it every time, so a bank sends at most the
-last column's rate, below the 0.781 planned for one bank. The bench measures the far case
-only (see "Rate"). Two more entries per class buffer would cover the wait.
+class. The punt credits cover the loop, and the run class has ``OB_RUN_WAIT`` = 2 more to
+cover the loop with the wait. The bench measures the far case (see "Rate"). A copy of the RTL
+with 7 run credits in bank 0 fell to 0.4454 segments a cycle at 64 bytes, and a copy of the
+``returns`` run with its flows in bank 1 held 0.5000 in every window.
 
 A config request for the release needs no credit of its own for its answer. It waits at
 the head of input 1's punt buffer until the release's 2-entry answer queue has room, and
 what stands behind it waits in bank 1 and, through the shared credits, at the tracker.
 
-The returned states of all banks wait for their RAM write in one shared queue of 10
-entries (bank, slot and state, 74 bits). The depth follows from ``RUN_CAP`` = 16:
+The returned states of all banks wait for their RAM write in one shared queue of 12
+entries (bank, slot and state, 74 bits). The depth follows from ``RUN_CAP`` = 16 and the
+state port's rule:
 
-- a run counts against the cap of its bank from its start until its state is written, and
-  no run of a bank starts while one of its states waits, so in one busy period (from the
-  first waiting state of a bank until it has none) a bank receives at most 16 returns
-- at most two returns arrive a cycle, and every bank with a waiting state writes one a cycle
-- for one bank alone, t cycles of two arrivals bring 2t states and t-1 writes, which
-  leaves t+1 waiting, and 2t is at most 16, so at most 9 wait
-- with several banks the total grows only while at most one bank has states waiting, and an
-  exhaustive search over arrival patterns gives at most 10, with entries written in a cycle
-  reused in the same cycle (12 without that reuse)
+- a run counts against the cap of its bank from its start until its state is written, and a
+  return is accepted only for a run that counts and has not returned
+- at most two returns arrive a cycle
+- a bank with two or more waiting states writes one a cycle and starts no run, and a bank
+  with one writes it in that cycle or, behind a run start, in the next
+- for one bank alone, a stretch with two or more waiting begins with at most 3 and takes no
+  run start, so with q waiting at its start at most 16 - q returns arrive in it, two a cycle
+  at most against one write, which leaves at most 9 waiting
+- for all four banks an exhaustive search over run starts and arrivals gives at most 12,
+  with entries written in a cycle reused in the same cycle
 
-``srN`` can't be held off, so the queue must never overflow, and 10 entries are enough. A
-queue of 8 would lose states, since one bank alone reaches 9. Because a run start waits for
-every waiting state of its bank, a read always sees the latest state of its slot, and no
-bypass from the queue is needed.
+``srN`` can't be held off, so the queue must never overflow, and 12 entries are enough. The
+search is the state queue model (``make model-state-queue``). It takes the depth from the
+RTL and fails at 11. Without the limit of one waiting state a bank could keep starting runs
+with states waiting, and only ``RUN_CAP`` would bound the queue. A start never
+reads a slot whose state waits, because the bank sends no run of a flow before its
+``rbK_done``, which follows the write, so no bypass from the queue is needed.
 
 The cap also sets the scanner latency that full rate allows. A run counts from its start
-(cycle 1 of the release) until its write, 4 cycles after its return at the pins. At one run
+(cycle 1 of the release) until its write, 4 cycles after its return at the pins, or 5 when
+a run start puts the write off. At one run
 every second cycle per bank, 16 runs cover 32 cycles, so 3 + L + S + 4 must stay within 32
 for runs of L beats and a scanner latency S from the last beat to the return at the pins.
 For runs of one or two beats S may be up to 23 cycles. The count falls at the state write,
 before the bank acts on the return. The ``slowreturns`` run finds 23-cycle returns no slower
-than 1-cycle ones, though the bank stays below a run every second cycle (see "Rate"). A
+than 1-cycle ones, at a run every second cycle (see "Rate"), and a copy of it with 24-cycle
+returns fell to 0.4864 segments a cycle at 64 bytes. A
 scanner that takes longer lowers that bank's run rate, and it can turn one busy flow slow
 (Interface, State return).
 
@@ -1135,10 +1148,9 @@ Status of the RTL
 The bank RTL does not yet do everything the Interface document asks. In ``make sim`` the
 ``workload`` run measures the accepted rate (``FIGURE accepted_beats_per_cycle``) and the
 ``latency`` run the idle latency (``FIGURE idle_latency_cycles``). On the RTL of this revision
-every run of ``make sim`` passes except ``segments`` and ``slowreturns``, with 0.9170 beats a
-cycle and 16 cycles. The ``overlap`` run also covers a last-wins retransmission over sent
-bytes that brings new bytes and a retransmission over a straight-through run that ended on a
-cell boundary, and the ``pool`` run reads the free counts of an open flow that has sent
+every run of ``make sim`` passes, with 0.9284 beats a cycle and 16 cycles. The ``overlap``
+run also covers a last-wins retransmission over sent bytes that brings new bytes and a
+retransmission over a straight-through run that ended on a cell boundary, and the ``pool`` run reads the free counts of an open flow that has sent
 everything. At its end ``overlap`` also sends changed bytes over a straight-through run out
 with nothing unsent (CONFLICT on the last-wins port, with and without new bytes) and a
 retransmission that starts in returned bytes before the held region and ends in the unsent
@@ -1146,9 +1158,6 @@ bytes, which must not be punted WALK. At the end of ``pool`` one island holds 22
 each half of bank 2, so the free search of a half reaches its upper groups with every cell
 below them taken.
 
-- ``segments`` and ``slowreturns`` fail. One bank does not take a segment every second
-  cycle from many flows of one- or two-beat runs, because of the release's single-port state
-  RAM and the far banks' outbound credits (see "Rate").
 - A candidate stops issue in its bank until its compare ends, which takes six cycles a beat.
   A candidate on a first-wins port behind a ``POLICY`` write that has not reached the writer
   is held and copied too, although the writer's verdict is exact.

@@ -7,9 +7,9 @@ RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck
 
 MODEL_CHECKS := reasm_messages reasm_messages_cap2 reasm_messages_reset reasm_holelist
 
-.PHONY: model $(addprefix model-,$(MODEL_CHECKS))
+.PHONY: model $(addprefix model-,$(MODEL_CHECKS)) model-state-queue
 
-model: $(addprefix model-,$(MODEL_CHECKS))
+model: $(addprefix model-,$(MODEL_CHECKS)) model-state-queue
 
 $(MODEL_BUILD):
 	mkdir -p $@
@@ -48,3 +48,13 @@ $(addprefix model-,$(MODEL_CHECKS)): model-%: $(MODEL_BUILD)/%.verifier
 	if [ $$status -eq 124 ]; then echo "  stopped after $(MODEL_SECONDS) s"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
 	  echo "  FAIL, trace in $(MODEL_BUILD)/$*.log"; exit 1; fi
+
+# STATE QUEUE
+# Every arrival pattern of accepted returns against the release's state queue, at the depth
+# given in the RTL.
+$(MODEL_BUILD)/reasm_state_queue: model/reasm_state_queue.c | $(MODEL_BUILD)
+	cc -O2 -o $@ $<
+
+model-state-queue: $(MODEL_BUILD)/reasm_state_queue
+	@echo "model reasm_state_queue"
+	@$(abspath $<) "$$(sed -n 's/^ *localparam int ENTRIES = \([0-9]*\);.*/\1/p' rtl/release_state_queue.sv)"

@@ -30,7 +30,7 @@ module bank_outbound (
 );
 
   // CREDITS AND LOCKS
-  logic [1:0][2:0] credits;     // without the credit registered at the port this cycle
+  logic [1:0][3:0] credits;     // without the credit registered at the port this cycle
   logic [1:0] credit_back;     // returned credits, registered at the port
   logic       credit_left [2];
   logic [1:0] locked;
@@ -40,14 +40,18 @@ module bank_outbound (
   logic       favour;
   logic       chosen;
   logic       send;
-  logic [2:0] credits_start;
+  logic [1:0][3:0] credits_start;
 
-  assign credits_start = far ? 3'(reasm_pkg::OB_CREDITS_FAR) : 3'(reasm_pkg::OB_CREDITS_NEAR);
+  // Runs get more credits, because their beats also wait for the state read in the release.
+  assign credits_start[reasm_pkg::OB_CLASS_PUNT] =
+      far ? 4'(reasm_pkg::OB_CREDITS_FAR) : 4'(reasm_pkg::OB_CREDITS_NEAR);
+  assign credits_start[reasm_pkg::OB_CLASS_RUN] =
+      credits_start[reasm_pkg::OB_CLASS_PUNT] + 4'(reasm_pkg::OB_RUN_WAIT);
 
   // A returned credit is registered at the port and counts at once, through credit_left, so the
   // credit loop is as short as if the port fed the counter.
   for (genvar c = 0; c < 2; c++) begin : g_left
-    assign credit_left[c] = (credits[c] != 3'd0) || credit_back[c];
+    assign credit_left[c] = (credits[c] != 4'd0) || credit_back[c];
   end
 
   always_comb begin
@@ -80,14 +84,14 @@ module bank_outbound (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      credits[0] <= credits_start;
-      credits[1] <= credits_start;
+      credits[0] <= credits_start[0];
+      credits[1] <= credits_start[1];
       locked[0] <= 1'b0;
       locked[1] <= 1'b0;
       favour <= 1'b0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        credits[c] <= credits[c] + 3'(credit_back[c]) - 3'(taken[c]);
+        credits[c] <= credits[c] + 4'(credit_back[c]) - 4'(taken[c]);
         if (taken[c]) begin
           locked[c] <= !source_eop[chosen];
           owner[c] <= chosen;

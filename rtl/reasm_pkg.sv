@@ -71,6 +71,7 @@ package reasm_pkg;
   localparam int INGRESS_CREDITS = 20;
   localparam int OB_CREDITS_NEAR = 4;   // banks 1 and 3, straight into the release
   localparam int OB_CREDITS_FAR = 6;    // banks 0 and 2, through a neighbour's feedthrough
+  localparam int OB_RUN_WAIT = 2;       // more run credits, for the state read in the release
   localparam int RELEASE_ANSWER_DEPTH = 2;
   localparam int RUN_CAP = 16;
   localparam int WALK_LIMIT = 8;

@@ -213,6 +213,7 @@ module reasm_release (
   // Banks 0 and 2 reach the release through a neighbour, so their loops are longer.
   for (genvar k = 0; k < 4; k++) begin : gen_input
     localparam int DEPTH = k % 2 == 0 ? reasm_pkg::OB_CREDITS_FAR : reasm_pkg::OB_CREDITS_NEAR;
+    localparam int RUN_DEPTH = DEPTH + reasm_pkg::OB_RUN_WAIT;
 
     (* keep *) logic reset_unit_n;
 
@@ -220,7 +221,7 @@ module reasm_release (
       reset_unit_n <= rst_n;
     end
 
-    release_bank_input #(.DEPTH(DEPTH)) u_input (
+    release_bank_input #(.DEPTH(DEPTH), .RUN_DEPTH(RUN_DEPTH)) u_input (
       .clk(clk),
       .reset_n(reset_unit_n),
       .scan_en(scan_en),
@@ -290,6 +291,8 @@ module reasm_release (
 
   // DFA STATE
   logic [3:0]   write_valid;
+  logic [3:0]   write_several;
+  logic [3:0]   write_take;
   logic [7:0]   write_slot [4];
   logic [63:0]  write_state [4];
 
@@ -304,8 +307,10 @@ module reasm_release (
     .accept_a_state(accept_a_state),
     .accept_b_state(accept_b_state),
     .write_valid(write_valid),
+    .write_several(write_several),
     .write_slot(write_slot),
-    .write_state(write_state)
+    .write_state(write_state),
+    .write_take(write_take)
   );
 
   logic         ram_enable [4];
@@ -336,8 +341,10 @@ module reasm_release (
       .run_state(run_state[k]),
       .run_bind(run_bind[k]),
       .write_valid(write_valid[k]),
+      .write_several(write_several[k]),
       .write_slot(write_slot[k]),
       .write_state(write_state[k]),
+      .write_take(write_take[k]),
       .ram_enable(ram_enable[k]),
       .ram_write(ram_write[k]),
       .ram_address(ram_address[k]),

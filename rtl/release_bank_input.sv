@@ -1,6 +1,7 @@
 // Class buffers, edge register and run-start queue for the outbound stream of one bank.
 module release_bank_input #(
-  parameter int DEPTH = reasm_pkg::OB_CREDITS_NEAR
+  parameter int DEPTH = reasm_pkg::OB_CREDITS_NEAR,
+  parameter int RUN_DEPTH = DEPTH + reasm_pkg::OB_RUN_WAIT
 ) (
   input  logic         clk,
   input  logic         reset_n,
@@ -42,8 +43,8 @@ module release_bank_input #(
 
   localparam int RUN_WIDTH = 1 + 256 + 32 + 32 + 8;
   localparam int PUNT_WIDTH = 1 + 256 + 32 + 32 + 8 + 7;
-  localparam int START_BITS = $clog2(DEPTH);
-  localparam int START_COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int START_BITS = $clog2(RUN_DEPTH);
+  localparam int START_COUNT_BITS = $clog2(RUN_DEPTH + 1);
 
   // EDGE REGISTER
   // Every input is registered here, at the west edge, before it fans out to the class buffers.
@@ -79,7 +80,7 @@ module release_bank_input #(
   assign punt_push = reset_n && edge_valid && edge_class == reasm_pkg::OB_CLASS_PUNT;
 
   // CLASS BUFFERS
-  release_beat_buffer #(.WIDTH(RUN_WIDTH), .DEPTH(DEPTH)) u_run_buffer (
+  release_beat_buffer #(.WIDTH(RUN_WIDTH), .DEPTH(RUN_DEPTH)) u_run_buffer (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
@@ -113,7 +114,7 @@ module release_bank_input #(
   // Slot and first-run bit of every run's first beat, in order, until the state port takes them.
   // An empty queue is bypassed so that a run arriving at an idle bank reads its state at once.
   // The queue is as deep as the run buffer, because every beat there can start a run.
-  logic [8:0]                  start_entry [DEPTH];
+  logic [8:0]                  start_entry [RUN_DEPTH];
   logic [START_BITS-1:0]       start_write;
   logic [START_BITS-1:0]       start_read;
   logic [START_COUNT_BITS-1:0] start_count;
@@ -138,10 +139,10 @@ module release_bank_input #(
       start_count <= '0;
     end else begin
       if (start_push) begin
-        start_write <= start_write == START_BITS'(DEPTH - 1) ? '0 : start_write + 1'b1;
+        start_write <= start_write == START_BITS'(RUN_DEPTH - 1) ? '0 : start_write + 1'b1;
       end
       if (start_pop) begin
-        start_read <= start_read == START_BITS'(DEPTH - 1) ? '0 : start_read + 1'b1;
+        start_read <= start_read == START_BITS'(RUN_DEPTH - 1) ? '0 : start_read + 1'b1;
       end
       start_count <= start_count + START_COUNT_BITS'(start_push) - START_COUNT_BITS'(start_pop);
     end

@@ -13,9 +13,11 @@ module release_state_port (
   output logic [63:0] run_state,
   input  logic        run_bind,
 
-  input  logic        write_valid,      // a returned state is written this cycle
+  input  logic        write_valid,      // a returned state of this bank waits
+  input  logic        write_several,    // more than one waits
   input  logic [7:0]  write_slot,
   input  logic [63:0] write_state,
+  output logic        write_take,
 
   output logic        ram_enable,
   output logic        ram_write,
@@ -28,8 +30,10 @@ module release_state_port (
 );
 
   // RUN START
-  // A start waits while a returned state of this bank waits for its write, so it always reads the
-  // latest state of its slot, and the bank's waiting states stay within the queue.
+  // A start goes ahead of a single waiting state, whose write then takes the next cycle, in which
+  // no start can follow. With two or more waiting, starts wait, which keeps the queue within its
+  // entries. A start never reads a slot whose state waits, because the bank sends no run of a flow
+  // before its done.
   logic [4:0] awaiting;
   logic       loading;
   logic       ready;
@@ -37,8 +41,9 @@ module release_state_port (
   logic [63:0] state;
   logic       state_clock;
 
-  assign start_take = reset_n && !loading && !ready && start_valid && !write_valid &&
+  assign start_take = reset_n && !loading && !ready && start_valid && !write_several &&
                       awaiting != 5'(reasm_pkg::RUN_CAP);
+  assign write_take = write_valid && !(start_take && !start_first);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -47,7 +52,7 @@ module release_state_port (
       ready <= 1'b0;
       first <= 1'b0;
     end else begin
-      awaiting <= awaiting + 5'(start_take) - 5'(write_valid);
+      awaiting <= awaiting + 5'(start_take) - 5'(write_take);
       loading <= start_take;
       ready <= (loading || ready) && !run_bind;
       if (start_take) begin
@@ -71,9 +76,9 @@ module release_state_port (
   assign run_state = first ? 64'd0 : state;
 
   // RAM ACCESS
-  assign ram_enable = write_valid || (start_take && !start_first);
-  assign ram_write = write_valid;
-  assign ram_address = write_valid ? write_slot : start_slot;
+  assign ram_enable = write_take || (start_take && !start_first);
+  assign ram_write = write_take;
+  assign ram_address = write_take ? write_slot : start_slot;
   assign ram_write_data = write_state;
 
   // DONE
@@ -81,7 +86,7 @@ module release_state_port (
     if (!reset_n) begin
       rb_done <= 1'b0;
     end else begin
-      rb_done <= write_valid;
+      rb_done <= write_take;
     end
     rb_done_slot <= write_slot;
   end

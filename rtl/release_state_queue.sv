@@ -11,15 +11,18 @@ module release_state_queue (
   input  logic [63:0] accept_a_state,
   input  logic [63:0] accept_b_state,
 
-  output logic [3:0]  write_valid,      // by bank, the write takes the RAM this cycle
+  output logic [3:0]  write_valid,      // by bank, a state waits
+  output logic [3:0]  write_several,    // by bank, more than one waits
   output logic [7:0]  write_slot [4],
-  output logic [63:0] write_state [4]
+  output logic [63:0] write_state [4],
+  input  logic [3:0]  write_take        // by bank, the write takes the RAM this cycle
 );
 
-  // Every bank writes one waiting state a cycle and starts no run while it has one waiting, and
-  // at most two returns arrive a cycle. Under RUN_CAP the waiting states of all banks then never
-  // exceed ENTRIES, with the entries written in a cycle reused in the same cycle.
-  localparam int ENTRIES = 10;
+  // A bank with two or more waiting states writes one a cycle and starts no run, a bank with one
+  // writes it within two cycles, and at most two returns arrive a cycle. Under RUN_CAP the waiting
+  // states of all banks then reach 12 at most, with the entries written in a cycle reused in the
+  // same cycle. The model of the state queue checks this depth.
+  localparam int ENTRIES = 12;
   localparam int ENTRY_BITS = 2 + 8 + 64;
 
   logic [ENTRIES-1:0]    valid;
@@ -38,17 +41,26 @@ module release_state_queue (
   // WRITE SELECTION
   // Entries carry distinct slots, so a bank may write them in any order.
   always_comb begin
-    written = '0;
     for (int k = 0; k < 4; k++) begin
       select[k] = '0;
+      write_several[k] = 1'b0;
       for (int i = ENTRIES - 1; i >= 0; i--) begin
         if (valid[i] && entry[i][ENTRY_BITS-1 -: 2] == 2'(k)) begin
+          write_several[k] = write_several[k] || select[k] != '0;
           select[k] = '0;
           select[k][i] = 1'b1;
         end
       end
-      written = written | select[k];
       write_valid[k] = select[k] != '0;
+    end
+  end
+
+  always_comb begin
+    written = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (write_take[k]) begin
+        written = written | select[k];
+      end
     end
   end
 
