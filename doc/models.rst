@@ -394,10 +394,11 @@ State queue model
 
 The state queue model (``model/reasm_state_queue.c``) tries every pattern of run starts and
 accepted returns in the four banks against the release's shared queue of returned states,
-and finds the most states that wait at the end of a cycle. ``make model-state-queue``, which
-is part of ``make model``, compiles it with ``cc -O2`` and runs it with ``ENTRIES`` read
-from the RTL. It fails when more states can wait than the queue holds, or when no depth is
-found.
+and finds the most entries taken in a cycle. These are the waiting states and the cycle's
+arrivals, less the writes that no run start can put off, whose entries take arrivals of the
+same cycle. ``make model-state-queue``, which is part of ``make model``, compiles it with
+``cc -O2`` and runs it with ``ENTRIES`` read from the RTL. It fails when more entries can be
+taken than the queue holds, or when no depth is found.
 
 Each bank is its count of waiting states, its runs started and not yet accepted, and whether
 it started a run in the cycle before. A bank may start a run when it started none in the
@@ -408,9 +409,9 @@ accepted a cycle, each for a run of its bank that has not returned. Banks are al
 block state is kept with its banks sorted, and the search runs breadth first from reset.
 
 ===========================  ============  ======  ============  ======  ===========
-check                        block states  cycles  most waiting  time    peak memory
+check                        block states  cycles  most taken    time    peak memory
 ===========================  ============  ======  ============  ======  ===========
-state queue, 12 entries      12,371,849    50      12            38 s    57 MB
+state queue, 12 entries      12,371,849    50      12            41 s    57 MB
 ===========================  ============  ======  ============  ======  ===========
 
 The row is from one run of ``make model-state-queue`` (gcc 12.4). At a depth of 11 the same

@@ -810,27 +810,29 @@ state port's rule:
 - for one bank alone, a stretch with two or more waiting begins with at most 3 and takes no
   run start, so with q waiting at its start at most 16 - q returns arrive in it, two a cycle
   at most against one write, which leaves at most 9 waiting
-- for all four banks an exhaustive search over run starts and arrivals gives at most 12,
-  with entries written in a cycle reused in the same cycle
+- an entry written in a cycle takes an arrival of the same cycle only when no run start
+  can put the write off (two or more states of the bank waiting, or the port busy with the
+  run before or at ``RUN_CAP``), which keeps the start decision out of the allocation
+- for all four banks an exhaustive search over run starts and arrivals gives at most 12
+  entries taken in a cycle
 
 ``srN`` can't be held off, so the queue must never overflow, and 12 entries are enough. The
 search is the state queue model (``make model-state-queue``). It takes the depth from the
 RTL and fails at 11. Without the limit of one waiting state a bank could keep starting runs
-with states waiting, and only ``RUN_CAP`` would bound the queue. A start never
-reads a slot whose state waits, because the bank sends no run of a flow before its
-``rbK_done``, which follows the write, so no bypass from the queue is needed.
+with states waiting, and only ``RUN_CAP`` would bound the queue. A start never reads a slot
+whose state waits, because the bank sends no run of a flow before its ``rbK_done``, which
+follows the write, so no bypass from the queue is needed.
 
 The cap also sets the scanner latency that full rate allows. A run counts from its start
 (cycle 1 of the release) until its write, 4 cycles after its return at the pins, or 5 when
-a run start puts the write off. At one run
-every second cycle per bank, 16 runs cover 32 cycles, so 3 + L + S + 4 must stay within 32
-for runs of L beats and a scanner latency S from the last beat to the return at the pins.
-For runs of one or two beats S may be up to 23 cycles. The count falls at the state write,
-before the bank acts on the return. The ``slowreturns`` run finds 23-cycle returns no slower
-than 1-cycle ones, at a run every second cycle (see "Rate"), and a copy of it with 24-cycle
-returns fell to 0.4864 segments a cycle at 64 bytes. A
-scanner that takes longer lowers that bank's run rate, and it can turn one busy flow slow
-(Interface, State return).
+a run start puts the write off. At one run every second cycle per bank, 16 runs cover 32
+cycles, so 3 + L + S + 4 must stay within 32 for runs of L beats and a scanner latency S from
+the last beat to the return at the pins. For runs of one or two beats S may be up to 23
+cycles. The count falls at the state write, before the bank acts on the return. The
+``slowreturns`` run finds 23-cycle returns no slower than 1-cycle ones, at a run every second
+cycle (see "Rate"), and a copy of it with 24-cycle returns fell to 0.4864 segments a cycle at
+64 bytes. A scanner that takes longer lowers that bank's run rate, and it can turn one busy
+flow slow (Interface, State return).
 
 The scanner's credit loop is the scanner's part plus 5 cycles in the block. A credit at the
 pins in cycle 0 passes ``RESET_DELAY`` flops and the counter and can be spent on a beat that

@@ -16,7 +16,7 @@ enum { NONE, READ, FIRST };     // start of a cycle, FIRST without a RAM access
 // every scanner latency.
 typedef struct {
   int next;
-  int waiting;
+  int taken;                    // entries the bank takes in the cycle
   int arrive;
 } step_t;
 
@@ -40,11 +40,13 @@ static void build_steps(void) {
     }
   }
 
-  // A start goes ahead of a single waiting state, never ahead of two.
+  // A start goes ahead of a single waiting state, never ahead of two. Only a write that no start
+  // can put off gives its entry to the arrivals of the same cycle.
   for (int i = 0; i < state_count; i++) {
     int waiting = state_waiting[i];
     int out = state_out[i];
     int may_start = !state_loading[i] && waiting <= 1 && waiting + out < RUN_CAP;
+    int reused = waiting > 0 && !may_start;
     for (int start = NONE; start <= FIRST; start++) {
       if (start != NONE && !may_start) {
         continue;
@@ -54,7 +56,8 @@ static void build_steps(void) {
       for (int arrive = 0; arrive <= RETURNS && arrive <= out; arrive++) {
         int next_waiting = waiting - write + arrive;
         int next_out = out + started - arrive;
-        steps[i][step_count[i]++] = (step_t){state_code[next_waiting][next_out][started], next_waiting, arrive};
+        steps[i][step_count[i]++] =
+            (step_t){state_code[next_waiting][next_out][started], waiting - reused + arrive, arrive};
       }
     }
   }
@@ -72,7 +75,7 @@ static uint8_t *seen;
 static list_t frontier;
 static list_t found;
 static uint64_t reached;
-static int most_waiting;
+static int most_taken;
 static int bank_state[BANKS];
 static int next_state[BANKS];
 
@@ -106,12 +109,10 @@ static void visit(const int *banks) {
   reached++;
 }
 
-// Entries written in a cycle take new states in the same cycle, so the queue must hold the
-// waiting states at the end of every cycle.
-static void expand(int bank, int accepted, int waiting) {
+static void expand(int bank, int accepted, int taken) {
   if (bank == BANKS) {
-    if (waiting > most_waiting) {
-      most_waiting = waiting;
+    if (taken > most_taken) {
+      most_taken = taken;
     }
     visit(next_state);
     return;
@@ -122,7 +123,7 @@ static void expand(int bank, int accepted, int waiting) {
       continue;
     }
     next_state[bank] = steps[state][s].next;
-    expand(bank + 1, accepted + steps[state][s].arrive, waiting + steps[state][s].waiting);
+    expand(bank + 1, accepted + steps[state][s].arrive, taken + steps[state][s].taken);
   }
 }
 
@@ -169,7 +170,7 @@ int main(int argc, char **argv) {
     cycles++;
   }
 
-  printf("%llu block states in %d cycles, at most %d states waiting, queue of %d: %s\n",
-         (unsigned long long)reached, cycles, most_waiting, entries, most_waiting <= entries ? "PASS" : "FAIL");
-  return most_waiting <= entries ? 0 : 1;
+  printf("%llu block states in %d cycles, at most %d entries taken in a cycle, queue of %d: %s\n",
+         (unsigned long long)reached, cycles, most_taken, entries, most_taken <= entries ? "PASS" : "FAIL");
+  return most_taken <= entries ? 0 : 1;
 }

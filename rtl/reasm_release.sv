@@ -293,6 +293,7 @@ module reasm_release (
   logic [3:0]   write_valid;
   logic [3:0]   write_several;
   logic [3:0]   write_take;
+  logic [3:0]   start_blocked;
   logic [7:0]   write_slot [4];
   logic [63:0]  write_state [4];
 
@@ -310,7 +311,8 @@ module reasm_release (
     .write_several(write_several),
     .write_slot(write_slot),
     .write_state(write_state),
-    .write_take(write_take)
+    .write_take(write_take),
+    .start_blocked(start_blocked)
   );
 
   logic         ram_enable [4];
@@ -337,6 +339,7 @@ module reasm_release (
       .start_slot(start_slot[k]),
       .start_first(start_first[k]),
       .start_take(start_take[k]),
+      .start_blocked(start_blocked[k]),
       .run_ready(run_ready[k]),
       .run_state(run_state[k]),
       .run_bind(run_bind[k]),

@@ -8,6 +8,7 @@ module release_state_port (
   input  logic [7:0]  start_slot,
   input  logic        start_first,
   output logic        start_take,
+  output logic        start_blocked,    // no start this cycle, from registers only
 
   output logic        run_ready,        // state valid now or in the next cycle
   output logic [63:0] run_state,
@@ -41,8 +42,8 @@ module release_state_port (
   logic [63:0] state;
   logic       state_clock;
 
-  assign start_take = reset_n && !loading && !ready && start_valid && !write_several &&
-                      awaiting != 5'(reasm_pkg::RUN_CAP);
+  assign start_blocked = loading || ready || awaiting == 5'(reasm_pkg::RUN_CAP);
+  assign start_take = reset_n && !start_blocked && start_valid && !write_several;
   assign write_take = write_valid && !(start_take && !start_first);
 
   always_ff @(posedge clk) begin

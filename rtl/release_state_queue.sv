@@ -15,13 +15,14 @@ module release_state_queue (
   output logic [3:0]  write_several,    // by bank, more than one waits
   output logic [7:0]  write_slot [4],
   output logic [63:0] write_state [4],
-  input  logic [3:0]  write_take        // by bank, the write takes the RAM this cycle
+  input  logic [3:0]  write_take,       // by bank, the write takes the RAM this cycle
+  input  logic [3:0]  start_blocked     // by bank, no run start can take the RAM this cycle
 );
 
   // A bank with two or more waiting states writes one a cycle and starts no run, a bank with one
-  // writes it within two cycles, and at most two returns arrive a cycle. Under RUN_CAP the waiting
-  // states of all banks then reach 12 at most, with the entries written in a cycle reused in the
-  // same cycle. The model of the state queue checks this depth.
+  // writes it within two cycles, and at most two returns arrive a cycle. Under RUN_CAP the states
+  // of all banks then take at most 12 entries in a cycle, counting the arrivals and not counting
+  // writes that no start can put off. The model of the state queue checks this depth.
   localparam int ENTRIES = 12;
   localparam int ENTRY_BITS = 2 + 8 + 64;
 
@@ -30,6 +31,7 @@ module release_state_queue (
   logic [ENTRIES-1:0]    entry_clock;
   logic [ENTRIES-1:0]    select [4];
   logic [ENTRIES-1:0]    written;
+  logic [ENTRIES-1:0]    reused;
   logic [ENTRIES-1:0]    free;
   logic [ENTRIES-1:0]    take_a;
   logic [ENTRIES-1:0]    take_b;
@@ -55,11 +57,17 @@ module release_state_queue (
     end
   end
 
+  // Only a write that no run start can put off frees its entry for this cycle's arrivals, so the
+  // allocation does not wait for the start decision. Other writes free theirs a cycle later.
   always_comb begin
     written = '0;
+    reused = '0;
     for (int k = 0; k < 4; k++) begin
       if (write_take[k]) begin
         written = written | select[k];
+      end
+      if (write_several[k] || start_blocked[k]) begin
+        reused = reused | select[k];
       end
     end
   end
@@ -80,7 +88,7 @@ module release_state_queue (
   assign push_b = accept_b != 4'b0000;
   assign bank_a = {accept_a[3] | accept_a[2], accept_a[3] | accept_a[1]};
   assign bank_b = {accept_b[3] | accept_b[2], accept_b[3] | accept_b[1]};
-  assign free = ~valid | written;
+  assign free = ~valid | reused;
 
   always_comb begin
     logic [ENTRIES-1:0] first;
