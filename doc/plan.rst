@@ -1160,6 +1160,9 @@ bytes, which must not be punted WALK. At the end of ``pool`` one island holds 22
 each half of bank 2, so the free search of a half reaches its upper groups with every cell
 below them taken.
 
+- No bench run fills the release's state queue past 9 of its 12 entries, and a mutant that
+  flips a bit of the second entry picked for two returns in one cycle survives ``make bench``
+  (``u_queue.take_b``). The state queue model covers the depth, not that choice.
 - A candidate stops issue in its bank until its compare ends, which takes six cycles a beat.
   A candidate on a first-wins port behind a ``POLICY`` write that has not reached the writer
   is held and copied too, although the writer's verdict is exact.
