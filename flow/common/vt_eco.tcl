@@ -154,6 +154,28 @@ proc swap {inst master} {
   }
 }
 
+# SLVT SHARE
+# Counted as the Vt mix check counts it, over core cells without taps and fill. A swap to SL is
+# skipped once the share would pass VT_ECO_SLVT_SHARE, which stays below the level's limit.
+set slvt_share [expr {[info exists ::env(VT_ECO_SLVT_SHARE)] ? $::env(VT_ECO_SLVT_SHARE) : 30.0}]
+set core_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {[$master isBlock] || ![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  incr core_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+if {$core_cells == 0} {
+  fail "no core cells in the database"
+}
+set capped 0
+
 # SETUP
 # Each round takes the worst failing endpoints at the slow corner and moves every swappable
 # cell on their paths one flavour faster.
@@ -181,17 +203,31 @@ for {set round 1} {$round <= $rounds} {incr round} {
     utl::warn FLW 1303 "vt eco: round $round, [llength $ends] paths at $worst ps and no cell left to swap"
     break
   }
+  set swapped 0
   dict for {inst pin} $targets {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
+    set next [faster $master]
+    if {[string match *_SL $next]} {
+      if {100.0 * ($slvt_cells + 1) / $core_cells > $slvt_share} {
+        incr capped
+        continue
+      }
+      incr slvt_cells
+    }
+    incr swapped
     if {![dict exists $original $name]} {
       dict set original $name $master
       dict set output_pin $name $pin
     }
     dict set swap_round $name $round
-    swap $inst [faster $master]
+    swap $inst $next
   }
-  utl::info FLW 1304 "vt eco: round $round, [dict size $targets] cells on [llength $ends] paths swapped, setup was $worst ps"
+  utl::info FLW 1304 "vt eco: round $round, $swapped cells on [llength $ends] paths swapped, setup was $worst ps"
+  if {$swapped == 0} {
+    utl::warn FLW 1308 "vt eco: round $round, every cell left is held by the SLVT share of $slvt_share%"
+    break
+  }
 }
 
 # HOLD
@@ -244,6 +280,7 @@ foreach label {"setup, slow" "hold, fast" "hold, slow"} old $before new $after {
 puts [format "%-22s %10d %10d" "setup misses, slow" $setup_endpoints_before $setup_endpoints_after]
 set kept [expr {[dict size $original] - [llength $undone]}]
 utl::info FLW 1306 "vt eco: $kept cells swapped, [llength $undone] undone for hold"
+utl::info FLW 1309 "vt eco: SLVT share [format %.2f [expr {100.0 * $slvt_cells / $core_cells}]]% before hold undoes, $capped swaps to SL held by the $slvt_share% cap"
 
 # WRITE
 # The routed database is edited in place; the DEF, from which the GDS is streamed, and the
