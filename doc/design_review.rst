@@ -142,10 +142,13 @@ fix as it stands now.
        even cycles left 0.5 writes a cycle, both scanners returning bank 0 flows back to
        back bring 2 a cycle, and the queue overflows while ``srN`` can't be held off.
      - medium
-     - Queued writes win over run-start reads, and no run of a bank starts while one of
-       its states waits. A counter caps the runs of a bank awaiting their return or write
-       at ``RUN_CAP`` = 16, so a shared queue of 10 can always hold the returns.
-     - ``returns``, both returns for one bank in the same cycles, no state lost
+     - A run start may go ahead of a single waiting state of its bank, whose write takes the
+       next cycle. With two or more waiting, the bank writes one a cycle and starts no run. A
+       counter caps the runs of a bank awaiting their return or write at ``RUN_CAP`` = 16,
+       so a shared queue of 12 can always hold the returns (state queue model, which fails
+       at 11).
+     - ``returns``, both returns for one bank in the same cycles, no state lost, and its
+       rate parts
    * - R14
      - The release's north-south crossing (two 256-bit candidates and the punt stream,
        about 1,160 nets against about 1,330 vertical tracks) is tight.
