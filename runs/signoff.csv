@@ -14,21 +14,21 @@ reasm_bank,setup_slack_ns,-0.18556
 reasm_bank,synth_cells,104633
 reasm_bank,timed_endpoints,82747
 reasm_bank,wire_length_um,1.08005e+06
-reasm_release,bench_accepted_beats_per_cycle,0.917
-reasm_release,bench_cycles,25611
+reasm_release,bench_accepted_beats_per_cycle,0.9284
+reasm_release,bench_cycles,25337
 reasm_release,bench_idle_latency_cycles,16
-reasm_release,cell_area_um2,12462.4
-reasm_release,core_area_um2,26328
-reasm_release,die_area_um2,26367.9
+reasm_release,cell_area_um2,14591.9
+reasm_release,core_area_um2,29715.2
+reasm_release,die_area_um2,29760.2
 reasm_release,excepted_endpoints,0
 reasm_release,exceptions,2
-reasm_release,hold_slack_ns,0.001573
+reasm_release,hold_slack_ns,0.01263
 reasm_release,period_ns,1
-reasm_release,power_mw,34.7313
-reasm_release,setup_slack_ns,0.013047
-reasm_release,synth_cells,51134
-reasm_release,timed_endpoints,84664
-reasm_release,wire_length_um,776380
+reasm_release,power_mw,36.9245
+reasm_release,setup_slack_ns,-0.011575
+reasm_release,synth_cells,57823
+reasm_release,timed_endpoints,97561
+reasm_release,wire_length_um,857516
 reasm_top,bench_accepted_beats_per_cycle,0.819
 reasm_top,bench_cycles,28915
 reasm_top,bench_idle_latency_cycles,17
