@@ -10,7 +10,7 @@ an AXI4-Stream punt port. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) wi
 OpenROAD-flow-scripts and the project's own floorplan, pin, macro, power-grid and scan
 scripts.
 
-![The routed top, run top-r8: four banks (blue), the release (green), the top's own cells in the west strip and repeaters along the spine and the channel (orange)](runs/pictures/top-r8-final.png)
+![The routed top, run top-r9: four banks (blue), the release (green), the top's own cells in the west strip and repeaters along the spine and the channel (orange)](runs/pictures/top-r9-final.png)
 
 The specification is doc/plan.rst, the ports and rules are in doc/interface.rst, the review
 table is doc/design_review.rst and the run records are in runs/.
@@ -18,71 +18,71 @@ table is doc/design_review.rst and the run records are in runs/.
 Status
 ------
 
-The design is **not signed off**. The figures below come from the layouts of commit 323f91b
-(bank-r13, release-r14 and top-r8, each judged by a recorded run of `signoff` 1.6d);
-later commits change only documents, run records and signoff/pending. Older figures name
-their run. This revision of the bank's RTL mends a hang in the writer (a finish that waited
-for a link RAM it kept busy itself), a freed tail cell that a queued job of its flow could
-still link from, returns that took a hole-list slot of their own, a header pointer that lost
-a cycle on packets of odd length, kept-cell frees that held up the writer, and stale bytes
-counted for punted segments. Each has a test in the bench (parts hang, relinked, segments,
-slowreturns, oddpackets, keptcells and stale, in the runs named in tests/cases/make_cases.py).
-Shift mode now times every scan flop (the constraints hold the scan flops' SE pins instead of
-the scan_en port, which had held every clock gate shut in the timer: 14,267 of the bank's
-17,464 scan flops were unclocked in shift mode), `make signoff` builds and judges B0 too, and
-the top's clock nets keep their double spacing through routing (58 nets in top-r8).
+The design is **not signed off**. The figures below come from the layouts of commit 79c9d8e
+(bank-r14, release-r15 and top-r9, built from a clean build folder on one machine and each
+judged by a recorded run of `signoff` 1.6d, whose bank RTL match and top DRC and LVS were
+still running when these figures were taken); later commits change only documents, run
+records, signoff/pending and the top's IR feed points, which were written again from
+top-r9's placed database. Older figures name their run. This revision mends, in the bank's
+RTL, a hang in the writer (a finish that waited for a link RAM it kept busy itself), a freed
+tail cell that a queued job of its flow could still link from, returns that took a
+hole-list slot of their own, a header pointer that lost a cycle on packets of odd length,
+kept-cell frees that held up the writer, and stale bytes counted for punted segments. In the
+release, a run start goes ahead of a single waiting state write, the state queue holds 12
+entries, and each bank has two more run credits, so that one bank alone takes a new segment
+every second cycle. Each mend has a test in the bench (parts hang, relinked, segments,
+slowreturns, oddpackets, keptcells, stale and the rate parts of returns, in the runs named
+in tests/cases/make_cases.py). Shift mode times every scan flop (the constraints hold the
+scan flops' SE pins instead of the scan_en port, which had held every clock gate shut in the
+timer), `make signoff` builds and judges B0 too, and the top's clock nets keep their double
+spacing through routing.
 
 Closed:
 
-- Eleven of the twelve bench runs pass. Workload 0.9170 payload beats a cycle, idle latency
-  16 cycles (sign-off's bench at 323f91b). The hang, relinked, oddpackets and stale parts fail
-  on the RTL of 021b79d and pass now, and keptcells fails with the reader's free chaining term
-  inverted by hand.
-- The release (release-r14) routes clean and passes routing, DRC, LVS, IR drop (0.44%),
-  clocks (skew 55.6 ps, port skew 27.1 ps), equivalence and crossings, and meets hold at
-  every corner, with a reset register per unit (release-r13's single one missed setup by
-  31.6 ps). The own checks pass on it: SLVT 18.0%, hold buffers 3.8% of cell area,
-  insertion 242.5 to 314.4 ps, scan flush on all four chains. After the Vt ECO
-  (release-r14v) it meets setup at the slow corner by 13.0 ps, and DRC and LVS pass on the
-  new GDS.
-- The bank (bank-r13) passes DRC, IR drop, clocks, size and hold at every corner; its own
-  checks pass for the Vt mix (8.9% SLVT), hold buffers (1.2%) and scan flush.
-- The top on the routed partitions (top-r8) routes globally with no overflow and in detail to
-  18 violations after five iterations (top-r7 on the first pass: 20,184 overflowed edges and
-  6,899 violations). Its clock trunk reaches the banks' pins at 238.3 to 239.1 ps.
-- CI from a clean clone of 66a7ae3 with an empty HOME passed in 15.6 minutes.
+- Every bench run passes, in sign-off's bench at every level (15 of 15 items) and in
+  `make sim` (12 of 12). Workload 0.9284 payload beats a cycle over 25,337 cycles, idle
+  latency 16 cycles. Coverage passes at every level (release-r15's run: 100% of 405 lines
+  and 140 branches), and so do mutants, each level with its own draw: bank 30 of 30 and 17
+  of 20 in control logic (one more proved equivalent), release 28 of 30 and 18 of 20, top 26
+  of 30 (one set aside) and 20 of 20. The survivors are listed under Open.
+- The release (release-r15) routes clean and passes routing, DRC, LVS, IR drop, clocks,
+  equivalence, the RTL match, crossings and gate simulation, and meets hold at every corner
+  (+12.6 ps at the fast corner). Its own checks pass: SLVT 15.3%, hold buffers 5.7% of cell
+  area, insertion 242.6 to 309.6 ps with 67.0 ps of skew, scan flush on all four chains.
+- The bank (bank-r14) passes IR drop, clocks, equivalence, crossings and gate simulation.
+  Its own checks pass for the Vt mix (12.4% SLVT), hold buffers (1.5%) and scan flush. The Vt ECO took its setup from -198.4 to -116.2 ps (12,566 cells swapped).
+- The top (top-r9) passes IR drop with feed points on its own grid, meets hold at every
+  corner, and has no unconstrained endpoint. Gate simulation passes at every level, so the
+  pending gatesim row is gone.
+- CI from a clean clone of 79c9d8e with an empty HOME passed in 11 minutes: design, bench
+  (15 of 15), coverage and mutants PASS, every early run PARTIAL, the floorplan check 17 of 17.
 
 Open:
 
-- BANK RATE. One bank alone does not take a new segment every second cycle with short
-  segments: 48 flows of bank 0 in 32-byte segments reach 0.4445 segments a cycle (0.4842 with
-  23-cycle returns), and in 64-byte segments 0.3751 (run returns, parts segments and
-  slowreturns, against 0.5). Both limits are in the release: its DFA state RAM has one port
-  with return writes first, and a run's first beat waits two cycles there for its state, so
-  a far bank spends its 6 outbound credits in 8 cycles (Interface, "Bank rate"). The run
-  fails, so sign-off's coverage, mutants and gate simulation are not judged. A mutant draw on
-  a scratch copy of the bench without the two rate parts caught 25 of 30 and 20 of 20 in
-  control logic, with the three older survivors left.
-- BANK SETUP. -185.6 ps at the slow corner (bank-r13), 3,139 endpoints, in the writer's
-  one-cycle compare landing (RAM read, beat rotation, byte compare and reduction), with its
-  RAM write path and the free list's early queue close behind; output setup -83.2 ps. It needs
-  pipeline stages in the writer. Insertion reaches 349.5 ps against the partition's 320.
-- BANK ROUTING. The router left 42 violations after 20 iterations, all between VSS and pins
-  on the bank's west edge (x 0.25 to 0.30 um), and LVS finds those 12 shorts.
-- RELEASE. Slew over 120 ps on 529 pins. The -25.8 ps of setup on 9 endpoints is closed by
-  the Vt ECO (release-r14v, 81 cells one flavour faster), but only slack, electrical, DRC and
-  LVS were judged on it, and its views, the top and flat timing are not rebuilt from it
-  (runs/release-r14v.rst).
-- TOP (top-r8). Its sign-off run had judged everything but DRC when these figures were taken,
-  so its verdict and record rows are missing (runs/top-r8.rst, signoff/pending). Setup
-  -22.5 ps (scan_in into the release), hold -14.9 ps at the fast corner on the release's
-  state-return inputs (96 endpoints), the release's clock pin at 258.9 ps against 240, two
-  unconstrained feedthrough inputs (u_bank1/obf_info[7] and u_bank3/obf_info[7]), and the IR
-  check's feed points, which lie off the grid of the new die.
-- No B0 run, flat timing or hand-off exists for this revision. The scripted timing ECO
-  (flow/eco.mk) is not part of ``make signoff``.
-- Die areas: the bank is 162.00 um tall and the release follows it; both stay over the goals
-  of 37,000 and 24,000 um2.
+- BANK SETUP. -116.2 ps at the slow corner after the Vt ECO (bank-r14), 918 endpoints, in
+  the writer's one-cycle compare landing (RAM read, beat rotation, byte compare and
+  reduction). It needs pipeline stages in the writer. Hold misses by 0.8 ps at the fast
+  corner on one input (bank_id[1]). Insertion reaches 365.1 ps against the partition's 320.
+- BANK ROUTING. The router stalled at 361 violations and ended at 503 after 20 iterations
+  (bank-r13: 42), all between VSS and east-edge pins. The M5 strap offset that cleared the
+  west edge puts the last VSS strap at x 266.19 to 266.31 um, on the east pins' M4 tracks.
+  LVS finds one short there, VSS to three igf_data pins, and DRC 6 rules.
+- RELEASE. Setup -11.6 ps on 10 endpoints after the Vt ECO, from punt_tready into the punt
+  output's clock gate, and slew over 120 ps on 380 pins.
+- TOP (top-r9). Global route left 582 overflowed edges, 495 on M6, in the west strip beside
+  banks 0 and 2, where the ingress nets meet the banks' west pins; the router ended at 314
+  violations after its five iterations, and sign-off finds 297 M6 shorts there. top-r8 had
+  no overflow on bank-r13's views, and the cause of the change is not traced. Setup -89.5 ps
+  (scan_in[0] into bank 0), output setup -17.0 ps, slew over 120 ps on 263 pins, hold
+  buffers 12.6% of the top's own cell area.
+- B0 is not built on this revision, and flat timing and the hand-off were not run on it.
+- Mutants: eleven survivors need sharper tests. Bank draw: classify's done_step bit 1, the
+  reader's link_needed and the writer's cell_a_any. Release draw: the crossbar's round-robin
+  bit 1, the dropped-count gate's reset term, a state port's write_take and a bank input's
+  start_first. Top draw: the state queue's take_b, bank 3's reader_waited, a writer job word
+  bit and the writer's data_read.
+- Die areas stay over the goals: bank 42,970 against 37,000 um2, release 29,760 against
+  24,000 um2.
 - ``signoff/pending`` lists every miss with its figure.
 
 Limitations of the design, as the specification states them: bytes that a stored run has
@@ -97,29 +97,29 @@ Targets and results
 
 | target | limit | measured | run or commit | state |
 |---|---|---|---|---|
-| accepted payload beats a cycle (workload) | at least 0.781 | 0.9170 | bench, 323f91b | met |
-| idle first-beat latency | at most 24 cycles | 16 | bench, 323f91b | met |
-| bench runs | all pass | 11 of 12; run returns fails its rate parts (one bank: 0.4445 segments a cycle in 32-byte segments, 0.3751 in 64-byte ones, against 0.5) | bench, 323f91b | open |
-| coverage, lines and branches | 90% each | not judged while a bench run fails; top 99.7% and 98.9% at 8af4bfe's bench of twelve runs (before the rate parts) | 8af4bfe | open |
-| mutants | the command's bar | not judged while a bench run fails; a scratch draw without the two rate parts caught 25 of 30 and 20 of 20 in control logic, three older survivors listed | 323f91b | open |
-| setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -83.0 ps, release 0.0 ps (placement repair) | bank-r13, release-r14 | open in the bank |
-| setup at sign-off, slow corner | WNS 0 | bank -185.6 ps (outputs -83.2 ps); release +13.0 ps after the Vt ECO (release-r14 -25.8 ps on 9 endpoints); top -22.5 ps on 6 (outputs -1.4 ps); first-pass flat -338.6 ps (top-r7) | bank-r13, release-r14v, top-r8 | open |
-| hold at sign-off | 0 | bank and release met at every corner; top -14.9 ps at the fast corner on the release's state-return inputs (96 endpoints) | bank-r13, release-r14, top-r8 | open at the top |
-| clock insertion, pin to every flop and SRAM | 250 to 320 ps inside a partition, 590 ps flat | routed and extracted: bank 258.7 to 349.5 ps, release 242.5 to 314.4 ps (own check); the top's trunk at the banks' pins 238.3 to 239.1 ps and the release's 258.9 ps, top flops 535.9 to 597.8 ps after the tree (flow estimate); flat not measured on this revision | bank-r13, release-r14, top-r8 | open |
-| clock skew | at most 100 ps | bank 90.8 ps, release 71.9 ps (own check); sign-off's clock checks pass in the bank and the release (release skew 55.6 ps) | bank-r13, release-r14 | met in the partitions, flat not measured |
-| SLVT share | at most 32% per level | bank 8.9%, release 18.0%, top 14.6% | bank-r13, release-r14, top-r8 | met |
-| hold buffers | under 10% of cell area | bank 1.2%, release 3.8%, top 12.5% of its own 527 um2 (the check now counts the mending's delay cells too) | bank-r13, release-r14, top-r8 | open at the top |
-| utilization | bank 52%, release 54% | release 52.8% routed (release-r8, revised RTL); bank 49.2% placed (bank-r6), not routed; first pass 57.3% and 59.4% placed | release-r8, bank-r6 | met in the release, open in the bank |
-| outline | 1.8 times as wide as tall | 553.392 x 307.260 um (1.801) | top-r7 | met |
-| channels | at most 12 um | 1.056 to 11.736 um | top-r7 routed | met |
-| global route | no overflow | bank 0, release 0, top 0 on the routed partitions | bank-r13, release-r14, top-r8 | met |
-| detailed route | no violation | bank 42 after 20 iterations, all at west-edge pins against VSS; release 0; top 18 after five iterations | bank-r13, release-r14, top-r8 | met in the release, open elsewhere |
-| LVS | clean | bank 12 shorts to VSS at west-edge pins; release clean; top 1 short through the router's V6 shorts beside bank 0 | bank-r13, release-r14, top-r8 | open |
-| DRC, the deck's sampled windows | no marker | bank and release pass; top-r8's check was still running when these figures were taken (top-r7: 553 markers) | bank-r13, release-r14, top-r8 | met in the partitions |
-| static IR drop, SRAM power | 3% per rail (1.5% at the top); 2.0, 1.4, 0.9 mW | bank and release pass (release 0.44%); the top's check stops on a feed point that lies off its new grid | bank-r13, release-r14, top-r8 | open for the top |
-| cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 104,641 synthesized, within sign-off's size bar; release 51,134 synthesized | bank-r13, release-r14 | met by the size check |
-| scan | four chains per partition, 24 in all | bank-r13 and release-r14 flush on all four chains; top-r8's flush of its 24 chains through them was still building when these figures were taken (top-r7 flushed all 24) | bank-r13, release-r14 | met in the partitions |
-| reset | no control output unknown after reset | Icarus four-state check passes | 323f91b | met |
+| accepted payload beats a cycle (workload) | at least 0.781 | 0.9284 | bench, 79c9d8e | met |
+| idle first-beat latency | at most 24 cycles | 16 | bench, 79c9d8e | met |
+| bench runs | all pass | 12 of 12 (`make sim`); sign-off's bench 15 of 15 items at every level | 79c9d8e, bank-r14, release-r15, top-r9 | met |
+| coverage, lines and branches | 90% each | 100% and 100% (405 lines, 140 branches); passes at every level | release-r15, bank-r14, top-r9 | met |
+| mutants | the command's bar (85% of all, 70% in control) | bank 30 of 30 and 17 of 20, release 28 of 30 and 18 of 20, top 26 of 30 and 20 of 20; eleven survivors listed | bank-r14, release-r15, top-r9 | met, survivors open |
+| setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -106.0 ps, release +5.1 ps | bank-r14, release-r15 | open in the bank |
+| setup at sign-off, slow corner | WNS 0 | bank -116.2 ps on 918 endpoints; release -11.6 ps on 10; top -89.5 ps on 8 (outputs -17.0 ps); flat not measured on this revision | bank-r14, release-r15, top-r9 | open |
+| hold at sign-off | 0 | release and top met at every corner; bank -0.8 ps on one endpoint at the fast corner | bank-r14, release-r15, top-r9 | open in the bank |
+| clock insertion, pin to every flop and SRAM | 250 to 320 ps inside a partition, 590 ps flat | routed and extracted: bank 295.2 to 365.1 ps, release 242.6 to 309.6 ps (own check); flat not measured on this revision | bank-r14, release-r15 | open in the bank |
+| clock skew | at most 100 ps | bank 70.0 ps, release 67.0 ps (own check); sign-off's clock checks pass at every level | bank-r14, release-r15, top-r9 | met in the partitions, flat not measured |
+| SLVT share | at most 32% per level | bank 12.4%, release 15.3%, top 14.0% | bank-r14, release-r15, top-r9 | met |
+| hold buffers | under 10% of cell area | bank 1.5%, release 5.7%, top 12.6% of its own 524 um2 | bank-r14, release-r15, top-r9 | open at the top |
+| utilization | bank 52%, release 54% | bank 48.9% and release 47.7% placed | bank-r14, release-r15 | met at placement |
+| outline | 1.8 times as wide as tall | 646.704 x 359.100 um (1.801) | top-r9 | met |
+| global route | no overflow | bank 0, release 0, top 582 (495 on M6, west strip) | bank-r14, release-r15, top-r9 | open at the top |
+| detailed route | no violation | bank 503 after 20 iterations; release 0; top 314 after five iterations | bank-r14, release-r15, top-r9 | met in the release, open elsewhere |
+| LVS | clean | bank 1 short (VSS to three igf_data pins); release clean; top still running in its sign-off run | bank-r14, release-r15, top-r9 | open |
+| DRC, the deck's sampled windows | no marker | release passes; bank 6 rules at the east edge, where the router left its VSS shorts; top still running in its sign-off run | bank-r14, release-r15, top-r9 | met in the release |
+| static IR drop | 3% per rail (1.5% at the top) | pass at every level | bank-r14, release-r15, top-r9 | met |
+| cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 120,002 and release 67,747 placed, within sign-off's size bar | bank-r14, release-r15 | met by the size check |
+| scan | four chains per partition, 24 in all | bank-r14 and release-r15 flush on all four chains; top's flush through them still running | bank-r14, release-r15, top-r9 | met in the partitions |
+| reset | no control output unknown after reset | Icarus four-state check passes (`make reset-xcheck`) | 79c9d8e | met |
+| B0 ECO | signed off | not built on this revision | none | open |
 
 Test command
 ------------
@@ -131,17 +131,16 @@ make ci THREADS=8
 It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
 the top, the bank through global placement with its constraint, macro and supply checks,
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
-installing what it needs. From a clean clone of 66a7ae3, with an empty HOME, it passed in
-15.6 minutes on a machine busy with flow runs: design PASS; bench, coverage and mutants OPEN
-on the pending rows of the bank's segment rate (the run returns fails its rate parts); every
-early run PARTIAL; the floorplan check 17 of 17. The commits after it change only the README,
-runs/ and signoff/pending.
+installing what it needs. From a clean clone of 79c9d8e, with an empty HOME, it passed in
+11 minutes on a machine busy with flow runs: design, bench, coverage and mutants PASS, every
+early run PARTIAL, and the floorplan check 17 of 17. The commits after it change only
+documents, run records, signoff/pending and the top's IR feed points.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make sim` | the twelve bench runs in Verilator, one verdict line each (returns fails its rate parts) |
+| `make sim` | the twelve bench runs in Verilator, one verdict line each |
 | `make model` | the two Murphi models (outside CI, about 7 minutes at 4 threads; needs the Debian package `rumur`) |
 | `make -f flow/partitions.mk bank-place` | bank synthesis, floorplan and placement (likewise `release-place`) |
 | `make -f flow/partitions.mk bank-cts bank-grt bank-route bank-final bank-supply-eco` | the bank's later steps one at a time (likewise for the release); `bank-clock-eco` is the scripted ECO stage that bank-r4e ran on a database built before the trunk rule's minimum width; `bank-timing-eco` and `release-timing-eco` repair a routed partition's last misses in rounds (runs/eco-t1.rst; not yet used by any build) |
