@@ -51,15 +51,18 @@ setup from -198.4 ps to -116.2 ps, and the cap held no swap::
 Sign-off
 --------
 
-``signoff run signoff/reasm_bank.toml -j 6 --record``. Its RTL match was still running when
-this record was written, so the run had given no verdict line. The checks it had judged:
+``signoff run signoff/reasm_bank.toml -j 6 --record``::
 
-- pass: size, placement, structure, design, grid, bench (15 of 15), coverage, crossings,
-  equivalence, parasitics, corners, macros, power, exceptions, clocks, constrained, sdc,
-  IR drop and mutants (30 of 30, and 17 of 20 in control logic);
-- open on their pending rows: LVS, electrical and routing;
-- fail: slack (below), DRC (6 rules, all at the east edge), and gate simulation on
-  signoff/pending's gatesim row, under which nothing fails any more, so the row is removed.
+  SIGNOFF FAIL reasm_bank (not signed off): 19 passed; failed: gatesim, rtl, drc, slack;
+  open: routing, lvs, electrical, goals
+
+Bench (15 of 15), coverage, mutants (30 of 30, and 17 of 20 in control logic), equivalence,
+crossings, clocks and IR drop pass. The RTL match now passes, where bank-r13 left 1,894
+points unmatched, but it is not a full proof: 11 of 58,196 compare points
+(``u_reader.next_position_held`` and others) rest on 20,000 random cycles. Gate simulation
+and the RTL match fail only on their pending rows, under which nothing fails any more, so
+both rows are removed. DRC fails on 6 rules, all at the east edge. The die is 43,180 um2
+against the goal of 37,000.
 
 Setup misses by 116.2 ps on 918 of 39,537 endpoints (36.5 ns in all), in the writer's
 compare landing (``u_writer.task_out[5]`` into ``differ_b_any``). Hold misses by 0.8 ps at

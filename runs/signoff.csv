@@ -1,19 +1,19 @@
 name,figure,value
-reasm_bank,bench_accepted_beats_per_cycle,0.917
-reasm_bank,bench_cycles,25611
+reasm_bank,bench_accepted_beats_per_cycle,0.9284
+reasm_bank,bench_cycles,25337
 reasm_bank,bench_idle_latency_cycles,16
-reasm_bank,cell_area_um2,17567.7
-reasm_bank,core_area_um2,42826.9
-reasm_bank,die_area_um2,42970.2
+reasm_bank,cell_area_um2,17705
+reasm_bank,core_area_um2,43036.2
+reasm_bank,die_area_um2,43180.1
 reasm_bank,excepted_endpoints,0
 reasm_bank,exceptions,2
-reasm_bank,hold_slack_ns,0.001698
+reasm_bank,hold_slack_ns,-0.00081
 reasm_bank,period_ns,1
-reasm_bank,power_mw,62.0311
-reasm_bank,setup_slack_ns,-0.18556
-reasm_bank,synth_cells,104633
-reasm_bank,timed_endpoints,82747
-reasm_bank,wire_length_um,1.08005e+06
+reasm_bank,power_mw,63.8202
+reasm_bank,setup_slack_ns,-0.116242
+reasm_bank,synth_cells,105774
+reasm_bank,timed_endpoints,82842
+reasm_bank,wire_length_um,1.07325e+06
 reasm_release,bench_accepted_beats_per_cycle,0.9284
 reasm_release,bench_cycles,25337
 reasm_release,bench_idle_latency_cycles,16

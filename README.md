@@ -20,8 +20,8 @@ Status
 
 The design is **not signed off**. The figures below come from the layouts of commit 79c9d8e
 (bank-r14, release-r15 and top-r9, built from a clean build folder on one machine and each
-judged by a recorded run of `signoff` 1.6d, whose bank RTL match and top DRC and LVS were
-still running when these figures were taken); later commits change only documents, run
+judged by a recorded run of `signoff` 1.6d; the top's DRC and LVS were still running when
+these figures were taken); later commits change only documents, run
 records, signoff/pending and the top's IR feed points, which were written again from
 top-r9's placed database. Older figures name their run. This revision mends, in the bank's
 RTL, a hang in the writer (a finish that waited for a link RAM it kept busy itself), a freed
@@ -49,7 +49,8 @@ Closed:
   equivalence, the RTL match, crossings and gate simulation, and meets hold at every corner
   (+12.6 ps at the fast corner). Its own checks pass: SLVT 15.3%, hold buffers 5.7% of cell
   area, insertion 242.6 to 309.6 ps with 67.0 ps of skew, scan flush on all four chains.
-- The bank (bank-r14) passes IR drop, clocks, equivalence, crossings and gate simulation.
+- The bank (bank-r14) passes IR drop, clocks, equivalence, crossings, gate simulation and
+  the RTL match (11 of 58,196 compare points rest on 20,000 random cycles, not on a proof).
   Its own checks pass for the Vt mix (12.4% SLVT), hold buffers (1.5%) and scan flush. The Vt ECO took its setup from -198.4 to -116.2 ps (12,566 cells swapped).
 - The top (top-r9) passes IR drop with feed points on its own grid, meets hold at every
   corner, and has no unconstrained endpoint. Gate simulation passes at every level, so the
@@ -81,7 +82,7 @@ Open:
   bit 1, the dropped-count gate's reset term, a state port's write_take and a bank input's
   start_first. Top draw: the state queue's take_b, bank 3's reader_waited, a writer job word
   bit and the writer's data_read.
-- Die areas stay over the goals: bank 42,970 against 37,000 um2, release 29,760 against
+- Die areas stay over the goals: bank 43,180 against 37,000 um2, release 29,760 against
   24,000 um2.
 - ``signoff/pending`` lists every miss with its figure.
 
