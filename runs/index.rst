@@ -132,7 +132,7 @@ top-r8        top      323f91b            route    -22.5   -0.04    -14.9    0  
 release-r15   release  79c9d8e            place    +5.1    0        +3.1     n/a       n/a     67,747   12,838    47.7%  18.2%  12-entry state queue, run start ahead of one write
 release-r15   release  79c9d8e            route    -11.6   -0.06    +12.6    0         0       82,485   14,592    n/a    15.3%  sign-off after the Vt ECO; routing, DRC, LVS pass
 bank-r14      bank     79c9d8e            place    -106.0  -33.8    +6.9     n/a       n/a     120,002  16,574    48.9%  7.9%   credit counters 4 bits; 8 threads
-bank-r14      bank     79c9d8e            route    -116.2  -36.5    -0.8     0         503     126,509  17,705      n/a    12.4%  sign-off after the Vt ECO (-198.4 before); 1 LVS short
+bank-r14      bank     79c9d8e            route    -116.2  -36.5    -0.8     0         503     126,509  17,705    n/a    12.4%  sign-off after the Vt ECO (-198.4 before); 1 LVS short
 top-r9        top      79c9d8e            route    -89.5   -0.29    met      582       314     3,952    524       n/a    14.0%  views of bank-r14 and release-r15; M6 overflow west strip
 ============  =======  =================  =======  ======  =======  =======  ========  ======  =======  ========  =====  =====  ======================================================
 
