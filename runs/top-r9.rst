@@ -64,6 +64,16 @@ The project's own checks on the final database (same tree)::
 
   cells 3952, SLVT share 13.99% (limit 32.0%)                      PASS
   hold buffers 646, 65.9 of 523.8 um2, 12.59% (limit below 10.0%)  FAIL
-  scan flush through both partitions' final databases: still running
+  scan flush of all 24 chains through both partitions' final databases    PASS
 
-Flat timing and B0 were not run on this top.
+Flat timing (``make flat-timing`` on top-r9, bank-r14 and release-r15, both modes at both
+corners) fails::
+
+  func slow setup: worst -145.9 ps, total -144897.0 ps
+  func fast hold: worst 0.6 ps, total 0.0 ps
+  func slow clock: sinks 95938, unclocked 694, insertion max 582.8 ps, skew 177.2 ps
+  shift slow clock: sinks 96632, unclocked 0, insertion max 582.8 ps, skew 177.2 ps
+
+Insertion stays within the flat 590 ps, but skew is over 100 ps, setup misses, and 694 sinks
+have no clock in the functional mode (none in shift mode); that cause was not traced. B0 was
+not run on this top.

@@ -76,7 +76,9 @@ Open:
   no overflow on bank-r13's views, and the cause of the change is not traced. Setup -89.5 ps
   (scan_in[0] into bank 0), output setup -17.0 ps, slew over 120 ps on 263 pins, hold
   buffers 12.6% of the top's own cell area.
-- B0 is not built on this revision, and flat timing and the hand-off were not run on it.
+- FLAT TIMING (own check on top-r9 with both partitions): setup -145.9 ps, skew 177.2 ps
+  against 100, and 694 sinks unclocked in the functional mode, a cause not traced.
+- B0 is not built on this revision, and the hand-off was not run on it.
 - Mutants: eleven survivors need sharper tests. Bank draw: classify's done_step bit 1, the
   reader's link_needed and the writer's cell_a_any. Release draw: the crossbar's round-robin
   bit 1, the dropped-count gate's reset term, a state port's write_take and a bank input's
@@ -104,10 +106,10 @@ Targets and results
 | coverage, lines and branches | 90% each | 100% and 100% (405 lines, 140 branches); passes at every level | release-r15, bank-r14, top-r9 | met |
 | mutants | the command's bar (85% of all, 70% in control) | bank 30 of 30 and 17 of 20, release 28 of 30 and 18 of 20, top 26 of 30 and 20 of 20; eleven survivors listed | bank-r14, release-r15, top-r9 | met, survivors open |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -106.0 ps, release +5.1 ps | bank-r14, release-r15 | open in the bank |
-| setup at sign-off, slow corner | WNS 0 | bank -116.2 ps on 918 endpoints; release -11.6 ps on 10; top -89.5 ps on 8 (outputs -17.0 ps); flat not measured on this revision | bank-r14, release-r15, top-r9 | open |
-| hold at sign-off | 0 | release and top met at every corner; bank -0.8 ps on one endpoint at the fast corner | bank-r14, release-r15, top-r9 | open in the bank |
-| clock insertion, pin to every flop and SRAM | 250 to 320 ps inside a partition, 590 ps flat | routed and extracted: bank 295.2 to 365.1 ps, release 242.6 to 309.6 ps (own check); flat not measured on this revision | bank-r14, release-r15 | open in the bank |
-| clock skew | at most 100 ps | bank 70.0 ps, release 67.0 ps (own check); sign-off's clock checks pass at every level | bank-r14, release-r15, top-r9 | met in the partitions, flat not measured |
+| setup at sign-off, slow corner | WNS 0 | bank -116.2 ps on 918 endpoints; release -11.6 ps on 10; top -89.5 ps on 8 (outputs -17.0 ps); flat -145.9 ps (own check) | bank-r14, release-r15, top-r9 | open |
+| hold at sign-off | 0 | release and top met at every corner, flat met (+0.6 ps); bank -0.8 ps on one endpoint at the fast corner | bank-r14, release-r15, top-r9 | open in the bank |
+| clock insertion, pin to every flop and SRAM | 250 to 320 ps inside a partition, 590 ps flat | routed and extracted: bank 295.2 to 365.1 ps, release 242.6 to 309.6 ps (own check); flat at most 582.8 ps (own check) | bank-r14, release-r15, top-r9 | open in the bank |
+| clock skew | at most 100 ps | bank 70.0 ps, release 67.0 ps (own check); sign-off's clock checks pass at every level; flat 177.2 ps, with 694 sinks unclocked in the functional mode (own check) | bank-r14, release-r15, top-r9 | met in the partitions, open flat |
 | SLVT share | at most 32% per level | bank 12.4%, release 15.3%, top 14.0% | bank-r14, release-r15, top-r9 | met |
 | hold buffers | under 10% of cell area | bank 1.5%, release 5.7%, top 12.6% of its own 524 um2 | bank-r14, release-r15, top-r9 | open at the top |
 | utilization | bank 52%, release 54% | bank 48.9% and release 47.7% placed | bank-r14, release-r15 | met at placement |
@@ -118,7 +120,7 @@ Targets and results
 | DRC, the deck's sampled windows | no marker | release passes; bank 6 rules at the east edge, where the router left its VSS shorts; top still running in its sign-off run | bank-r14, release-r15, top-r9 | met in the release |
 | static IR drop | 3% per rail (1.5% at the top) | pass at every level | bank-r14, release-r15, top-r9 | met |
 | cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 120,002 and release 67,747 placed, within sign-off's size bar | bank-r14, release-r15 | met by the size check |
-| scan | four chains per partition, 24 in all | bank-r14 and release-r15 flush on all four chains; top's flush through them still running | bank-r14, release-r15, top-r9 | met in the partitions |
+| scan | four chains per partition, 24 in all | bank-r14 and release-r15 flush on all four chains; the top flushes all 24 chains through them | bank-r14, release-r15, top-r9 | met |
 | reset | no control output unknown after reset | Icarus four-state check passes (`make reset-xcheck`) | 79c9d8e | met |
 | B0 ECO | signed off | not built on this revision | none | open |
 
