@@ -37,8 +37,9 @@ Sign-off
 --------
 
 ``signoff run signoff/reasm_top.toml -j 4 --record`` on the same tree, after the supply
-ECO. Its DRC and LVS checks were still running when this record was written, so the run had
-given no verdict line. Every other check passes but these: slack, electrical and routing
+ECO. The machine's out-of-memory killer stopped it after 177 of its 468 DRC windows, when
+flat timing started beside it (the run held 44 GB), so it gave no verdict line and wrote no
+figures to runs/signoff.csv. LVS was then run alone (``--only lvs``), and DRC was not judged. Every other check had passed but these: slack, electrical and routing
 (below), and gate simulation and constrained, which fail only on pending rows under which
 nothing fails any more.
 
