@@ -36,12 +36,13 @@ the only input that changed. Picture: runs/pictures/top-r9-final.png.
 Sign-off
 --------
 
-``signoff run signoff/reasm_top.toml -j 4 --record`` on the same tree, after the supply
-ECO. The machine's out-of-memory killer stopped it after 177 of its 468 DRC windows, when
-flat timing started beside it (the run held 44 GB), so it gave no verdict line and wrote no
-figures to runs/signoff.csv. LVS was then run alone (``--only lvs``), and DRC was not judged. Every other check had passed but these: slack, electrical and routing
-(below), and gate simulation and constrained, which fail only on pending rows under which
-nothing fails any more.
+``signoff run signoff/reasm_top.toml -j 4 --record`` on the same tree, after the supply ECO.
+The machine's out-of-memory killer stopped it after 177 of its 468 DRC windows, when flat
+timing started beside it (the run held 44 GB), so it gave no verdict line and wrote no
+figures to runs/signoff.csv. LVS was then run alone (``--only lvs``), and DRC was not
+judged. Of the checks it had judged, all passed but slack, electrical and routing (below), and
+gate simulation and constrained, which fail only on pending rows under which nothing fails
+any more.
 
 Hold is met at every corner (top-r8: -14.9 ps at the fast corner), no endpoint is left
 unconstrained (top-r8 had two), IR drop passes with the new feed points, and gate
