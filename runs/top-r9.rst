@@ -39,8 +39,8 @@ Sign-off
 ``signoff run signoff/reasm_top.toml -j 4 --record`` on the same tree, after the supply ECO.
 The machine's out-of-memory killer stopped it after 177 of its 468 DRC windows, when flat
 timing started beside it (the run held 44 GB), so it gave no verdict line and wrote no
-figures to runs/signoff.csv. LVS was then run alone (``--only lvs``), and DRC was not
-judged. Of the checks it had judged, all passed but slack, electrical and routing (below), and
+figures to runs/signoff.csv. LVS was then run alone (``--only lvs``) and had not finished
+after 50 minutes, so neither LVS nor DRC was judged. Of the checks it had judged, all passed but slack, electrical and routing (below), and
 gate simulation and constrained, which fail only on pending rows under which nothing fails
 any more.
 

@@ -21,7 +21,7 @@ Status
 The design is **not signed off**. The figures below come from the layouts of commit 79c9d8e
 (bank-r14, release-r15 and top-r9, built from a clean build folder on one machine and each
 judged by a run of `signoff` 1.6d; the top's run was stopped by the out-of-memory killer
-during DRC, so its LVS is judged in a run of its own and its DRC was not judged); later commits change only documents, run
+during DRC, and neither its DRC nor its LVS was judged); later commits change only documents, run
 records, signoff/pending and the top's IR feed points, which were written again from
 top-r9's placed database. Older figures name their run. This revision mends, in the bank's
 RTL, a hang in the writer (a finish that waited for a link RAM it kept busy itself), a freed
@@ -116,7 +116,7 @@ Targets and results
 | outline | 1.8 times as wide as tall | 646.704 x 359.100 um (1.801) | top-r9 | met |
 | global route | no overflow | bank 0, release 0, top 582 (495 on M6, west strip) | bank-r14, release-r15, top-r9 | open at the top |
 | detailed route | no violation | bank 503 after 20 iterations; release 0; top 314 after five iterations | bank-r14, release-r15, top-r9 | met in the release, open elsewhere |
-| LVS | clean | bank 1 short (VSS to three igf_data pins); release clean; top judged in a run of its own, not finished when these figures were taken | bank-r14, release-r15, top-r9 | open |
+| LVS | clean | bank 1 short (VSS to three igf_data pins); release clean; top not judged (a run of LVS alone had not finished after 50 minutes) | bank-r14, release-r15, top-r9 | open |
 | DRC, the deck's sampled windows | no marker | release passes; bank 6 rules at the east edge, where the router left its VSS shorts; top not judged (its run was stopped for memory) | bank-r14, release-r15, top-r9 | met in the release |
 | static IR drop | 3% per rail (1.5% at the top) | pass at every level | bank-r14, release-r15, top-r9 | met |
 | cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 120,002 and release 67,747 placed, within sign-off's size bar | bank-r14, release-r15 | met by the size check |
