@@ -1238,10 +1238,19 @@ module bank_classify #(
   assign held_to_base = base_entry.expected[14:5] - release_low[14:5];
 
   // cells promised to a stored segment
-  // A candidate with new bytes that passed the cell check promises at most 128 cells a half.
+  // A candidate with new bytes that passed the cell check promises at most 128 cells a half. A
+  // segment without new bytes is only compared and takes no cell, so it is charged none unless it
+  // is a candidate, which copies its beats. Every other charge is the one the cell check tested.
   logic [8:0] store_promise;
 
-  assign store_promise = r_candidate_new ? {rebuild_bound[7:0], 1'b0} : rebuild_bound;
+  always_comb begin
+    store_promise = rebuild_bound;
+    if (r_candidate_new) begin
+      store_promise = {rebuild_bound[7:0], 1'b0};
+    end else if (r_store_none && !r_candidate) begin
+      store_promise = 9'd0;
+    end
+  end
 
   assign rebuild_seq = rebuild_desc[DESC_SEQ_LSB +: 32];
   assign rebuild_length = rebuild_desc[DESC_LENGTH_LSB +: 14];

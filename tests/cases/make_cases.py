@@ -1777,12 +1777,49 @@ def keptcells():
     return t
 
 
+# RETRANSMITTED ISLAND
+# A segment whose bytes are all held already is compared and stores nothing, so it charges no
+# cell. Two islands then leave too few cells for a third one, which must be punted NO_CELL, and
+# segments of closed slots behind it must still be answered.
+def recompare():
+    t = Trace()
+    t.add("returns", 4, 0)
+    held, other = flow(2, 40), flow(2, 41)
+    start, other_start = 0x1000, 0x40000
+    t.open(held, start)
+    t.open(other, other_start)
+    t.add("sync")
+    t.data(held, start + 64, 9600)
+    t.add("sync")
+    t.read(2, 6, 1)
+    t.read(2, 7, 2)
+    t.data(held, start + 64, 9600)
+    t.add("idle", 60)
+    t.read(2, 6, 3)
+    t.read(2, 7, 4)
+    t.add("sync")
+    t.data(held, start + 64, 9600)
+    t.data(other, other_start + 64, 7680)
+    for slot in range(100, 140):
+        t.data(flow(2, slot), 0, 32)
+    t.add("sync")
+    t.read(2, 6, 5)
+    t.read(2, 7, 6)
+    t.data(held, start, 64)
+    t.add("sync")
+    for f in (held, other):
+        t.close(f)
+    t.add("sync")
+    t.read_bank(2, 10)
+    return t
+
+
 CASES = {
     "workload": workload, "latency": latency, "reset": reset_case, "overlap": overlap, "holes": holes,
     "pool": pool, "reopen": reopen, "onebank": onebank, "sameslot": sameslot, "returns": returns,
     "config": config, "order": order, "hang": hang, "relinked": relinked,
     "segments": segments, "slowreturns": slowreturns, "oddpackets": oddpackets, "stale": stale,
-    "keptcells": keptcells,
+    "keptcells": keptcells, "recompare": recompare,
 }
 
 # BENCH RUNS
@@ -1794,7 +1831,7 @@ RUNS = {
     "reset": ["reset"],
     "overlap": ["overlap", "stale"],
     "holes": ["holes"],
-    "pool": ["pool", "relinked", "keptcells"],
+    "pool": ["pool", "relinked", "keptcells", "recompare"],
     "reopen": ["reopen"],
     "onebank": ["onebank", "oddpackets"],
     "sameslot": ["sameslot", "hang"],
