@@ -27,9 +27,10 @@ export PRE_FLOORPLAN_TCL = flow/bank/floorplan.tcl
 export FOOTPRINT_TCL = flow/bank/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/bank/macros.tcl
 export PDN_TCL = flow/common/pdn.tcl
-# At the default 0.3 um the west edge's M4 pins ran into the first straps' via stacks: every
-# one of bank-r13's 42 router violations (12 shorts to VSS at x 0.25 to 0.30 um).
-export PDN_M5_OFFSET = 1.65
+# Pins on both edges meet the straps' via stacks when a strap lies within a micron of an edge.
+# At the default 0.3 um that was the west edge (bank-r13, 42 router violations, 12 shorts to VSS),
+# and at 1.65 um the east edge (bank-r14, 503 violations at x 266.19 to 266.31 um).
+export PDN_M5_OFFSET = centre
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
