@@ -480,17 +480,23 @@ Bytes are buffered in 32-byte cells aligned to 32 in sequence space. A cell whos
 an even multiple of 32 lives in the even half, otherwise in the odd half. Each half has 256
 cells.
 
-A data segment is charged, in each half, half the cells it spans, rounded up, the cells
-that its flow already holds included. The last 16 free cells of each half are kept for
-in-order data, which here means a segment that starts at or before the expected sequence
-number. A segment is punted NO_CELL when a half has fewer free cells than half the cells it
-spans, rounded up, plus 16 if it is out of order. A segment without new bytes is never
-punted NO_CELL, except a conflict candidate. That is a segment that starts before the
-release point and reaches into the bytes sent by a straight-through run that is out, on a
-last-wins port, or on any port while a ``POLICY`` write to its bank is still in flight in
-the bank. Its beats are copied into cells, so its charge is doubled when it also has new
-bytes, the reserve does not apply to it, and it is punted NO_CELL when a half has fewer free
-cells than its charge.
+A data segment with new bytes is charged, in each half, half the cells it spans, rounded up,
+the cells that its flow already holds included. The last 16 free cells of each half are kept
+for in-order data, which here means a segment that starts at or before the expected sequence
+number. A segment is punted NO_CELL when a half has fewer free cells than its charge, plus 16
+if it is out of order or has new bytes after an island it overlaps. With 100 cells free in
+each half and an island in cells 32 and 33, a segment from the expected sequence number over
+cells 0 to 179 (charge 90) is therefore punted NO_CELL, and one over cells 0 to 167 (charge
+84) WALK (see "Overlap").
+
+A segment without new bytes is only compared, so it is charged nothing and never punted
+NO_CELL, except a conflict candidate. That is a segment that starts before the release point
+and reaches into the bytes sent by a straight-through run that is out, on a last-wins port,
+or on any port while a ``POLICY`` write to its bank is still in flight in the bank. Its beats
+are copied into cells, so it is charged half the cells it spans, twice that when it also has
+new bytes, the reserve does not apply to it, and it is punted NO_CELL when a half has fewer
+free cells than its charge. No segment is charged more cells than are free, so ``FREE_EVEN``
+and ``FREE_ODD`` stay between 0 and 256.
 
 The charge counts as used from the segment's classification until the bank has written it,
 and the cells it did not use then come back. Within a few cells of the limit, the verdict

@@ -69,24 +69,15 @@ block sees at most 0.30 segments a cycle. A bank was planned to take one beat a 
 new segment every second cycle (its hole list is read and written once per segment), which
 would cover the whole block's beat and segment rates even when every flow lands in one bank.
 
-The bench checks that per-bank figure with short segments. It sends 48 flows of bank 0
-in-order segments in turn, each a straight-through run of its own, and measures (segments a
-cycle, against 0.5):
-
-=======  ======================  =======================  =============================
-segment  returns after 1 cycle   returns after 23 cycles  bench runs
-=======  ======================  =======================  =============================
-32 B     0.5000                  0.5000                   ``segments``, ``slowreturns``
-64 B     0.5000                  0.5000                   ``slowreturns``
-=======  ======================  =======================  =============================
+The bench checks that per-bank figure with short segments and with full-size ones. Its
+results are in the interface's "Bank rate".
 
 Two parts of the release are sized for it. The DFA state RAM has one port, and each run needs
 a read and a write, so at this rate the port is busy in every cycle. Run starts are at least
 two cycles apart, and a start goes ahead of a bank's single waiting write, which takes the
 next cycle (see "SRAM access budget"). A run's beats also wait two cycles in the release for
 the state read and the port binding, so the run class of each bank has ``OB_RUN_WAIT`` = 2
-more outbound credits than the punt class (see "Credit loops and buffers"). Full-size
-segments reach 0.9602 beats a cycle in bank 0 alone (``onebank``).
+more outbound credits than the punt class (see "Credit loops and buffers").
 
 Data flow
 ---------
@@ -335,9 +326,12 @@ high 16 bytes), with a 256-bit free bitmap and two free indices fetched ahead.
 
 The first and last cells of a segment are either cells named in the entry or new cells
 that classify takes from the index queues. The writer takes the cells in between. Classify
-promises ceil(cells spanned / 2) cells of each half, and the writer returns what it did not
-use when the job ends. 16 cells of each half are kept for in-order data, so an out-of-order
-segment is punted NO_CELL when fewer than its promise plus 16 are free in either half.
+promises a segment with new bytes ceil(cells spanned / 2) cells of each half, and the writer
+returns what it did not use when the job ends. A segment that is only compared takes no cell
+and promises none, unless it is a conflict candidate (see "Overlaps"). 16 cells of each half
+are kept for in-order data, so a segment that is out of order, or has new bytes after an
+island it overlaps, is punted NO_CELL when fewer than its promise plus 16 are free in either
+half. Every promise is tested against the free count, which therefore stays within 0 to 256.
 ``FREE_EVEN`` and ``FREE_ODD`` report the free cells not promised to a segment in flight,
 not held by a run out and not waiting to be freed (tail queue and kept cells, see "Runs").
 
