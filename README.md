@@ -21,21 +21,14 @@ Status
 The design is **not signed off**. The figures below come from the layouts of commit 79c9d8e
 (bank-r14, release-r15 and top-r9, built from a clean build folder on one machine and each
 judged by a run of `signoff` 1.6d; the top's run was stopped by the out-of-memory killer
-during DRC, and neither its DRC nor its LVS was judged); later commits change only documents, run
-records, signoff/pending and the top's IR feed points, which were written again from
-top-r9's placed database. Older figures name their run. This revision mends, in the bank's
-RTL, a hang in the writer (a finish that waited for a link RAM it kept busy itself), a freed
-tail cell that a queued job of its flow could still link from, returns that took a
-hole-list slot of their own, a header pointer that lost a cycle on packets of odd length,
-kept-cell frees that held up the writer, and stale bytes counted for punted segments. In the
-release, a run start goes ahead of a single waiting state write, the state queue holds 12
-entries, and each bank has two more run credits, so that one bank alone takes a new segment
-every second cycle. Each mend has a test in the bench (parts hang, relinked, segments,
-slowreturns, oddpackets, keptcells, stale and the rate parts of returns, in the runs named
-in tests/cases/make_cases.py). Shift mode times every scan flop (the constraints hold the
-scan flops' SE pins instead of the scan_en port, which had held every clock gate shut in the
-timer), `make signoff` builds and judges B0 too, and the top's clock nets keep their double
-spacing through routing.
+during DRC, and neither its DRC nor its LVS was judged). Later commits change the bank's RTL
+(a segment without new bytes is charged no cell, commit 0cfae0f) and the bank's M5 strap
+offset (commit db8862e), which no layout has yet, and otherwise only documents, run records,
+signoff/pending and the top's IR feed points, which were written again from top-r9's placed
+database. Older figures name their run. Shift mode times every scan flop, because the shift
+constraints hold the scan flops' SE pins rather than the scan_en port. `make signoff` builds
+and judges B0 as well as A0, and the top's clock nets keep their double spacing through
+routing.
 
 Closed:
 
