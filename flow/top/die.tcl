@@ -30,12 +30,11 @@ if {$release_height + 2 * $release_gap_least > $height} {
 # WIDTH
 # The die is 1.8 times as wide as tall. What the partitions leave of the width goes to the west strip (ingress
 # registers), the channel between the bank columns (clock trunk, outbound buses of banks 0 and 2), the gap in
-# front of the release (outbound buses of banks 1 and 3 and the streams of banks 0 and 2 behind them) and the east edge (scanner pins only). Each
-# gets at least its floor and the rest is shared out, but none more than 11.664 um (27 steps, under 12).
+# front of the release (outbound buses of banks 1 and 3 and the streams of banks 0 and 2 behind them) and the east
+# edge (scanner pins only). Each gets at least its floor and none more than 11.664 um (27 steps, under 12).
 # A floor of 7.776 um leaves rows at least 5.4 um wide inside the macro halos, so that one M5 strap
 # (5.4 um pitch) always reaches them.
 set floors [dict create west 7.776 channel 8.64 release 7.776 east 2.16]
-set shares [dict create west 0.30 channel 0.30 release 0.25 east 0.15]
 set least [tcl::mathop::+ {*}[dict values $floors]]
 set width [snap_up [expr {1.8 * $height}] $column]
 
@@ -53,13 +52,53 @@ if {$spare < $least || $spare > 3 * 11.664 + 12.0} {
   utl::error FLW 961 [format "the partitions leave %.3f um of a %.3f um die at 1.8 : 1, not %.3f to %.3f um" \
     $spare $width $least [expr {3 * 11.664 + 12.0}]]
 }
-foreach gap {west channel release} {
-  set wanted [expr {[dict get $floors $gap] + [dict get $shares $gap] * ($spare - $least)}]
-  dict set gaps $gap [expr {min([snap_up $wanted $column], 11.664)}]
+
+# The west strip carries the ingress fan-out to banks 0 and 2 north and south of the spine, the
+# largest north-south demand of the die, so it takes the widest gap. With 9.072 um (top-r9) the
+# global router ran out of north-south tracks there and 582 edges overflowed beside the banks.
+set west_strip [expr {min(11.664, floor(($spare - $least + [dict get $floors west]) / $column + 1e-6) * $column)}]
+
+# GLOBAL-ROUTE CELLS
+# The global router reaches a west-edge pin of a partition only from the cell west of the one that
+# holds it, and it sees no track into a cell that the partition's obstruction covers. Each west
+# edge therefore lies 0.08 to 0.33 um into a 0.57 um cell (the router's cell on this stack, counted
+# from the die's origin), so that its pins (0.192 um deep) and the obstruction's 0.072 um margin
+# stay in that cell. Of the channel and release gaps that allow this, the pair with the larger
+# narrower gap is taken. post_global_route.tcl checks the edges on the router's own grid.
+set gcell 0.57
+proc gcell_offset {x gcell} {
+  return [expr {$x - floor($x / $gcell + 1e-9) * $gcell}]
 }
-set west_strip [dict get $gaps west]
-set channel [dict get $gaps channel]
-set release_gap [dict get $gaps release]
+proc edge_fits {x gcell} {
+  set offset [gcell_offset $x $gcell]
+  return [expr {$offset >= 0.08 && $offset <= 0.33}]
+}
+if {![edge_fits $west_strip $gcell]} {
+  utl::error FLW 962 [format "bank 0's west edge at %.3f um lies %.3f um into its global-route cell" \
+    $west_strip [gcell_offset $west_strip $gcell]]
+}
+set best {}
+for {set channel [dict get $floors channel]} {$channel <= 11.664 + 1e-6} {set channel [expr {$channel + $column}]} {
+  set east_column_x [expr {$west_strip + $bank_width + $channel}]
+  if {![edge_fits $east_column_x $gcell]} {
+    continue
+  }
+  for {set release_gap [dict get $floors release]} {$release_gap <= 11.664 + 1e-6} \
+      {set release_gap [expr {$release_gap + $column}]} {
+    set east_gap [expr {$spare - $west_strip - $channel - $release_gap}]
+    if {$east_gap < [dict get $floors east] - 1e-6 || ![edge_fits [expr {$east_column_x + $bank_width + $release_gap}] $gcell]} {
+      continue
+    }
+    set score [expr {min($channel, $release_gap) + 0.001 * $release_gap}]
+    if {$best eq "" || $score > [lindex $best 0]} {
+      set best [list $score $channel $release_gap]
+    }
+  }
+}
+if {$best eq ""} {
+  utl::error FLW 963 "no channel and release gap put the partitions' west edges 0.08 to 0.33 um into a global-route cell"
+}
+lassign $best score channel release_gap
 set east_gap [expr {$width - $west_strip - 2 * $bank_width - $channel - $release_gap - $release_width}]
 
 # PARTITION ORIGINS
