@@ -1375,6 +1375,53 @@ def returns():
     return t
 
 
+# RUN STARTS HELD AT THE CAP
+# Each bank in turn holds RUN_CAP runs out, so its next run waits for one of them to return, and a
+# record of the same bank leaves behind it before the returns come: a CLOSED punt behind a flow's
+# later run, then a config answer behind a re-opened flow's first run. The later run must start
+# from the state returned for the flow's run before, and the re-opened flow's run from state 0.
+def heldstarts():
+    t = Trace()
+    t.add("returns", 0, 0)
+    for bank in range(4):
+        held = [flow(bank, 10 + i) for i in range(RUN_CAP)]
+        later, reopened, closed = flow(bank, 40), flow(bank, 41), flow(bank, 42)
+        position = {f: 1000 * (f & 255) for f in held + [later, reopened]}
+        for f in position:
+            t.open(f, position[f])
+        t.add("sync")
+        for f in (later, reopened):
+            t.data(f, position[f], 100)
+            position[f] += 100
+        t.add("sync")
+        t.open(reopened, 50000)
+        position[reopened] = 50000
+        t.add("sync")
+        for waiting, behind in ((later, "punt"), (reopened, "answer")):
+            t.add("returns hold")
+            for f in held:
+                t.data(f, position[f], 32)
+                position[f] += 32
+            t.add("sync")
+            t.data(waiting, position[waiting], 64)
+            position[waiting] += 64
+            t.add("idle", 20)
+            if behind == "punt":
+                t.data(closed, 0, 40)
+            else:
+                t.read(bank, 1, 10 * bank + 1)
+            t.add("idle", 40)
+            t.add("returns", 0, 0)
+            t.add("sync")
+        for f in position:
+            t.close(f)
+        t.add("sync")
+    t.read(4, 0, 2)
+    t.read(4, 1, 3)
+    t.read(4, 2, 4)
+    return t
+
+
 # CONFIG AND PUNT BACK-PRESSURE
 def config():
     t = Trace()
@@ -1819,7 +1866,7 @@ CASES = {
     "pool": pool, "reopen": reopen, "onebank": onebank, "sameslot": sameslot, "returns": returns,
     "config": config, "order": order, "hang": hang, "relinked": relinked,
     "segments": segments, "slowreturns": slowreturns, "oddpackets": oddpackets, "stale": stale,
-    "keptcells": keptcells, "recompare": recompare,
+    "keptcells": keptcells, "recompare": recompare, "heldstarts": heldstarts,
 }
 
 # BENCH RUNS
@@ -1835,7 +1882,7 @@ RUNS = {
     "reopen": ["reopen"],
     "onebank": ["onebank", "oddpackets"],
     "sameslot": ["sameslot", "hang"],
-    "returns": ["returns", "segments", "slowreturns"],
+    "returns": ["returns", "segments", "slowreturns", "heldstarts"],
     "config": ["config"],
     "order": ["order"],
 }
