@@ -137,12 +137,42 @@ set sinks [all_registers -clock $clock -edge_triggered -clock_pins]
 foreach ram [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   lappend sinks [get_pins [get_full_name $ram]/clk]
 }
+# A sink behind a clock gate whose enable and test enable are both held at 0 in this mode (the
+# unused feedthroughs of banks 0 and 2, whose inputs the top ties off) gets no clock by design. It is
+# counted as stopped, and every other sink without a clock fails.
+proc stopped_by_gate {pin} {
+  for {set step 0} {$step < 30} {incr step} {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set cell [get_cells -of_objects $drivers]
+    set name [get_full_name $cell]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return [expr {[sta::pin_sim_logic_value [get_pins $name/ENA]] eq "0" && [sta::pin_sim_logic_value [get_pins $name/SE]] eq "0"}]
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set pin $inputs
+  }
+  return 0
+}
 set unclocked 0
+set stopped 0
 foreach pin $sinks {
   set vertex [lindex [$pin vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$path eq "NULL"} {
-    incr unclocked
+    if {[stopped_by_gate $pin]} {
+      incr stopped
+    } else {
+      incr unclocked
+      if {$unclocked <= 10} {
+        puts "unclocked: [get_full_name $pin]"
+      }
+    }
     continue
   }
   lappend late [sta::time_sta_ui [$path arrival]]
@@ -154,8 +184,8 @@ if {$late eq ""} {
 }
 set latest [tcl::mathfunc::max {*}$late]
 set skew [expr {$latest - [tcl::mathfunc::min {*}$early]}]
-puts [format "%s %s clock: sinks %d, unclocked %d, insertion max %.1f ps, skew %.1f ps" $mode $corner \
-  [llength $late] $unclocked $latest $skew]
+puts [format "%s %s clock: sinks %d, stopped by a gate held off %d, unclocked %d, insertion max %.1f ps, skew %.1f ps" \
+  $mode $corner [llength $late] $stopped $unclocked $latest $skew]
 if {$unclocked > 0 || ($corner eq "slow" && ($latest > 590 || $skew > 100))} {
   set passed 0
 }
