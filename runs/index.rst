@@ -134,6 +134,9 @@ release-r15   release  79c9d8e            route    -11.6   -0.06    +12.6    0  
 bank-r14      bank     79c9d8e            place    -106.0  -33.8    +6.9     n/a       n/a     120,002  16,574    48.9%  7.9%   credit counters 4 bits; 8 threads
 bank-r14      bank     79c9d8e            route    -116.2  -36.5    -0.8     0         503     126,509  17,705    n/a    12.4%  sign-off after the Vt ECO (-198.4 before); 1 LVS short
 top-r9        top      79c9d8e            route    -89.5   -0.29    met      582       314     3,952    524       n/a    14.0%  views of bank-r14 and release-r15; M6 overflow west strip
+bank-r15      bank     1a6da2c            place    -77.3   -29.6    +7.2     n/a       n/a     118,093  16,435    48.9%  7.7%   no cell charged without new bytes; straps centred; 12 threads
+bank-r15      bank     1a6da2c            route    -90.7   -14.7    +7.4     0         0       123,539  17,441    n/a    11.4%  sign-off after the Vt ECO (-188.0 before); LVS and DRC pass
+top-r10       top      1a6da2c            route    -46.7   -0.22    +14.2    1,391     0       4,013    527       n/a    14.0%  west strip 11.664 um, west edges on the router's cells
 ============  =======  =================  =======  ======  =======  =======  ========  ======  =======  ========  =====  =====  ======================================================
 
 The overflow of release-p4 is the routability estimate of global placement; that of
