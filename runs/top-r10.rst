@@ -91,7 +91,7 @@ The project's own checks on the final database (same tree)::
 
   cells 4013, SLVT share 14.03% (limit 32.0%)                      PASS
   hold buffers 646, 65.9 um2, 12.51% (limit below 10.0%)           FAIL
-  scan flush of all 24 chains through both partitions' final databases: still running when this record was written
+  scan flush of all 24 chains through both partitions' final databases   PASS
 
 Flat timing (``make flat-timing`` on top-r10, bank-r15 and release-r15, both modes at both
 corners) fails on skew and setup::

@@ -44,6 +44,7 @@ Closed:
 - The top (top-r10) routes clean (0 violations after four iterations) and passes routing, LVS,
   IR drop with feed points on its own grid, clocks, equivalence, the RTL match, crossings and
   gate simulation, meets hold at every corner (+14.2 ps), and has no unconstrained endpoint.
+  It flushes all 24 scan chains through both partitions (own check).
 - CI from a clean clone of 1a6da2c with an empty HOME passed in 12.5 minutes: design, bench
   (15 of 15), coverage and mutants PASS, every early run PARTIAL, the floorplan check 17 of 17.
 
@@ -63,14 +64,19 @@ Open:
   DRC is not yet judged on top-r10: its run of its own was still going when these figures were written.
 - FLAT TIMING (own check). top-r10 read flat with bank-r15 and release-r15: setup -92.5 ps and skew 143.9 ps against 100 at the slow corner (106.6 ps at the fast one); insertion 554.2 ps is within 590 and hold is met (+6.1 ps at the fast corner). The 694 feedthrough registers of banks 0 and 2, whose inputs the top ties off, are stopped by clock gates held off in the functional mode, and no other sink is left without a clock.
 - B0 is not built on this revision, and the hand-off was not run on it.
-- Mutants: ten survivors. Bank draw: classify's done_step bit 1, the reader's link_needed
-  and the writer's cell_a_any. Release draw: the crossbar pointer's reset value, which only
+- Mutants: ten survivors. Bank draw: classify's done_step bit 1 and the reader's
+  link_needed only move events by a few cycles that the interface leaves free (all 12 runs
+  pass on each, with only cycle shifts in their logs), and the writer's cell_a_any term is
+  equivalent by reading of the RTL (it matters only for a 513-cell segment, which every half
+  punts NO_CELL). Release draw: the crossbar pointer's reset value, which only
   swaps the scanner ports of the first two runs after reset (the interface leaves the port to
   the block), the dropped-count gate's reset term, equivalent by reading of the RTL (the register adds a
   step that reset holds at 0), and bank 1's state write waiting for a first run, which moves
   one return by a cycle that no rule bounds. Top draw: the state queue's take_b, bank 3's
-  reader_waited, a writer job word bit and the writer's data_read. The bank's and top's need
-  sharper tests.
+  reader_waited, a writer job word bit and the writer's data_read, which need sharper tests.
+- The reference model's NO_CELL test charges a segment only the cells its flow does not yet
+  hold, where the interface and the RTL charge every cell it spans. No bench case comes near
+  the limit where the two differ, so the model is not checked there.
 - Die areas stay over the goals: bank 42,900 against 37,000 um2, release 29,760 against
   24,000 um2, top 232,231 against 199,000 um2.
 - ``signoff/pending`` lists every miss with its figure.
@@ -107,7 +113,7 @@ Targets and results
 | DRC, the deck's sampled windows | no marker | bank and release pass; top not yet judged (its run was still going) | bank-r15, release-r15, top-r10 | met in the partitions |
 | static IR drop | 3% per rail (1.5% at the top) | pass at every level | bank-r15, release-r15, top-r10 | met |
 | cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 118,093 and release 67,747 placed, within sign-off's size bar | bank-r15, release-r15 | met by the size check |
-| scan | four chains per partition, 24 in all | bank-r15 and release-r15 flush on all four chains; the top's flush of all 24 chains through them was still running (top-r9's passed) | bank-r15, release-r15, top-r10 | met |
+| scan | four chains per partition, 24 in all | bank-r15 and release-r15 flush on all four chains; the top flushes all 24 chains through them | bank-r15, release-r15, top-r10 | met |
 | reset | no control output unknown after reset | Icarus four-state check passes (`make reset-xcheck`) | 1a6da2c | met |
 | B0 ECO | signed off | not built on this revision | none | open |
 
