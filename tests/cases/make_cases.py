@@ -1422,6 +1422,53 @@ def heldstarts():
     return t
 
 
+# RETURNS OF TWO BANKS IN A BURST
+# Bank 0's 16 held runs return two a cycle, and bank 1's returns follow in the next cycles, so the
+# release's state queue holds bank 0's states while it takes bank 1's in pairs. Every flow has bytes
+# waiting, and its next run must carry the state it returned. Bank 1 then fills RUN_CAP again and
+# must hold its 17th run until a return.
+def queuedstates():
+    t = Trace()
+    t.add("returns hold")
+    first = [flow(0, 20 + i) for i in range(RUN_CAP)]
+    second = [flow(1, 20 + i) for i in range(RUN_CAP)]
+    extra = flow(1, 40)
+    position = {f: 2048 * (f & 255) for f in first + second + [extra]}
+    for f in position:
+        t.open(f, position[f])
+    t.add("sync")
+    for group in (first, second):
+        for f in group:
+            t.data(f, position[f], 32)
+            position[f] += 32
+        t.add("sync")
+    for f in first + second:
+        t.data(f, position[f], 64)
+        position[f] += 64
+    t.add("sync")
+    t.add("returns burst")
+    t.add("sync")
+    t.add("runs", 4 * RUN_CAP, 4 * RUN_CAP)
+
+    # one run more than the cap
+    t.add("returns hold")
+    for f in second + [extra]:
+        t.data(f, position[f], 32)
+        position[f] += 32
+    t.add("sync")
+    t.add("runs", 5 * RUN_CAP, 4 * RUN_CAP)
+    t.add("returns", 0, 0)
+    t.add("sync")
+    t.add("runs", 5 * RUN_CAP + 1, 5 * RUN_CAP + 1)
+    for f in position:
+        t.close(f)
+    t.add("sync")
+    t.read(4, 0, 1)
+    t.read(4, 1, 2)
+    t.read(4, 2, 3)
+    return t
+
+
 # CONFIG AND PUNT BACK-PRESSURE
 def config():
     t = Trace()
@@ -1532,6 +1579,21 @@ def config():
     for address in range(5):
         t.read(4, address, 7000 + address)
     t.read(7, 1, 7100)
+    return t
+
+
+# ANSWERS QUEUED IN A BANK
+# With the punt port held low, each bank's config answers back up into its writer's job queue.
+# The tags set and clear every tag bit, and each answer must carry its own tag once the port drains.
+def heldanswers():
+    t = Trace()
+    tags = [0x000, 0xFFF, 0x555, 0xAAA] + [1 << bit for bit in range(12)] + [0xFFF ^ (1 << bit) for bit in range(12)]
+    t.add("sync")
+    t.add("tready", 0, 400)
+    for index, tag in enumerate(tags):
+        for bank in range(4):
+            t.read(bank, index % 8, tag)
+    t.add("sync")
     return t
 
 
@@ -1867,6 +1929,7 @@ CASES = {
     "config": config, "order": order, "hang": hang, "relinked": relinked,
     "segments": segments, "slowreturns": slowreturns, "oddpackets": oddpackets, "stale": stale,
     "keptcells": keptcells, "recompare": recompare, "heldstarts": heldstarts,
+    "heldanswers": heldanswers, "queuedstates": queuedstates,
 }
 
 # BENCH RUNS
@@ -1882,8 +1945,8 @@ RUNS = {
     "reopen": ["reopen"],
     "onebank": ["onebank", "oddpackets"],
     "sameslot": ["sameslot", "hang"],
-    "returns": ["returns", "segments", "slowreturns", "heldstarts"],
-    "config": ["config"],
+    "returns": ["returns", "segments", "slowreturns", "heldstarts", "queuedstates"],
+    "config": ["config", "heldanswers"],
     "order": ["order"],
 }
 
