@@ -31,7 +31,7 @@ Closed:
 - Every bench run passes, in sign-off's bench at every level (15 of 15 items) and in
   `make sim` (12 of 12). Workload 0.9284 payload beats a cycle over 25,337 cycles, idle
   latency 16 cycles. Coverage passes at every level, and so do mutants, each level with its
-  own draw: bank 30 of 30 and 17 of 20 (one more proved equivalent), release 28 of 30 and 19 of 20, top 26 of 30 (one set aside) and
+  own draw: bank 30 of 30 and 17 of 20 (one more proved equivalent), release 28 of 30 and 19 of 20, top 27 of 30 (one set aside) and
   20 of 20. The survivors are listed under Open.
 - The bank (bank-r15) routes clean (0 violations after 8 iterations) and passes routing, DRC,
   LVS, IR drop, clocks, equivalence, crossings and gate simulation, and meets hold at every
@@ -64,7 +64,7 @@ Open:
   DRC is not yet judged on top-r10: its run of its own was still going when these figures were written.
 - FLAT TIMING (own check). top-r10 read flat with bank-r15 and release-r15: setup -92.5 ps and skew 143.9 ps against 100 at the slow corner (106.6 ps at the fast one); insertion 554.2 ps is within 590 and hold is met (+6.1 ps at the fast corner). The 694 feedthrough registers of banks 0 and 2, whose inputs the top ties off, are stopped by clock gates held off in the functional mode, and no other sink is left without a clock.
 - B0 is not built on this revision, and the hand-off was not run on it.
-- Mutants: ten survivors. Bank draw: classify's done_step bit 1 and the reader's
+- Mutants: nine survivors. Bank draw: classify's done_step bit 1 and the reader's
   link_needed only move events by a few cycles that the interface leaves free (all 12 runs
   pass on each, with only cycle shifts in their logs), and the writer's cell_a_any term is
   equivalent by reading of the RTL (it matters only for a 513-cell segment, which every half
@@ -72,8 +72,11 @@ Open:
   swaps the scanner ports of the first two runs after reset (the interface leaves the port to
   the block), the dropped-count gate's reset term, equivalent by reading of the RTL (the register adds a
   step that reset holds at 0), and bank 1's state write waiting for a first run, which moves
-  one return by a cycle that no rule bounds. Top draw: the state queue's take_b, bank 3's
-  reader_waited, a writer job word bit and the writer's data_read, which need sharper tests.
+  one return by a cycle that no rule bounds. Top draw: the state queue's take_b at its ninth entry, which
+  matters only when entries 0 to 7 are all taken by banks holding one state each, so it needs
+  eight banks (equivalent by reading of the RTL), and bank 3's reader_waited and bank 2's
+  data_read, which only hold a stored run's or a flush's RAM reads behind the writer's (all
+  12 runs pass on each with the same run and record logs).
 - The reference model's NO_CELL test charges a segment only the cells its flow does not yet
   hold, where the interface and the RTL charge every cell it spans. No bench case comes near
   the limit where the two differ, so the model is not checked there.
@@ -97,7 +100,7 @@ Targets and results
 | idle first-beat latency | at most 24 cycles | 16 | bench, 1a6da2c | met |
 | bench runs | all pass | 12 of 12 (`make sim`); sign-off's bench 15 of 15 items at every level | 1a6da2c, bank-r15, release-r15, top-r10 | met |
 | coverage, lines and branches | 90% each | passes at every level (release: 100% of 405 lines and 140 branches) | bank-r15, release-r15, top-r10 | met |
-| mutants | the command's bar (85% of all, 70% in control) | bank 30 of 30 and 17 of 20 (one more proved equivalent), release 28 of 30 and 19 of 20, top 26 of 30 and 20 of 20; ten survivors listed | bank-r15, release-r15 (bench of 1a6da2c), top-r10 | met, survivors open |
+| mutants | the command's bar (85% of all, 70% in control) | bank 30 of 30 and 17 of 20 (one more proved equivalent), release 28 of 30 and 19 of 20, top 27 of 30 and 20 of 20; nine survivors listed | bank-r15, release-r15 (bench of 1a6da2c), top-r10 (bench of c041ba3) | met, survivors open |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -77.3 ps, release +5.1 ps | bank-r15, release-r15 | open in the bank |
 | setup at sign-off, slow corner | WNS 0 | bank -90.7 ps on 422 endpoints; release -11.6 ps on 10; top -46.7 ps on 10 (outputs -13.8 ps); flat -92.5 ps (own check) | bank-r15, release-r15, top-r10 | open |
 | hold at sign-off | 0 | met at every level and corner (top +14.2 ps, release +12.6 ps); flat met, +6.1 ps (own check) | bank-r15, release-r15, top-r10 | met |
