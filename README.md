@@ -21,7 +21,7 @@ Status
 The design is **not signed off**. The figures below come from the layouts of commit 1a6da2c:
 bank-r15 and top-r10, built from a clean build folder on one machine, and release-r15 (commit
 79c9d8e, whose release RTL and flow are unchanged since). Each level was judged by `signoff`
-1.6d. The top's run went in three parts (every check but DRC and LVS, then LVS alone, then DRC alone), and its DRC run had not finished when these figures were written. Later commits change only documents, run records and signoff/pending.
+1.6d. The top's run went in three parts (every check but DRC and LVS, then LVS alone, then DRC alone), and its DRC run had not finished when these figures were written. Later commits add two bench parts (commit c041ba3, which no layout needs) and otherwise change only documents, run records and signoff/pending.
 Older figures name their run. Shift mode times every scan flop, because the shift constraints
 hold the scan flops' SE pins rather than the scan_en port. `make signoff` builds and judges B0
 as well as A0, and the top's clock nets keep their double spacing through routing.
@@ -132,8 +132,9 @@ the top, the bank through global placement with its constraint, macro and supply
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
 installing what it needs. From a clean clone of 1a6da2c, with an empty HOME, it passed in
 12.5 minutes on a machine busy with sign-off runs: design, bench, coverage and mutants PASS,
-every early run PARTIAL, and the floorplan check 17 of 17. The commits after it change only
-documents, run records and signoff/pending.
+every early run PARTIAL, and the floorplan check 17 of 17. The commits after it change documents, run records and signoff/pending, and
+c041ba3 adds two bench parts; CI did not run again on it, but sign-off's bench, coverage and
+mutants passed on it at the top (run top-r10-tests), and `make sim` passes all 12 runs.
 
 Other targets:
 
