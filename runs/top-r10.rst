@@ -74,7 +74,7 @@ Bench (15 of 15), coverage, mutants, equivalence, the RTL match, crossings, gate
 clocks and IR drop pass. Setup misses by 46.7 ps on 10 of 4,923 endpoints (223.3 ps in all),
 scan_in[18] into the release's scan_in[2], and output setup by 13.8 ps on u_bank0/scan_out[1]
 to scan_out[1]. Hold is met (+14.2 ps). Slew is over 120 ps on 211 pins at the slow corner,
-worst u_release/scan_in[0] at 311.9 ps. LVS, in its run of its own (39 minutes at 2 cores), passes: every pin is on its net, the partitions traced to their pins and not checked inside, so its pending row goes too. That run's record item ends in an error, since LVS gives no figure to record. The DRC run had not finished when this record was written.
+worst u_release/scan_in[0] at 311.9 ps. LVS, in its run of its own (39 minutes at 2 cores), passes: every pin is on its net, the partitions traced to their pins and not checked inside, so its pending row goes too. That run's record item ends in an error, since LVS gives no figure to record. DRC, in its run of its own (73 minutes at 11 cores, restarted from a run at 4 cores that would have taken over two hours), finds nothing in the deck's 468 sampled windows, so its pending row goes as well.
 
 ==============================  ====================  ====================
 figure                          top-r9                top-r10

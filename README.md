@@ -21,7 +21,7 @@ Status
 The design is **not signed off**. The figures below come from the layouts of commit 1a6da2c:
 bank-r15 and top-r10, built from a clean build folder on one machine, and release-r15 (commit
 79c9d8e, whose release RTL and flow are unchanged since). Each level was judged by `signoff`
-1.6d. The top's run went in three parts (every check but DRC and LVS, then LVS alone, then DRC alone), and its DRC run had not finished when these figures were written. Later commits add two bench parts (commit c041ba3, which no layout needs) and otherwise change only documents, run records and signoff/pending.
+1.6d. The top's run went in three parts (every check but DRC and LVS, then LVS alone, then DRC alone). Later commits add two bench parts (commit c041ba3, which no layout needs) and otherwise change only documents, run records and signoff/pending.
 Older figures name their run. Shift mode times every scan flop, because the shift constraints
 hold the scan flops' SE pins rather than the scan_en port. `make signoff` builds and judges B0
 as well as A0, and the top's clock nets keep their double spacing through routing.
@@ -41,7 +41,8 @@ Closed:
   equivalence, the RTL match, crossings and gate simulation, and meets hold at every corner
   (+12.6 ps at the fast corner). Its own checks pass: SLVT 15.3%, hold buffers 5.7% of cell
   area, insertion 242.6 to 309.6 ps with 67.0 ps of skew, scan flush on all four chains.
-- The top (top-r10) routes clean (0 violations after four iterations) and passes routing, LVS,
+- The top (top-r10) routes clean (0 violations after four iterations) and passes routing, DRC
+  (468 sampled windows), LVS,
   IR drop with feed points on its own grid, clocks, equivalence, the RTL match, crossings and
   gate simulation, meets hold at every corner (+14.2 ps), and has no unconstrained endpoint.
   It flushes all 24 scan chains through both partitions (own check).
@@ -61,7 +62,6 @@ Open:
   12.5% of the top's own cell area. Global route still counts 1,391 overflowed edges, all in
   the column of cells that holds banks 0 and 2's east-edge pins, which the floorplan does not
   yet place by the rule it applies to the west edges; the detailed router cleared them.
-  DRC is not yet judged on top-r10: its run of its own was still going when these figures were written.
 - FLAT TIMING (own check). top-r10 read flat with bank-r15 and release-r15: setup -92.5 ps and skew 143.9 ps against 100 at the slow corner (106.6 ps at the fast one); insertion 554.2 ps is within 590 and hold is met (+6.1 ps at the fast corner). The 694 feedthrough registers of banks 0 and 2, whose inputs the top ties off, are stopped by clock gates held off in the functional mode, and no other sink is left without a clock.
 - B0 is not built on this revision, and the hand-off was not run on it.
 - Mutants: nine survivors. Bank draw: classify's done_step bit 1 and the reader's
@@ -113,7 +113,7 @@ Targets and results
 | global route | no overflow | bank 0, release 0, top 1,391 (M4, banks 0 and 2's east-edge pins) | bank-r15, release-r15, top-r10 | open at the top |
 | detailed route | no violation | bank 0, release 0, top 0 | bank-r15, release-r15, top-r10 | met |
 | LVS | clean | bank and release clean; top clean (the partitions traced to their pins) | bank-r15, release-r15, top-r10 | met |
-| DRC, the deck's sampled windows | no marker | bank and release pass; top not yet judged (its run was still going) | bank-r15, release-r15, top-r10 | met in the partitions |
+| DRC, the deck's sampled windows | no marker | bank and release pass; top passes in 468 windows | bank-r15, release-r15, top-r10 | met |
 | static IR drop | 3% per rail (1.5% at the top) | pass at every level | bank-r15, release-r15, top-r10 | met |
 | cells | estimate 22,000 bank, 19,000 release, 12,000 top | bank 118,093 and release 67,747 placed, within sign-off's size bar | bank-r15, release-r15 | met by the size check |
 | scan | four chains per partition, 24 in all | bank-r15 and release-r15 flush on all four chains; the top flushes all 24 chains through them | bank-r15, release-r15, top-r10 | met |
