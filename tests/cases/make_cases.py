@@ -1848,6 +1848,59 @@ def stale():
     return t
 
 
+# NEW CELLS BESIDE ONE ISLAND
+# A segment that overlaps one island and has new bytes on one side of it only takes its new first
+# and last cells from the cells fetched ahead, each from the half of its own cell. Every bank sees
+# one such segment: new bytes before the island in banks 0 and 2 and after it in banks 1 and 3,
+# the last new cell even in banks 0 and 1 and odd in banks 2 and 3. Four more flows of the bank
+# then store islands of one even and one odd cell, so that both halves' cells fetched ahead turn
+# over, and a cell written by two flows at once shows as wrong bytes when the holes are filled.
+def edgecells():
+    t = Trace()
+    t.add("returns", "hold")
+    plans = [(0, "before", 0), (1, "after", 0), (2, "before", 32), (3, "after", 32)]
+    flows = [(flow(bank, 9), side, base) for bank, side, base in plans]
+    others = [flow(bank, slot) for bank, _, _ in plans for slot in range(10, 14)]
+    for f, side, base in flows:
+        t.open(f, base)
+    for f in others:
+        t.open(f, 0)
+    t.add("sync")
+
+    # the island, then the segment over it
+    for f, side, base in flows:
+        if side == "before":
+            t.data(f, base + 160, 128)
+        else:
+            t.data(f, base + 64, 96)
+    t.add("sync")
+    for f, side, base in flows:
+        if side == "before":
+            t.data(f, base + 64, 136)
+        else:
+            t.data(f, base + 100, 170)
+    t.add("sync")
+    for f in others:
+        t.data(f, 64, 64)
+    t.add("sync")
+
+    # the bytes up to each hole send everything
+    t.add("returns", 10, 0)
+    for f, side, base in flows:
+        t.data(f, base, 64)
+    for f in others:
+        t.data(f, 0, 64)
+    t.add("sync")
+    for f, side, base in flows:
+        t.close(f)
+    for f in others:
+        t.close(f)
+    t.add("sync")
+    for bank, _, _ in plans:
+        t.read_bank(bank, 10 + 10 * bank)
+    return t
+
+
 # KEPT CELLS AT A PACED SEGMENT RATE
 # In each bank in turn, 48 flows send 96-byte segments straight through on a fixed schedule, 2
 # every 9 cycles (0.667 beats a cycle), with returns 1, 8, 16 and 23 cycles after a run's last
@@ -1929,7 +1982,7 @@ CASES = {
     "config": config, "order": order, "hang": hang, "relinked": relinked,
     "segments": segments, "slowreturns": slowreturns, "oddpackets": oddpackets, "stale": stale,
     "keptcells": keptcells, "recompare": recompare, "heldstarts": heldstarts,
-    "heldanswers": heldanswers, "queuedstates": queuedstates,
+    "heldanswers": heldanswers, "queuedstates": queuedstates, "edgecells": edgecells,
 }
 
 # BENCH RUNS
@@ -1939,7 +1992,7 @@ RUNS = {
     "workload": ["workload"],
     "latency": ["latency"],
     "reset": ["reset"],
-    "overlap": ["overlap", "stale"],
+    "overlap": ["overlap", "stale", "edgecells"],
     "holes": ["holes"],
     "pool": ["pool", "relinked", "keptcells", "recompare"],
     "reopen": ["reopen"],
