@@ -21,7 +21,7 @@ Status
 The design is **not signed off**. The figures below come from the layouts of commit 1a6da2c:
 bank-r15 and top-r10, built from a clean build folder on one machine, and release-r15 (commit
 79c9d8e, whose release RTL and flow are unchanged since). Each level was judged by `signoff`
-1.6d. The top's run went in three parts (every check but DRC and LVS, then LVS alone, then DRC alone). Later commits add two bench parts (commit c041ba3, which no layout needs) and otherwise change only documents, run records and signoff/pending.
+1.6d. The top's run went in three parts (every check but DRC and LVS, then LVS alone, then DRC alone). Later commits add three bench parts (two in commit c041ba3 and edgecells in commit 18addcd, none of which a layout needs) and otherwise change only documents, run records and signoff/pending.
 Older figures name their run. Shift mode times every scan flop, because the shift constraints
 hold the scan flops' SE pins rather than the scan_en port. `make signoff` builds and judges B0
 as well as A0, and the top's clock nets keep their double spacing through routing.
@@ -32,7 +32,10 @@ Closed:
   `make sim` (12 of 12). Workload 0.9284 payload beats a cycle over 25,337 cycles, idle
   latency 16 cycles. Coverage passes at every level, and so do mutants, each level with its
   own draw: bank 30 of 30 and 17 of 20 (one more proved equivalent), release 28 of 30 and 19 of 20, top 27 of 30 (one set aside) and
-  20 of 20. The survivors are listed under Open.
+  20 of 20. The survivors are listed under Open. The overlap run's edgecells part fails when
+  a new first or last cell beside one island is taken from the wrong half, which we ran as
+  the inverted conditions of classify's overlap_first_half and overlap_last_half (both
+  passed every run before the part).
 - The bank (bank-r15) routes clean (0 violations after 8 iterations) and passes routing, DRC,
   LVS, IR drop, clocks, equivalence, crossings and gate simulation, and meets hold at every
   corner. The RTL match passes, with 11 of 58,196 compare points resting on 20,000 random cycles rather than a proof. Its own checks pass for the Vt mix (11.4% SLVT), hold buffers (1.1%) and scan
