@@ -49,7 +49,7 @@ Closed:
   IR drop with feed points on its own grid, clocks, equivalence, the RTL match, crossings and
   gate simulation, meets hold at every corner (+14.2 ps), and has no unconstrained endpoint.
   It flushes all 24 scan chains through both partitions (own check).
-- CI from a clean clone of 1a6da2c with an empty HOME passed in 12.5 minutes: design, bench
+- CI from a clean clone of cf00e41 with an empty HOME passed in 12.1 minutes: design, bench
   (15 of 15), coverage and mutants PASS, every early run PARTIAL, the floorplan check 17 of 17.
 
 Open:
@@ -101,7 +101,7 @@ Targets and results
 |---|---|---|---|---|
 | accepted payload beats a cycle (workload) | at least 0.781 | 0.9284 | bench, 1a6da2c | met |
 | idle first-beat latency | at most 24 cycles | 16 | bench, 1a6da2c | met |
-| bench runs | all pass | 12 of 12 (`make sim`); sign-off's bench 15 of 15 items at every level | 1a6da2c, bank-r15, release-r15, top-r10 | met |
+| bench runs | all pass | 12 of 12 (`make sim`); sign-off's bench 15 of 15 items at every level | 1a6da2c and 18addcd, bank-r15, release-r15, top-r10 | met |
 | coverage, lines and branches | 90% each | passes at every level (release: 100% of 405 lines and 140 branches) | bank-r15, release-r15, top-r10 | met |
 | mutants | the command's bar (85% of all, 70% in control) | bank 30 of 30 and 17 of 20 (one more proved equivalent), release 28 of 30 and 19 of 20, top 27 of 30 and 20 of 20; nine survivors listed | bank-r15, release-r15 (bench of 1a6da2c), top-r10 (bench of c041ba3) | met, survivors open |
 | setup at placement, 1.0 GHz, slow corner | WNS at least -50 ps | bank -77.3 ps, release +5.1 ps | bank-r15, release-r15 | open in the bank |
@@ -133,11 +133,10 @@ make ci THREADS=8
 It runs `signoff run signoff/reasm_top.toml --only lock,design,bench,coverage,mutants` on
 the top, the bank through global placement with its constraint, macro and supply checks,
 `signoff run --early` on every level, and the floorplan check. `.ci/run` calls it after
-installing what it needs. From a clean clone of 1a6da2c, with an empty HOME, it passed in
-12.5 minutes on a machine busy with sign-off runs: design, bench, coverage and mutants PASS,
-every early run PARTIAL, and the floorplan check 17 of 17. The commits after it change documents, run records and signoff/pending, and
-c041ba3 adds two bench parts; CI did not run again on it, but sign-off's bench, coverage and
-mutants passed on it at the top (run top-r10-tests), and `make sim` passes all 12 runs.
+installing what it needs. From a clean clone of cf00e41, with an empty HOME, it passed in
+12.1 minutes: design, bench, coverage and mutants PASS (the top's draw leaves the same three
+survivors as before), every early run PARTIAL, and the floorplan check 17 of 17. The commits
+after it change only this README.
 
 Other targets:
 
